@@ -1,0 +1,527 @@
+..
+   ============================================================================
+   spec.rst
+   PAMPAS-MIE block specification
+   ============================================================================
+
+=====================================
+PAMPAS-MIE memory integrity engine
+=====================================
+
+1. Design
+=========
+
+PAMPAS-MIE checks the integrity and freshness of one 64-bit LPDDR5X-9600
+channel of a client SoC. It sits between the encryption lanes on its west edge
+and the memory controller on its east edge, and runs on one core clock ``clk``
+of 1.2 GHz. Every 64-byte data line has a 56-bit version counter and a 56-bit
+MAC. The counters are kept in an 8-ary counter tree whose top counters (the
+roots) are held on die. Keys and configuration arrive over a register ring on
+its own 200 MHz clock ``ring_clk``.
+
+For each line written, the engine increments the line's counter, computes a MAC
+over the ciphertext and keeps it in memory beside the data. For each line read,
+it recomputes the MAC and compares it with the stored one, and returns the line
+with a fail flag. The counter nodes that hold the counters are themselves
+protected by MACs keyed with their parent's counter, up to the on-die roots.
+
+The design is one level, ``pampas_mie``, implemented flat. The functional ECO
+is a second sign-off configuration of the same level, ``pampas_mie_eco``.
+Ports and ring registers are given in the interface specification
+(PAMPAS-MIE interface specification).
+
+2. Protected memory and counter tree
+====================================
+
+2.1 Addresses
+-------------
+
+A request carries a 40-bit byte address. Bits 5:0 are ignored. The line
+address is bits 39:6. The protected region starts at the line address
+``REGION_BASE`` and the metadata region at ``META_BASE`` (ring registers). The
+line number ``A`` of a request is its line address minus ``REGION_BASE``
+(34-bit, modulo 2^34).
+
+The tree depth ``T`` (ring register, 1 to 7) fixes the size of the protected
+region at 256 x 8^T lines. A request with ``A >= 256 x 8^T`` lies outside the
+region. A read outside the region is answered with the fail flag, and a write
+outside it is dropped and sets the sticky status bit ``range_error``. The two
+regions must not overlap (integration notes).
+
+2.2 Tree
+--------
+
+The following table gives where each counter and MAC lives. ``g = A >> 3`` is
+the line's group. A node of level ``k`` with index ``n`` is written (k, n).
+
+====================================  ==================  ===========
+item                                  held in             slot
+====================================  ==================  ===========
+counter of data line A                leaf node (0, g)    A[2:0]
+MAC of data line A                    MAC line g          A[2:0]
+counter of node (k, n), k < T-1       node (k+1, n >> 3)  n[2:0]
+counter of node (T-1, n)              root counter n      (on die)
+====================================  ==================  ===========
+
+The root index of line A is ``A >> 3T`` (0 to 255).
+
+A node line holds eight 56-bit counters and its own 56-bit MAC. Counter c_i
+occupies bits [56i+55:56i], the MAC bits [503:448], and bits [511:504] are
+zero. A MAC line holds eight 64-bit slots; slot i bits [64i+55:64i] hold the
+MAC of data line 8g+i, and the top eight bits of each slot are zero.
+
+A counter of zero means that the child was never written. Its content is then
+all zeros by definition and is not read from memory, so no initialization
+sweep of memory is needed. A read of a never-written data line returns zeros
+with the fail flag clear, and issues no memory read. A MAC line whose leaf node
+holds eight zero counters is taken as zeros and is not read either. Counters
+are 56 bits wide and wrap; at one write per cycle a counter cannot wrap within
+the life of a part.
+
+2.3 Metadata layout
+-------------------
+
+Metadata lines lie at ``META_BASE`` plus the line offsets in the following
+table. The layout is fixed for the largest tree (T = 7) so that it does not
+depend on the depth.
+
+=========================  ======================================
+line                       offset from ``META_BASE`` (lines)
+=========================  ======================================
+MAC line g                 g
+node (0, n)                2^26 + n
+node (1, n)                2^27 + n
+node (2, n)                2^27 + 2^23 + n
+node (3, n)                2^27 + 2^23 + 2^20 + n
+node (4, n)                2^27 + 2^23 + 2^20 + 2^17 + n
+node (5, n)                2^27 + 2^23 + 2^20 + 2^17 + 2^14 + n
+node (6, n)                2^27 + 2^23 + 2^20 + 2^17 + 2^14 + 2^11 + n
+=========================  ======================================
+
+3. Cryptographic functions
+==========================
+
+3.1 Pad cipher
+--------------
+
+The pad cipher is two-key triple DES (encrypt with K1', decrypt with K2,
+encrypt with K1'), built as in the reference article "DES and TDES pipelined
+hardware" (sections on the DES algorithm, on the hardware implementation of DES
+and on the hardware implementation of TDES): one round per pipeline stage, 48
+stages, S-boxes as logic, and the key halves C and D rotated stage by stage
+beside the data (left for encryption, right for decryption). The tables (IP,
+FP, E, P, S1 to S8, PC-1, PC-2 and the shift schedule) are the standard DES
+tables. The FP and IP between the three passes cancel and are not built.
+
+The 128-bit ring pad key gives K1 = key[127:64] and K2 = key[63:0], each in
+DES bit order (Verilog bit 63 is DES key bit 1). The tweak places the 34-bit
+address X on the 34 lowest key bits of K1 that DES uses, skipping the parity
+bits (Verilog bits 0, 8, 16 and so on): X[0] goes to K1 bit 1, X[6] to bit 7,
+X[7] to bit 9, and X[33] to bit 39. K1' is K1 XOR the tweak. Every address bit
+therefore changes the effective key. K2 is not tweaked.
+
+The 64-bit plaintext is ``{kind[7:0], counter[55:0]}``. The kind is 8'h00 for a
+data line and 8'h10 + k for a node of level k. The pad is the low 56 bits of
+the ciphertext. X is A for a data line and n for node (k, n).
+
+3.2 Hash and MAC
+----------------
+
+A 512-bit line is eight 64-bit words, word i being bits [64i+63:64i]. Its hash
+is the XOR over i = 0 to 7 of word_i times H^(8-i), carryless in GF(2^64) with
+the polynomial x^64 + x^4 + x^3 + x + 1 (bit j of a word is the coefficient of
+x^j). The eight powers H^1 to H^8 are ring registers. The engine never computes
+a power.
+
+A data line's MAC is the hash of its ciphertext, bits 55:0, XOR the pad of
+(kind 0, the line's counter, X = A). A node's MAC is the hash of its eight
+counters, each zero-extended to 64 bits, XOR the pad of (its level's kind, its
+parent's counter for it, X = n). A MAC line carries no MAC of its own.
+
+The Python reference model (``model/mie_crypto.py``) implements these
+functions and writes the test vectors in ``tests/cases/``.
+
+4. Sizing
+=========
+
+``MAC_LANES`` sets the number of carryless multipliers. Eight lanes take one
+line per cycle, and four lanes take one line per two cycles, with about 35%
+fewer cells. The plan's unit estimates give about 105,000 cells at eight lanes
+and about 70,000 at four. Four lanes come nearer the specification's estimate
+of 82,000, so ``MAC_LANES`` is 4, and the line rate target is one line per two
+cycles (500 lines per 1000 cycles). The first synthesis confirms the count by
+unit (run record ``runs/first_synthesis.rst``).
+
+5. Units
+========
+
+The following table lists the units with their macros.
+
+==================  ===========================================  ==========================
+unit                function                                     macros
+==================  ===========================================  ==========================
+request pipe        west intake, write-buffer allocation,        none
+                    transport, skid queue, stages 2 to 5,
+                    outstanding-write table
+ordering table      16 pending updates, walk queue               none
+metadata cache      tags, data, open-line registers, merge       8 x 256x128 data,
+                    buffer, victim choice                        4 x 128x64 tags
+walker              tree walks, evictions, direct updates        none
+pad cipher          48-stage TDES with key pipeline              none
+pad queue           pads and expected MACs                       1 x 128x64 two-port
+hash lanes          MAC_LANES multipliers, cross-lane XOR,       none
+                    reduction
+line buffers        64 writes and 64 reads, two banks each       8 x 64x256
+root store          256 root counters                            1 x 256x64
+AXI master          AW, W, B, AR, R, IDs, same-line order        none
+ring node           ring protocol, registers, crossings          none
+==================  ===========================================  ==========================
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers
+(``mie_sram_*``, ``mie_regfile_128x64``, ``mie_clock_gate``, ``mie_sync``,
+``mie_reset_sync``).
+
+6. Request pipe
+===============
+
+6.1 Stages
+----------
+
+Requests carry no line data past the west edge. A request passes these stages.
+
+========  ============================================================
+stage     action
+========  ============================================================
+S1        West registers. A write's data is written into the write
+          buffer at the entry allocated to it.
+T1, T2    Transport registers from the west edge to the tag area.
+SQ        Skid queue, 8 entries. An entry is kept until its request
+          passes S4, so a flush can refill S2 to S4 from it.
+S2        Tag read of set(g) in the four tag macros.
+S3        Tag compare for leaf node (0, g) and MAC line g, compare
+          with the open-line registers, range check, and the compare
+          of a read's line with the outstanding-write table.
+S4        Ordering check (section 8) and the decision: stall, pass
+          to S5, queue a walk, or answer/drop out of range.
+S5        Counter from the open counter register (loaded from the
+          cache when the group changes), increment for a write, stored
+          MAC from the open MAC register for a read, cipher request,
+          pad-queue entry, outstanding-write entry for a write.
+========  ============================================================
+
+``w_req_ready`` is a register driven from credits that cover S1, T1, T2 and the
+skid queue, and it is high only while the engine is enabled, the sweep has
+ended and a write-buffer entry is free. The ordering stall reaches only the
+skid queue and S2 to S4.
+
+A flush empties S2 to S4 and refills them from the oldest request in the skid
+queue that has not passed S4. S2 to S4 are flushed whenever the walker writes a
+tag, and when a walk's initiator is replayed. A request replayed from the walk
+queue enters S2 ahead of the skid queue.
+
+6.2 Outstanding-write table
+---------------------------
+
+The outstanding-write table holds 64 entries in S5 order. An entry is written
+when a write passes S5 and holds the line address, the write-buffer entry and
+the place of the MAC line in the cache. It is freed when the write's B has
+arrived and its new MAC has been merged into the cache. A read whose line
+matches a valid entry stalls at S4 until that entry is freed, so that its data
+and MAC are read after the write's.
+
+6.3 Open lines and merge buffer
+-------------------------------
+
+The open counter register holds the leaf node of the group in use, with its way
+and a dirty flag. Writes increment its counters. When a request of another
+group reaches S5, the register is written back to the cache if dirty and then
+loaded with the new group's leaf node. The open MAC register holds the MAC line
+of the group in use for reads. A merge into a MAC line that the open MAC
+register holds invalidates that register.
+
+A write's new MAC goes to the merge buffer (4 entries, keyed by MAC line). Each
+entry gathers the MACs of one group with a slot mask and is merged into the
+cache in one read-modify-write. An entry is merged when it holds all eight
+slots, when a MAC of a fifth group arrives, or after 16 cycles without a new
+MAC.
+
+7. Metadata cache
+=================
+
+The cache holds 512 lines of 64 bytes (32 KB) in 128 sets of 4 ways. MAC lines
+and counter nodes of every level share it. The set of a line is:
+
+====================  ===================================
+line                  set
+====================  ===================================
+MAC line g            g[6:0]
+node (0, g)           g[6:0]
+node (k, n), k >= 1   n[6:0] XOR {k[2:0], 4'b0000}
+====================  ===================================
+
+The leaf node and the MAC line of one group share a set, so one tag read finds
+both. A tag word (one 128x64 macro per way, row = set) holds a valid bit, a
+3-bit line kind (0 to 6 for a node level, 7 for a MAC line) and the 26-bit
+index. Dirty flags are registers. The line of (set s, way w) lies in data macros
+4w[1] to 4w[1]+3 at row {s, w[0]}; macro j holds bits [128j+127:128j].
+
+A victim is the first invalid way of the set, or else the next way in
+round-robin order that is not pinned. A way is pinned while it is held by the
+open counter or MAC register, by a request in S5, by a merge-buffer entry, by
+a valid outstanding-write entry (its MAC line), or by the current walk. If every
+way of the set is pinned, the walker waits.
+
+A core reset and every key load clear the tags of all 128 sets and the 256 root
+counters by a sweep of 256 cycles, during which ``w_req_ready`` is low.
+
+8. Ordering and walks
+=====================
+
+8.1 Ordering table
+------------------
+
+The ordering table holds 16 entries of pending updates. An entry holds a node
+address (level and index), a counter slot, and its kind:
+
+- A fill entry is written when a request misses at S4 and its walk is queued.
+  It names the leaf node (0, g) of the request's group, which also stands for
+  MAC line g, and the slot A[2:0]. It is retired when the walk's initiator,
+  replayed, passes S4.
+- An eviction entry is written when the walker chooses a leaf node or a MAC
+  line as a victim. It names the evicted line, and is retired when the write
+  back has completed (its B) at the end of the walk.
+
+Nodes of level 1 and above take no entry, because no request names them and
+the walker handles one walk at a time.
+
+Every cycle the request at S4 compares its group's leaf node and MAC line with
+all 16 entries. In the base rule, any match stalls the request pipe. A miss
+without a match queues a walk and writes a fill entry in the same cycle, and
+the next request is compared against it. This is the one-cycle loop:
+back-to-back writes to sibling lines whose leaf node misses must see the first
+one's entry, or two walks would fill the same node and one increment would be
+lost.
+
+The walk queue holds 4 walks. A miss with a full walk queue stalls at S4.
+Fill entries are at most 4 and the active walk writes at most T + 1 eviction
+entries, so the table never overflows and a walk is always admitted with its
+whole path held.
+
+8.2 ECO rule
+------------
+
+The ECO revision lets a read pass a fill entry of its own group whose slot
+differs from the read's slot. The read is then treated by its S3 lookup: a hit
+passes to S5, and a miss queues a walk of its own, which finds the lines present
+when its turn comes and replays the read. Eviction entries always stall, in
+both revisions, and writes never pass. The ring bit ``base_rule`` (CTRL bit 1,
+reset value 0, that is the ECO rule on) restores the base rule. It is taken
+while the engine runs, between two requests.
+
+8.3 Walk
+--------
+
+The walker runs one walk at a time, in queue order. A walk of group g:
+
+1. Looks up leaf node (0, g) and MAC line g. If both are present the walk ends.
+2. If the leaf misses, looks up its ancestors (1, A >> 6), (2, A >> 9) and so
+   on, up to level T-1, and stops at the first that is present. If none is, the
+   parent counter comes from the root store.
+3. Fills down the path from below that ancestor to the leaf. For each node it
+   takes the parent counter pc. With pc = 0 the node is zeros. Otherwise it
+   reads the node from memory, computes its MAC with pc, and compares it with
+   the stored MAC. A node that fails is never installed. A node that passes is
+   installed in a victim way (section 8.4 first, if the victim is dirty).
+4. If the MAC line misses, fills it (zeros when the leaf's eight counters are
+   zero, else read from memory without a check, because each data MAC checks
+   itself) into a victim way.
+5. Replays the initiator, which passes S4 as a hit and retires the fill entry.
+
+If a node fails its check, the walk ends with the fail: a read initiator is
+answered with the fail flag and zeros, a write initiator is dropped and sets
+the sticky bits ``write_dropped`` and ``tree_error``, and its fill entry is
+retired. Nothing is installed, so a later request of that group walks and fails
+again.
+
+8.4 Eviction
+------------
+
+A clean victim is dropped. A dirty MAC line is written back as it is. A dirty
+node (k, n) is written back with a new MAC under its parent's incremented
+counter:
+
+- If the parent (k+1, n >> 3) is in the cache, its slot n[2:0] is incremented
+  there (the parent becomes dirty). For k = T-1 the root counter is incremented.
+- Otherwise the walker updates the path directly in memory, top-down, without
+  allocating a way: it increments the counter in the nearest cached ancestor
+  (or the root), then for each missing node from there down to the parent it
+  reads the node, checks it with the old counter, increments the slot on the
+  path, computes its MAC with the new counter above it and writes it back. So
+  an eviction never causes another eviction. If a node on this path fails its
+  check, the update stops there, the victim is dropped, and ``tree_error`` is
+  set; the lines below then fail when read.
+- The victim's MAC is computed with the new counter and the victim is written.
+
+The walker waits for the B of each write back before it goes on, so a later
+fill of the same line reads the new copy. The victim's tag is cleared when it is
+chosen, and its eviction entry stalls every request of its group until the walk
+ends.
+
+9. Data paths
+=============
+
+9.1 Cipher requests and pad queue
+---------------------------------
+
+S5 and the walker share the cipher, one block per cycle; the walker has
+priority. A block leaves the cipher 49 cycles after it enters. The pad queue
+(128 entries) is allocated in S5 order, freed out of order, and written when the
+pad leaves the cipher: a read's entry holds its expected MAC (pad XOR stored
+MAC) and its tag, and a write's entry holds its pad. The walker's pads go to the
+walker.
+
+9.2 Hash slots
+--------------
+
+The hash lanes take one line per slot of 8 / MAC_LANES cycles. Read data has
+first claim on a slot, then a staged write, then a node of the walker. With
+four lanes ``m_axi_rready`` is high in one cycle of every two. A write is staged
+when its pad is ready: the line is read once from the write buffer for both the
+hash and AXI W, and the write-buffer entry is freed at the W handshake. Writes
+are hashed and issued in S5 order.
+
+9.3 Read path
+-------------
+
+A read's AR leaves from an AR queue 49 - L_min cycles after the read entered
+the cipher, where L_min is the controller's minimum read latency in cycles
+(ring register, 0 to 48, 0 until the first load). Its data can then never arrive
+before its pad, provided that the controller keeps to L_min (integration notes).
+Read data that arrives before its pad is discarded, and the read is answered
+with the fail flag once its pad leaves the cipher.
+
+The following table gives the cycles of a read whose data arrives in cycle 0
+(the R handshake), with four lanes.
+
+======  ==========================================================
+cycle   action
+======  ==========================================================
+0       R handshake, data into the R register
+1       words 0-3 into the hash lanes, pad-queue read, transport
+2       words 4-7, write into the read buffer
+3, 4    hash stages, cross-lane XOR, reduction
+5       compare with the expected MAC, read-buffer read
+6       response register loaded
+7       ``w_rsp_valid`` high
+======  ==========================================================
+
+So a read whose metadata hits is returned 7 cycles after its data arrives (6
+with eight lanes). The fail flag is set, and the data forced to zeros, when the
+MAC differs, RRESP is not OKAY, RLAST is low, or the data arrived early.
+
+9.4 AXI master
+--------------
+
+Every request is a single beat of 64 bytes (AxLEN 0, AxSIZE 6, INCR). Every
+write uses AWID 0, so writes complete in issue order. A data read uses ARID
+{1'b0, pad-queue entry}, and a walker read uses ARID 8'h80.
+
+AXI orders only transfers of one ID on one channel, so the engine keeps the
+same-line order itself:
+
+- A data read waits at S4 while a write of its line is outstanding
+  (section 6.2).
+- A data write waits at the head of the write channel while a read of its line
+  is outstanding. Outstanding reads are counted from S5 to R in 64 buckets
+  hashed from the line address; a false match only delays the write. Writes
+  behind it wait too, so writes keep their order.
+- The walker reads and writes metadata lines one at a time and waits for each
+  write back's B, so its own transfers are ordered.
+
+The walker has priority over data transfers on AR and on AW/W.
+
+10. Responses
+=============
+
+``w_rsp_valid`` carries verified reads 7 cycles after their data. Reads that
+need no data (counter zero, out of range, walk failure, early data) wait in a
+4-entry response queue and are sent in cycles without a verified read. Writes
+are posted and have no response. Reads return out of order, each with its tag.
+
+11. Clocks, resets and test
+===========================
+
+11.1 Clocks and modes
+---------------------
+
+The following table gives the clocks by mode.
+
+==========  ===========  ===============================  =========
+clock       port         func                             shift
+==========  ===========  ===============================  =========
+core        ``clk``      0.833 ns                         10 ns
+ring        ``ring_clk`` 5.0 ns, asynchronous to ``clk``  10 ns
+==========  ===========  ===============================  =========
+
+11.2 Resets
+-----------
+
+Each domain has its own active-low reset (``rst_n``, ``ring_rst_n``),
+synchronized by two flops in its domain and then used synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. No port accepts a transfer
+while the logic behind it is in reset.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles, with ``ring_clk``
+running or not. The memory controller's AXI port must be reset by the same
+``rst_n`` and must discard all its transactions within those 16 cycles
+(integration notes). A core reset discards the protected memory: it clears the
+enable, the key-loaded state, the sticky bits and every queue, and after it
+the sweep clears the tags and the roots. Requests are accepted again only after
+a fresh key load and an enable through the ring, and the SoC must load new keys
+after every core reset. During a core reset and the sweep ``w_req_ready``,
+``m_axi_bready`` and ``m_axi_rready`` are low and the engine's valid outputs are
+low.
+
+``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. A ring reset
+alone leaves the core running with the keys and configuration it holds. The
+ring drops frames from the assertion of ``ring_rst_n`` until the third
+``ring_clk`` edge after it rises; the ring master must wait that long. A ring
+reset drops a transfer that the core has not acted on, and the core ignores
+the ring while it is in reset, so a ring reset never loads values into the
+core.
+
+Both resets may be asserted together, in any order.
+
+11.3 Configuration transfers
+----------------------------
+
+Keys and configuration cross from the ring domain as held data, by a
+four-phase request and acknowledge handshake. The core takes a load only while
+the engine is disabled and drained, and sets the sticky ``load_rejected``
+otherwise. A load starts a new session: it runs the sweep. Enable and the
+clearing of sticky bits cross the same way at any time; enable takes effect
+only once a key is loaded. Status crosses back by a second handshake that runs
+continuously.
+
+11.4 Scan and clock gates
+-------------------------
+
+Full scan with 16 chains (15 on ``clk``, 1 on ``ring_clk``, none crossing
+domains), ports ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Scan
+flops are swapped in after the floorplan and stitched by location after global
+placement. Clock gates are the kit's ICG behind ``mie_clock_gate``, with the
+test enable tied to ``scan_en``: one per cipher stage, per hash input register
+and per open-line register.
+
+12. Floorplan and clocking
+==========================
+
+The floorplan, the power grid and the clock plan are given in the floorplan
+document (PAMPAS-MIE floorplan and clocking).
+
+13. Verification
+================
+
+The self-checking testbench (``tb/``) is written from this specification and
+the interface specification. Its runs and the figures it prints are listed in
+the verification plan (PAMPAS-MIE verification plan).
