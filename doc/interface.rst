@@ -45,7 +45,8 @@ port                 dir    bits  meaning
 ``w_rsp_fail``       out    1     the line failed its check
 ===================  =====  ====  ==============================================
 
-Every accepted read gets exactly one response. Responses return out of order.
+Every accepted read gets exactly one response, except the reads still
+outstanding when a core reset ends the session. Responses return out of order.
 The fail flag is set when the data or its MAC does not verify, when a counter
 node on its path fails its check, when the line lies outside the protected
 region, or when the memory answers with an error or too early. A read of a line
@@ -151,8 +152,9 @@ taken per cycle.
 3. Ring registers
 =================
 
-The following table gives the registers. Configuration registers have no reset
-and read back what was written. Unlisted addresses read 0 and ignore writes.
+The following table gives the registers. Configuration registers have no reset.
+KEY and HPOW are write-only and read as 0; the other configuration registers
+read back what was written. Unlisted addresses read 0 and ignore writes.
 While a transfer is busy, writes to CTRL, LOAD and addresses 0x08 to 0x25 are
 ignored.
 
@@ -163,16 +165,21 @@ address    name              access  content
 0x01       CTRL              W/R     [0] enable, [8] clear tree_error,
                                      [9] clear write_dropped, [10] clear
                                      range_error, [11] clear axi_error,
-                                     [12] clear load_rejected; a write starts a
+                                     [12] clear load_rejected, [13] clear
+                                     ring_refused (at once, in the ring node);
+                                     bit 1 is reserved; a write starts a
                                      control transfer; reads return [0]
-0x02       LOAD              W       writing 1 in [0] starts a load transfer
+0x02       LOAD              W       writing 1 in [0] starts a load transfer,
+                                     refused unless KEY0 to KEY3 have all been
+                                     written since the last load
 0x03       STATUS            RO      [0] enabled, [1] key_loaded, [2] drained,
                                      [3] sweep_busy, [4] transfer_busy,
+                                     [5] status_fresh, [6] ring_refused,
                                      [8] tree_error, [9] write_dropped,
                                      [10] range_error, [11] axi_error,
                                      [12] load_rejected
-0x08-0x0B  KEY               RW      pad key bits 31:0 to 127:96
-0x10-0x1F  HPOW              RW      H^j low word at 0x10 + 2(j-1), high word
+0x08-0x0B  KEY               WO      pad key bits 31:0 to 127:96
+0x10-0x1F  HPOW              WO      H^j low word at 0x10 + 2(j-1), high word
                                      at 0x11 + 2(j-1), j = 1 to 8
 0x20-0x21  REGION_BASE       RW      region base line address, bits 31:0 and
                                      33:32
@@ -183,19 +190,26 @@ address    name              access  content
 
 STATUS bits 0 to 3 and 8 to 12 are a copy of the core's status, refreshed
 continuously; a change in the core shows within about 10 ``ring_clk`` cycles.
-Bits 8 to 12 are sticky until cleared through CTRL. ``drained`` is high when the
+``status_fresh`` clears when a transfer starts and sets once the copy has been
+refreshed twice after the transfer ended, so the copy then shows the transfer's
+effect. Bits 8 to 12 are sticky until cleared through CTRL. ``ring_refused`` is
+a sticky bit of the ring node, set when a write is ignored because a transfer is
+busy or when a LOAD is refused. ``drained`` is high when the
 engine holds no request, no outstanding transfer and no pending merge.
 
 4. Sequences
 ============
 
 To start, the ring master writes KEY, HPOW, REGION_BASE, META_BASE, DEPTH and
-LMIN, writes LOAD, waits until STATUS shows ``key_loaded`` and not
-``sweep_busy``, then writes CTRL with enable set. ``w_req_ready`` can rise only
+LMIN, writes LOAD, waits until STATUS shows ``status_fresh``, ``key_loaded``
+and not ``sweep_busy``, then writes CTRL with enable set and waits for
+``status_fresh`` and ``enabled``. Every write to CTRL or LOAD must wait until
+``transfer_busy`` is clear. ``w_req_ready`` can rise only
 after that. To change keys, the master writes CTRL with enable clear, waits for
 ``drained``, and loads again. A load while enabled or not drained is rejected and
 sets ``load_rejected``. A load starts a new session: every line then reads as
-never written.
+never written. A session must use a new key, so every load needs the four KEY
+words written again.
 
 5. Outcomes where requests meet
 ===============================

@@ -222,12 +222,18 @@ queue enters S2 ahead of the skid queue.
 6.2 Outstanding-write table
 ---------------------------
 
-The outstanding-write table holds 64 entries in S5 order. An entry is written
-when a write passes S5 and holds the line address, the write-buffer entry and
+The outstanding-write table holds 64 entries in pipe order. An entry is written
+when a write passes S4 and holds the line address, the write-buffer entry and
 the place of the MAC line in the cache. It is freed when the write's B has
-arrived and its new MAC has been merged into the cache. A read whose line
-matches a valid entry stalls at S4 until that entry is freed, so that its data
-and MAC are read after the write's.
+arrived and its new MAC has been merged into the cache. A read is compared at
+S3 with every valid entry and with the entry that the write leaving S4 writes in
+that cycle. A read whose line matches stalls at S4 until the matched entries
+are freed, so that its data and MAC are read after the write's.
+
+S5 stalls while a resource that its request needs is full: a pad-queue entry
+(every read that needs data and every write), the AR queue (reads), the
+outstanding-write table (writes, checked at S4) or the response queue (reads
+answered without data).
 
 6.3 Open lines and merge buffer
 -------------------------------
@@ -285,8 +291,8 @@ address (level and index), a counter slot, and its kind:
 
 - A fill entry is written when a request misses at S4 and its walk is queued.
   It names the leaf node (0, g) of the request's group, which also stands for
-  MAC line g, and the slot A[2:0]. It is retired when the walk's initiator,
-  replayed, passes S4.
+  MAC line g, and the slot A[2:0]. The walk queue keeps the entry's index, and
+  the entry is retired when the walk's initiator, replayed, passes S4.
 - An eviction entry is written when the walker chooses a leaf node or a MAC
   line as a victim. It names the evicted line, and is retired when the write
   back has completed (its B) at the end of the walk.
@@ -301,6 +307,12 @@ the next request is compared against it. This is the one-cycle loop:
 back-to-back writes to sibling lines whose leaf node misses must see the first
 one's entry, or two walks would fill the same node and one increment would be
 lost.
+
+A replayed initiator is compared with eviction entries only, never with fill
+entries: its own entry is the one it retires, and any other fill entry of its
+group can only belong to a read of another slot (section 8.2). The replayed
+request stays in the walk queue until it passes S4, so a flush sends it again.
+The next walk starts only after the replay has passed S4.
 
 The walk queue holds 4 walks. A miss with a full walk queue stalls at S4.
 Fill entries are at most 4 and the active walk writes at most T + 1 eviction
@@ -328,13 +340,17 @@ The walker runs one walk at a time, in queue order. A walk of group g:
    on, up to level T-1, and stops at the first that is present. If none is, the
    parent counter comes from the root store.
 3. Fills down the path from below that ancestor to the leaf. For each node it
-   takes the parent counter pc. With pc = 0 the node is zeros. Otherwise it
+   takes the parent counter pc, which it keeps in a register, so the parent's
+   way is pinned only until its child has been checked. With pc = 0 the node is zeros. Otherwise it
    reads the node from memory, computes its MAC with pc, and compares it with
    the stored MAC. A node that fails is never installed. A node that passes is
    installed in a victim way (section 8.4 first, if the victim is dirty).
 4. If the MAC line misses, fills it (zeros when the leaf's eight counters are
    zero, else read from memory without a check, because each data MAC checks
-   itself) into a victim way.
+   itself) into a victim way. The leaf's counters are taken from the open
+   counter register when it holds the leaf, because the cached copy may be
+   older. The walk's leaf node and MAC line stay pinned until the replay has
+   passed S4.
 5. Replays the initiator, which passes S4 as a hit and retires the fill entry.
 
 If a node fails its check, the walk ends with the fail: a read initiator is
@@ -353,13 +369,18 @@ counter:
 - If the parent (k+1, n >> 3) is in the cache, its slot n[2:0] is incremented
   there (the parent becomes dirty). For k = T-1 the root counter is incremented.
 - Otherwise the walker updates the path directly in memory, top-down, without
-  allocating a way: it increments the counter in the nearest cached ancestor
-  (or the root), then for each missing node from there down to the parent it
-  reads the node, checks it with the old counter, increments the slot on the
-  path, computes its MAC with the new counter above it and writes it back. So
-  an eviction never causes another eviction. If a node on this path fails its
-  check, the update stops there, the victim is dropped, and ``tree_error`` is
-  set; the lines below then fail when read.
+  allocating a way. A first pass reads every missing node from the nearest
+  cached ancestor (or the root) down to the parent and checks it, keeping only
+  the counter for the next node down. If a node fails, nothing is changed, the
+  victim stays in the cache and the walk fails (section 8.3) with
+  ``tree_error``. Otherwise a second pass increments the counter in the
+  ancestor (or the root), and for each missing node from there down to the
+  parent reads it again, checks it with the old counter, increments the slot
+  on the path, computes its MAC with the new counter above it and writes it
+  back. A failure in the second pass means that memory changed between the
+  passes: the update stops there, the victim is dropped and ``tree_error`` is
+  set, so the lines below fail when read. So an eviction never causes another
+  eviction.
 - The victim's MAC is computed with the new counter and the victim is written.
 
 The walker waits for the B of each write back before it goes on, so a later
@@ -385,7 +406,10 @@ walker.
 
 The hash lanes take one line per slot of 8 / MAC_LANES cycles. Read data has
 first claim on a slot, then a staged write, then a node of the walker. With
-four lanes ``m_axi_rready`` is high in one cycle of every two. A write is staged
+four lanes ``m_axi_rready`` is high in one cycle of every two. A staged write
+or a walker line that has waited 4 slots takes the next slot, and
+``m_axi_rready`` is held low for it, so a read stream cannot starve writes or
+walks. A write is staged
 when its pad is ready: the line is read once from the write buffer for both the
 hash and AXI W, and the write-buffer entry is freed at the W handshake. Writes
 are hashed and issued in S5 order.
@@ -432,8 +456,8 @@ same-line order itself:
 - A data read waits at S4 while a write of its line is outstanding
   (section 6.2).
 - A data write waits at the head of the write channel while a read of its line
-  is outstanding. Outstanding reads are counted from S5 to R in 64 buckets
-  hashed from the line address; a false match only delays the write. Writes
+  is outstanding. Reads that issue an AR are counted from S5 to R in 64
+  buckets hashed from the line address (line bits 5:0 XOR 11:6); a false match only delays the write. Writes
   behind it wait too, so writes keep their order.
 - The walker reads and writes metadata lines one at a time and waits for each
   write back's B, so its own transfers are ordered.
@@ -478,9 +502,10 @@ running or not. The memory controller's AXI port must be reset by the same
 enable, the key-loaded state, the sticky bits and every queue, and after it
 the sweep clears the tags and the roots. Requests are accepted again only after
 a fresh key load and an enable through the ring, and the SoC must load new keys
-after every core reset. During a core reset and the sweep ``w_req_ready``,
-``m_axi_bready`` and ``m_axi_rready`` are low and the engine's valid outputs are
-low.
+after every core reset. During a core reset ``w_req_ready``, ``m_axi_bready``,
+``m_axi_rready`` and the engine's valid outputs are low, and ``w_req_ready``
+stays low during the sweep. A core reset drops a ring transfer in progress:
+the core acknowledges it without acting on it.
 
 ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. A ring reset
 alone leaves the core running with the keys and configuration it holds. The
@@ -498,7 +523,10 @@ Both resets may be asserted together, in any order.
 Keys and configuration cross from the ring domain as held data, by a
 four-phase request and acknowledge handshake. The core takes a load only while
 the engine is disabled and drained, and sets the sticky ``load_rejected``
-otherwise. A load starts a new session: it runs the sweep. Enable and the
+otherwise. A load starts a new session: it runs the sweep. Because the sweep
+restarts every counter at zero, a session must never reuse a key: the ring
+node refuses a load unless all four KEY words have been written since the last
+load, and KEY and HPOW are write-only. Enable and the
 clearing of sticky bits cross the same way at any time; enable takes effect
 only once a key is loaded. Status crosses back by a second handshake that runs
 continuously.

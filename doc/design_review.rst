@@ -1,0 +1,257 @@
+==============================
+PAMPAS-MIE design review
+==============================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below gives the failing case they
+worked through, its severity, the fix now in the specification, and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Write-buffer entries held until B cap sustained writes at
+       64 / (60 + B latency) lines per cycle, 0.84 at a B latency of 16.
+     - high
+     - The entry is freed at the W handshake; the line address stays in the
+       outstanding-write table until B.
+     - bench ``workload`` with B latency 40
+   * - DR-2
+     - AR left with the cipher request, so data answered in 30 cycles waited
+       about 20 cycles for its pad.
+     - high
+     - AR leaves L_min cycles before the pad's exit (ring register LMIN).
+     - bench ``lmin`` at L_min 0 and 30
+   * - DR-3
+     - With 4 lanes the 7-cycle read path took 8 cycles, up to 15 with
+       back-to-back R beats.
+     - high
+     - Compare and read-buffer read share a stage; with 4 lanes
+       ``m_axi_rready`` takes one beat every two cycles.
+     - ``read_verify_cycles`` in every bench run, back-to-back beats in
+       ``lmin``
+   * - DR-4
+     - AXI does not order same-line transfers across IDs or channels; an
+       evicted line could be refilled ahead of its write back.
+     - high
+     - Reads wait at S4 for outstanding writes of their line, writes wait for
+       outstanding reads (buckets), one AWID, and the walker waits for each B.
+     - bench ``order`` with a reordering memory
+   * - DR-5
+     - A toggle-based key commit flipped on a ring reset and was missed after
+       a core reset; a key change between pad and hash mixed two keys.
+     - high
+     - Four-phase handshake with held data; loads only while disabled and
+       drained; the core ignores the ring while it is in reset.
+     - bench ``ring``, ``reset_ring``, ``reset_core``
+   * - DR-6
+     - The 256-cycle root sweep outlasted a minimum reset; a warm reset with
+       the same keys let old data verify again.
+     - high
+     - Both sweeps end before ``w_req_ready`` can rise; a core reset clears
+       the key-loaded state and the integration notes require new keys.
+     - bench ``reset_core``
+   * - DR-7
+     - Write MACs arrive about 55 cycles after their MAC line left the open
+       lines, causing unmasked read-modify-writes and possible eviction.
+     - high
+     - Merge buffer keyed by MAC line; pinned ways are never victims.
+     - bench ``order`` (three streams on one set)
+   * - DR-8
+     - A stalled sibling write reused a stale miss and started a second walk,
+       losing an increment.
+     - high
+     - S2 to S4 are flushed and refilled from the skid queue after a walk;
+       every walk first looks its lines up again.
+     - pipeline model; bench ``order`` (sibling writes on a missing leaf)
+   * - DR-9
+     - Sixteen cold walks filled the ordering table and none could progress.
+     - high
+     - One walk at a time, a walk queue of 4, and eviction entries only for
+       the active walk, so the table never fills.
+     - messages model deadlock check; bench ``order`` (cold strided, T = 7)
+   * - DR-10
+     - The same-cycle stall crossed the die (about 780 ps); a 64-entry compare
+       in S2 took about 830 ps.
+     - high
+     - Skid queue beside the tags; the outstanding-write compare is
+       registered at S3 and only ORed at S4.
+     - placed timing at SS (first placement run record)
+   * - DR-11
+     - Clock insertion to the farthest registers (540 um) came to 360 to
+       415 ps against 380 ps.
+     - medium
+     - Trunk of few large buffers on wide M6 and M7.
+     - first clock-tree run record
+   * - DR-12
+     - No stated supply feed, so the 2% IR target could not be judged.
+     - medium
+     - Feed points on the M9 straps at a 50 um pitch per rail, stated in the
+       integration notes.
+     - first IR analysis
+
+2. Second review of the plan
+============================
+
+A second reading of the plan found the following cases. Each held for the
+plan; the specification carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A request under a dirty leaf being evicted matched nothing (the entry
+       named the parent), refetched the old copy and failed falsely or lost
+       increments.
+     - high
+     - Eviction entries name the evicted line itself and stall its group, in
+       both revisions, until the write back's B.
+     - bench ``order`` (request to a node whose eviction is pending)
+   * - SR-2
+     - A later write to a line could overtake an older write held in a side
+       queue behind a read.
+     - high
+     - No side queue: reads wait at S4 in arrival order, and data writes wait
+       at the head of the write channel, in S5 order.
+     - bench ``order`` (two writes while a read is outstanding)
+   * - SR-3
+     - An eviction whose parent missed needed further fills and evictions,
+       so 2T entries did not bound a walk and it could hang.
+     - high
+     - The path is updated top-down directly in memory, without allocating a
+       way, so an eviction never causes another.
+     - messages model; bench ``random`` at T = 7
+   * - SR-4
+     - A write through a node that failed its check gave the tampered node a
+       valid MAC on eviction.
+     - high
+     - A failing node is never installed; its read initiator fails, its
+       write initiator is dropped with ``write_dropped`` and ``tree_error``.
+     - bench ``tamper`` (tamper, then a sibling write)
+   * - SR-5
+     - Address bits on DES parity bits gave 32 lines the same pad, so two
+       swapped lines with equal counters verified.
+     - high
+     - The tweak uses only DES-effective key bits.
+     - reference model self-test (each address bit), bench ``tamper`` (swap)
+   * - SR-6
+     - After a core reset the controller paired old AW and R beats with new
+       transfers.
+     - high
+     - The controller's AXI port is reset with ``rst_n`` and discards its
+       transactions within the 16-cycle minimum reset.
+     - bench ``reset_core`` (memory model reset with ``rst_n``)
+
+3. Review of the specification
+===============================
+
+The specification changes parts of the plan (one walk at a time with a walk
+queue, ordering entries only for leaf nodes and MAC lines, a skid queue that
+keeps requests until S4, direct updates for evictions, the outstanding-write
+stall at S4, read buckets, four MAC lanes). It was reviewed in the same way
+before the RTL of the changed units was written. Cases were worked by hand;
+nothing was simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - A read one or two cycles after a write of its line was compared with
+       the outstanding-write table before the write's entry existed, took the
+       new counter with the old MAC, and failed on legal traffic.
+     - high
+     - The entry is written when the write passes S4, and S3 also compares
+       with the entry written in that cycle.
+     - bench ``order`` (read right after a write of its line)
+   * - SP-2
+     - In the ECO revision a read of another slot queued its own walk, and
+       the replayed write initiator then matched that read's fill entry and
+       stalled for ever.
+     - high
+     - Replays are compared with eviction entries only; entries retire by an
+       index kept in the walk queue; the next walk starts after the replay.
+     - pipeline model; ECO bench run
+   * - SP-3
+     - A load that kept the key restarted counters at zero under the same
+       key, so a pad was used twice and old data verified again.
+     - high
+     - The ring node refuses a load unless all four KEY words were written
+       since the last load.
+     - bench ``ring`` (load without new key words)
+   * - SP-4
+     - A walk pinned a parent, its leaf and the open lines in one set and
+       then waited for ever for a way for its MAC line.
+     - high
+     - The parent counter is held in a register, so the parent is pinned only
+       until its child is checked.
+     - messages model; bench ``random`` at T = 7
+   * - SP-5
+     - A read stream took every hash slot and starved writes and walks.
+     - medium
+     - A write or walker line that has waited 4 slots takes the next one, and
+       ``m_axi_rready`` is held low for it.
+     - bench ``order`` (read stream with writes)
+   * - SP-6
+     - The walker applied the MAC-line zero rule to a stale cached leaf while
+       the open counter register held newer counters, and installed a zero
+       MAC line.
+     - medium
+     - The walker takes the leaf from the open counter register when it
+       holds it.
+     - bench ``random``
+   * - SP-7
+     - A direct update incremented the ancestor before checking the path, so
+       one transient failure lost a whole subtree.
+     - medium
+     - A first pass checks the whole path; nothing changes unless every node
+       passes.
+     - bench ``tamper``
+   * - SP-8
+     - Full pad queue, outstanding-write table or response queue had no stall
+       rule; a read without an AR was counted in a bucket for ever.
+     - medium
+     - S5 and S4 stall on full resources; only reads that issue an AR are
+       counted.
+     - bench ``workload`` and ``random``
+   * - SP-9
+     - A stale status copy let the ring master enable the engine while the
+       load transfer was still busy; the write was ignored silently.
+     - medium
+     - ``status_fresh`` and the sticky ``ring_refused``; the sequence waits
+       for ``transfer_busy`` to clear.
+     - bench ``ring``
+   * - SP-10
+     - KEY and HPOW could be read over the ring, so any ring master could
+       forge MACs.
+     - medium
+     - Both are write-only.
+     - bench ``ring``
+   * - SP-11
+     - Interface gaps: ``m_axi_bready`` during the sweep, the response count
+       across a core reset, and a ring transfer pending at a core reset.
+     - low
+     - Tables corrected; a core reset acknowledges a pending transfer without
+       acting on it.
+     - bench ``reset_core``
