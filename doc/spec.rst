@@ -117,7 +117,7 @@ The 128-bit ring pad key gives K1 = key[127:64] and K2 = key[63:0], each in
 DES bit order (Verilog bit 63 is DES key bit 1). The tweak places the 34-bit
 address X on the 34 lowest key bits of K1 that DES uses, skipping the parity
 bits (Verilog bits 0, 8, 16 and so on): X[0] goes to K1 bit 1, X[6] to bit 7,
-X[7] to bit 9, and X[33] to bit 39. K1' is K1 XOR the tweak. Every address bit
+X[7] to bit 9, and X[33] to bit 38. K1' is K1 XOR the tweak. Every address bit
 therefore changes the effective key. K2 is not tweaked.
 
 The 64-bit plaintext is ``{kind[7:0], counter[55:0]}``. The kind is 8'h00 for a
