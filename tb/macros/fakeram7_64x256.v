@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeram7_64x256.v
+// Simulation model of the 64x256 SRAM macro
+// ============================================================================
+
+module fakeram7_64x256 (
+    input  wire [5:0]    addr_in,
+    input  wire          ce_in,
+    input  wire          clk,
+    output reg  [255:0]  rd_out,
+    input  wire [255:0]  wd_in,
+    input  wire          we_in
+);
+
+    reg [255:0] mem [0:63];
+
+    // Write and read port
+    always @(posedge clk) begin
+        if (ce_in === 1'b1 && we_in === 1'b1)
+            mem[addr_in] <= wd_in;
+        else if (ce_in !== 1'b0 && we_in !== 1'b0)
+            mem[addr_in] <= {256{1'bx}};
+
+        // Output is X after every edge that is not a clean read
+        if (ce_in === 1'b1 && we_in === 1'b0)
+            rd_out <= mem[addr_in];
+        else
+            rd_out <= {256{1'bx}};
+    end
+
+endmodule
