@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of pampas_mie through placement
+# ============================================================================
+
+DESIGN     := pampas_mie
+BUILD      ?= build/$(DESIGN)
+RTL_FILES  ?= $(sort $(wildcard rtl/*.v))
+STAMPS     := $(BUILD)/stamps
+SETTINGS   := flow/settings.tcl
+FUNC_SDC   := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC  := constraints/$(DESIGN)_shift.sdc
+
+export FLOW_BUILD := $(BUILD)
+
+include tools/tools.mk
+
+.PHONY: flow synth floorplan pdn scan place image check check-bad clean
+
+flow: place image check
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage runs when the sum of its inputs' contents differs from its stamp, or
+# its checkpoint is missing. An unchanged rerun of a stage leaves its
+# successors alone when its checkpoint comes out the same.
+#   stage NAME, INPUTS, CHECKPOINT, COMMAND
+define stage
+	@mkdir -p $(STAMPS) $(LOG_DIR)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$sum" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    echo "$(1): running, log in $(LOG_DIR)"; rm -f $(STAMPS)/$(1); start=$$(date +%s); \
+	    if $(4); then \
+	        echo "$$sum" > $(STAMPS)/$(1); echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        tail -n 20 $(LOG_DIR)/$(1).log; echo "$(1): failed"; exit 1; \
+	    fi; \
+	fi
+endef
+
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+synth:
+	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),$(SYNTH_NETLIST),\
+	    $(call synth_run,$(BUILD)/synth,$(RTL_FILES)))
+
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/floorplan.odb,$(call layout_run,floorplan))
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl tools/tools.mk $(SETTINGS),\
+	    $(BUILD)/pdn.odb,$(call layout_run,pdn))
+
+scan: pdn
+	$(call stage,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl tools/tools.mk $(SETTINGS),\
+	    $(BUILD)/scan.odb,$(call layout_run,scan_swap))
+
+place: scan
+	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/place.odb,$(call layout_run,place))
+
+# ----------------------------------------------------------------------------
+# Picture and checks
+# ----------------------------------------------------------------------------
+
+image: place
+	$(call stage,image,$(BUILD)/place.def scripts/layout_image.tcl tools/tools.mk,\
+	    $(BUILD)/$(DESIGN)_placed.png,$(call image_run,$(BUILD)/place.def,$(BUILD)/$(DESIGN)_placed.png))
+
+check: place
+	python3 scripts/check_floorplan.py $(BUILD)/place.def
+
+# The same check on a placement with a scan chain cut and a macro turned away
+# from the logic, which it must refuse
+check-bad: place
+	python3 tests/cases/make_bad_floorplan.py $(BUILD)/place.def $(BUILD)/place_bad.def
+	@if python3 scripts/check_floorplan.py $(BUILD)/place_bad.def; then \
+	    echo "check-bad: the damaged placement passed"; exit 1; \
+	else \
+	    echo "check-bad: the damaged placement was refused, as it must be"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,135 @@
+# ============================================================================
+# settings.tcl
+# Layout settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and folders
+# ----------------------------------------------------------------------------
+
+set design_name        pampas_mie
+set platform_dir       $::env(FLOW_HOME)/platforms/asap7
+set build_dir          [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/pampas_mie"}]
+set func_sdc           constraints/pampas_mie_func.sdc
+set shift_sdc          constraints/pampas_mie_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+set vt_tags            {L R SL}
+set lib_dir            $platform_dir/lib/NLDM
+set macro_masters      {fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64}
+
+set lib_files {}
+foreach tag $vt_tags {
+    set vt ${tag}VT
+    lappend lib_files $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                      $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                      $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_lib_files    [lmap master $macro_masters { set path $lib_dir/$master.lib }]
+
+set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs          [lmap tag $vt_tags { set path $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_lefs         [lmap master $macro_masters { set path $platform_dir/lef/$master.lef }]
+set rc_script          $platform_dir/setRC.tcl
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and the
+# platform bars the xp and x1p sizes to ease pin access. Synthesis also leaves
+# out the scan flops, which come from the scan swap and are sized in repair.
+set dont_use_cells     {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHLx* *DLLx* *SDFL* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set synth_dont_use     [concat $dont_use_cells *SDFH*]
+
+# SLVT is held below this share of the cells
+set slvt_max_share     0.25
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name          asap7sc7p5t
+set aspect_ratio       1.25
+set target_util        0.56
+set repair_growth      0.07
+set tap_area_margin    0.010
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set macro_halo         1.5
+set macro_channel      18.0
+set macro_gap          4.0
+set edge_band          15.0
+set edge_row_min       14.0
+set hold_buffer_area   0.25
+set hold_buffers_pin   5
+set io_layer_hor       M4
+set io_layer_ver       M5
+set min_route_layer    M2
+set max_route_layer    M7
+
+# Macro groups: master, instance pattern, side of the core, and whether the
+# group opens columns of its own or fills those of the groups before it
+set macro_groups {
+    write_buffer  fakeram7_64x256    *write*      west    own
+    read_buffer   fakeram7_64x256    *read*       west    own
+    pad_queue     fakeregfile_128x64 *            center  own
+    cache_data    fakeram_256x128    *            east    own
+    tag_store     fakeram7_128x64    *            east    fill
+    root_store    fakeram_256x64     *            east    fill
+}
+
+# Placement guides: instance pattern and box in shares of the core
+set placement_guides {
+    ring_node    u_ring_node.*    {0.30 0.90 0.48 1.00}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_width           0.12
+set m5_pitch           10.8
+set m6_width           0.288
+set m6_pitch           10.8
+set m7_width           0.544
+set m7_pitch           21.6
+set m8_width           1.6
+set m8_pitch           21.6
+set m9_width           1.6
+set m9_pitch           21.6
+set macro_m5_pitch     4.32
+set macro_grid_halo    0.5
+set m6_m7_cut_pitch    0.078
+set m7_m8_cut_pitch    0.114
+set m8_m9_cut_pitch    0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count   16
+set ring_chain         15
+set ring_clock_port    ring_clk
+set core_clock_port    clk
+set scan_default       SDFHx1_ASAP7_75t_R
+set scan_swap_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.62
+set spare_logic        {NAND2x1_ASAP7_75t_R 12 NOR2x1_ASAP7_75t_R 12 INVx1_ASAP7_75t_R 12 AOI22x1_ASAP7_75t_R 8}
+set spare_flops        {DFFHQNx1_ASAP7_75t_R 8}
+set spare_sites        {order_table *u_order_table* ring_node *u_ring_node*}
+set setup_margin       0
+set clock_wire_layer   M5
+
