@@ -1,0 +1,376 @@
+..
+   ============================================================================
+   models.rst
+   PAMPAS-MIE ordering models and transaction model
+   ============================================================================
+
+==========================================
+PAMPAS-MIE ordering and transaction models
+==========================================
+
+1. Models
+=========
+
+The ordering of requests, walks and evictions is checked by two Murphi models,
+which are compiled with Rumur and run exhaustively. The message model
+(``model/mie_messages.m``) treats each transfer as one atomic message. It
+covers the ordering table, the walker, evictions, direct updates, the AXI
+same-line rules and a memory that reorders. The pipeline model
+(``model/mie_pipeline.m``) runs stages S2 to S5 cycle by cycle. It covers the
+skid queue, flushes, replays, the one-cycle loop of the ordering table and the
+open counter register. A transaction-level model in Python
+(``model/mie_tlm.py``) gives the expected responses and memory image for the
+testbench. It uses the crypto functions of the reference model.
+
+The following table gives the result of each model, from one run of
+``make -C model`` at four threads.
+
+================  =============  ==========  ========================
+model             states         run time    result
+================  =============  ==========  ========================
+message model     3,120,382      71 s        no error, 11 covers hit
+pipeline model    1,399,730      98 s        no error, 6 covers hit
+TLM self-test     41 checks      2 s         41 passed, 0 failed
+================  =============  ==========  ========================
+
+The search itself takes 14 s (message model) and 21 s (pipeline model), and
+the rest of the time goes on the liveness proof. Each model must finish within
+300 s, and ``make`` fails when either of them reports an error, leaves a cover
+unhit or runs over that limit.
+
+Both models include the fixes for the counterexamples in section 5. Each fix
+can be switched off by a constant at the top of its model, and
+``make -C model counterexamples`` checks that the rule as written still fails
+with the expected message.
+
+2. Message model
+================
+
+2.1 Scope
+---------
+
+The tree has depth 2, so leaf nodes (0, g) lie under one node of level 1 (the
+parent) and root counter 0. The following table gives the size of the model.
+
+=====================================  =====================================
+item                                   size in the model
+=====================================  =====================================
+groups                                 2, with 2 data lines each
+cache                                  1 set of 2 ways, shared by both leaf
+                                       nodes, both MAC lines and the parent
+skid queue, walk queue                 2 and 2 entries
+requests per run                       4, of which at most 3 writes
+AXI write channel                      4 transfers, applied in issue order
+tampering                              at most one line per run (leaf 0, the
+                                       parent or data line 0)
+``base_rule``                          changed freely between two requests
+=====================================  =====================================
+
+The set is shared by every line on purpose. The index function of the
+specification (section 7) puts a leaf beside its own parent, for example leaf
+(0, 18) and node (1, 2) in set 0x12 at depth 2, and that case yields
+counterexample CX-1.
+
+A read takes its counter and stored MAC at S5 and is answered when the memory
+serves it. The memory serves outstanding reads and applies queued writes in
+any order. Node lines carry their counters and the counter under which their
+MAC was computed. A data MAC is modelled as the pair (data value, counter).
+
+2.2 Checks
+----------
+
+The following table lists the checks. A message that arrives in a state that
+expects none (a B for the walker while it waits for none, a B with no data
+write outstanding, or a B out of order) is an error.
+
+===============================================  =============================
+check                                            kind
+===============================================  =============================
+one copy of a line in the cache                  invariant
+a line is never filled while it is present       assertion at install
+merge only into a MAC line in the cache          assertion
+a read returns the last write accepted before    assertion at the response
+it, and fails only after tampering
+a node check fails only after tampering          assertion
+every write increments its counter exactly once  invariant, outside evictions
+every node in memory verifies against its        invariant, outside evictions
+parent counter, and one under a zero counter
+is zero
+after draining, memory and the MAC hold the      invariant
+last write
+no data read served while a write of its line    assertion at the memory
+is on the AXI write channel
+a write waits at the head of the write channel   guard, cover
+while a read of its line is outstanding
+every request is answered or dropped             liveness
+===============================================  =============================
+
+The liveness property requires that a drained state can be reached from every
+state, so it finds deadlocks and livelocks in which nothing can drain.
+
+2.3 Covers
+----------
+
+Every run must hit these covers: read of a never-written line, read passing a
+fill entry of its group (ECO rule), read waiting at S4 for a write, write
+waiting for a read at the head of the write channel, request stalled by an
+eviction entry, walker waiting with every way pinned, dirty MAC line written
+back, direct update, direct update that rewrites the node held for a fill, walk
+ending on a failed node, and direct update stopping at a failed node.
+
+2.4 Left out
+------------
+
+The message model leaves out the open registers, the merge buffer timing, the
+pad queue, the response queue, range checks, early read data and RRESP errors.
+The cipher and hash are replaced by exact comparisons. Tampering replaces a
+line with one whose check fails, so replay attacks are not modelled there (the
+TLM self-test covers them). After tampering, the data checks are off and only
+the structural checks and liveness remain.
+
+3. Pipeline model
+=================
+
+3.1 Scope
+---------
+
+One rule firing is one ``clk`` cycle. In every cycle the model freely chooses
+an arrival on the west edge, whether the walker takes a step (or, after making
+a way free, finds that the leaf fails its check), and whether one outstanding
+write receives its B and merge. This covers every latency of the memory and
+the walker. The following table gives the size of the model.
+
+=====================================  =====================================
+item                                   size in the model
+=====================================  =====================================
+groups                                 3 (2 data lines in group 0, 1 in
+                                       groups 1 and 2)
+cache                                  1 set of 4 ways, round-robin victims
+skid queue, walk queue                 3 and 2 entries
+requests per run                       4, of which at most 3 writes
+``base_rule``                          chosen at the start of a run
+=====================================  =====================================
+
+Four ways is the least size that can drain. With three ways the model
+deadlocks (run by hand, 1,116,270 states): the open counter and open MAC
+registers pin two ways of other groups, and a walk needs two ways for its leaf
+and MAC line. No permanent pin may be added to the set without a fifth way.
+
+The stages follow the specification (section 6.1). S2 reads the tags, S3
+compares them and compares a read with the outstanding-write table, and S4
+checks the ordering table and decides. S5 loads the open counter register when
+the group changes and increments it for a write. A walker tag write and a
+replay flush S2 to S4 in the same cycle, and the replayed initiator enters S2
+ahead of the skid queue.
+
+3.2 Checks
+----------
+
+The following table lists the checks.
+
+================================================  ============================
+check                                             kind
+================================================  ============================
+no lost increment (DR-8): the counter held by     invariant
+the design equals the writes that passed S5
+a write never queues a walk while a fill entry    assertion at S4
+of its group is pending (the one-cycle loop)
+no double fill: a line is never installed while   assertion at install
+present, and a leaf never while the open counter
+register holds it
+no stale lookup: a request passes S4 only if      assertion at S4
+its leaf and MAC line are in the cache now
+a read passes S4 only if no older write of its    assertion at S4
+line is in S5 or the outstanding-write table
+S5 finds its lines, and the open counter          assertion at S5
+register is written back to its own way
+the walker fills a MAC line with zeros only if    assertion at install
+the current counters of its group are zero
+no deadlock with the walk queue full (DR-9)       liveness, with the cover
+                                                  "walk queue full with a miss
+                                                  at S4"
+================================================  ============================
+
+Every run must also hit these covers: replay flushing a request stalled at S4,
+read passing a fill entry of its group, read queueing a second walk of its
+group, walker waiting with every way pinned, and walk failing after an
+eviction.
+
+3.3 Left out
+------------
+
+The pipeline model leaves out data values, the merge buffer (a merge is taken
+with the B), the AXI channels, node levels above the leaf, and the stages
+before the skid queue. Credits and ``w_req_ready`` are replaced by a skid queue
+that refuses arrivals when full. A walk installs at most the leaf and the MAC
+line, so a failing walk frees one way without filling it.
+
+4. Transaction-level model
+==========================
+
+The TLM runs one request at a time to completion, with the cache of the
+specification (128 sets of 4 ways, round-robin victims, the walk of section
+8.3 and the eviction of section 8.4, with the fix for CX-1). Its memory image
+is a dictionary from 34-bit line address to the 512-bit line, laid out as in
+section 2.3 of the specification. The following table gives its interface.
+
+=========================================  ====================================
+call                                       result
+=========================================  ====================================
+``MieTlm(key128, hpow, region_base,``      engine with an empty cache and zero
+``meta_base, depth, memory)``              roots
+``write(address, ciphertext)``             False when dropped (range or a
+                                           failed node)
+``read(address, tag, rresp_error)``        ``(tag, data, fail)``
+``memory``                                 the memory image
+``status``                                 sticky bits by name
+``data_reads``, ``meta_reads``             line addresses read from memory
+``load(...)``, ``reset()``                 new session, and core reset
+``evict_all()``                            writes back every dirty line, for
+                                           checks of the image only
+``tree_verifies(line)``                    checks a line's path from its root
+                                           in memory, raises on a failure
+=========================================  ====================================
+
+Metadata lines in the image depend on the order of evictions, which the RTL
+may choose differently, so only data lines and read responses are exact
+references. ``evict_all`` has no counterpart in the design.
+
+``python3 model/mie_tlm.py`` runs the self-test (41 checks): never-written
+reads without a memory read, write then read, later write wins, range errors,
+RRESP errors, evictions over seven groups of one set, a leaf in the set of its
+parent, tampered data line, MAC slot, leaf and level-1 node (fail flags,
+``tree_error``, ``write_dropped``), replay of old data and metadata, a new
+session, and random traffic at depths 1, 2 and 3.
+
+5. Counterexamples
+==================
+
+Each counterexample below becomes a bench case. Cases CX-1 to CX-3 show
+defects in the rules as written, and each needs a change to the
+specification.
+
+5.1 CX-1, stale parent installed after a direct update
+------------------------------------------------------
+
+A walk reads a node from memory, checks it, and then chooses a victim
+(section 8.3, step 3). If the victim is a dirty child of that same node, and
+the node is missing from the cache, the direct update (section 8.4) increments
+the counter above the node and rewrites the node in memory with the child's
+slot incremented. The walk then installs the copy it read before, which lacks
+that increment. The leaf in memory carries a MAC under the new counter, but the
+cached parent holds the old one.
+
+At depth 2 the leaf (0, 18) and its parent (1, 2) share set 0x12. The TLM
+reproduces the case with three writes in a fresh session, each to slot 0 of
+groups 18, 146 and 17 (lines 144, 1168 and 136). The write to group 146 evicts the clean
+parent, and the walk of group 17 fills the parent and evicts the dirty leaf
+(0, 18). A read of line 144 then returns zeros with the fail flag clear, as if
+never written, because the stale parent gives the leaf a zero counter. If the
+parent is written back later, the lost increment also reaches memory.
+
+The bench case writes these three lines with distinct data, reads all three,
+and expects the data with the fail flag clear and ``tree_error`` clear. The
+exact victims depend on the round-robin pointers, so the case should also run
+with a fourth and fifth group of set 0x12 (274, 402) between the writes.
+
+Fix in the models: when a direct update rewrites the node that the walker holds
+for a fill, the held copy takes the rewritten counters. Choosing the victim
+and completing its eviction before the node is read would serve too.
+
+5.2 CX-2, read right behind a write of the same line
+----------------------------------------------------
+
+A read compares its line with the outstanding-write table in S3, but a write
+enters the table only when it passes S5. A write in S4 and a read of the same
+line in S3 in the same cycle therefore miss each other. The read passes S4 one
+cycle later while the write is in S5.
+
+The model found this with a replayed write followed by a read of its line. The
+simplest bench case is a write of line A followed in the next cycle by a read
+of A, with A's leaf and MAC line in the cache (read any line of A's group
+first). The read takes the new counter from the open counter register but the
+old MAC, because the new MAC is not merged yet, so it returns the fail flag.
+Its AR is also issued while the write of A is outstanding, which the memory
+model of the testbench should flag. Expected: the read returns the written data
+with the fail flag clear, and no AR of A is issued before the B of the write.
+
+Fix in the model: S4 compares a read with the outstanding-write table and with
+the write in S5 in every cycle of its stall.
+
+5.3 CX-3, MAC line filled as zeros from a stale leaf
+----------------------------------------------------
+
+The walker fills a MAC line with zeros when the leaf holds eight zero counters
+(section 8.3, step 4). While the open counter register holds the leaf, the
+cached copy can still be all zeros after writes. A walk of another group that
+evicts the MAC line and then fails never replays its initiator, so the open
+register keeps the leaf. A later request of the first group walks, finds the
+leaf present, and takes the zero test from the stale copy.
+
+The model (with five requests) found: reads of groups 2 and 0 fill the set, a
+write of group 2 increments the open register, a read of group 1 evicts MAC
+line 2 and fails on its leaf, and a read of group 2 then fills MAC line 2 with
+zeros. In the design the failing walk must install an ancestor in the set of
+group g before its leaf fails. At depth 2 with g = 18: read line 144 (fills
+leaf 18 and MAC line 18 as zeros), write line 144, wait for the B and the merge,
+then read a line of group 17 after tampering leaf (0, 17) in memory. Leaf
+(0, 17) must have been written and evicted before, and node (1, 2) must be
+missing, so that the walk installs (1, 2) in set 0x12 and the victim is MAC
+line 18. The read of group 17 fails as expected. A read of line 144 must then
+return the data with the fail flag clear.
+
+Fix in the model: the walker takes the leaf counters from the open counter
+register when that register holds the leaf.
+
+5.4 Loop check
+--------------
+
+Delaying a new fill entry by one cycle breaks the one-cycle loop of section
+8.1. The pipeline model then reports a second walk queued by the next sibling
+write, so the check of DR-8 is shown to work. This is no defect of the
+specification. The bench case is two writes of sibling lines in consecutive
+cycles with their leaf missing. Both must be read back with their data, and
+the walker must read the leaf once.
+
+6. Decisions
+============
+
+The models rest on these decisions, which the specification does not state.
+
+1. A walk ends when its replayed initiator passes S4. Until then the walker
+   starts no other walk, the leaf and MAC line of the walk stay pinned, and its
+   fill entry stays valid.
+2. A walk pins only its own group's leaf and MAC line. An ancestor can be a
+   victim once its child has taken the counter from it.
+3. A replayed initiator ignores fill entries. A replayed read still waits for
+   the outstanding-write table, although the message model never reaches that
+   case.
+4. A read that passes a fill entry under the ECO rule and misses queues its
+   walk with a fill entry of its own.
+5. Eviction entries are written for clean victims too, and every eviction
+   entry is retired when the walk ends.
+6. A direct update through a node under a zero counter takes the node as zeros
+   without a read.
+7. The cycle in which the walker writes a tag flushes S2 to S4, and S4 takes no
+   action in that cycle. The victim is chosen and its tag cleared in one
+   cycle, with the pins of that cycle.
+8. A read stalled at S4 by the outstanding-write table is released when no
+   entry of its line is left (re-checked each cycle).
+9. On a change of group, S5 writes back and loads the open counter register in
+   one cycle.
+10. Writes, all with AWID 0, are applied by the memory in issue order. Reads
+    and writes are reordered freely.
+11. The message model takes any way that is not pinned as the victim, which
+    covers round-robin order. The pipeline model uses one round-robin pointer
+    that moves past each installed way.
+
+7. Running
+==========
+
+``make -C model`` builds and runs both models and the TLM self-test.
+``make -C model counterexamples`` runs the four variants of section 5 (about
+70 s), each of which must fail. They stop at the first error, so their state
+counts vary from run to run with the thread timing. Verifier sources, binaries and logs with the
+traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
+(version 2025.02.02).
