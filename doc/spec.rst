@@ -368,6 +368,9 @@ counter:
 
 - If the parent (k+1, n >> 3) is in the cache, its slot n[2:0] is incremented
   there (the parent becomes dirty). For k = T-1 the root counter is incremented.
+  If the parent is the node that the walker is about to install in the victim's
+  way, the slot is incremented in the walker's held copy, which is installed
+  dirty; a direct update would leave the held copy older than memory.
 - Otherwise the walker updates the path directly in memory, top-down, without
   allocating a way. A first pass reads every missing node from the nearest
   cached ancestor (or the root) down to the parent and checks it, keeping only
