@@ -1,0 +1,82 @@
+// ============================================================================
+// mie_skid_queue.v
+// Eight-entry skid queue with flush rewind
+// ============================================================================
+
+module mie_skid_queue (
+    input  wire         clk,
+    input  wire         rst,
+
+    // Push from T2
+    input  wire         push_valid,
+    input  wire         push_write,
+    input  wire [33:0]  push_line,
+    input  wire [33:0]  push_number,
+    input  wire [7:0]   push_tag,
+    input  wire [5:0]   push_wb_index,
+
+    // Read into S2
+    output wire         read_valid,
+    output wire         read_write,
+    output wire [33:0]  read_line,
+    output wire [33:0]  read_number,
+    output wire [7:0]   read_tag,
+    output wire [5:0]   read_wb_index,
+    input  wire         read_take,
+
+    // Oldest entry passed S4, or S2 to S4 flushed
+    input  wire         release_head,
+    input  wire         rewind,
+
+    output wire         empty
+);
+
+  reg  [3:0]  head;
+  reg  [3:0]  read_pointer;
+  reg  [3:0]  tail;
+
+  reg         entry_write [0:7];
+  reg  [33:0] entry_line [0:7];
+  reg  [33:0] entry_number [0:7];
+  reg  [7:0]  entry_tag [0:7];
+  reg  [5:0]  entry_wb_index [0:7];
+
+  // Pointers
+  always @(posedge clk) begin
+    if (rst) begin
+      head <= 4'd0;
+      read_pointer <= 4'd0;
+      tail <= 4'd0;
+    end else begin
+      if (push_valid)
+        tail <= tail + 4'd1;
+      if (release_head)
+        head <= head + 4'd1;
+      if (rewind)
+        read_pointer <= head;
+      else if (read_take)
+        read_pointer <= read_pointer + 4'd1;
+    end
+  end
+
+  // Entries
+  always @(posedge clk) begin
+    if (push_valid) begin
+      entry_write[tail[2:0]] <= push_write;
+      entry_line[tail[2:0]] <= push_line;
+      entry_number[tail[2:0]] <= push_number;
+      entry_tag[tail[2:0]] <= push_tag;
+      entry_wb_index[tail[2:0]] <= push_wb_index;
+    end
+  end
+
+  assign read_valid = read_pointer != tail;
+  assign read_write = entry_write[read_pointer[2:0]];
+  assign read_line = entry_line[read_pointer[2:0]];
+  assign read_number = entry_number[read_pointer[2:0]];
+  assign read_tag = entry_tag[read_pointer[2:0]];
+  assign read_wb_index = entry_wb_index[read_pointer[2:0]];
+
+  assign empty = head == tail;
+
+endmodule

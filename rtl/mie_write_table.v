@@ -1,0 +1,170 @@
+// ============================================================================
+// mie_write_table.v
+// Outstanding-write table, 64 entries in S5 order
+// ============================================================================
+
+module mie_write_table (
+    input  wire         clk,
+    input  wire         rst,
+
+    // Allocation by a write leaving S4
+    input  wire         alloc,
+    input  wire [33:0]  alloc_line,
+    input  wire [5:0]   alloc_wb_index,
+    input  wire [6:0]   alloc_mac_set,
+    input  wire [1:0]   alloc_mac_way,
+    input  wire [2:0]   alloc_slot,
+    output wire         tail_free,
+    output wire [5:0]   tail_index,
+
+    // S3 read-after-write compare
+    input  wire [33:0]  compare_line,
+    output reg  [63:0]  compare_match,
+    output wire [63:0]  valid_vector,
+
+    // Write staging lookup
+    input  wire [5:0]   lookup_index,
+    output wire [33:0]  lookup_line,
+    output wire [5:0]   lookup_wb_index,
+
+    // MAC merge lookup
+    input  wire [5:0]   mac_lookup_index,
+    output wire [6:0]   mac_lookup_set,
+    output wire [1:0]   mac_lookup_way,
+    output wire [2:0]   mac_lookup_slot,
+
+    // Completion events
+    input  wire         bdone_valid,
+    input  wire [5:0]   bdone_index,
+    input  wire         merge_assign,
+    input  wire [5:0]   merge_assign_index,
+    input  wire [1:0]   merge_assign_entry,
+    input  wire         merge_done,
+    input  wire [1:0]   merge_done_entry,
+
+    // Victim pins
+    input  wire [6:0]   pin_set,
+    output reg  [3:0]   pin_ways,
+
+    output wire         empty
+);
+
+  reg  [63:0] entry_valid;
+  reg  [63:0] entry_b_done;
+  reg  [63:0] entry_mac_done;
+  reg  [63:0] entry_in_merge;
+  reg  [1:0]  entry_merge [0:63];
+  reg  [33:0] entry_line [0:63];
+  reg  [5:0]  entry_wb_index [0:63];
+  reg  [6:0]  entry_mac_set [0:63];
+  reg  [1:0]  entry_mac_way [0:63];
+  reg  [2:0]  entry_slot [0:63];
+
+  reg  [5:0]  tail;
+
+  assign tail_free = !entry_valid[tail];
+  assign tail_index = tail;
+  assign valid_vector = entry_valid;
+
+  // ==========================================================================
+  // Compare and pins
+  // ==========================================================================
+
+  integer compare_index;
+
+  always @(*) begin
+    for (compare_index = 0; compare_index < 64; compare_index = compare_index + 1) begin
+      compare_match[compare_index] = entry_valid[compare_index] &
+                                     (entry_line[compare_index] == compare_line);
+    end
+  end
+
+  integer pin_index;
+
+  always @(*) begin
+    pin_ways = 4'd0;
+    for (pin_index = 0; pin_index < 64; pin_index = pin_index + 1) begin
+      if (entry_valid[pin_index] && entry_mac_set[pin_index] == pin_set)
+        pin_ways[entry_mac_way[pin_index]] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Lookups
+  // ==========================================================================
+
+  assign lookup_line = entry_line[lookup_index];
+  assign lookup_wb_index = entry_wb_index[lookup_index];
+  assign mac_lookup_set = entry_mac_set[mac_lookup_index];
+  assign mac_lookup_way = entry_mac_way[mac_lookup_index];
+  assign mac_lookup_slot = entry_slot[mac_lookup_index];
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+
+  reg  [63:0] valid_next;
+  reg  [63:0] b_done_next;
+  reg  [63:0] mac_done_next;
+  reg  [63:0] in_merge_next;
+  integer     state_index;
+
+  always @(*) begin
+    valid_next = entry_valid;
+    b_done_next = entry_b_done;
+    mac_done_next = entry_mac_done;
+    in_merge_next = entry_in_merge;
+    for (state_index = 0; state_index < 64; state_index = state_index + 1) begin
+      if (merge_done && entry_in_merge[state_index] && entry_merge[state_index] == merge_done_entry) begin
+        mac_done_next[state_index] = 1'b1;
+        in_merge_next[state_index] = 1'b0;
+      end
+    end
+    if (bdone_valid)
+      b_done_next[bdone_index] = 1'b1;
+    if (merge_assign)
+      in_merge_next[merge_assign_index] = 1'b1;
+    for (state_index = 0; state_index < 64; state_index = state_index + 1) begin
+      if (b_done_next[state_index] && mac_done_next[state_index])
+        valid_next[state_index] = 1'b0;
+    end
+    if (alloc) begin
+      valid_next[tail] = 1'b1;
+      b_done_next[tail] = 1'b0;
+      mac_done_next[tail] = 1'b0;
+      in_merge_next[tail] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 64'd0;
+      entry_b_done <= 64'd0;
+      entry_mac_done <= 64'd0;
+      entry_in_merge <= 64'd0;
+      tail <= 6'd0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_b_done <= b_done_next;
+      entry_mac_done <= mac_done_next;
+      entry_in_merge <= in_merge_next;
+      if (alloc)
+        tail <= tail + 6'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc) begin
+      entry_line[tail] <= alloc_line;
+      entry_wb_index[tail] <= alloc_wb_index;
+      entry_mac_set[tail] <= alloc_mac_set;
+      entry_mac_way[tail] <= alloc_mac_way;
+      entry_slot[tail] <= alloc_slot;
+    end
+    if (merge_assign)
+      entry_merge[merge_assign_index] <= merge_assign_entry;
+  end
+
+  assign empty = entry_valid == 64'd0;
+
+endmodule
