@@ -15,7 +15,8 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
-.PHONY: flow synth floorplan pdn scan place image check check-bad clean
+.PHONY: flow synth floorplan pdn scan place image check check-bad clean \
+        flow-check flow-check-bad function early model ci
 
 flow: place image check
 
@@ -84,6 +85,44 @@ check-bad: place
 	else \
 	    echo "check-bad: the damaged placement was refused, as it must be"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# CI checks of the layout
+# ----------------------------------------------------------------------------
+
+flow-check: place
+	@mkdir -p $(LOG_DIR)
+	CHECK_STAGE=place $(call layout_run,check)
+	python3 scripts/check_flow.py $(LOG_DIR)/check.log signoff/pending
+
+# The same verdict on a log with two illegal macros, which it must refuse
+flow-check-bad: flow-check
+	sed 's/^CHECK illegal_macros 0$$/CHECK illegal_macros 2/' $(LOG_DIR)/check.log > $(LOG_DIR)/check_bad.log
+	@if python3 scripts/check_flow.py $(LOG_DIR)/check_bad.log signoff/pending; then \
+	    echo "flow-check-bad: the damaged log passed"; exit 1; \
+	else \
+	    echo "flow-check-bad: the damaged log was refused, as it must be"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sign-off command and models
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CFG   := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+FUNCTION_ONLY ?= lock,design,bench
+
+function:
+	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+model:
+	$(MAKE) -C model
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

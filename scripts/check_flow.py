@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_flow.py
+# CI verdict on the flow's structural check log
+# ============================================================================
+"""Reads the log of flow/check.tcl and fails on an unconstrained endpoint or
+other check_setup finding, an illegal macro, a placement violation, an
+unconnected supply pin, a power-grid fault, or negative setup slack that
+signoff/pending does not list under pampas_mie:flow_setup_slack.
+
+    scripts/check_flow.py CHECK_LOG [PENDING]
+"""
+
+import re
+import sys
+
+
+def section(text, name):
+    match = re.search(rf"^CHECK {name} begin\n(.*?)^CHECK {name} end", text, re.S | re.M)
+    return None if match is None else match.group(1)
+
+
+def figure(text, name):
+    match = re.search(rf"^CHECK {name} (\S+)$", text, re.M)
+    return None if match is None else float(match.group(1))
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    except FileNotFoundError:
+        pass
+    return keys
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        print("usage: check_flow.py CHECK_LOG [PENDING]")
+        return 2
+    text = open(sys.argv[1]).read()
+    pending = pending_keys(sys.argv[2] if len(sys.argv) == 3 else "signoff/pending")
+    results = []
+
+    def judge(name, ok, detail):
+        results.append(ok)
+        print(f"{'pass' if ok else 'FAIL'}  {name}: {detail}")
+
+    setup = section(text, "setup")
+    lines = [] if setup is None else [line for line in setup.splitlines() if line.strip()]
+    judge("constraints", setup is not None and not lines,
+          "check_setup clean" if setup is not None and not lines else
+          ("no check_setup section" if setup is None else f"{len(lines)} findings, first: {lines[0][:120]}"))
+
+    macros = figure(text, "illegal_macros")
+    judge("macros", macros == 0, "missing figure" if macros is None else f"{int(macros)} illegal")
+
+    placement = section(text, "placement")
+    faults = [] if placement is None else [line for line in placement.splitlines()
+                                           if re.search(r"violat|overlap|error|fail", line, re.I)]
+    judge("placement", placement is not None and not faults,
+          "no check_placement section" if placement is None else
+          ("clean" if not faults else f"{len(faults)} lines, first: {faults[0][:120]}"))
+
+    supplies = figure(text, "unconnected_supply_pins")
+    judge("supply pins", supplies == 0, "missing figure" if supplies is None else f"{int(supplies)} unconnected")
+
+    for net in ("VDD", "VSS"):
+        grid = section(text, f"grid {net}")
+        faults = [] if grid is None else [line for line in grid.splitlines() if re.search(r"error|unconnected|fail", line, re.I)]
+        judge(f"grid {net}", grid is not None and not faults,
+              "no check_power_grid section" if grid is None else ("clean" if not faults else faults[0][:120]))
+
+    wns = figure(text, "setup_wns")
+    if wns is None:
+        judge("setup slack", False, "missing figure")
+    elif wns >= 0:
+        judge("setup slack", True, f"WNS {wns:.1f} ps")
+    else:
+        listed = "pampas_mie:flow_setup_slack" in pending
+        judge("setup slack", listed, f"WNS {wns:.1f} ps, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
