@@ -1,0 +1,13 @@
+==================
+PAMPAS-MIE runs
+==================
+
+The following table lists the layout runs. Slacks are at the slow corner in
+mode func, in ps; area is standard-cell area.
+
+=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
+run    commit      stage      WNS        TNS       hold    overfl.  DRC       area um2    record
+=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
+1      a201f44     synthesis  -185 est.  n/a       n/a     n/a      n/a       22,848      first_synthesis.rst
+2      a201f44     placement  -70.2      -11,517   n/a     n/a      n/a       28,154      first_placement.rst
+=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
