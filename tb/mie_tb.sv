@@ -1,0 +1,1722 @@
+// ============================================================================
+// mie_tb.sv
+// PAMPAS-MIE system testbench
+// ============================================================================
+
+module mie_tb;
+  import mie_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Ring registers
+  // ==========================================================================
+
+  localparam bit [7:0] REG_VERSION = 8'h00;
+  localparam bit [7:0] REG_CTRL    = 8'h01;
+  localparam bit [7:0] REG_LOAD    = 8'h02;
+  localparam bit [7:0] REG_STATUS  = 8'h03;
+  localparam bit [7:0] REG_KEY     = 8'h08;
+  localparam bit [7:0] REG_HPOW    = 8'h10;
+  localparam bit [7:0] REG_REGION  = 8'h20;
+  localparam bit [7:0] REG_META    = 8'h22;
+  localparam bit [7:0] REG_DEPTH   = 8'h24;
+  localparam bit [7:0] REG_LMIN    = 8'h25;
+
+  localparam int ST_ENABLED       = 0;
+  localparam int ST_KEY_LOADED    = 1;
+  localparam int ST_DRAINED       = 2;
+  localparam int ST_SWEEP_BUSY    = 3;
+  localparam int ST_TRANSFER_BUSY = 4;
+  localparam int ST_TREE_ERROR    = 8;
+  localparam int ST_WRITE_DROPPED = 9;
+  localparam int ST_RANGE_ERROR   = 10;
+  localparam int ST_AXI_ERROR     = 11;
+  localparam int ST_LOAD_REJECTED = 12;
+
+  localparam bit [31:0] STICKY_MASK = 32'h0000_1F00;
+  localparam bit [31:0] VERSION     = 32'h4D49_4501;
+
+  localparam int MODE_PASS  = 0;
+  localparam int MODE_FAIL  = 1;
+  localparam int MODE_MAYBE = 2;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string test_name    = "workload";
+  int    seed         = 1;
+  int    depth_option = 0;
+  int    request_count = 0;
+  real   period_ns    = 0.833;
+  int    ring_phase_ps = 0;
+  bit [5:0] node_id   = 6'h15;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic clk      = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n    = 1'b0;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    high_ps = int'(period_ns * 500.0);
+    low_ps  = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0) clk = 1'b1;
+      #(real'(high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    ring_phase_ps = 137 + (seed * 1931) % 4700;
+    #(real'(ring_phase_ps) / 1000.0);
+    forever begin
+      ring_clk = 1'b1;
+      #2.5 ring_clk = 1'b0;
+      #2.5;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         w_req_valid = 1'b0;
+  logic         w_req_ready;
+  logic         w_req_write = 1'b0;
+  logic [39:0]  w_req_addr  = '0;
+  logic [7:0]   w_req_tag   = '0;
+  logic [511:0] w_req_data  = '0;
+  logic         w_rsp_valid;
+  logic [7:0]   w_rsp_tag;
+  logic [511:0] w_rsp_data;
+  logic         w_rsp_fail;
+
+  logic [7:0]   m_axi_awid;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_awlock;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [7:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [7:0]   m_axi_arid;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_arlock;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic [3:0]   m_axi_arqos;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [7:0]   m_axi_rid;
+  logic [511:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [15:0]  scan_out;
+
+  pampas_mie dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .w_req_valid    (w_req_valid),
+    .w_req_ready    (w_req_ready),
+    .w_req_write    (w_req_write),
+    .w_req_addr     (w_req_addr),
+    .w_req_tag      (w_req_tag),
+    .w_req_data     (w_req_data),
+    .w_rsp_valid    (w_rsp_valid),
+    .w_rsp_tag      (w_rsp_tag),
+    .w_rsp_data     (w_rsp_data),
+    .w_rsp_fail     (w_rsp_fail),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_awlock   (m_axi_awlock),
+    .m_axi_awcache  (m_axi_awcache),
+    .m_axi_awprot   (m_axi_awprot),
+    .m_axi_awqos    (m_axi_awqos),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arlock   (m_axi_arlock),
+    .m_axi_arcache  (m_axi_arcache),
+    .m_axi_arprot   (m_axi_arprot),
+    .m_axi_arqos    (m_axi_arqos),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_node_id   (node_id),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  mie_axi_memory u_memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .awsize  (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awlock  (m_axi_awlock),
+    .awcache (m_axi_awcache),
+    .awprot  (m_axi_awprot),
+    .awqos   (m_axi_awqos),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .bid     (m_axi_bid),
+    .bresp   (m_axi_bresp),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .arid    (m_axi_arid),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arlock  (m_axi_arlock),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .arqos   (m_axi_arqos),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready)
+  );
+
+  mie_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .node_id        (node_id)
+  );
+
+  mie_scoreboard u_scoreboard (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .w_req_valid (w_req_valid),
+    .w_req_ready (w_req_ready),
+    .w_req_write (w_req_write),
+    .w_req_addr  (w_req_addr),
+    .w_req_tag   (w_req_tag),
+    .w_req_data  (w_req_data),
+    .w_rsp_valid (w_rsp_valid),
+    .w_rsp_tag   (w_rsp_tag),
+    .w_rsp_data  (w_rsp_data),
+    .w_rsp_fail  (w_rsp_fail),
+    .awvalid     (m_axi_awvalid),
+    .awready     (m_axi_awready),
+    .awaddr      (m_axi_awaddr),
+    .wvalid      (m_axi_wvalid),
+    .wready      (m_axi_wready),
+    .wdata       (m_axi_wdata),
+    .bvalid      (m_axi_bvalid),
+    .bready      (m_axi_bready),
+    .arvalid     (m_axi_arvalid),
+    .arready     (m_axi_arready),
+    .araddr      (m_axi_araddr),
+    .arid        (m_axi_arid),
+    .rvalid      (m_axi_rvalid),
+    .rready      (m_axi_rready),
+    .rid         (m_axi_rid)
+  );
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint unsigned cycle_limit   = 400000;
+  int              stall_limit   = 20000;
+  int              stall_cycles  = 0;
+  int              last_progress = 0;
+
+  always @(posedge clk) begin
+    int progress;
+    core_cycle <= core_cycle + 1;
+    progress = u_scoreboard.responses + u_scoreboard.accepted_reads + u_scoreboard.accepted_writes
+               + u_memory.committed_count + u_ring.frames_out;
+    if (progress != last_progress || (requests.size() == 0 && !w_req_valid
+                                      && u_scoreboard.outstanding.num() == 0))
+      stall_cycles <= 0;
+    else
+      stall_cycles <= stall_cycles + 1;
+    last_progress <= progress;
+    if (stall_cycles > stall_limit) begin
+      $display("ERROR watchdog cycle %0d: no progress for %0d cycles, %0d requests queued, %0d reads outstanding",
+               core_cycle, stall_limit, requests.size(), u_scoreboard.outstanding.num());
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (core_cycle > cycle_limit) begin
+      $display("ERROR watchdog cycle %0d: run longer than %0d cycles", core_cycle, cycle_limit);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Request driver
+  // ==========================================================================
+
+  typedef struct {
+    bit        write;
+    bit [39:0] address;
+    line_t     data;
+    int        gap;
+  } request_t;
+
+  request_t requests [$];
+  bit       driver_flush = 1'b0;
+  int       next_tag     = 0;
+
+  function automatic int free_tag(bit [7:0] taken, bit taken_valid);
+    for (int k = 0; k < 256; k++) begin
+      int tag;
+      tag = (next_tag + k) % 256;
+      if (u_scoreboard.outstanding.exists(8'(tag)))
+        continue;
+      if (taken_valid && 8'(tag) == taken)
+        continue;
+      next_tag = (tag + 1) % 256;
+      return tag;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit busy;
+    bit accepted;
+    accepted = w_req_valid && w_req_ready;
+    busy     = w_req_valid && !accepted;
+    if (driver_flush) begin
+      requests.delete();
+      driver_flush = 1'b0;
+    end
+    if (!busy) begin
+      bit presented;
+      presented = 1'b0;
+      if (requests.size() > 0) begin
+        if (requests[0].gap > 0) begin
+          requests[0].gap--;
+        end else begin
+          int tag;
+          tag = requests[0].write ? int'($urandom_range(255)) : free_tag(w_req_tag, accepted && !w_req_write);
+          if (tag >= 0) begin
+            request_t item;
+            item = requests.pop_front();
+            w_req_valid <= 1'b1;
+            w_req_write <= item.write;
+            w_req_addr  <= item.address;
+            w_req_tag   <= 8'(tag);
+            w_req_data  <= item.data;
+            presented   = 1'b1;
+          end
+        end
+      end
+      if (!presented) begin
+        w_req_valid <= 1'b0;
+        w_req_write <= 1'($urandom_range(1));
+        w_req_addr  <= 40'({$urandom(), $urandom()});
+        w_req_tag   <= 8'($urandom());
+        w_req_data  <= random_data();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Session state
+  // ==========================================================================
+
+  bit [127:0] session_key    = '0;
+  bit [63:0]  session_hash   = '0;
+  bit [33:0]  region_base    = '0;
+  bit [33:0]  meta_base      = '0;
+  int         session_depth  = 1;
+  int         session_lmin   = 0;
+  bit [33:0]  region_lines   = 34'd2048;
+  bit [31:0]  sticky_expected = '0;
+
+  function automatic line_t random_data();
+    line_t data;
+    for (int i = 0; i < 16; i++)
+      data[32 * i +: 32] = $urandom();
+    return data;
+  endfunction
+
+  function automatic bit [39:0] line_address(bit [33:0] line);
+    bit [33:0] absolute;
+    absolute = region_base + line;
+    return {absolute, 6'($urandom())};
+  endfunction
+
+  function automatic bit [33:0] meta_address(int level, bit [33:0] index);
+    return u_scoreboard.meta_line(level, index);
+  endfunction
+
+  function automatic bit [33:0] data_address(bit [33:0] line);
+    return region_base + line;
+  endfunction
+
+  // ==========================================================================
+  // Request helpers
+  // ==========================================================================
+
+  task automatic write_line(bit [33:0] line, line_t data, int gap = 0);
+    requests.push_back('{1'b1, line_address(line), data, gap});
+  endtask
+
+  task automatic write_random(bit [33:0] line, int gap = 0);
+    write_line(line, random_data(), gap);
+  endtask
+
+  task automatic read_line(bit [33:0] line, int gap = 0);
+    requests.push_back('{1'b0, line_address(line), random_data(), gap});
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_requests();
+    while (requests.size() > 0 || w_req_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_reads();
+    wait_requests();
+    while (u_scoreboard.outstanding.num() > 0)
+      @(posedge clk);
+  endtask
+
+  // No reads outstanding and no memory traffic for a while
+  task automatic wait_quiet(int quiet = 120);
+    int calm;
+    wait_reads();
+    calm = 0;
+    while (calm < quiet) begin
+      @(posedge clk);
+      if (u_memory.pending() == 0 && !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid
+          && u_scoreboard.outstanding.num() == 0)
+        calm++;
+      else
+        calm = 0;
+    end
+  endtask
+
+  function automatic void set_mode(bit [33:0] line, int mode);
+    u_scoreboard.line_mode[line] = mode;
+  endfunction
+
+  function automatic void set_group_mode(bit [33:0] group, int mode);
+    for (int i = 0; i < 8; i++)
+      set_mode({group[30:0], 3'(i)}, mode);
+  endfunction
+
+  // ==========================================================================
+  // Ring helpers
+  // ==========================================================================
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] data);
+    u_ring.write_register(address, data);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] data);
+    u_ring.read_register(address, data);
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    u_ring.read_register(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit, string what);
+    bit [31:0] status;
+    int        polls;
+    polls = 0;
+    read_status(status);
+    while ((status & mask) != value) begin
+      polls++;
+      if (polls > limit) begin
+        report_error("bench", $sformatf("STATUS %h never showed %s", status, what));
+        return;
+      end
+      u_ring.wait_edges(2);
+      read_status(status);
+    end
+  endtask
+
+  task automatic wait_transfer_idle();
+    wait_status(32'h1 << ST_TRANSFER_BUSY, 32'h0, 400, "transfer idle");
+  endtask
+
+  task automatic write_config(bit [127:0] key, bit [63:0] hash_key, bit [33:0] region,
+                              bit [33:0] meta, int depth, int lmin);
+    hpow_t powers;
+    powers = hash_powers(hash_key);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_KEY + 8'(i), key[32 * i +: 32]);
+    for (int j = 0; j < 8; j++) begin
+      reg_write(REG_HPOW + 8'(2 * j), powers[j][31:0]);
+      reg_write(REG_HPOW + 8'(2 * j + 1), powers[j][63:32]);
+    end
+    reg_write(REG_REGION, region[31:0]);
+    reg_write(REG_REGION + 8'd1, {30'd0, region[33:32]});
+    reg_write(REG_META, meta[31:0]);
+    reg_write(REG_META + 8'd1, {30'd0, meta[33:32]});
+    reg_write(REG_DEPTH, 32'(depth));
+    reg_write(REG_LMIN, 32'(lmin));
+  endtask
+
+  function automatic void pick_config(int depth, int lmin);
+    session_key   = {$urandom(), $urandom(), $urandom(), $urandom()};
+    session_hash  = {$urandom(), $urandom()};
+    region_base   = {2'($urandom()), $urandom()};
+    meta_base     = region_base + (34'd1 << 29) + 34'($urandom_range(1 << 20));
+    session_depth = depth;
+    session_lmin  = lmin;
+  endfunction
+
+  // The scoreboard opens its session when the load is sent
+  function automatic void open_session();
+    int depth;
+    int lmin;
+    depth = (session_depth < 1) ? 1 : session_depth;
+    lmin  = (session_lmin > 48) ? 48 : session_lmin;
+    region_lines = 34'd256 << (3 * depth);
+    u_scoreboard.start_session(session_key, session_hash, region_base, meta_base, depth);
+    u_memory.lmin = lmin;
+    sticky_expected = '0;
+  endfunction
+
+  task automatic send_load();
+    u_scoreboard.bready_required = 1'b0;
+    u_scoreboard.ready_forbidden = 1'b1;
+    open_session();
+    reg_write(REG_LOAD, 32'h1);
+  endtask
+
+  task automatic wait_loaded();
+    wait_transfer_idle();
+    u_ring.wait_edges(12);
+    wait_status((32'h1 << ST_KEY_LOADED) | (32'h1 << ST_SWEEP_BUSY) | (32'h1 << ST_TRANSFER_BUSY),
+                32'h1 << ST_KEY_LOADED, 400, "key loaded and sweep done");
+  endtask
+
+  task automatic enable_engine();
+    u_scoreboard.ready_forbidden = 1'b0;
+    reg_write(REG_CTRL, 32'h1);
+    wait_transfer_idle();
+    wait_status(32'h1 << ST_ENABLED, 32'h1 << ST_ENABLED, 100, "enabled");
+    u_scoreboard.bready_required = 1'b1;
+  endtask
+
+  task automatic disable_engine();
+    wait_transfer_idle();
+    reg_write(REG_CTRL, 32'h0);
+    wait_transfer_idle();
+    wait_status((32'h1 << ST_ENABLED) | (32'h1 << ST_DRAINED), 32'h1 << ST_DRAINED, 400,
+                "disabled and drained");
+  endtask
+
+  // Load a new random configuration and enable, from a disabled engine
+  task automatic start_session(int depth, int lmin);
+    pick_config(depth, lmin);
+    wait_transfer_idle();
+    write_config(session_key, session_hash, region_base, meta_base, session_depth, session_lmin);
+    send_load();
+    wait_loaded();
+    enable_engine();
+  endtask
+
+  task automatic check_sticky(bit [31:0] expected, string when,
+                             bit [31:0] mask = STICKY_MASK);
+    bit [31:0] status;
+    u_ring.wait_edges(14);
+    read_status(status);
+    if ((status & mask) != (expected & mask))
+      report_error("bench", $sformatf("sticky bits %h %s, expected %h", status & mask, when,
+                                      expected & mask));
+  endtask
+
+  task automatic clear_sticky();
+    wait_transfer_idle();
+    reg_write(REG_CTRL, 32'h0000_1F01);
+    wait_transfer_idle();
+    sticky_expected = '0;
+    u_scoreboard.expect_range_error = 1'b0;
+  endtask
+
+  function automatic bit [31:0] expected_sticky();
+    return sticky_expected | (u_scoreboard.expect_range_error ? 32'h1 << ST_RANGE_ERROR : 32'h0);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    driver_flush = 1'b1;
+    u_scoreboard.ready_forbidden = 1'b1;
+    u_scoreboard.bready_required = 1'b0;
+    repeat (cycles) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Metadata helpers
+  // ==========================================================================
+
+  function automatic bit [33:0] group_line(bit [33:0] group, int slot);
+    return {group[30:0], 3'(slot)};
+  endfunction
+
+  function automatic bit [33:0] wrap_group(longint group);
+    return 34'(group % longint'({30'd0, region_lines} >> 3));
+  endfunction
+
+  // Write into the touch groups until every target line was written back
+  task automatic evict(bit [33:0] targets [$], bit [33:0] touch [$], longint unsigned since,
+                       string what);
+    int index;
+    index = 0;
+    while (1) begin
+      bit done;
+      wait_quiet(60);
+      done = 1'b1;
+      foreach (targets[i])
+        if (u_memory.count_aw(targets[i], since) == 0 || u_memory.uncommitted(targets[i]) > 0)
+          done = 1'b0;
+      if (done)
+        return;
+      if (index >= touch.size()) begin
+        report_error("bench", $sformatf("could not force the eviction of %s", what));
+        return;
+      end
+      for (int k = 0; k < 2 && index < touch.size(); k++) begin
+        write_random(group_line(touch[index], $urandom_range(7)));
+        index++;
+      end
+    end
+  endtask
+
+  function automatic void same_set_groups(bit [33:0] group, int count, int step,
+                                          ref bit [33:0] touch [$]);
+    touch.delete();
+    for (int j = 1; j <= count; j++)
+      touch.push_back(wrap_group(longint'(group) + longint'(step) * j));
+  endfunction
+
+  task automatic evict_group(bit [33:0] group);
+    bit [33:0] targets [$];
+    bit [33:0] touch [$];
+    targets.push_back(meta_address(7, group));
+    targets.push_back(meta_address(0, group));
+    same_set_groups(group, 24, 128, touch);
+    evict(targets, touch, core_cycle, $sformatf("group %0d", group));
+  endtask
+
+  // The parent is written back by the leaf eviction or by later pressure on its set
+  task automatic evict_parent(bit [33:0] group);
+    bit [33:0]       parent;
+    bit [33:0]       targets [$];
+    bit [33:0]       touch [$];
+    longint unsigned since;
+    parent = group >> 3;
+    since  = core_cycle;
+    evict_group(group);
+    targets.push_back(meta_address(1, parent));
+    for (int j = 1; j <= 15; j++)
+      touch.push_back(wrap_group((longint'(parent) + 128 * longint'(j)) * 8 + longint'(j) % 8));
+    evict(targets, touch, since, $sformatf("node (1, %0d)", parent));
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic random_traffic(int count, bit [33:0] lines [$], int write_percent, int max_gap);
+    for (int i = 0; i < count; i++) begin
+      bit [33:0] line;
+      int        gap;
+      line = lines[$urandom_range(lines.size() - 1)];
+      gap  = ($urandom_range(99) < 70) ? 0 : int'($urandom_range(max_gap));
+      if ($urandom_range(99) < write_percent)
+        write_random(line, gap);
+      else
+        read_line(line, gap);
+    end
+  endtask
+
+  // Read every line written in this session and compare memory
+  task automatic read_back_all();
+    bit [33:0] lines [$];
+    foreach (u_scoreboard.shadow[line])
+      lines.push_back(line);
+    foreach (lines[i])
+      read_line(lines[i]);
+    wait_quiet();
+  endtask
+
+  task automatic check_memory_image();
+    int checked;
+    checked = 0;
+    foreach (u_scoreboard.shadow[line]) begin
+      if (u_scoreboard.line_mode_of(line) != MODE_PASS)
+        continue;
+      checked++;
+      if (u_memory.peek(data_address(line)) != u_scoreboard.shadow[line])
+        report_error("bench", $sformatf("memory holds %h for line %0d, last write was %h",
+                                        u_memory.peek(data_address(line)), line,
+                                        u_scoreboard.shadow[line]));
+    end
+    $display("memory image: %0d lines checked", checked);
+  endtask
+
+  task automatic configure_memory(int latency_min, int latency_max, int b_min, int b_max,
+                                  int ready, bit reorder);
+    u_memory.read_latency_min = latency_min;
+    u_memory.read_latency_max = latency_max;
+    u_memory.b_latency_min    = b_min;
+    u_memory.b_latency_max    = b_max;
+    u_memory.ready_percent    = ready;
+    u_memory.reorder          = reorder;
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  real lines_per_kcycle = 0.0;
+  bit  workload_figures = 1'b0;
+
+  function automatic real window_rate(longint unsigned times [$], int base, int first, int last);
+    if (times.size() < base + last + 1)
+      return 0.0;
+    return real'(last - first) * 1000.0 / real'(times[base + last] - times[base + first]);
+  endfunction
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    bit [33:0] base;
+    int        lines;
+    int        passes;
+    int        base_count;
+    real       write_rate;
+    real       read_rate;
+    lines  = 256;
+    passes = 2;
+    configure_memory(30, 30, 40, 40, 100, 1'b1);
+    start_session(3, 0);
+    base = 34'($urandom_range(1000)) * 8;
+
+    // warm-up pass fills the metadata
+    for (int i = 0; i < lines; i++)
+      write_random(base + 34'(i));
+    wait_quiet();
+
+    base_count = u_scoreboard.write_out_times.size();
+    for (int p = 0; p < passes; p++)
+      for (int i = 0; i < lines; i++)
+        write_random(base + 34'(i));
+    wait_quiet();
+    write_rate = window_rate(u_scoreboard.write_out_times, base_count, 64, lines * passes - 64);
+
+    base_count = u_scoreboard.response_times.size();
+    for (int p = 0; p < passes; p++)
+      for (int i = 0; i < lines; i++)
+        read_line(base + 34'(i));
+    wait_quiet();
+    read_rate = window_rate(u_scoreboard.response_times, base_count, 64, lines * passes - 64);
+
+    $display("write pass %0.1f lines per 1000 cycles, read pass %0.1f", write_rate, read_rate);
+    lines_per_kcycle = (write_rate < read_rate) ? write_rate : read_rate;
+    workload_figures = 1'b1;
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the workload");
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic test_random();
+    bit [33:0] pool [$];
+    bit [33:0] hot;
+    bit [33:0] set_base;
+    int        count;
+    int        depth;
+    depth = (depth_option > 0) ? depth_option : 4;
+    count = (request_count > 0) ? request_count : 1500;
+    configure_memory(1, 90, 1, 80, 75, 1'b1);
+    start_session(depth, int'($urandom_range(16)));
+    u_memory.read_latency_max = u_memory.lmin + 90;
+
+    // hot groups, one crowded set, lines anywhere, and a few out of range
+    hot = 34'($urandom_range(int'((region_lines >> 3) - 64)));
+    for (int g = 0; g < 12; g++)
+      for (int i = 0; i < 8; i++)
+        pool.push_back(group_line(hot + 34'(g * 5), i));
+    set_base = 34'($urandom_range(127));
+    for (int j = 0; j < 12; j++)
+      for (int i = 0; i < 3; i++)
+        pool.push_back(group_line(wrap_group(longint'(set_base) + 128 * j), $urandom_range(7)));
+    for (int k = 0; k < 60; k++)
+      pool.push_back(34'($urandom_range(int'(region_lines - 1))));
+    for (int k = 0; k < 4; k++)
+      pool.push_back(region_lines + 34'($urandom_range(5000)));
+
+    random_traffic(count / 2, pool, 55, 6);
+    wait_cycles(200);
+
+    // same-line bursts
+    for (int k = 0; k < 20; k++) begin
+      bit [33:0] line;
+      line = pool[$urandom_range(pool.size() - 1)];
+      write_random(line);
+      read_line(line);
+      write_random(line);
+      write_random(line);
+      read_line(line);
+    end
+    random_traffic(count / 2 - 100, pool, 45, 3);
+    wait_quiet();
+
+    read_back_all();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after random traffic");
+  endtask
+
+  // ==========================================================================
+  // tamper
+  // ==========================================================================
+
+  task automatic write_group(bit [33:0] group);
+    for (int i = 0; i < 8; i++)
+      write_random(group_line(group, i));
+  endtask
+
+  task automatic read_group(bit [33:0] group);
+    for (int i = 0; i < 8; i++)
+      read_line(group_line(group, i));
+  endtask
+
+  task automatic test_tamper();
+    bit [33:0] level1_base;
+    bit [33:0] group [8];
+    bit [33:0] line;
+    bit [33:0] other;
+    line_t     saved_data;
+    line_t     saved_mac;
+    line_t     saved_leaf;
+    line_t     value;
+    int        slot;
+
+    configure_memory(4, 40, 10, 40, 85, 1'b1);
+    start_session(3, 0);
+
+    // One level-1 node per case keeps their subtrees apart
+    level1_base = 34'($urandom_range(100));
+    for (int k = 0; k < 8; k++)
+      group[k] = (level1_base + 34'(k)) * 8 + 34'($urandom_range(7));
+
+    // data line bit flip, then a sibling write
+    write_group(group[0]);
+    wait_quiet();
+    line = group_line(group[0], 2);
+    u_memory.flip_bit(data_address(line), $urandom_range(511));
+    set_mode(line, MODE_FAIL);
+    read_group(group[0]);
+    wait_reads();
+    write_random(group_line(group[0], 3));
+    read_line(line);
+    read_line(group_line(group[0], 3));
+    wait_reads();
+    set_mode(line, MODE_PASS);
+    write_random(line);
+    read_line(line);
+    wait_quiet();
+    $display("tamper: data bit flip done");
+
+    // MAC slot flip in an evicted MAC line, then a sibling write
+    write_group(group[1]);
+    evict_group(group[1]);
+    slot = $urandom_range(7);
+    line = group_line(group[1], slot);
+    u_memory.flip_bit(meta_address(7, group[1]), 64 * slot + $urandom_range(55));
+    set_mode(line, MODE_FAIL);
+    read_group(group[1]);
+    wait_reads();
+    other = group_line(group[1], (slot + 1) % 8);
+    write_random(other);
+    read_line(line);
+    read_line(other);
+    wait_reads();
+    set_mode(line, MODE_PASS);
+    write_random(line);
+    read_line(line);
+    wait_quiet();
+    $display("tamper: MAC slot flip done");
+
+    // leaf counter flip, then the whole group fails and its writes drop
+    write_group(group[2]);
+    evict_group(group[2]);
+    u_memory.flip_bit(meta_address(0, group[2]), 56 * $urandom_range(7) + $urandom_range(55));
+    set_group_mode(group[2], MODE_FAIL);
+    read_line(group_line(group[2], 0));
+    read_line(group_line(group[2], 5));
+    wait_reads();
+    write_random(group_line(group[2], 5));
+    read_line(group_line(group[2], 5));
+    read_group(group[1]);
+    wait_quiet();
+    sticky_expected |= (32'h1 << ST_TREE_ERROR) | (32'h1 << ST_WRITE_DROPPED);
+    $display("tamper: leaf counter flip done");
+
+    // leaf MAC flip
+    write_group(group[3]);
+    evict_group(group[3]);
+    u_memory.flip_bit(meta_address(0, group[3]), 448 + $urandom_range(55));
+    set_group_mode(group[3], MODE_FAIL);
+    read_group(group[3]);
+    wait_quiet();
+    $display("tamper: leaf MAC flip done");
+
+    // level-1 node flip, every group below it fails
+    begin
+      bit [33:0] parent;
+      parent = group[4] >> 3;
+      write_group(group[4]);
+      evict_parent(group[4]);
+      u_memory.flip_bit(meta_address(1, parent), 56 * int'(group[4] & 7) + int'($urandom_range(55)));
+      for (int g = 0; g < 8; g++)
+        set_group_mode(parent * 8 + 34'(g), MODE_FAIL);
+      read_group(group[4]);
+      read_line(group_line(parent * 8 + ((group[4] + 1) & 7), 4));
+      wait_quiet();
+    end
+    $display("tamper: level-1 node flip done");
+
+    // replay of data, MAC line and leaf
+    line = group_line(group[5], 1);
+    write_group(group[5]);
+    evict_group(group[5]);
+    saved_data = u_memory.peek(data_address(line));
+    saved_mac  = u_memory.peek(meta_address(7, group[5]));
+    saved_leaf = u_memory.peek(meta_address(0, group[5]));
+    write_random(line);
+    evict_group(group[5]);
+    u_memory.poke(data_address(line), saved_data);
+    u_memory.poke(meta_address(7, group[5]), saved_mac);
+    u_memory.poke(meta_address(0, group[5]), saved_leaf);
+    set_group_mode(group[5], MODE_FAIL);
+    read_line(line);
+    read_line(group_line(group[5], 6));
+    wait_quiet();
+    $display("tamper: replay of line, MAC line and leaf done");
+
+    // replay of data and MAC line under the current leaf
+    line = group_line(group[6], 4);
+    write_group(group[6]);
+    evict_group(group[6]);
+    saved_data = u_memory.peek(data_address(line));
+    saved_mac  = u_memory.peek(meta_address(7, group[6]));
+    write_random(line);
+    evict_group(group[6]);
+    u_memory.poke(data_address(line), saved_data);
+    u_memory.poke(meta_address(7, group[6]), saved_mac);
+    set_mode(line, MODE_FAIL);
+    read_group(group[6]);
+    wait_quiet();
+    $display("tamper: replay of line and MAC line done");
+
+    // swap of two lines written once, with their MAC slots
+    begin
+      bit [33:0] first;
+      bit [33:0] second;
+      line_t     first_data;
+      line_t     mac_line;
+      first  = group_line(group[7], 3);
+      second = group_line(group[7], 4);
+      write_random(first);
+      write_random(second);
+      write_random(group_line(group[7], 0));
+      evict_group(group[7]);
+      first_data = u_memory.peek(data_address(first));
+      u_memory.poke(data_address(first), u_memory.peek(data_address(second)));
+      u_memory.poke(data_address(second), first_data);
+      mac_line = u_memory.peek(meta_address(7, group[7]));
+      value    = mac_line;
+      value[64 * 3 +: 64] = mac_line[64 * 4 +: 64];
+      value[64 * 4 +: 64] = mac_line[64 * 3 +: 64];
+      u_memory.poke(meta_address(7, group[7]), value);
+      set_mode(first, MODE_FAIL);
+      set_mode(second, MODE_FAIL);
+      read_line(first);
+      read_line(second);
+      read_line(group_line(group[7], 0));
+      wait_quiet();
+    end
+    $display("tamper: swap done");
+
+    // memory errors on a verified line
+    line = group_line(group[0], 6);
+    u_memory.rresp_fault[data_address(line)] = 2'b10;
+    set_mode(line, MODE_FAIL);
+    read_line(line);
+    wait_reads();
+    u_memory.rlast_fault[data_address(line)] = 1'b1;
+    read_line(line);
+    wait_reads();
+    set_mode(line, MODE_PASS);
+    read_line(line);
+    wait_quiet();
+    line = group_line(group[0], 7);
+    u_memory.bresp_fault[data_address(line)] = 1'b1;
+    set_mode(line, MODE_MAYBE);
+    write_random(line);
+    wait_quiet();
+    sticky_expected |= 32'h1 << ST_AXI_ERROR;
+    $display("tamper: memory errors done");
+
+    // lines nobody tampered with still verify
+    read_group(group[0]);
+    read_group(group[1]);
+    begin
+      int count;
+      count = 0;
+      foreach (u_scoreboard.shadow[line])
+        if (u_scoreboard.line_mode_of(line) == MODE_PASS && count < 64) begin
+          read_line(line);
+          count++;
+        end
+    end
+    wait_quiet();
+    check_sticky(expected_sticky(), "after tampering");
+    clear_sticky();
+    check_sticky(32'h0, "after clearing");
+  endtask
+
+  // ==========================================================================
+  // order
+  // ==========================================================================
+
+  task automatic test_order();
+    bit [33:0] base;
+    bit [33:0] line;
+    bit [33:0] group;
+    configure_memory(2, 70, 5, 60, 80, 1'b1);
+    start_session(7, 0);
+    base = 34'($urandom_range(1 << 20)) * 64;
+
+    // same-line pairs
+    for (int k = 0; k < 12; k++) begin
+      line = base + 34'($urandom_range(4095));
+      u_memory.commit_mode = k % 3;
+      write_random(line);
+      write_random(line);
+      read_line(line);
+      read_line(line);
+      write_random(line);
+      write_random(line, 1);
+      read_line(line);
+    end
+    wait_quiet();
+    u_memory.commit_mode = 0;
+    $display("order: same-line pairs done");
+
+    // sibling writes on a missing leaf, cold and after eviction
+    group = (base >> 3) + 34'd700;
+    for (int i = 0; i < 8; i++)
+      write_random(group_line(group, i));
+    read_group(group);
+    wait_quiet();
+    evict_group(group);
+    write_random(group_line(group, 2));
+    write_random(group_line(group, 3));
+    write_random(group_line(group, 2));
+    read_group(group);
+    wait_quiet();
+    $display("order: sibling writes on a missing leaf done");
+
+    // three sequential streams in one set
+    group = (base >> 3) + 34'd2000;
+    for (int i = 0; i < 48; i++)
+      for (int s = 0; s < 3; s++)
+        write_random(group_line(group + 34'(128 * s), 0) + 34'(i));
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < 48; i++)
+        read_line(group_line(group + 34'(128 * s), 0) + 34'(i));
+    wait_quiet();
+    $display("order: three streams done");
+
+    // cold strided requests fill the ordering table
+    u_memory.read_latency_min = 60;
+    u_memory.read_latency_max = 120;
+    line = base + 34'd100000;
+    for (int i = 0; i < 64; i++) begin
+      if (i % 3 == 2)
+        read_line(line + 34'(i * 8 * 37));
+      else
+        write_random(line + 34'(i * 8 * 37));
+    end
+    for (int i = 0; i < 64; i++)
+      read_line(line + 34'(i * 8 * 37));
+    wait_quiet();
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 70;
+    $display("order: cold strided requests done");
+
+    // requests to a group while its eviction is pending
+    u_memory.commit_mode   = 2;
+    u_memory.b_latency_min = 40;
+    u_memory.b_latency_max = 80;
+    group = (base >> 3) + 34'd3000;
+    for (int round = 0; round < 6; round++) begin
+      write_group(group);
+      wait_quiet(40);
+      for (int j = 1; j <= 8; j++) begin
+        write_random(group_line(group + 34'(128 * j), $urandom_range(7)));
+        if (j >= 2 + round)
+          read_line(group_line(group, $urandom_range(7)));
+      end
+      write_random(group_line(group, round));
+      read_group(group);
+      wait_quiet(40);
+    end
+    u_memory.commit_mode   = 0;
+    u_memory.b_latency_min = 5;
+    u_memory.b_latency_max = 60;
+    $display("order: pending evictions done");
+
+    // two writes while a read of the line is outstanding
+    for (int k = 0; k < 4; k++) begin
+      line = base + 34'd60000 + 34'(k * 3);
+      write_random(line);
+      wait_quiet(40);
+      u_memory.read_latency_min = 150;
+      u_memory.read_latency_max = 150;
+      read_line(line);
+      write_random(line, 2);
+      write_random(line);
+      read_line(line, 3);
+      wait_quiet();
+      u_memory.read_latency_min = 2;
+      u_memory.read_latency_max = 70;
+    end
+    $display("order: writes behind a read done");
+
+    // evict, then refill a leaf, a MAC line and a level-1 node
+    group = (base >> 3) + 34'd5000;
+    write_group(group);
+    evict_group(group);
+    read_group(group);
+    write_random(group_line(group, 5));
+    read_group(group);
+    wait_quiet();
+    begin
+      evict_parent(group);
+      read_group(group);
+      write_random(group_line(group, 1));
+      read_group(group);
+      wait_quiet();
+    end
+    $display("order: evict and refill done");
+
+    read_back_all();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the order cases");
+  endtask
+
+  // ==========================================================================
+  // lmin
+  // ==========================================================================
+
+  task automatic lmin_pass(int lmin, int latency);
+    bit [33:0] base;
+    configure_memory(latency, latency, 5, 20, 100, 1'b0);
+    start_session(2, lmin);
+    base = 34'($urandom_range(1000)) * 8;
+    for (int i = 0; i < 96; i++)
+      write_random(base + 34'(i));
+    wait_quiet();
+    for (int i = 0; i < 96; i++)
+      read_line(base + 34'(i));
+    wait_quiet();
+    for (int i = 0; i < 48; i++) begin
+      write_random(base + 34'(i));
+      read_line(base + 34'(95 - i));
+    end
+    wait_quiet();
+    if (u_scoreboard.verify_max > 7)
+      report_error("bench", $sformatf("read_verify_cycles %0d at L_min %0d, the goal is 7 or fewer",
+                                      u_scoreboard.verify_max, lmin));
+    $display("lmin: L_min %0d, latency %0d, read_verify_cycles %0d over %0d reads", lmin, latency,
+             u_scoreboard.verify_max, u_scoreboard.verify_count);
+  endtask
+
+  task automatic test_lmin();
+    bit [33:0] line;
+    lmin_pass(0, 1);
+    disable_engine();
+    lmin_pass(30, 30);
+    disable_engine();
+
+    // above 48 acts as 48, and data far too early fails
+    lmin_pass(63, 48);
+    line = 34'd40;
+    write_random(line);
+    wait_quiet();
+    u_memory.early_fault[data_address(line)] = 1'b1;
+    set_mode(line, MODE_FAIL);
+    read_line(line);
+    wait_quiet();
+    set_mode(line, MODE_PASS);
+    read_line(line);
+    wait_quiet();
+    check_sticky(expected_sticky(), "after the L_min cases");
+  endtask
+
+  // ==========================================================================
+  // ring
+  // ==========================================================================
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] mask, bit [31:0] expected,
+                                 string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      report_error("bench", $sformatf("register %h reads %h, expected %h (%s)", address,
+                                      value & mask, expected & mask, what));
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit [31:0] values [bit [7:0]];
+    bit [33:0] lines [$];
+    int        serials [$];
+    int        start_edge;
+
+    // identity and unlisted addresses
+    expect_register(REG_VERSION, 32'hFFFF_FFFF, VERSION, "version");
+    reg_write(8'h04, 32'hDEAD_BEEF);
+    reg_write(8'h7E, 32'h1234_5678);
+    expect_register(8'h04, 32'hFFFF_FFFF, 32'h0, "unlisted");
+    expect_register(8'h7E, 32'hFFFF_FFFF, 32'h0, "unlisted");
+    expect_register(8'hFF, 32'hFFFF_FFFF, 32'h0, "unlisted");
+    expect_register(8'h26, 32'hFFFF_FFFF, 32'h0, "unlisted");
+
+    // configuration registers read back
+    for (int a = 'h08; a <= 'h25; a++) begin
+      if (a >= 'h0C && a < 'h10)
+        continue;
+      values[8'(a)] = $urandom();
+      reg_write(8'(a), values[8'(a)]);
+    end
+    for (int a = 'h08; a <= 'h25; a++) begin
+      bit [31:0] mask;
+      if (a >= 'h0C && a < 'h10)
+        continue;
+      mask = 32'hFFFF_FFFF;
+      if (a == 'h21 || a == 'h23)
+        mask = 32'h3;
+      if (a == 'h24)
+        mask = 32'h7;
+      if (a == 'h25)
+        mask = 32'h3F;
+      expect_register(8'(a), mask, values[8'(a)], "configuration");
+    end
+
+    // foreign frames and answered frames pass unchanged, back to back
+    for (int k = 0; k < 24; k++) begin
+      bit [47:0] frame;
+      bit [5:0]  destination;
+      destination = 6'($urandom());
+      if (destination == node_id)
+        destination = ~node_id;
+      frame = {destination, 1'($urandom()), 1'($urandom()), 8'($urandom()), $urandom()};
+      if (k % 4 == 3)
+        frame = {node_id, 1'b1, 1'b1, REG_KEY, 32'hA5A5_0000 | 32'(k)};
+      if (k % 6 == 5)
+        frame = {node_id, 1'b0, 1'b0, REG_VERSION, $urandom()};
+      serials.push_back(u_ring.queue_frame(frame));
+    end
+    foreach (serials[i]) begin
+      bit dropped;
+      u_ring.wait_result(serials[i], dropped, value);
+      if (dropped)
+        report_error("bench", $sformatf("ring frame %0d lost", i));
+    end
+    expect_register(REG_KEY, 32'hFFFF_FFFF, values[REG_KEY], "answered frames are not executed");
+
+    // accepted load, then a write while the load transfer is busy
+    pick_config(3, 0);
+    write_config(session_key, session_hash, region_base, meta_base, session_depth, session_lmin);
+    u_scoreboard.bready_required = 1'b0;
+    u_scoreboard.ready_forbidden = 1'b1;
+    open_session();
+    begin
+      int load_serial;
+      int key_serial;
+      bit dropped;
+      load_serial = u_ring.queue_frame({node_id, 1'b0, 1'b1, REG_LOAD, 32'h1});
+      key_serial  = u_ring.queue_frame({node_id, 1'b0, 1'b1, REG_KEY, ~session_key[31:0]});
+      u_ring.wait_result(key_serial, dropped, value);
+    end
+    wait_loaded();
+    expect_register(REG_KEY, 32'hFFFF_FFFF, session_key[31:0], "write while a transfer is busy");
+    enable_engine();
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL reads the enable alone");
+
+    for (int k = 0; k < 64; k++)
+      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+    random_traffic(300, lines, 50, 3);
+
+    // load while enabled is rejected and traffic goes on under the old keys
+    reg_write(REG_KEY, ~session_key[31:0]);
+    reg_write(REG_HPOW, ~session_hash[31:0]);
+    wait_transfer_idle();
+    reg_write(REG_LOAD, 32'h1);
+    wait_transfer_idle();
+    sticky_expected |= 32'h1 << ST_LOAD_REJECTED;
+    start_edge = int'(u_ring.edge_count);
+    wait_status(32'h1 << ST_LOAD_REJECTED, 32'h1 << ST_LOAD_REJECTED, 10, "load_rejected");
+    $display("ring: load_rejected shown %0d ring cycles after the transfer ended",
+             int'(u_ring.edge_count) - start_edge);
+    random_traffic(200, lines, 50, 3);
+    wait_quiet();
+    for (int k = 0; k < 24; k++)
+      write_random(34'($urandom_range(int'(region_lines - 1))));
+    read_back_all();
+    check_sticky(expected_sticky(), "after a load while enabled");
+
+    // sticky clear keeps the engine enabled
+    wait_transfer_idle();
+    reg_write(REG_CTRL, 32'h0000_1001);
+    wait_transfer_idle();
+    sticky_expected = '0;
+    check_sticky(expected_sticky(), "after clearing load_rejected");
+
+    // range_error shows and clears
+    write_random(region_lines + 34'd5);
+    wait_quiet();
+    check_sticky(expected_sticky(), "after a write out of range");
+    reg_write(REG_CTRL, 32'h0000_0401);
+    wait_transfer_idle();
+    u_scoreboard.expect_range_error = 1'b0;
+    check_sticky(expected_sticky(), "after clearing range_error");
+
+    // load while disabled but not drained is rejected
+    u_memory.read_latency_min = 2000;
+    u_memory.read_latency_max = 2000;
+    foreach (lines[i])
+      if (i < 16)
+        read_line(lines[i]);
+    wait_requests();
+    wait_cycles(50);
+    reg_write(REG_CTRL, 32'h0);
+    wait_transfer_idle();
+    reg_write(REG_LOAD, 32'h1);
+    wait_transfer_idle();
+    sticky_expected |= 32'h1 << ST_LOAD_REJECTED;
+    wait_reads();
+    u_memory.read_latency_min = 2;
+    u_memory.read_latency_max = 40;
+    check_sticky(expected_sticky(), "after a load while not drained");
+
+    // status follows the enable within the refresh time
+    wait_transfer_idle();
+    reg_write(REG_CTRL, 32'h1);
+    start_edge = int'(u_ring.edge_count);
+    wait_status(32'h1 << ST_ENABLED, 32'h1 << ST_ENABLED, 12, "enabled again");
+    $display("ring: enable shown %0d ring cycles after the CTRL write", int'(u_ring.edge_count) - start_edge);
+    random_traffic(100, lines, 50, 2);
+    wait_quiet();
+    read_back_all();
+    clear_sticky();
+    check_sticky(32'h0, "after clearing all");
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    bit [33:0] lines [$];
+    bit [33:0] old_lines [$];
+    bit [33:0] replay_group;
+    bit [33:0] replay_line;
+    line_t     saved_data;
+    line_t     saved_mac;
+    line_t     saved_leaf;
+    bit [33:0] last_root_line;
+    bit [31:0] status;
+
+    configure_memory(4, 60, 10, 40, 85, 1'b1);
+    start_session(3, 0);
+
+    // pre-reset copy of an evicted group
+    replay_group = 34'($urandom_range(1000));
+    replay_line  = group_line(replay_group, 2);
+    write_group(replay_group);
+    evict_group(replay_group);
+    saved_data = u_memory.peek(data_address(replay_line));
+    saved_mac  = u_memory.peek(meta_address(7, replay_group));
+    saved_leaf = u_memory.peek(meta_address(0, replay_group));
+
+    for (int k = 0; k < 48; k++)
+      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+    random_traffic(200, lines, 60, 1);
+    wait_quiet();
+    foreach (u_scoreboard.shadow[line])
+      old_lines.push_back(line);
+
+    // reset in mid-traffic
+    u_memory.read_latency_min = 40;
+    u_memory.read_latency_max = 90;
+    random_traffic(200, lines, 50, 0);
+    for (int guard = 0; guard < 3000; guard++) begin
+      if (u_scoreboard.outstanding.num() >= 4 && requests.size() < 150)
+        break;
+      @(posedge clk);
+    end
+    $display("reset_core: reset with %0d reads outstanding at cycle %0d",
+             u_scoreboard.outstanding.num(), core_cycle);
+    read_line(lines[0]);
+    core_reset(16);
+    requests.delete();
+    read_line(lines[1]);
+
+    // nothing is accepted until a new key is loaded and enabled
+    u_ring.wait_edges(20);
+    read_status(status);
+    if (status[ST_ENABLED] || status[ST_KEY_LOADED] || (status & STICKY_MASK) != 0)
+      report_error("bench", $sformatf("STATUS %h after a core reset", status));
+
+    // same bases and depth, so the pre-reset copies land on the same lines
+    begin
+      bit [33:0] old_region;
+      bit [33:0] old_meta;
+      old_region  = region_base;
+      old_meta    = meta_base;
+      pick_config(3, 0);
+      region_base = old_region;
+      meta_base   = old_meta;
+    end
+    wait_transfer_idle();
+    write_config(session_key, session_hash, region_base, meta_base, session_depth, session_lmin);
+    send_load();
+    wait_loaded();
+    enable_engine();
+
+    // first access under the last root right after the sweep
+    last_root_line = (34'd255 << 9) + 34'($urandom_range(511));
+    read_line(last_root_line);
+    write_random(last_root_line);
+    read_line(last_root_line);
+    wait_reads();
+
+    // every old line reads as never written
+    foreach (old_lines[i])
+      if (i < 120)
+        read_line(old_lines[i]);
+    wait_quiet();
+
+    // pre-reset copies replayed over a new write fail
+    write_random(replay_line);
+    evict_group(replay_group);
+    u_memory.poke(data_address(replay_line), saved_data);
+    u_memory.poke(meta_address(7, replay_group), saved_mac);
+    u_memory.poke(meta_address(0, replay_group), saved_leaf);
+    set_group_mode(replay_group, MODE_FAIL);
+    read_line(replay_line);
+    wait_quiet();
+
+    random_traffic(200, lines, 50, 2);
+    wait_quiet();
+    read_back_all();
+    check_sticky(expected_sticky(), "after the core reset cases",
+                 STICKY_MASK & ~(32'h1 << ST_TREE_ERROR));
+  endtask
+
+  // ==========================================================================
+  // reset_ring
+  // ==========================================================================
+
+  task automatic test_reset_ring();
+    bit [33:0]  lines [$];
+    bit [47:0]  frames [$];
+    bit [31:0]  value;
+    bit [31:0]  kept [4];
+    int         first;
+    int         loads;
+    bit [127:0] next_key;
+    bit [63:0]  next_hash;
+
+    configure_memory(2, 50, 5, 40, 85, 1'b1);
+    start_session(2, 0);
+    for (int k = 0; k < 48; k++)
+      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+
+    // other values in the ring registers catch a spurious load
+    for (int i = 0; i < 4; i++) begin
+      kept[i] = $urandom();
+      reg_write(REG_KEY + 8'(i), kept[i]);
+    end
+
+    random_traffic(400, lines, 50, 2);
+    wait_cycles(150);
+    u_ring.pulse_reset(4, frames, first);
+    random_traffic(200, lines, 50, 2);
+    wait_quiet();
+    read_back_all();
+    for (int i = 0; i < 4; i++)
+      expect_register(REG_KEY + 8'(i), 32'hFFFF_FFFF, kept[i], "kept through a ring reset");
+    wait_status(32'h3, 32'h3, 20, "enabled and key loaded after a ring reset");
+
+    // frames right after the release are dropped until the third edge
+    frames.delete();
+    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY, 32'h1111_1111});
+    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY + 8'd1, 32'h2222_2222});
+    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY + 8'd2, 32'h3333_3333});
+    u_ring.pulse_reset(4, frames, first);
+    u_ring.wait_edges(6);
+    for (int i = 0; i < 3; i++)
+      if (u_ring.result_done.exists(first + i) && u_ring.result_dropped[first + i] != (i < 2))
+        report_error("bench", $sformatf("frame on edge %0d after the ring reset was %s", i + 1,
+                                        (i < 2) ? "executed" : "dropped"));
+    expect_register(REG_KEY, 32'hFFFF_FFFF, kept[0], "first edge after the ring reset");
+    expect_register(REG_KEY + 8'd1, 32'hFFFF_FFFF, kept[1], "second edge after the ring reset");
+    expect_register(REG_KEY + 8'd2, 32'hFFFF_FFFF, 32'h3333_3333, "third edge after the ring reset");
+
+    // a ring reset at each cycle of a load transfer
+    loads = 0;
+    for (int offset = -1; offset < 14; offset++) begin
+      bit [33:0] probe;
+      line_t     probe_data;
+      probe      = lines[offset + 1];
+      probe_data = random_data();
+      write_line(probe, probe_data);
+      random_traffic(20, lines, 50, 1);
+      wait_quiet();
+      disable_engine();
+
+      next_key  = {$urandom(), $urandom(), $urandom(), $urandom()};
+      next_hash = {$urandom(), $urandom()};
+      write_config(next_key, next_hash, region_base, meta_base, session_depth, session_lmin);
+      u_scoreboard.bready_required = 1'b0;
+      u_ring.frame_then_reset({node_id, 1'b0, 1'b1, REG_LOAD, 32'h1}, offset, 4, first);
+      u_ring.wait_edges(4);
+      wait_transfer_idle();
+      u_ring.wait_edges(12);
+      wait_status(32'h0000_001A, 32'h2, 100, "key loaded, sweep and transfer done");
+      enable_engine();
+
+      u_scoreboard.probe_active      = 1'b1;
+      u_scoreboard.probe_line        = probe;
+      u_scoreboard.probe_alternative = '0;
+      u_scoreboard.probe_result      = -1;
+      read_line(probe);
+      wait_reads();
+      u_scoreboard.probe_active = 1'b0;
+      if (u_scoreboard.probe_result == 1) begin
+        loads++;
+        session_key  = next_key;
+        session_hash = next_hash;
+        u_scoreboard.start_session(session_key, session_hash, region_base, meta_base, session_depth);
+      end
+      // keys in use must match the bench, so force MAC lines and nodes out
+      write_random(probe);
+      evict_group(34'(probe >> 3));
+      read_line(probe);
+      wait_quiet();
+    end
+    $display("reset_ring: %0d of 15 ring resets came after the core took the load", loads);
+    random_traffic(100, lines, 50, 2);
+    wait_quiet();
+    read_back_all();
+    check_sticky(expected_sticky(), "after the ring reset cases");
+  endtask
+
+  // ==========================================================================
+  // reset_both
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    bit [33:0] lines [$];
+    bit [33:0] old_lines [$];
+    bit [47:0] frames [$];
+    int        first;
+    configure_memory(4, 60, 10, 40, 85, 1'b1);
+    for (int round = 0; round < 3; round++) begin
+      start_session(2 + round, 0);
+      lines.delete();
+      for (int k = 0; k < 48; k++)
+        lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+      random_traffic(200, lines, 60, 1);
+      wait_quiet();
+      old_lines.delete();
+      foreach (u_scoreboard.shadow[line])
+        old_lines.push_back(line);
+      random_traffic(150, lines, 50, 0);
+      for (int guard = 0; guard < 3000; guard++) begin
+        if (u_scoreboard.outstanding.num() >= 3 && requests.size() < 100)
+          break;
+        @(posedge clk);
+      end
+
+      // together, ring first, then core first
+      fork
+        begin
+          if (round == 1)
+            wait_cycles(7);
+          core_reset(16);
+        end
+        begin
+          if (round == 2)
+            u_ring.wait_edges(1);
+          u_ring.pulse_reset(4, frames, first);
+        end
+      join
+      requests.delete();
+      u_ring.wait_edges(8);
+
+      // full restart under a new key
+      start_session(2 + round, 0);
+      foreach (old_lines[i])
+        if (i < 60)
+          read_line(old_lines[i]);
+      wait_quiet();
+      random_traffic(150, lines, 50, 2);
+      wait_quiet();
+      read_back_all();
+      check_sticky(expected_sticky(), "after both resets");
+      disable_engine();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("depth=%d", depth_option));
+    void'($value$plusargs("requests=%d", request_count));
+    void'($urandom(seed));
+    node_id = 6'(1 + (seed * 7) % 62);
+    $display("test %s seed %0d node %0d ring phase %0d ps", test_name, seed, node_id, ring_phase_ps);
+
+    // power-up resets, longer than the minimum
+    rst_n = 1'b0;
+    u_ring.wait_edges(8);
+    u_ring.set_reset(1'b1);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    u_ring.wait_edges(4);
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "tamper":     test_tamper();
+      "order":      test_order();
+      "lmin":       test_lmin();
+      "ring":       test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default:      report_error("bench", $sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    u_scoreboard.check_drained();
+    if (workload_figures) begin
+      $display("FIGURE lines_per_kcycle %0d", int'(lines_per_kcycle));
+      $display("FIGURE mac_lanes %0d", u_scoreboard.lanes_eight ? 8 : 4);
+    end
+    if (u_scoreboard.verify_count > 0)
+      $display("FIGURE read_verify_cycles %0d", u_scoreboard.verify_max);
+    $display("%0d reads, %0d writes, %0d responses (%0d failed), %0d cycles",
+             u_scoreboard.accepted_reads, u_scoreboard.accepted_writes, u_scoreboard.responses,
+             u_scoreboard.failed_responses, core_cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
