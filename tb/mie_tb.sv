@@ -427,7 +427,7 @@ module mie_tb;
   endfunction
 
   // ==========================================================================
-  // Request helpers
+  // Request tasks
   // ==========================================================================
 
   task automatic write_line(bit [33:0] line, line_t data, int gap = 0);
@@ -482,7 +482,7 @@ module mie_tb;
   endfunction
 
   // ==========================================================================
-  // Ring helpers
+  // Ring tasks
   // ==========================================================================
 
   task automatic reg_write(bit [7:0] address, bit [31:0] data);
@@ -633,7 +633,7 @@ module mie_tb;
   endtask
 
   // ==========================================================================
-  // Metadata helpers
+  // Metadata tasks
   // ==========================================================================
 
   function automatic bit [33:0] group_line(bit [33:0] group, int slot);
