@@ -290,6 +290,7 @@ module mie_front (
   mie_intake u_intake (
       .clk             (clk),
       .rst             (rst),
+      .scan_en         (scan_en),
       .enabled         (enabled),
       .sweep_busy      (sweep_busy),
       .cfg_region_base (cfg_region_base),
@@ -321,6 +322,7 @@ module mie_front (
   mie_skid_queue u_skid_queue (
       .clk           (clk),
       .rst           (session_reset),
+      .scan_en       (scan_en),
       .push_valid    (t2_valid),
       .push_write    (t2_write),
       .push_line     (t2_line),
@@ -346,6 +348,7 @@ module mie_front (
   mie_request_pipe u_request_pipe (
       .clk                     (clk),
       .rst                     (session_reset),
+      .scan_en                 (scan_en),
       .cfg_depth               (cfg_depth),
       .queue_valid             (queue_valid),
       .queue_write             (queue_write),
@@ -451,6 +454,7 @@ module mie_front (
 
   mie_order_table u_order_table (
       .clk               (clk),
+      .scan_en           (scan_en),
       .rst               (session_reset),
       .query_group       (order_group),
       .query_slot        (order_slot),
@@ -488,6 +492,7 @@ module mie_front (
   mie_write_table u_write_table (
       .clk                (clk),
       .rst                (session_reset),
+      .scan_en            (scan_en),
       .alloc              (owt_alloc),
       .alloc_line         (s4_line),
       .alloc_wb_index     (s4_wb_index),
@@ -521,6 +526,7 @@ module mie_front (
   mie_merge_buffer u_merge_buffer (
       .clk                (clk),
       .rst                (session_reset),
+      .scan_en            (scan_en),
       .mac_valid          (mac_valid),
       .mac_owt_index      (mac_owt_index),
       .mac_value          (mac_value),
@@ -656,6 +662,7 @@ module mie_front (
   mie_walker u_walker (
       .clk                (clk),
       .rst                (session_reset),
+      .scan_en            (scan_en),
       .cfg_depth          (cfg_depth),
       .cfg_meta_base      (cfg_meta_base),
       .walk_valid         (head_valid),

@@ -6,6 +6,7 @@
 module mie_intake (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         enabled,
     input  wire         sweep_busy,
     input  wire [33:0]  cfg_region_base,
@@ -137,29 +138,65 @@ module mie_intake (
     end
   end
 
-  always @(posedge clk) begin
-    if (accept) begin
-      s1_write <= w_req_write;
-      s1_line <= w_req_addr[39:6];
-      s1_tag <= w_req_tag;
-      s1_wb_index <= allocate_index;
-    end
-    if (allocate)
-      s1_data <= w_req_data;
-    if (s1_valid) begin
-      t1_write <= s1_write;
-      t1_line <= s1_line;
-      {t1_borrow, t1_number_low} <= {1'b0, s1_line[16:0]} - {1'b0, cfg_region_base[16:0]};
-      t1_tag <= s1_tag;
-      t1_wb_index <= s1_wb_index;
-    end
-    if (t1_valid) begin
-      t2_write <= t1_write;
-      t2_line <= t1_line;
-      t2_number <= {t1_line[33:17] - cfg_region_base[33:17] - {16'd0, t1_borrow}, t1_number_low};
-      t2_tag <= t1_tag;
-      t2_wb_index <= t1_wb_index;
-    end
+  // Stage registers, each behind its own clock gate
+  wire        s1_clock;
+  wire        data_clock;
+  wire        t1_clock;
+  wire        t2_clock;
+
+  mie_clock_gate u_s1_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (scan_en),
+      .gated_clk   (s1_clock)
+  );
+
+  mie_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+  );
+
+  mie_clock_gate u_t1_gate (
+      .clk         (clk),
+      .enable      (s1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (t1_clock)
+  );
+
+  mie_clock_gate u_t2_gate (
+      .clk         (clk),
+      .enable      (t1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (t2_clock)
+  );
+
+  always @(posedge s1_clock) begin
+    s1_write <= w_req_write;
+    s1_line <= w_req_addr[39:6];
+    s1_tag <= w_req_tag;
+    s1_wb_index <= allocate_index;
+  end
+
+  always @(posedge data_clock) begin
+    s1_data <= w_req_data;
+  end
+
+  always @(posedge t1_clock) begin
+    t1_write <= s1_write;
+    t1_line <= s1_line;
+    {t1_borrow, t1_number_low} <= {1'b0, s1_line[16:0]} - {1'b0, cfg_region_base[16:0]};
+    t1_tag <= s1_tag;
+    t1_wb_index <= s1_wb_index;
+  end
+
+  always @(posedge t2_clock) begin
+    t2_write <= t1_write;
+    t2_line <= t1_line;
+    t2_number <= {t1_line[33:17] - cfg_region_base[33:17] - {16'd0, t1_borrow}, t1_number_low};
+    t2_tag <= t1_tag;
+    t2_wb_index <= t1_wb_index;
   end
 
   assign wb_wr_en = s1_valid & s1_write;

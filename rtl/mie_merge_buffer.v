@@ -6,6 +6,7 @@
 module mie_merge_buffer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // New MACs from the hash lanes
     input  wire         mac_valid,
@@ -53,11 +54,11 @@ module mie_merge_buffer (
   // sits in a register of its own.
   reg  [3:0]  store_head;
   reg  [3:0]  store_tail;
-  reg  [5:0]  store_owt_index [0:7];
-  reg  [55:0] store_mac [0:7];
-  reg  [6:0]  store_set [0:7];
-  reg  [1:0]  store_way [0:7];
-  reg  [2:0]  store_slot [0:7];
+  wire [5:0]  store_owt_index [0:7];
+  wire [55:0] store_mac [0:7];
+  wire [6:0]  store_set [0:7];
+  wire [1:0]  store_way [0:7];
+  wire [2:0]  store_slot [0:7];
 
   reg         fifo_valid;
   reg  [5:0]  head_owt_index;
@@ -88,21 +89,57 @@ module mie_merge_buffer (
     end
   end
 
-  always @(posedge clk) begin
-    if (store_push) begin
-      store_owt_index[store_tail[2:0]] <= mac_owt_index;
-      store_mac[store_tail[2:0]] <= mac_value;
-      store_set[store_tail[2:0]] <= mac_set;
-      store_way[store_tail[2:0]] <= mac_way;
-      store_slot[store_tail[2:0]] <= mac_slot;
+  genvar store_entry;
+
+  generate
+    for (store_entry = 0; store_entry < 8; store_entry = store_entry + 1) begin : g_store
+      wire        store_clock;
+      reg  [5:0]  owt_index;
+      reg  [55:0] mac;
+      reg  [6:0]  set;
+      reg  [1:0]  way;
+      reg  [2:0]  slot;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (store_push & (store_tail[2:0] == store_entry)),
+          .test_enable (scan_en),
+          .gated_clk   (store_clock)
+      );
+
+      always @(posedge store_clock) begin
+        owt_index <= mac_owt_index;
+        mac <= mac_value;
+        set <= mac_set;
+        way <= mac_way;
+        slot <= mac_slot;
+      end
+
+      assign store_owt_index[store_entry] = owt_index;
+      assign store_mac[store_entry] = mac;
+      assign store_set[store_entry] = set;
+      assign store_way[store_entry] = way;
+      assign store_slot[store_entry] = slot;
     end
+  endgenerate
+
+  wire        head_clock;
+
+  mie_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_from_store | head_from_input),
+      .test_enable (scan_en),
+      .gated_clk   (head_clock)
+  );
+
+  always @(posedge head_clock) begin
     if (head_from_store) begin
       head_owt_index <= store_owt_index[store_head[2:0]];
       head_mac <= store_mac[store_head[2:0]];
       head_set <= store_set[store_head[2:0]];
       head_way <= store_way[store_head[2:0]];
       head_slot <= store_slot[store_head[2:0]];
-    end else if (head_from_input) begin
+    end else begin
       head_owt_index <= mac_owt_index;
       head_mac <= mac_value;
       head_set <= mac_set;
@@ -116,10 +153,10 @@ module mie_merge_buffer (
   // ==========================================================================
 
   reg  [3:0]  entry_valid;
-  reg  [6:0]  entry_set [0:3];
-  reg  [1:0]  entry_way [0:3];
+  wire [6:0]  entry_set [0:3];
+  wire [1:0]  entry_way [0:3];
   reg  [7:0]  entry_mask [0:3];
-  reg  [447:0] entry_mac [0:3];
+  wire [447:0] entry_mac [0:3];
   reg  [4:0]  entry_idle [0:3];
 
   reg         claim_phase;
@@ -262,13 +299,20 @@ module mie_merge_buffer (
     end
   end
 
-  always @(posedge clk) begin
-    if (claim_phase) begin
-      snapshot_mask <= entry_mask[merging_entry];
-      snapshot_mac <= entry_mac[merging_entry];
-      snapshot_set <= entry_set[merging_entry];
-      snapshot_way <= entry_way[merging_entry];
-    end
+  wire        snapshot_clock;
+
+  mie_clock_gate u_snapshot_gate (
+      .clk         (clk),
+      .enable      (claim_phase),
+      .test_enable (scan_en),
+      .gated_clk   (snapshot_clock)
+  );
+
+  always @(posedge snapshot_clock) begin
+    snapshot_mask <= entry_mask[merging_entry];
+    snapshot_mac <= entry_mac[merging_entry];
+    snapshot_set <= entry_set[merging_entry];
+    snapshot_way <= entry_way[merging_entry];
   end
 
   always @(posedge clk) begin
@@ -278,16 +322,58 @@ module mie_merge_buffer (
     end
     if (head_take) begin
       entry_idle[head_entry] <= 5'd0;
-      entry_mac[head_entry][head_slot*56 +: 56] <= head_mac;
-      if (head_hit) begin
+      if (head_hit)
         entry_mask[head_entry][head_slot] <= 1'b1;
-      end else begin
-        entry_set[head_entry] <= head_set;
-        entry_way[head_entry] <= head_way;
+      else
         entry_mask[head_entry] <= 8'd1 << head_slot;
-      end
     end
   end
+
+  // Line and MACs, gated by entry and by slot
+  genvar entry;
+  genvar slot;
+
+  generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+      wire        line_clock;
+      reg  [6:0]  set;
+      reg  [1:0]  way;
+      wire        entry_take = head_take & (head_entry == entry);
+
+      mie_clock_gate u_line_gate (
+          .clk         (clk),
+          .enable      (entry_take & !head_hit),
+          .test_enable (scan_en),
+          .gated_clk   (line_clock)
+      );
+
+      always @(posedge line_clock) begin
+        set <= head_set;
+        way <= head_way;
+      end
+
+      assign entry_set[entry] = set;
+      assign entry_way[entry] = way;
+
+      for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+        wire        slot_clock;
+        reg  [55:0] mac;
+
+        mie_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (entry_take & (head_slot == slot)),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clock)
+        );
+
+        always @(posedge slot_clock) begin
+          mac <= head_mac;
+        end
+
+        assign entry_mac[entry][slot*56 +: 56] = mac;
+      end
+    end
+  endgenerate
 
   // ==========================================================================
   // Pins

@@ -34,7 +34,7 @@ module mie_open_lines (
     output reg  [1:0]   counter_way,
     output reg          counter_dirty,
     output reg          counter_pending,
-    output reg  [447:0] counter_data,
+    output wire [447:0] counter_data,
 
     // Open MAC state
     output reg          mac_open_valid,
@@ -115,38 +115,52 @@ module mie_open_lines (
     end
   end
 
+  // Line names
+  wire        counter_name_clock;
+  wire        mac_name_clock;
+
+  mie_clock_gate u_counter_name_gate (
+      .clk         (clk),
+      .enable      (counter_capture),
+      .test_enable (scan_en),
+      .gated_clk   (counter_name_clock)
+  );
+
+  mie_clock_gate u_mac_name_gate (
+      .clk         (clk),
+      .enable      (mac_capture),
+      .test_enable (scan_en),
+      .gated_clk   (mac_name_clock)
+  );
+
+  // Loads come late in the cycle, from the data-port grant, so these keep
+  // their enables on the free-running clock
   always @(posedge clk) begin
     if (counter_load) begin
       counter_pending_group <= counter_load_group;
       counter_pending_way <= counter_load_way;
     end
-    if (counter_capture) begin
-      counter_group <= counter_pending_group;
-      counter_way <= counter_pending_way;
-    end
     if (mac_load) begin
       mac_pending_group <= mac_load_group;
       mac_pending_way <= mac_load_way;
     end
-    if (mac_capture) begin
-      mac_open_group <= mac_pending_group;
-      mac_open_way <= mac_pending_way;
-    end
+  end
+
+  always @(posedge counter_name_clock) begin
+    counter_group <= counter_pending_group;
+    counter_way <= counter_pending_way;
+  end
+
+  always @(posedge mac_name_clock) begin
+    mac_open_group <= mac_pending_group;
+    mac_open_way <= mac_pending_way;
   end
 
   // ==========================================================================
   // Gated data registers
   // ==========================================================================
 
-  wire        counter_clock;
   wire        mac_clock;
-
-  mie_clock_gate u_counter_gate (
-      .clk         (clk),
-      .enable      (counter_capture | counter_increment),
-      .test_enable (scan_en),
-      .gated_clk   (counter_clock)
-  );
 
   mie_clock_gate u_mac_gate (
       .clk         (clk),
@@ -155,18 +169,33 @@ module mie_open_lines (
       .gated_clk   (mac_clock)
   );
 
-  integer slot_index;
+  // Counters, one gate per slot
+  genvar slot;
 
-  always @(posedge counter_clock) begin
-    if (counter_capture) begin
-      counter_data <= data_rdata[447:0];
-    end else begin
-      for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin
-        if (counter_increment_slot == slot_index[2:0])
-          counter_data[slot_index*56 +: 56] <= counter_increment_value;
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_counter
+      wire        slot_clock;
+      reg  [55:0] counter;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (counter_capture | (counter_increment & (counter_increment_slot == slot))),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        if (counter_capture)
+          counter <= data_rdata[slot*56 +: 56];
+        else
+          counter <= counter_increment_value;
       end
+
+      assign counter_data[slot*56 +: 56] = counter;
     end
-  end
+  endgenerate
+
+  integer slot_index;
 
   always @(posedge mac_clock) begin
     for (slot_index = 0; slot_index < 8; slot_index = slot_index + 1) begin

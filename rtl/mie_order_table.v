@@ -6,6 +6,7 @@
 module mie_order_table (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // S4 query
     input  wire [25:0]  query_group,
@@ -73,9 +74,9 @@ module mie_order_table (
   // ==========================================================================
 
   reg  [15:0] entry_valid;
-  reg  [15:0] entry_fill;
-  reg  [25:0] entry_group [0:15];
-  reg  [2:0]  entry_slot [0:15];
+  wire [15:0] entry_fill;
+  wire [25:0] entry_group [0:15];
+  wire [2:0]  entry_slot [0:15];
 
   reg  [15:0] match_vector;
   integer     match_index;
@@ -135,18 +136,42 @@ module mie_order_table (
     end
   end
 
-  always @(posedge clk) begin
-    if (walk_push) begin
-      entry_fill[fill_index] <= 1'b1;
-      entry_group[fill_index] <= push_number[28:3];
-      entry_slot[fill_index] <= push_number[2:0];
+  // Entry fields, one clock gate per entry
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+      wire        entry_clock;
+      wire        fill_here = walk_push & (fill_index == entry);
+      wire        eviction_here = eviction_alloc & (eviction_index == entry);
+      reg         fill;
+      reg  [25:0] group;
+      reg  [2:0]  slot;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (fill_here | eviction_here),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        if (eviction_here) begin
+          fill <= 1'b0;
+          group <= eviction_group;
+          slot <= 3'd0;
+        end else begin
+          fill <= 1'b1;
+          group <= push_number[28:3];
+          slot <= push_number[2:0];
+        end
+      end
+
+      assign entry_fill[entry] = fill;
+      assign entry_group[entry] = group;
+      assign entry_slot[entry] = slot;
     end
-    if (eviction_alloc) begin
-      entry_fill[eviction_index] <= 1'b0;
-      entry_group[eviction_index] <= eviction_group;
-      entry_slot[eviction_index] <= 3'd0;
-    end
-  end
+  endgenerate
 
   // ==========================================================================
   // Walk queue
@@ -155,12 +180,12 @@ module mie_order_table (
   reg  [2:0]  queue_head;
   reg  [2:0]  queue_tail;
 
-  reg         queue_write [0:3];
-  reg  [33:0] queue_line [0:3];
-  reg  [33:0] queue_number [0:3];
-  reg  [7:0]  queue_tag [0:3];
-  reg  [5:0]  queue_wb_index [0:3];
-  reg  [3:0]  queue_fill_index [0:3];
+  wire        queue_write [0:3];
+  wire [33:0] queue_line [0:3];
+  wire [33:0] queue_number [0:3];
+  wire [7:0]  queue_tag [0:3];
+  wire [5:0]  queue_wb_index [0:3];
+  wire [3:0]  queue_fill_index [0:3];
 
   wire [2:0]  queue_count = queue_tail - queue_head;
 
@@ -179,16 +204,42 @@ module mie_order_table (
     end
   end
 
-  always @(posedge clk) begin
-    if (walk_push) begin
-      queue_write[queue_tail[1:0]] <= push_write;
-      queue_line[queue_tail[1:0]] <= push_line;
-      queue_number[queue_tail[1:0]] <= push_number;
-      queue_tag[queue_tail[1:0]] <= push_tag;
-      queue_wb_index[queue_tail[1:0]] <= push_wb_index;
-      queue_fill_index[queue_tail[1:0]] <= fill_index;
+  genvar place;
+
+  generate
+    for (place = 0; place < 4; place = place + 1) begin : g_queue
+      wire        place_clock;
+      reg         write;
+      reg  [33:0] line;
+      reg  [33:0] number;
+      reg  [7:0]  tag;
+      reg  [5:0]  wb_index;
+      reg  [3:0]  fill;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (walk_push & (queue_tail[1:0] == place)),
+          .test_enable (scan_en),
+          .gated_clk   (place_clock)
+      );
+
+      always @(posedge place_clock) begin
+        write <= push_write;
+        line <= push_line;
+        number <= push_number;
+        tag <= push_tag;
+        wb_index <= push_wb_index;
+        fill <= fill_index;
+      end
+
+      assign queue_write[place] = write;
+      assign queue_line[place] = line;
+      assign queue_number[place] = number;
+      assign queue_tag[place] = tag;
+      assign queue_wb_index[place] = wb_index;
+      assign queue_fill_index[place] = fill;
     end
-  end
+  endgenerate
 
   assign head_write = queue_write[queue_head[1:0]];
   assign head_line = queue_line[queue_head[1:0]];

@@ -6,6 +6,7 @@
 module mie_request_pipe (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire [2:0]   cfg_depth,
 
     // Skid queue
@@ -432,8 +433,50 @@ module mie_request_pipe (
     end
   end
 
+  // Stage registers behind clock gates
+  wire        s2_clock;
+  wire        s3_clock;
+  wire        s4_clock;
+  wire        spare_clock;
+  wire        s5_clock;
+
+  mie_clock_gate u_s2_gate (
+      .clk         (clk),
+      .enable      (replay_valid | queue_take),
+      .test_enable (scan_en),
+      .gated_clk   (s2_clock)
+  );
+
+  mie_clock_gate u_s3_gate (
+      .clk         (clk),
+      .enable      (s2_advance),
+      .test_enable (scan_en),
+      .gated_clk   (s3_clock)
+  );
+
+  mie_clock_gate u_s4_gate (
+      .clk         (clk),
+      .enable      (head_from_spare | head_from_s3),
+      .test_enable (scan_en),
+      .gated_clk   (s4_clock)
+  );
+
+  mie_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_from_s3),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clock)
+  );
+
+  mie_clock_gate u_s5_gate (
+      .clk         (clk),
+      .enable      (s4_to_s5),
+      .test_enable (scan_en),
+      .gated_clk   (s5_clock)
+  );
+
   // S2
-  always @(posedge clk) begin
+  always @(posedge s2_clock) begin
     if (replay_valid) begin
       s2_write <= replay_write;
       s2_line <= replay_line;
@@ -442,7 +485,7 @@ module mie_request_pipe (
       s2_wb_index <= replay_wb_index;
       s2_replay <= 1'b1;
       s2_fill_index <= replay_fill_index;
-    end else if (queue_take) begin
+    end else begin
       s2_write <= queue_write;
       s2_line <= queue_line;
       s2_number <= queue_number;
@@ -454,16 +497,17 @@ module mie_request_pipe (
   end
 
   // S3
+  always @(posedge s3_clock) begin
+    s3_write <= s2_write;
+    s3_line <= s2_line;
+    s3_number <= s2_number;
+    s3_tag <= s2_tag;
+    s3_wb_index <= s2_wb_index;
+    s3_replay <= s2_replay;
+    s3_fill_index <= s2_fill_index;
+  end
+
   always @(posedge clk) begin
-    if (s2_advance) begin
-      s3_write <= s2_write;
-      s3_line <= s2_line;
-      s3_number <= s2_number;
-      s3_tag <= s2_tag;
-      s3_wb_index <= s2_wb_index;
-      s3_replay <= s2_replay;
-      s3_fill_index <= s2_fill_index;
-    end
     if (s3_fresh) begin
       s3_held_leaf_hit <= fresh_leaf_hit;
       s3_held_leaf_way <= fresh_leaf_way;
@@ -472,8 +516,9 @@ module mie_request_pipe (
     end
   end
 
-  // S4 head and spare
-  always @(posedge clk) begin
+  // S4 head and spare. The match vectors also take late allocations while
+  // their requests wait, so they stay on the free-running clock.
+  always @(posedge s4_clock) begin
     if (head_from_spare) begin
       s4_write <= spare_write;
       s4_line <= spare_line;
@@ -487,8 +532,7 @@ module mie_request_pipe (
       s4_mac_hit <= spare_mac_hit;
       s4_mac_way <= spare_mac_way;
       s4_out_of_range <= spare_out_of_range;
-      s4_owt_match <= spare_owt_match | spare_late;
-    end else if (head_from_s3) begin
+    end else begin
       s4_write <= s3_write;
       s4_line <= s3_line;
       s4_number <= s3_number;
@@ -501,40 +545,46 @@ module mie_request_pipe (
       s4_mac_hit <= s3_mac_hit;
       s4_mac_way <= s3_mac_way;
       s4_out_of_range <= s3_out_of_range;
-      s4_owt_match <= owt_compare_match;
-    end else begin
-      s4_owt_match <= head_match;
-    end
-    if (spare_from_s3) begin
-      spare_write <= s3_write;
-      spare_line <= s3_line;
-      spare_number <= s3_number;
-      spare_tag <= s3_tag;
-      spare_wb_index <= s3_wb_index;
-      spare_replay <= s3_replay;
-      spare_fill_index <= s3_fill_index;
-      spare_leaf_hit <= s3_leaf_hit;
-      spare_leaf_way <= s3_leaf_way;
-      spare_mac_hit <= s3_mac_hit;
-      spare_mac_way <= s3_mac_way;
-      spare_out_of_range <= s3_out_of_range;
-      spare_owt_match <= owt_compare_match;
-    end else begin
-      spare_owt_match <= spare_owt_match | spare_late;
     end
   end
 
-  // S5
+  always @(posedge spare_clock) begin
+    spare_write <= s3_write;
+    spare_line <= s3_line;
+    spare_number <= s3_number;
+    spare_tag <= s3_tag;
+    spare_wb_index <= s3_wb_index;
+    spare_replay <= s3_replay;
+    spare_fill_index <= s3_fill_index;
+    spare_leaf_hit <= s3_leaf_hit;
+    spare_leaf_way <= s3_leaf_way;
+    spare_mac_hit <= s3_mac_hit;
+    spare_mac_way <= s3_mac_way;
+    spare_out_of_range <= s3_out_of_range;
+  end
+
   always @(posedge clk) begin
-    if (s4_to_s5) begin
-      s5_write <= s4_write;
-      s5_line <= s4_line;
-      s5_number <= s4_number;
-      s5_tag <= s4_tag;
-      s5_leaf_way <= s4_leaf_way;
-      s5_mac_way <= s4_mac_way;
-      s5_owt_index <= owt_tail_index;
-    end
+    if (head_from_spare)
+      s4_owt_match <= spare_owt_match | spare_late;
+    else if (head_from_s3)
+      s4_owt_match <= owt_compare_match;
+    else
+      s4_owt_match <= head_match;
+    if (spare_from_s3)
+      spare_owt_match <= owt_compare_match;
+    else
+      spare_owt_match <= spare_owt_match | spare_late;
+  end
+
+  // S5
+  always @(posedge s5_clock) begin
+    s5_write <= s4_write;
+    s5_line <= s4_line;
+    s5_number <= s4_number;
+    s5_tag <= s4_tag;
+    s5_leaf_way <= s4_leaf_way;
+    s5_mac_way <= s4_mac_way;
+    s5_owt_index <= owt_tail_index;
   end
 
   // ==========================================================================

@@ -6,6 +6,7 @@
 module mie_skid_queue (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // Push from T2
     input  wire         push_valid,
@@ -35,11 +36,11 @@ module mie_skid_queue (
   reg  [3:0]  read_pointer;
   reg  [3:0]  tail;
 
-  reg         entry_write [0:7];
-  reg  [33:0] entry_line [0:7];
-  reg  [33:0] entry_number [0:7];
-  reg  [7:0]  entry_tag [0:7];
-  reg  [5:0]  entry_wb_index [0:7];
+  wire        entry_write [0:7];
+  wire [33:0] entry_line [0:7];
+  wire [33:0] entry_number [0:7];
+  wire [7:0]  entry_tag [0:7];
+  wire [5:0]  entry_wb_index [0:7];
 
   // Pointers
   always @(posedge clk) begin
@@ -59,16 +60,40 @@ module mie_skid_queue (
     end
   end
 
-  // Entries
-  always @(posedge clk) begin
-    if (push_valid) begin
-      entry_write[tail[2:0]] <= push_write;
-      entry_line[tail[2:0]] <= push_line;
-      entry_number[tail[2:0]] <= push_number;
-      entry_tag[tail[2:0]] <= push_tag;
-      entry_wb_index[tail[2:0]] <= push_wb_index;
+  // Entries, one clock gate each
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+      wire        entry_clock;
+      reg         write;
+      reg  [33:0] line;
+      reg  [33:0] number;
+      reg  [7:0]  tag;
+      reg  [5:0]  wb_index;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push_valid & (tail[2:0] == entry)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        write <= push_write;
+        line <= push_line;
+        number <= push_number;
+        tag <= push_tag;
+        wb_index <= push_wb_index;
+      end
+
+      assign entry_write[entry] = write;
+      assign entry_line[entry] = line;
+      assign entry_number[entry] = number;
+      assign entry_tag[entry] = tag;
+      assign entry_wb_index[entry] = wb_index;
     end
-  end
+  endgenerate
 
   assign read_valid = read_pointer != tail;
   assign read_write = entry_write[read_pointer[2:0]];

@@ -6,6 +6,7 @@
 module mie_walker (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire [2:0]   cfg_depth,
     input  wire [33:0]  cfg_meta_base,
 
@@ -286,13 +287,15 @@ module mie_walker (
   reg  [1:0]   chosen_way;
   reg  [29:0]  chosen_word;
 
-  reg  [511:0] line_buffer;
+  wire [511:0] line_buffer;
   reg  [511:0] victim_line;
   reg  [55:0]  parent_counter;
-  reg  [33:0]  memory_base;
+  reg          memory_node;
+  reg  [2:0]   memory_level;
+  reg  [16:0]  memory_base_high;
   reg  [25:0]  memory_index;
   reg  [33:0]  memory_line;
-  reg          memory_carry;
+  reg  [1:0]   memory_carry;
   reg          memory_write;
   reg          memory_error;
 
@@ -314,6 +317,8 @@ module mie_walker (
   reg  [55:0]  new_counter;
   reg  [55:0]  child_old;
   reg  [55:0]  child_new;
+  wire [55:0]  slot_value;
+  wire [55:0]  slot_increment;
 
   reg          pin_a_valid;
   reg  [6:0]   pin_a_set;
@@ -353,6 +358,7 @@ module mie_walker (
   wire [25:0]  below_index = ancestor_index(victim_index, direct_level - 3'd1 - victim_level);
   /* verilator lint_on UNUSEDSIGNAL */
 
+  wire [33:0]  memory_offset = memory_node ? node_offset(memory_level) : 34'd0;
   wire [55:0]  mac_result = hash_held ^ pad_held;
   wire         crypto_complete = (pad_got | pad_valid) & (hash_got | hash_done);
   wire         open_holds_group = open_counter_valid & (open_counter_group == group);
@@ -528,6 +534,142 @@ module mie_walker (
   assign idle = state == W_IDLE;
 
   // ==========================================================================
+  // Line buffer
+  // ==========================================================================
+
+  // Slot indices are taken a cycle ahead, from the state before the one
+  // that uses them, to keep the tree arithmetic off the macro and update
+  // paths. Their inputs are steady over both states.
+  reg  [2:0]   level_slot;
+  reg  [2:0]   update_slot;
+
+  always @(posedge clk) begin
+    level_slot <= level_index[2:0];
+    update_slot <= (state == E_ANC_CAPTURE) ? child_index[2:0] : below_index[2:0];
+  end
+
+  assign slot_value = line_buffer[update_slot*56 +: 56];
+  assign slot_increment = slot_value + 56'd1;
+
+  // Regions 0 to 7 are the counter slots, region 8 the MAC word
+  reg  [8:0]   line_write;
+  reg  [511:0] line_next;
+
+  always @(*) begin
+    line_write = 9'd0;
+    line_next = data_rdata;
+    case (state)
+      W_FILL_FETCH: begin
+        if (parent_counter == 56'd0) begin
+          line_write = 9'h1FF;
+          line_next = 512'd0;
+        end
+      end
+      W_MAC_COUNTERS: begin
+        if (open_holds_group) begin
+          line_write = 9'h1FF;
+          line_next = {64'd0, open_counter_data};
+        end
+      end
+      W_MAC_CAPTURE,
+      E_ANC_CAPTURE: begin
+        line_write = 9'h1FF;
+      end
+      W_MAC_ZERO: begin
+        if (line_buffer[447:0] == 448'd0) begin
+          line_write = 9'h1FF;
+          line_next = 512'd0;
+        end
+      end
+      E_CAPTURE: begin
+        if (victim_level == MAC_KIND)
+          line_write = 9'h1FF;
+      end
+      E_ANC_UPDATE,
+      E_DIRECT_UPDATE: begin
+        line_write = {1'b0, 8'd1 << update_slot};
+        line_next = {64'd0, {8{slot_increment}}};
+      end
+      E_DIRECT_START: begin
+        if (direct_level != victim_level && old_counter == 56'd0) begin
+          line_write = 9'h1FF;
+          line_next = 512'd0;
+        end
+      end
+      E_DIRECT_MAC,
+      E_VICTIM_WRITE: begin
+        line_write = 9'h100;
+        line_next = {8'd0, mac_result, 448'd0};
+      end
+      E_VICTIM_MAC: begin
+        line_write = 9'h1FF;
+        line_next = victim_line;
+      end
+      P_READ_WAIT: begin
+        if (r_valid) begin
+          line_write = 9'h1FF;
+          line_next = r_data;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Tags of the victim set
+  wire         tags_clock;
+
+  mie_clock_gate u_tags_gate (
+      .clk         (clk),
+      .enable      (state == V_CAPTURE),
+      .test_enable (scan_en),
+      .gated_clk   (tags_clock)
+  );
+
+  always @(posedge tags_clock) begin
+    target_tags <= tag_words;
+  end
+
+  // Victim line, kept through the ancestor updates
+  wire         victim_clock;
+
+  mie_clock_gate u_victim_gate (
+      .clk         (clk),
+      .enable      (state == E_CAPTURE),
+      .test_enable (scan_en),
+      .gated_clk   (victim_clock)
+  );
+
+  always @(posedge victim_clock) begin
+    victim_line <= data_rdata;
+  end
+
+  // Line registers by region
+  genvar region;
+
+  generate
+    for (region = 0; region < 9; region = region + 1) begin : g_line
+      localparam LOW = region * 56;
+      localparam WIDTH = (region == 8) ? 64 : 56;
+      wire             region_clock;
+      reg  [WIDTH-1:0] bits;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (line_write[region]),
+          .test_enable (scan_en),
+          .gated_clk   (region_clock)
+      );
+
+      always @(posedge region_clock) begin
+        bits <= line_next[LOW +: WIDTH];
+      end
+
+      assign line_buffer[LOW +: WIDTH] = bits;
+    end
+  endgenerate
+
+  // ==========================================================================
   // Crypto results
   // ==========================================================================
 
@@ -651,16 +793,16 @@ module mie_walker (
         end
 
         W_FILL_PC_CACHE: begin
-          parent_counter <= slot_counter(data_rdata, level_index[2:0]);
+          parent_counter <= slot_counter(data_rdata, level_slot);
           state <= W_FILL_FETCH;
         end
 
         W_FILL_FETCH: begin
           if (parent_counter == 56'd0) begin
-            line_buffer <= 512'd0;
             state <= W_FILL_INSTALL;
           end else begin
-            memory_base <= cfg_meta_base + node_offset(level);
+            memory_node <= 1'b1;
+            memory_level <= level;
             memory_index <= level_index;
             return_state <= W_FILL_CHECK;
             state <= P_READ_ADDRESS;
@@ -730,7 +872,6 @@ module mie_walker (
 
         W_MAC_COUNTERS: begin
           if (open_holds_group) begin
-            line_buffer <= {64'd0, open_counter_data};
             state <= W_MAC_ZERO;
           end else if (data_grant) begin
             return_state <= W_MAC_CAPTURE;
@@ -739,16 +880,14 @@ module mie_walker (
         end
 
         W_MAC_CAPTURE: begin
-          line_buffer <= data_rdata;
           state <= W_MAC_ZERO;
         end
 
         W_MAC_ZERO: begin
           if (line_buffer[447:0] == 448'd0) begin
-            line_buffer <= 512'd0;
             state <= W_MAC_INSTALL;
           end else begin
-            memory_base <= cfg_meta_base;
+            memory_node <= 1'b0;
             memory_index <= group;
             return_state <= W_MAC_LOADED;
             state <= P_READ_ADDRESS;
@@ -814,7 +953,6 @@ module mie_walker (
         end
 
         V_CAPTURE: begin
-          target_tags <= tag_words;
           state <= V_PINS;
         end
 
@@ -853,10 +991,8 @@ module mie_walker (
         end
 
         E_CAPTURE: begin
-          victim_line <= data_rdata;
           if (victim_level == MAC_KIND) begin
-            line_buffer <= data_rdata;
-            memory_base <= cfg_meta_base;
+            memory_node <= 1'b0;
             memory_index <= victim_index;
             return_state <= victim_return;
             state <= P_WRITE_ADDRESS;
@@ -916,14 +1052,12 @@ module mie_walker (
         end
 
         E_ANC_CAPTURE: begin
-          line_buffer <= data_rdata;
           state <= E_ANC_UPDATE;
         end
 
         E_ANC_UPDATE: begin
-          old_counter <= slot_counter(line_buffer, child_index[2:0]);
-          new_counter <= slot_counter(line_buffer, child_index[2:0]) + 56'd1;
-          line_buffer[child_index[2:0]*56 +: 56] <= slot_counter(line_buffer, child_index[2:0]) + 56'd1;
+          old_counter <= slot_value;
+          new_counter <= slot_increment;
           state <= E_ANC_WRITE;
         end
 
@@ -939,12 +1073,13 @@ module mie_walker (
           if (direct_level == victim_level) begin
             state <= E_VICTIM_MAC;
           end else if (old_counter == 56'd0) begin
-            line_buffer <= 512'd0;
-            memory_base <= cfg_meta_base + node_offset(direct_level);
+            memory_node <= 1'b1;
+            memory_level <= direct_level;
             memory_index <= direct_index;
             state <= E_DIRECT_UPDATE;
           end else begin
-            memory_base <= cfg_meta_base + node_offset(direct_level);
+            memory_node <= 1'b1;
+            memory_level <= direct_level;
             memory_index <= direct_index;
             return_state <= E_DIRECT_CHECK;
             state <= P_READ_ADDRESS;
@@ -971,9 +1106,8 @@ module mie_walker (
         end
 
         E_DIRECT_UPDATE: begin
-          child_old <= slot_counter(line_buffer, below_index[2:0]);
-          child_new <= slot_counter(line_buffer, below_index[2:0]) + 56'd1;
-          line_buffer[below_index[2:0]*56 +: 56] <= slot_counter(line_buffer, below_index[2:0]) + 56'd1;
+          child_old <= slot_value;
+          child_new <= slot_increment;
           crypto_level <= direct_level;
           crypto_counter <= new_counter;
           crypto_tweak <= direct_index;
@@ -982,7 +1116,6 @@ module mie_walker (
         end
 
         E_DIRECT_MAC: begin
-          line_buffer[511:448] <= {8'd0, mac_result};
           return_state <= E_DIRECT_NEXT;
           state <= P_WRITE_ADDRESS;
         end
@@ -996,7 +1129,6 @@ module mie_walker (
 
         // Write back of the victim under its new counter
         E_VICTIM_MAC: begin
-          line_buffer <= victim_line;
           crypto_level <= victim_level;
           crypto_counter <= new_counter;
           crypto_tweak <= victim_index;
@@ -1005,8 +1137,8 @@ module mie_walker (
         end
 
         E_VICTIM_WRITE: begin
-          line_buffer[511:448] <= {8'd0, mac_result};
-          memory_base <= cfg_meta_base + node_offset(victim_level);
+          memory_node <= 1'b1;
+          memory_level <= victim_level;
           memory_index <= victim_index;
           return_state <= victim_return;
           state <= P_WRITE_ADDRESS;
@@ -1021,17 +1153,22 @@ module mie_walker (
           state <= return_state;
         end
 
-        // The metadata address is summed over two cycles, low half first
+        // The metadata address is summed over two cycles, low half first.
+        // The node offset is added here rather than where the node is
+        // chosen, to keep the level select off the adder.
         P_READ_ADDRESS,
         P_WRITE_ADDRESS: begin
-          {memory_carry, memory_line[16:0]} <= {1'b0, memory_base[16:0]} + {1'b0, memory_index[16:0]};
+          {memory_carry, memory_line[16:0]} <= {2'b00, cfg_meta_base[16:0]} +
+                                               {2'b00, memory_offset[16:0]} +
+                                               {2'b00, memory_index[16:0]};
+          memory_base_high <= cfg_meta_base[33:17] + memory_offset[33:17];
           memory_write <= state == P_WRITE_ADDRESS;
           state <= P_ADDRESS_HIGH;
         end
 
         P_ADDRESS_HIGH: begin
-          memory_line[33:17] <= memory_base[33:17] + {8'd0, memory_index[25:17]} +
-                                {16'd0, memory_carry};
+          memory_line[33:17] <= memory_base_high + {8'd0, memory_index[25:17]} +
+                                {15'd0, memory_carry};
           state <= memory_write ? P_WRITE : P_READ;
         end
 
@@ -1042,7 +1179,6 @@ module mie_walker (
 
         P_READ_WAIT: begin
           if (r_valid) begin
-            line_buffer <= r_data;
             memory_error <= r_error;
             state <= return_state;
           end

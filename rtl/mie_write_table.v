@@ -6,6 +6,7 @@
 module mie_write_table (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
 
     // Allocation by a write leaving S4
     input  wire         alloc,
@@ -18,7 +19,10 @@ module mie_write_table (
     output wire [5:0]   tail_index,
 
     // S3 read-after-write compare
+    // Only the low line bits take part in the compare
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [33:0]  compare_line,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [63:0]  compare_match,
     output wire [63:0]  valid_vector,
 
@@ -54,11 +58,11 @@ module mie_write_table (
   reg  [63:0] entry_mac_done;
   reg  [63:0] entry_in_merge;
   reg  [1:0]  entry_merge [0:63];
-  reg  [33:0] entry_line [0:63];
-  reg  [5:0]  entry_wb_index [0:63];
-  reg  [6:0]  entry_mac_set [0:63];
-  reg  [1:0]  entry_mac_way [0:63];
-  reg  [2:0]  entry_slot [0:63];
+  wire [33:0] entry_line [0:63];
+  wire [5:0]  entry_wb_index [0:63];
+  wire [6:0]  entry_mac_set [0:63];
+  wire [1:0]  entry_mac_way [0:63];
+  wire [2:0]  entry_slot [0:63];
 
   reg  [5:0]  tail;
 
@@ -70,12 +74,17 @@ module mie_write_table (
   // Compare and pins
   // ==========================================================================
 
+  // Only the low 16 line bits are compared. A false match with a line 4 MB
+  // away only holds the read at S4 until that write has completed.
+  localparam HASH_BITS = 16;
+
   integer compare_index;
 
   always @(*) begin
     for (compare_index = 0; compare_index < 64; compare_index = compare_index + 1) begin
       compare_match[compare_index] = entry_valid[compare_index] &
-                                     (entry_line[compare_index] == compare_line);
+                                     (entry_line[compare_index][HASH_BITS-1:0] ==
+                                      compare_line[HASH_BITS-1:0]);
     end
   end
 
@@ -153,14 +162,45 @@ module mie_write_table (
     end
   end
 
-  always @(posedge clk) begin
-    if (alloc) begin
-      entry_line[tail] <= alloc_line;
-      entry_wb_index[tail] <= alloc_wb_index;
-      entry_mac_set[tail] <= alloc_mac_set;
-      entry_mac_way[tail] <= alloc_mac_way;
-      entry_slot[tail] <= alloc_slot;
+  // ==========================================================================
+  // Entry fields, one clock gate per entry
+  // ==========================================================================
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
+      wire        entry_clock;
+      reg  [33:0] line;
+      reg  [5:0]  wb_index;
+      reg  [6:0]  mac_set;
+      reg  [1:0]  mac_way;
+      reg  [2:0]  slot;
+
+      mie_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (alloc & (tail == entry)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        line <= alloc_line;
+        wb_index <= alloc_wb_index;
+        mac_set <= alloc_mac_set;
+        mac_way <= alloc_mac_way;
+        slot <= alloc_slot;
+      end
+
+      assign entry_line[entry] = line;
+      assign entry_wb_index[entry] = wb_index;
+      assign entry_mac_set[entry] = mac_set;
+      assign entry_mac_way[entry] = mac_way;
+      assign entry_slot[entry] = slot;
     end
+  endgenerate
+
+  always @(posedge clk) begin
     if (merge_assign)
       entry_merge[merge_assign_index] <= merge_assign_entry;
   end

@@ -45,6 +45,7 @@ module order_table_tb;
 
   mie_order_table u_table (
       .clk               (clk),
+      .scan_en           (1'b0),
       .rst               (rst),
       .query_group       (query_group),
       .query_slot        (query_slot),
