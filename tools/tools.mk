@@ -19,3 +19,8 @@ layout_run   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl
 # image_run DEF PNG: the layout tool draws no pictures, the viewer does
 image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
                    $(VIEWER_TOOL) -no_splash -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
+
+# The four-state simulator for quick bench runs (scripts/run_bench.sh)
+SIM_TOOL     := poppy sim
+print-sim:
+	@echo $(SIM_TOOL)
