@@ -15,6 +15,8 @@ export FLOW_BUILD := $(BUILD)
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := flow
+
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci
 

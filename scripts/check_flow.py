@@ -6,7 +6,7 @@
 """Reads the log of flow/check.tcl and fails on an unconstrained endpoint or
 other check_setup finding, an illegal macro, a placement violation, an
 unconnected supply pin, a power-grid fault, or negative setup slack that
-signoff/pending does not list under pampas_mie:flow_setup_slack.
+signoff/pending does not list under flow_setup_slack.
 
     scripts/check_flow.py CHECK_LOG [PENDING]
 """
@@ -80,7 +80,7 @@ def main():
     elif wns >= 0:
         judge("setup slack", True, f"WNS {wns:.1f} ps")
     else:
-        listed = "pampas_mie:flow_setup_slack" in pending
+        listed = "flow_setup_slack" in pending
         judge("setup slack", listed, f"WNS {wns:.1f} ps, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
 
     passed = sum(results)
