@@ -13,15 +13,9 @@ module mie_axi_master (
     input  wire         rd_issue,
     input  wire [33:0]  rd_issue_line,
     input  wire [6:0]   rd_issue_index,
-    input  wire [5:0]   rd_issue_bucket,
     output wire         ar_queue_ok,
     output wire         ar_sent,
     output wire [6:0]   ar_sent_index,
-
-    // Outstanding reads by line hash
-    input  wire         bucket_release,
-    input  wire [5:0]   bucket_release_index,
-    output wire [63:0]  bucket_busy,
 
     // Walker reads
     input  wire         wk_ar_valid,
@@ -74,61 +68,6 @@ module mie_axi_master (
 
   localparam [7:0] WALKER_ID = 8'h80;
 
-  integer i;
-
-  // ==========================================================================
-  // Read buckets
-  // ==========================================================================
-
-  reg [7:0]  bucket_count_q [0:63];
-  reg [63:0] bucket_busy_q;
-  reg        count_issue_q;
-  reg [5:0]  count_issue_index_q;
-  reg        count_release_q;
-  reg [5:0]  count_release_index_q;
-
-  // Both changes take effect a cycle late to keep the counters off the R
-  // check path. Only writes older than the read can be given a slot in
-  // that window, and a read of their line waits for them at S4.
-  always @(posedge clk) begin
-    if (rst) begin
-      count_issue_q <= 1'b0;
-      count_release_q <= 1'b0;
-    end else begin
-      count_issue_q <= rd_issue;
-      count_release_q <= bucket_release;
-    end
-  end
-
-  always @(posedge clk) begin
-    count_issue_index_q <= rd_issue_bucket;
-    count_release_index_q <= bucket_release_index;
-  end
-
-  // The busy flags are registered beside the counts
-  always @(posedge clk) begin
-    if (rst) begin
-      for (i = 0; i < 64; i = i + 1) begin
-        bucket_count_q[i] <= 8'd0;
-      end
-      bucket_busy_q <= 64'd0;
-    end else begin
-      for (i = 0; i < 64; i = i + 1) begin
-        if (count_issue_q & (count_issue_index_q == i[5:0]) &
-            ~(count_release_q & (count_release_index_q == i[5:0]))) begin
-          bucket_count_q[i] <= bucket_count_q[i] + 8'd1;
-          bucket_busy_q[i] <= 1'b1;
-        end else if (count_release_q & (count_release_index_q == i[5:0]) &
-                     ~(count_issue_q & (count_issue_index_q == i[5:0]))) begin
-          bucket_count_q[i] <= bucket_count_q[i] - 8'd1;
-          bucket_busy_q[i] <= (bucket_count_q[i] != 8'd1);
-        end
-      end
-    end
-  end
-
-  assign bucket_busy = bucket_busy_q;
-
   // ==========================================================================
   // AR delay queue
   // ==========================================================================
@@ -136,42 +75,35 @@ module mie_axi_master (
   // A read's AR reaches the port 49 - L_min cycles after rd_issue at the
   // earliest. The skid adds one cycle, so the next read leaves for the skid
   // once it is 48 - L_min cycles old.
-  reg  [7:0]  cycle_q;
-  wire [48:0] delay_head;
+  wire [40:0] delay_head;
   wire        delay_empty;
   wire        delay_full;
   wire        ar_room;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      cycle_q <= 8'd0;
-    end else begin
-      cycle_q <= cycle_q + 8'd1;
-    end
-  end
-
-  // Next read, taken from the queue into a register so that its age is
-  // compared without the queue's read mux in front
+  // Next read, taken from the queue into a register
   reg        next_valid_q;
-  reg [7:0]  next_stamp_q;
   reg [6:0]  next_index_q;
   reg [33:0] next_line_q;
 
-  wire [7:0] next_age = cycle_q - next_stamp_q;
-  wire [7:0] delay_needed = (cfg_lmin >= 6'd48) ? 8'd0 : (8'd48 - {2'b00, cfg_lmin});
-  wire       next_ripe = next_valid_q & (next_age >= delay_needed);
+  wire [5:0] delay_needed = (cfg_lmin >= 6'd48) ? 6'd0 : (6'd48 - cfg_lmin);
+  wire       delay_push = rd_issue & ~delay_full;
+  wire       ripe_now;
+  reg  [6:0] ripe_count_q;
+
+  wire       next_ripe = next_valid_q & ((ripe_count_q != 7'd0) | ripe_now);
   wire       walker_ar_push = wk_ar_valid & ar_room;
   wire       data_ar_push = next_ripe & ar_room & ~wk_ar_valid;
   wire       next_load = ~delay_empty & (~next_valid_q | data_ar_push);
 
   mie_back_fifo #(
-      .WIDTH     (49),
+      .WIDTH     (41),
       .DEPTH_BITS(6)
   ) u_delay_queue (
       .clk      (clk),
       .rst      (rst),
+      .scan_en  (scan_en),
       .push     (rd_issue),
-      .push_data({cycle_q, rd_issue_index, rd_issue_line}),
+      .push_data({rd_issue_index, rd_issue_line}),
       .pop      (next_load),
       .head_data(delay_head),
       .empty    (delay_empty),
@@ -186,11 +118,54 @@ module mie_axi_master (
     end
   end
 
+  wire next_clk;
+
+  mie_clock_gate u_next_gate (
+      .clk        (clk),
+      .enable     (next_load),
+      .test_enable(scan_en),
+      .gated_clk  (next_clk)
+  );
+
+  always @(posedge next_clk) begin
+    next_index_q <= delay_head[40:34];
+    next_line_q <= delay_head[33:0];
+  end
+
+  // Ripe reads, in place of a cycle stamp per entry. A read enters the wait
+  // line at its delay and is ripe when it reaches the end, and reads leave
+  // in order, so the head is ripe while any read is ripe and unsent. L_min
+  // changes only at a load, when the queue is empty.
+  reg  [47:0] wait_line_q;
+  wire [47:0] wait_line_next;
+
+  genvar g;
+
+  generate
+    for (g = 0; g < 48; g = g + 1) begin : wait_slot
+      localparam [5:0] DELAY = g + 1;
+
+      wire enter = delay_push & (delay_needed == DELAY);
+
+      if (g == 47) begin : last
+        assign wait_line_next[g] = enter;
+      end else begin : inner
+        assign wait_line_next[g] = enter | wait_line_q[g + 1];
+      end
+    end
+  endgenerate
+
+  assign ripe_now = wait_line_q[0];
+
+  wire ripe_in = ripe_now | (delay_push & (delay_needed == 6'd0));
+
   always @(posedge clk) begin
-    if (next_load) begin
-      next_stamp_q <= delay_head[48:41];
-      next_index_q <= delay_head[40:34];
-      next_line_q <= delay_head[33:0];
+    if (rst) begin
+      wait_line_q <= 48'd0;
+      ripe_count_q <= 7'd0;
+    end else begin
+      wait_line_q <= wait_line_next;
+      ripe_count_q <= ripe_count_q + {6'd0, ripe_in} - {6'd0, data_ar_push};
     end
   end
 
@@ -209,8 +184,7 @@ module mie_axi_master (
   reg         walker_read_out_q;
 
   mie_axi_skid #(
-      .WIDTH(42),
-      .GATED(0)
+      .WIDTH(42)
   ) u_ar_skid (
       .clk      (clk),
       .rst      (rst),
@@ -264,8 +238,7 @@ module mie_axi_master (
   wire write_done = (~aw_pending_q | m_axi_awready) & (~w_pending_q | m_axi_wready);
 
   mie_axi_skid #(
-      .WIDTH(553),
-      .GATED(1)
+      .WIDTH(553)
   ) u_write_skid (
       .clk      (clk),
       .rst      (rst),
@@ -318,22 +291,31 @@ module mie_axi_master (
   // B channel in AW order
   // ==========================================================================
 
-  // Order entry: walker flag and outstanding-write index
-  wire [6:0] order_head;
+  // The order holds only a walker flag per write. Data writes take
+  // outstanding-write entries in pipe order, the order of their AWs, so
+  // their Bs answer the entries in turn. The count restarts from the index
+  // of a write sent with none in flight, because a load restarts the table.
+  // The writes in flight are counted down a cycle after the B, which only
+  // delays a restart that is needed across a load alone.
+  wire       order_walker;
   reg        b_valid_q;
   reg [7:0]  b_id_q;
   reg [1:0]  b_resp_q;
+  reg [5:0]  b_owt_index_q;
+  reg [6:0]  data_writes_q;
+  reg        bdone_q;
 
   mie_back_fifo #(
-      .WIDTH     (7),
+      .WIDTH     (1),
       .DEPTH_BITS(6)
   ) u_write_order (
       .clk      (clk),
       .rst      (rst),
+      .scan_en  (scan_en),
       .push     (write_push),
-      .push_data({~data_push, data_push_owt_index}),
+      .push_data(~data_push),
       .pop      (b_valid_q),
-      .head_data(order_head),
+      .head_data(order_walker),
       .empty    (order_empty),
       .full     (order_full)
   );
@@ -341,8 +323,18 @@ module mie_axi_master (
   always @(posedge clk) begin
     if (rst) begin
       b_valid_q <= 1'b0;
+      b_owt_index_q <= 6'd0;
+      data_writes_q <= 7'd0;
+      bdone_q <= 1'b0;
     end else begin
       b_valid_q <= m_axi_bvalid & m_axi_bready;
+      if (data_push & (data_writes_q == 7'd0)) begin
+        b_owt_index_q <= data_push_owt_index;
+      end else if (bdone_valid) begin
+        b_owt_index_q <= b_owt_index_q + 6'd1;
+      end
+      bdone_q <= bdone_valid;
+      data_writes_q <= data_writes_q + {6'd0, data_push} - {6'd0, bdone_q};
     end
   end
 
@@ -354,9 +346,9 @@ module mie_axi_master (
   wire b_known = b_valid_q & ~order_empty;
 
   assign m_axi_bready = ~rst;
-  assign bdone_valid = b_known & ~order_head[6];
-  assign bdone_owt_index = order_head[5:0];
-  assign wk_b_valid = b_known & order_head[6];
+  assign bdone_valid = b_known & ~order_walker;
+  assign bdone_owt_index = b_owt_index_q;
+  assign wk_b_valid = b_known & order_walker;
   assign wk_b_err = (b_resp_q != 2'b00);
 
   assign error = b_valid_q & (order_empty | (b_resp_q != 2'b00) | (b_id_q != 8'd0));

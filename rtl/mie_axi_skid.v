@@ -4,8 +4,7 @@
 // ============================================================================
 
 module mie_axi_skid #(
-    parameter WIDTH = 8,
-    parameter GATED = 0
+    parameter WIDTH = 8
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -23,7 +22,7 @@ module mie_axi_skid #(
 
   reg             head_valid_q;
   reg             spare_valid_q;
-  reg [WIDTH-1:0] head_data_q;
+  reg [WIDTH-1:0] head_data_n_q;
   reg [WIDTH-1:0] spare_data_q;
 
   // Entry movement
@@ -46,50 +45,36 @@ module mie_axi_skid #(
   end
 
   // Data registers
-  generate
-    if (GATED != 0) begin : gated
-      wire head_clk;
-      wire spare_clk;
+  wire head_clk;
+  wire spare_clk;
 
-      mie_clock_gate u_head_gate (
-          .clk        (clk),
-          .enable     (head_load),
-          .test_enable(scan_en),
-          .gated_clk  (head_clk)
-      );
+  mie_clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (head_load),
+      .test_enable(scan_en),
+      .gated_clk  (head_clk)
+  );
 
-      mie_clock_gate u_spare_gate (
-          .clk        (clk),
-          .enable     (push_to_spare),
-          .test_enable(scan_en),
-          .gated_clk  (spare_clk)
-      );
+  mie_clock_gate u_spare_gate (
+      .clk        (clk),
+      .enable     (push_to_spare),
+      .test_enable(scan_en),
+      .gated_clk  (spare_clk)
+  );
 
-      always @(posedge head_clk) begin
-        head_data_q <= head_next;
-      end
+  // The head is held inverted, because the library's flops have only an
+  // inverting output: the port is then driven without an inverter.
+  always @(posedge head_clk) begin
+    head_data_n_q <= ~head_next;
+  end
 
-      always @(posedge spare_clk) begin
-        spare_data_q <= push_data;
-      end
-    end else begin : plain
-      // No gate to test in this variant
-      wire unused_scan_en = scan_en;
-
-      always @(posedge clk) begin
-        if (head_load) begin
-          head_data_q <= head_next;
-        end
-        if (push_to_spare) begin
-          spare_data_q <= push_data;
-        end
-      end
-    end
-  endgenerate
+  always @(posedge spare_clk) begin
+    spare_data_q <= push_data;
+  end
 
   assign room = ~spare_valid_q;
   assign out_valid = head_valid_q;
-  assign out_data = head_data_q;
+  assign out_data = ~head_data_n_q;
   assign out_new = head_load;
 
 endmodule

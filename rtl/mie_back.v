@@ -119,9 +119,8 @@ module mie_back (
   wire        check_valid;
   wire [6:0]  check_index;
   wire        check_ok;
-  wire        check_early;
   wire        check_stray;
-  wire [5:0]  check_bucket;
+  wire        bucket_busy;
   wire [63:0] pad_read_data;
   wire        write_take;
   wire        write_fire;
@@ -139,7 +138,7 @@ module mie_back (
   wire         wb_rd_en;
   wire [5:0]   wb_rd_index;
   wire [511:0] wb_rd_data;
-  wire [63:0]  bucket_busy;
+  wire [5:0]   write_bucket;
   wire         write_room;
   wire         data_push;
   wire [33:0]  data_push_line;
@@ -149,8 +148,6 @@ module mie_back (
   wire         arbiter_idle;
 
   // Read path and AXI
-  wire       bucket_release;
-  wire [5:0] bucket_release_index;
   wire       walker_read_out;
   wire       stray_error;
   wire       read_idle;
@@ -179,6 +176,7 @@ module mie_back (
   mie_pad_queue u_pad_queue (
       .clk            (clk),
       .rst            (rst),
+      .scan_en        (scan_en),
       .alloc_ok       (pq_alloc_ok),
       .alloc_index    (pq_alloc_index),
       .alloc          (pq_alloc),
@@ -193,9 +191,9 @@ module mie_back (
       .check_valid    (check_valid),
       .check_index    (check_index),
       .check_ok       (check_ok),
-      .check_early    (check_early),
       .check_stray    (check_stray),
-      .check_bucket   (check_bucket),
+      .write_bucket   (write_bucket),
+      .bucket_busy    (bucket_busy),
       .read_data      (pad_read_data),
       .write_take     (write_take),
       .write_fire     (write_fire),
@@ -227,6 +225,7 @@ module mie_back (
       .wb_rd_en           (wb_rd_en),
       .wb_rd_index        (wb_rd_index),
       .wb_rd_data         (wb_rd_data),
+      .write_bucket       (write_bucket),
       .bucket_busy        (bucket_busy),
       .write_room         (write_room),
       .wk_aw_valid        (wk_aw_valid),
@@ -275,12 +274,8 @@ module mie_back (
       .check_valid         (check_valid),
       .check_index         (check_index),
       .check_ok            (check_ok),
-      .check_early         (check_early),
       .check_stray         (check_stray),
-      .check_bucket        (check_bucket),
       .pad_read_data       (pad_read_data),
-      .bucket_release      (bucket_release),
-      .bucket_release_index(bucket_release_index),
       .walker_read_out     (walker_read_out),
       .wk_r_valid          (wk_r_valid),
       .wk_r_data           (wk_r_data),
@@ -319,13 +314,9 @@ module mie_back (
       .rd_issue            (rd_issue),
       .rd_issue_line       (rd_issue_line),
       .rd_issue_index      (rd_issue_index),
-      .rd_issue_bucket     (rd_issue_bucket),
       .ar_queue_ok         (ar_queue_ok),
       .ar_sent             (ar_sent),
       .ar_sent_index       (ar_sent_index),
-      .bucket_release      (bucket_release),
-      .bucket_release_index(bucket_release_index),
-      .bucket_busy         (bucket_busy),
       .wk_ar_valid         (wk_ar_valid),
       .wk_ar_line          (wk_ar_line),
       .wk_ar_ready         (wk_ar_ready),

@@ -9,6 +9,7 @@ module mie_back_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst,
+    input  wire             scan_en,
 
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
@@ -20,7 +21,6 @@ module mie_back_fifo #(
 
   localparam DEPTH = 1 << DEPTH_BITS;
 
-  reg [WIDTH-1:0]      storage [0:DEPTH-1];
   reg [DEPTH_BITS-1:0] write_pointer_q;
   reg [DEPTH_BITS-1:0] read_pointer_q;
   reg [DEPTH_BITS:0]   count_q;
@@ -28,12 +28,30 @@ module mie_back_fifo #(
   wire push_taken = push & ~full;
   wire pop_taken = pop & ~empty;
 
-  // Storage
-  always @(posedge clk) begin
-    if (push_taken) begin
-      storage[write_pointer_q] <= push_data;
+  // Storage, one clock gate per entry in place of a hold mux per bit
+  wire [DEPTH*WIDTH-1:0] storage;
+
+  genvar g;
+
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : entry
+      reg  [WIDTH-1:0] data_q;
+      wire             entry_clk;
+
+      mie_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (push_taken & (write_pointer_q == g)),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data_q <= push_data;
+      end
+
+      assign storage[g*WIDTH +: WIDTH] = data_q;
     end
-  end
+  endgenerate
 
   // Pointers
   always @(posedge clk) begin
@@ -56,7 +74,7 @@ module mie_back_fifo #(
     end
   end
 
-  assign head_data = storage[read_pointer_q];
+  assign head_data = storage[read_pointer_q*WIDTH +: WIDTH];
   assign empty = (count_q == {(DEPTH_BITS+1){1'b0}});
   assign full = count_q[DEPTH_BITS];
 

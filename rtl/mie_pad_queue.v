@@ -6,6 +6,7 @@
 module mie_pad_queue (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
 
     // Allocation at S5
     output wire        alloc_ok,
@@ -28,9 +29,11 @@ module mie_pad_queue (
     input  wire        check_valid,
     input  wire [6:0]  check_index,
     output wire        check_ok,
-    output wire        check_early,
     output wire        check_stray,
-    output wire [5:0]  check_bucket,
+
+    // Outstanding reads in the bucket of the staged write
+    input  wire [5:0]  write_bucket,
+    output wire        bucket_busy,
 
     // Read port, data the cycle after the read
     output wire [63:0] read_data,
@@ -51,12 +54,13 @@ module mie_pad_queue (
   integer i;
 
   // Entry state: busy from S5, padded from cipher exit, early when the
-  // data came first, read_out while the data AR is out
+  // data came first, read_out while the data AR is out, issued from
+  // rd_issue until the R
   reg [127:0] busy_q;
   reg [127:0] padded_q;
   reg [127:0] early_q;
   reg [127:0] read_out_q;
-  reg [5:0]   bucket_q [0:127];
+  reg [127:0] issued_q;
   reg [6:0]   alloc_pointer_q;
 
   // ==========================================================================
@@ -82,6 +86,7 @@ module mie_pad_queue (
   ) u_write_order (
       .clk      (clk),
       .rst      (rst),
+      .scan_en  (scan_en),
       .push     (pad_ours & pad_write),
       .push_data(pad_index),
       .pop      (write_fire),
@@ -94,12 +99,12 @@ module mie_pad_queue (
   // R check
   // ==========================================================================
 
-  wire check_outstanding = busy_q[check_index] & read_out_q[check_index];
+  // An entry is busy for as long as its AR is out
+  wire check_outstanding = read_out_q[check_index];
 
   assign check_ok = check_valid & check_outstanding & padded_q[check_index];
-  assign check_early = check_valid & check_outstanding & ~padded_q[check_index];
+  wire check_early = check_valid & check_outstanding & ~padded_q[check_index];
   assign check_stray = check_valid & ~check_outstanding;
-  assign check_bucket = bucket_q[check_index];
 
   // ==========================================================================
   // Late answers
@@ -174,6 +179,7 @@ module mie_pad_queue (
   wire [127:0] early_mask = check_early ? (128'd1 << check_index) : 128'd0;
   wire [127:0] sent_mask = ar_sent ? (128'd1 << ar_sent_index) : 128'd0;
   wire [127:0] returned_mask = (check_ok | check_early) ? (128'd1 << check_index) : 128'd0;
+  wire [127:0] issue_mask = rd_issue ? (128'd1 << rd_issue_index) : 128'd0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -181,23 +187,61 @@ module mie_pad_queue (
       padded_q <= 128'd0;
       early_q <= 128'd0;
       read_out_q <= 128'd0;
+      issued_q <= 128'd0;
       alloc_pointer_q <= 7'd0;
     end else begin
       busy_q <= (busy_q | alloc_mask) & ~free_mask;
       padded_q <= (padded_q | pad_mask) & ~alloc_mask;
       early_q <= (early_q | early_mask) & ~alloc_mask;
       read_out_q <= (read_out_q | sent_mask) & ~returned_mask & ~alloc_mask;
+      issued_q <= (issued_q | issue_mask) & ~returned_mask;
       if (alloc) begin
         alloc_pointer_q <= alloc_pointer_q + 7'd1;
       end
     end
   end
 
+  // ==========================================================================
+  // Bucket of the staged write
+  // ==========================================================================
+
+  // A write waits while a read of its bucket is between rd_issue and its R.
+  // The answer is registered, so an issue or a return shows two cycles
+  // later, and it is asked for the staged write of the next cycle.
+  wire [127:0] bucket_match;
+  reg          bucket_busy_q;
+
+  genvar g;
+
+  generate
+    for (g = 0; g < 128; g = g + 1) begin : entry
+      reg  [5:0] bucket_q;
+      wire       bucket_clk;
+
+      mie_clock_gate u_bucket_gate (
+          .clk        (clk),
+          .enable     (issue_mask[g]),
+          .test_enable(scan_en),
+          .gated_clk  (bucket_clk)
+      );
+
+      always @(posedge bucket_clk) begin
+        bucket_q <= rd_issue_bucket;
+      end
+
+      assign bucket_match[g] = issued_q[g] & (bucket_q == write_bucket);
+    end
+  endgenerate
+
   always @(posedge clk) begin
-    if (rd_issue) begin
-      bucket_q[rd_issue_index] <= rd_issue_bucket;
+    if (rst) begin
+      bucket_busy_q <= 1'b0;
+    end else begin
+      bucket_busy_q <= |bucket_match;
     end
   end
+
+  assign bucket_busy = bucket_busy_q;
 
   assign alloc_ok = ~busy_q[alloc_pointer_q];
   assign alloc_index = alloc_pointer_q;

@@ -28,12 +28,8 @@ module mie_read_path (
     output wire         check_valid,
     output wire [6:0]   check_index,
     input  wire         check_ok,
-    input  wire         check_early,
     input  wire         check_stray,
-    input  wire [5:0]   check_bucket,
     input  wire [63:0]  pad_read_data,
-    output wire         bucket_release,
-    output wire [5:0]   bucket_release_index,
 
     // Walker reads
     input  wire         walker_read_out,
@@ -88,19 +84,20 @@ module mie_read_path (
     end
   end
 
-  always @(posedge clk) begin
-    if (r_fire) begin
-      r_id_q <= m_axi_rid;
-      r_error_q <= (m_axi_rresp != 2'b00) | ~m_axi_rlast;
-    end
-  end
-
   mie_clock_gate u_r_gate (
       .clk        (clk),
       .enable     (r_fire),
       .test_enable(scan_en),
       .gated_clk  (r_clk)
   );
+
+  // The ID stays on the ungated clock, because it starts the R check path
+  always @(posedge clk) begin
+    if (r_fire) begin
+      r_id_q <= m_axi_rid;
+      r_error_q <= (m_axi_rresp != 2'b00) | ~m_axi_rlast;
+    end
+  end
 
   always @(posedge r_clk) begin
     r_data_q <= m_axi_rdata;
@@ -115,8 +112,6 @@ module mie_read_path (
 
   assign check_valid = r_valid_q & ~r_id_q[7];
   assign check_index = r_id_q[6:0];
-  assign bucket_release = check_ok | check_early;
-  assign bucket_release_index = check_bucket;
 
   assign wk_r_valid = walker_take;
   assign wk_r_data = r_data_q;
@@ -131,7 +126,7 @@ module mie_read_path (
   reg [5:0]   buffer_pointer_q;
   reg         transport_valid_q;
   reg [5:0]   transport_index_q;
-  reg [511:0] transport_data_q;
+  reg [511:0] transport_data_n_q;
   wire        transport_clk;
 
   assign read_line = r_data_q;
@@ -149,12 +144,6 @@ module mie_read_path (
     end
   end
 
-  always @(posedge clk) begin
-    if (check_ok) begin
-      transport_index_q <= buffer_pointer_q;
-    end
-  end
-
   mie_clock_gate u_transport_gate (
       .clk        (clk),
       .enable     (check_ok),
@@ -162,18 +151,37 @@ module mie_read_path (
       .gated_clk  (transport_clk)
   );
 
+  // Held inverted, because the library's flops have only an inverting
+  // output: the flop then drives the buffer without an inverter.
   always @(posedge transport_clk) begin
-    transport_data_q <= r_data_q;
+    transport_index_q <= buffer_pointer_q;
+    transport_data_n_q <= ~r_data_q;
   end
 
   // Expected MAC and tag, two in flight by buffer-index parity
-  reg [63:0] expected_q [0:1];
+  wire [127:0] expected;
 
-  always @(posedge clk) begin
-    if (transport_valid_q) begin
-      expected_q[transport_index_q[0]] <= pad_read_data;
+  genvar g;
+
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : expected_entry
+      reg  [63:0] data_q;
+      wire        entry_clk;
+
+      mie_clock_gate u_gate (
+          .clk        (clk),
+          .enable     (transport_valid_q & (transport_index_q[0] == g)),
+          .test_enable(scan_en),
+          .gated_clk  (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        data_q <= pad_read_data;
+      end
+
+      assign expected[g*64 +: 64] = data_q;
     end
-  end
+  endgenerate
 
   // ==========================================================================
   // Compare
@@ -181,7 +189,7 @@ module mie_read_path (
 
   wire        compare_valid = hash_out_valid & (hash_out_tag[63:62] == OWNER_READ) & hash_out_tag[1];
   wire [5:0]  compare_index = hash_out_tag[61:56];
-  wire [63:0] compare_expected = expected_q[compare_index[0]];
+  wire [63:0] compare_expected = compare_index[0] ? expected[127:64] : expected[63:0];
   wire        compare_fail = (hash_out_hash[55:0] != compare_expected[55:0]) | hash_out_tag[0];
   wire [511:0] buffer_data;
 
@@ -190,7 +198,7 @@ module mie_read_path (
       .rst     (rst),
       .wr_en   (transport_valid_q),
       .wr_index(transport_index_q),
-      .wr_data (transport_data_q),
+      .wr_data (~transport_data_n_q),
       .rd_en   (compare_valid),
       .rd_index(compare_index),
       .rd_data (buffer_data)
@@ -256,13 +264,6 @@ module mie_read_path (
     end
   end
 
-  always @(posedge clk) begin
-    if (response_load) begin
-      response_tag_q <= verified_valid_q ? verified_tag_q : queue_tag;
-      response_fail_q <= verified_valid_q ? verified_fail_q : queue_fail;
-    end
-  end
-
   mie_clock_gate u_response_gate (
       .clk        (clk),
       .enable     (response_load),
@@ -272,6 +273,8 @@ module mie_read_path (
 
   // A failed line and an answer without data both go out as zeros
   always @(posedge response_clk) begin
+    response_tag_q <= verified_valid_q ? verified_tag_q : queue_tag;
+    response_fail_q <= verified_valid_q ? verified_fail_q : queue_fail;
     response_data_q <= buffer_data & {512{verified_valid_q & ~verified_fail_q}};
   end
 

@@ -30,7 +30,8 @@ module mie_slot_arbiter (
     input  wire [511:0] wb_rd_data,
 
     // Write issue
-    input  wire [63:0]  bucket_busy,
+    output wire [5:0]   write_bucket,
+    input  wire         bucket_busy,
     input  wire         write_room,
     input  wire         wk_aw_valid,
     output wire         data_push,
@@ -123,6 +124,10 @@ module mie_slot_arbiter (
 
   wire consume = slot_first & (owner_q == OWNER_WRITE);
   wire stage_issue = lookup_valid_q & (~staged_valid_q | consume);
+  wire [5:0] lookup_bucket = lookup_line_q[5:0] ^ lookup_line_q[11:6];
+
+  // The pad queue answers for the bucket of the next cycle's staged write
+  assign write_bucket = stage_issue ? lookup_bucket : staged_bucket_q;
   wire pad_advance = pad_valid_q & (~lookup_valid_q | stage_issue);
 
   assign write_take = (~pad_valid_q | pad_advance) & ~pad_pending_q;
@@ -148,24 +153,57 @@ module mie_slot_arbiter (
     end
   end
 
+  // Clock gates in place of hold muxes
+  wire pad_clk;
+  wire lookup_clk;
+  wire stage_clk;
+
+  mie_clock_gate u_pad_gate (
+      .clk        (clk),
+      .enable     (pad_pending_q),
+      .test_enable(scan_en),
+      .gated_clk  (pad_clk)
+  );
+
+  mie_clock_gate u_lookup_gate (
+      .clk        (clk),
+      .enable     (pad_advance),
+      .test_enable(scan_en),
+      .gated_clk  (lookup_clk)
+  );
+
+  mie_clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (stage_issue),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+  );
+
+  always @(posedge pad_clk) begin
+    pad_owt_index_q <= pad_read_data[61:56];
+    pad_value_q <= pad_read_data[55:0];
+  end
+
+  always @(posedge lookup_clk) begin
+    lookup_owt_index_q <= pad_owt_index_q;
+    lookup_pad_q <= pad_value_q;
+    lookup_line_q <= owt_lookup_line;
+  end
+
+  // The write-buffer index stays on the ungated clock, because it starts
+  // the path to the buffer's address pins
   always @(posedge clk) begin
-    if (pad_pending_q) begin
-      pad_owt_index_q <= pad_read_data[61:56];
-      pad_value_q <= pad_read_data[55:0];
-    end
     if (pad_advance) begin
-      lookup_owt_index_q <= pad_owt_index_q;
-      lookup_pad_q <= pad_value_q;
-      lookup_line_q <= owt_lookup_line;
       lookup_wb_index_q <= owt_lookup_wb_index;
     end
-    if (stage_issue) begin
-      staged_owt_index_q <= lookup_owt_index_q;
-      staged_pad_q <= lookup_pad_q;
-      staged_line_q <= lookup_line_q;
-      staged_wb_index_q <= lookup_wb_index_q;
-      staged_bucket_q <= lookup_line_q[5:0] ^ lookup_line_q[11:6];
-    end
+  end
+
+  always @(posedge stage_clk) begin
+    staged_owt_index_q <= lookup_owt_index_q;
+    staged_pad_q <= lookup_pad_q;
+    staged_line_q <= lookup_line_q;
+    staged_wb_index_q <= lookup_wb_index_q;
+    staged_bucket_q <= lookup_bucket;
   end
 
   // The line lands the cycle after the read. A slot reads it in both of
@@ -189,7 +227,7 @@ module mie_slot_arbiter (
   // ==========================================================================
 
   wire write_ready = staged_valid_q & (staged_loaded_q | staged_landing_q) &
-                     ~bucket_busy[staged_bucket_q] & write_room & ~wk_aw_valid;
+                     ~bucket_busy & write_room & ~wk_aw_valid;
 
   // Slots lost, counted up to 4 for the staged write and the walker line
   reg [2:0] write_wait_q;
@@ -305,12 +343,19 @@ module mie_slot_arbiter (
     end
   end
 
-  always @(posedge clk) begin
-    if (hash_out_valid) begin
-      mac_owt_index_q <= hash_out_tag[61:56];
-      mac_value_q <= hash_out_hash[55:0] ^ hash_out_tag[55:0];
-      walker_value_q <= hash_out_hash;
-    end
+  wire result_clk;
+
+  mie_clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (hash_out_valid),
+      .test_enable(scan_en),
+      .gated_clk  (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    mac_owt_index_q <= hash_out_tag[61:56];
+    mac_value_q <= hash_out_hash[55:0] ^ hash_out_tag[55:0];
+    walker_value_q <= hash_out_hash;
   end
 
   assign mac_valid = mac_valid_q;
