@@ -74,6 +74,7 @@ place: scan
 image: place
 	$(call stage,image,$(BUILD)/place.def scripts/layout_image.tcl tools/tools.mk,\
 	    $(BUILD)/$(DESIGN)_placed.png,$(call image_run,$(BUILD)/place.def,$(BUILD)/$(DESIGN)_placed.png))
+	python3 scripts/png_shrink.py $(BUILD)/$(DESIGN)_placed.png $(BUILD)/$(DESIGN)_placed_small.png 2
 
 check: place
 	python3 scripts/check_floorplan.py $(BUILD)/place.def

@@ -1,0 +1,68 @@
+# PAMPAS-MIE
+
+PAMPAS-MIE is the memory integrity engine of a client SoC's inline memory
+encryption, for one 64-bit LPDDR5X-9600 channel, in ASAP7 at 1.2 GHz. For
+every 64-byte line written it increments the line's 56-bit version counter,
+computes a 56-bit MAC over the ciphertext (GF(2^64) hash masked by a TDES pad)
+and updates an 8-ary counter tree whose roots stay on die; every line read is
+verified the same way and returned with a fail flag. It sits between the
+encryption lanes (west, valid/ready) and the memory controller (east, AXI4
+with 512-bit data), with a register ring on its own clock.
+
+![Placed layout](doc/images/pampas_mie_placed.png)
+
+*Placement of run 2 (commit a201f44): line buffers west, cache data and tags
+east, pad queue and root store in the middle; 345 x 276 um core.*
+
+## Targets and results
+
+Figures are from the runs named; `runs/runs.rst` lists every run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -70.2 ps after placement (ideal clock) | run 2 |
+| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 440 per 1000 cycles (0.88) | bench workload, simulator |
+| read verify latency | at most 7 cycles | 7 cycles | bench workload, simulator |
+| cells | about 82,000 | 169,346 after synthesis | run 1 |
+| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.22% | run 2 |
+| SLVT share | at most 25% | 8.9% | run 2 |
+| clock insertion / skew | 380 ps / 60 ps | no clock tree yet | |
+| IR drop | 2% per rail | not analysed yet | |
+| sign-off | SIGNOFF PASS | not run in full yet | |
+
+The design is **not signed off**. What is open stands in `signoff/pending`.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `rtl/` | Verilog of the block, one module per file; SRAMs, clock gates and synchronizers behind `mie_*` wrappers |
+| `tb/` | system testbench and simulation models of the SRAM macros |
+| `model/` | Python reference model and vector generator, Murphi models of the ordering protocol |
+| `tests/` | unit benches, vectors (`cases/`) and published known answers (`fixtures/`) |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | one Tcl script per layout stage, settings by stage |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configuration, locked limits, pending misses |
+| `doc/` | specification, interface, floorplan and clocking, integration notes, design review, models, verification plan |
+| `runs/` | table of runs and a record of each run that decided something |
+| `scripts/` | the project's own checks (placement, flow structure, port trace comparison) |
+
+## Tools
+
+The project needs the sign-off command `signoff` (installed on the machine),
+the tools named in `tools/README.rst`, OpenROAD and KLayout for pictures,
+and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: function checks of the sign-off command, the flow through placement, the structural checks and the early sign-off (`.ci/run` calls it) |
+| `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
+| `make function` | `signoff run` on the bench (`--only lock,design,bench`) |
+| `make model` | both Murphi models and the reference model's self-test (needs Debian's `rumur`; not in CI) |
+| `scripts/trace_compare.py REV` | port trace of the sustained workload against revision REV, cycle for cycle |
+
+`build/` is a link to a folder under `/var/cache` on the development
+machines and a plain folder in CI; it is never committed.
