@@ -10,4 +10,5 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
 1      a201f44     synthesis  -185 est.  n/a       n/a     n/a      n/a       22,848      first_synthesis.rst
 2      a201f44     placement  -70.2      -11,517   n/a     n/a      n/a       28,154      first_placement.rst
+3      e52266d     placement  -10.5      -10.5     n/a     n/a      n/a       24,943      restructure_back_area.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================

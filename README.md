@@ -11,8 +11,9 @@ with 512-bit data), with a register ring on its own clock.
 
 ![Placed layout](doc/images/pampas_mie_placed.png)
 
-*Placement of run 2 (commit a201f44): line buffers west, cache data and tags
-east, pad queue and root store in the middle; 345 x 276 um core.*
+*Placement of run 3 (commit e52266d), drawn by `make image`: line buffers
+west, cache data and tags east, pad queue and root store in the middle;
+335 x 268 um core.*
 
 ## Targets and results
 
@@ -20,12 +21,12 @@ Figures are from the runs named; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -70.2 ps after placement (ideal clock) | run 2 |
-| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 440 per 1000 cycles (0.88) | bench workload, simulator |
-| read verify latency | at most 7 cycles | 7 cycles | bench workload, simulator |
-| cells | about 82,000 | 169,346 after synthesis | run 1 |
-| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.22% | run 2 |
-| SLVT share | at most 25% | 8.9% | run 2 |
+| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -10.5 ps, TNS -10.5 ps after placement (ideal clock) | run 3 |
+| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 480 per 1000 cycles (0.96) | sign-off bench, workload run |
+| read verify latency | at most 7 cycles | 7 cycles | sign-off bench, every run |
+| cells | about 82,000 | 134,839 after synthesis, 164,091 after placement | run 3 |
+| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.31% after global placement | run 3 |
+| SLVT share | at most 25% | 6.8% | run 3 |
 | clock insertion / skew | 380 ps / 60 ps | no clock tree yet | |
 | IR drop | 2% per rail | not analysed yet | |
 | sign-off | SIGNOFF PASS | not run in full yet | |
