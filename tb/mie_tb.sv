@@ -29,6 +29,8 @@ module mie_tb;
   localparam int ST_DRAINED       = 2;
   localparam int ST_SWEEP_BUSY    = 3;
   localparam int ST_TRANSFER_BUSY = 4;
+  localparam int ST_STATUS_FRESH  = 5;
+  localparam int ST_RING_REFUSED  = 6;
   localparam int ST_TREE_ERROR    = 8;
   localparam int ST_WRITE_DROPPED = 9;
   localparam int ST_RANGE_ERROR   = 10;
@@ -516,6 +518,21 @@ module mie_tb;
   task automatic wait_transfer_idle();
     wait_status(32'h1 << ST_TRANSFER_BUSY, 32'h0, 400, "transfer idle");
   endtask
+
+  // Readable configuration registers used to catch a spurious write; KEY and
+  // HPOW read as 0.
+  function automatic bit [7:0] kept_register(int i);
+    case (i)
+      0: return REG_REGION;
+      1: return REG_META;
+      2: return REG_REGION + 8'd1;
+      default: return REG_META + 8'd1;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] kept_mask(int i);
+    return (i < 2) ? 32'hFFFF_FFFF : 32'h3;
+  endfunction
 
   task automatic write_config(bit [127:0] key, bit [63:0] hash_key, bit [33:0] region,
                               bit [33:0] meta, int depth, int lmin);
@@ -1296,7 +1313,10 @@ module mie_tb;
         mask = 32'h7;
       if (a == 'h25)
         mask = 32'h3F;
-      expect_register(8'(a), mask, values[8'(a)], "configuration");
+      if (a < 'h20)
+        expect_register(8'(a), 32'hFFFF_FFFF, 32'h0, "write-only key register");
+      else
+        expect_register(8'(a), mask, values[8'(a)], "configuration");
     end
 
     // foreign frames and answered frames pass unchanged, back to back
@@ -1308,7 +1328,7 @@ module mie_tb;
         destination = ~node_id;
       frame = {destination, 1'($urandom()), 1'($urandom()), 8'($urandom()), $urandom()};
       if (k % 4 == 3)
-        frame = {node_id, 1'b1, 1'b1, REG_KEY, 32'hA5A5_0000 | 32'(k)};
+        frame = {node_id, 1'b1, 1'b1, REG_REGION, 32'hA5A5_0000 | 32'(k)};
       if (k % 6 == 5)
         frame = {node_id, 1'b0, 1'b0, REG_VERSION, $urandom()};
       serials.push_back(u_ring.queue_frame(frame));
@@ -1319,7 +1339,7 @@ module mie_tb;
       if (dropped)
         report_error("bench", $sformatf("ring frame %0d lost", i));
     end
-    expect_register(REG_KEY, 32'hFFFF_FFFF, values[REG_KEY], "answered frames are not executed");
+    expect_register(REG_REGION, 32'hFFFF_FFFF, values[REG_REGION], "answered frames are not executed");
 
     // accepted load, then a write while the load transfer is busy
     pick_config(3, 0);
@@ -1332,11 +1352,15 @@ module mie_tb;
       int key_serial;
       bit dropped;
       load_serial = u_ring.queue_frame({node_id, 1'b0, 1'b1, REG_LOAD, 32'h1});
-      key_serial  = u_ring.queue_frame({node_id, 1'b0, 1'b1, REG_KEY, ~session_key[31:0]});
+      key_serial  = u_ring.queue_frame({node_id, 1'b0, 1'b1, REG_REGION, ~region_base[31:0]});
       u_ring.wait_result(key_serial, dropped, value);
     end
     wait_loaded();
-    expect_register(REG_KEY, 32'hFFFF_FFFF, session_key[31:0], "write while a transfer is busy");
+    expect_register(REG_REGION, 32'hFFFF_FFFF, region_base[31:0], "write while a transfer is busy");
+    wait_status(32'h1 << ST_RING_REFUSED, 32'h1 << ST_RING_REFUSED, 10, "ring_refused after a write while busy");
+    reg_write(REG_CTRL, 32'h1 << 13);
+    wait_transfer_idle();
+    wait_status(32'h1 << ST_RING_REFUSED, 32'h0, 10, "ring_refused cleared");
     enable_engine();
     expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL reads the enable alone");
 
@@ -1345,7 +1369,8 @@ module mie_tb;
     random_traffic(300, lines, 50, 3);
 
     // load while enabled is rejected and traffic goes on under the old keys
-    reg_write(REG_KEY, ~session_key[31:0]);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_KEY + 8'(i), ~session_key[32 * i +: 32]);
     reg_write(REG_HPOW, ~session_hash[31:0]);
     wait_transfer_idle();
     reg_write(REG_LOAD, 32'h1);
@@ -1378,6 +1403,18 @@ module mie_tb;
     u_scoreboard.expect_range_error = 1'b0;
     check_sticky(expected_sticky(), "after clearing range_error");
 
+    // a load without four new key words is refused by the ring node
+    reg_write(REG_KEY, ~session_key[31:0]);
+    reg_write(REG_LOAD, 32'h1);
+    wait_transfer_idle();
+    wait_status(32'h1 << ST_RING_REFUSED, 32'h1 << ST_RING_REFUSED, 10, "ring_refused after a load without new keys");
+    wait_status(32'h3, 32'h3, 10, "still enabled with the old keys after a refused load");
+    reg_write(REG_CTRL, 32'h0000_2001);
+    wait_transfer_idle();
+    wait_status(32'h1 << ST_RING_REFUSED, 32'h0, 10, "ring_refused cleared");
+    random_traffic(50, lines, 50, 3);
+    wait_quiet();
+
     // load while disabled but not drained is rejected
     u_memory.read_latency_min = 2000;
     u_memory.read_latency_max = 2000;
@@ -1388,6 +1425,8 @@ module mie_tb;
     wait_cycles(50);
     reg_write(REG_CTRL, 32'h0);
     wait_transfer_idle();
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_KEY + 8'(i), ~session_key[32 * i +: 32]);
     reg_write(REG_LOAD, 32'h1);
     wait_transfer_idle();
     sticky_expected |= 32'h1 << ST_LOAD_REJECTED;
@@ -1532,8 +1571,8 @@ module mie_tb;
 
     // other values in the ring registers catch a spurious load
     for (int i = 0; i < 4; i++) begin
-      kept[i] = $urandom();
-      reg_write(REG_KEY + 8'(i), kept[i]);
+      kept[i] = $urandom() & kept_mask(i);
+      reg_write(kept_register(i), kept[i]);
     end
 
     random_traffic(400, lines, 50, 2);
@@ -1543,23 +1582,24 @@ module mie_tb;
     wait_quiet();
     read_back_all();
     for (int i = 0; i < 4; i++)
-      expect_register(REG_KEY + 8'(i), 32'hFFFF_FFFF, kept[i], "kept through a ring reset");
+      expect_register(kept_register(i), 32'hFFFF_FFFF, kept[i], "kept through a ring reset");
     wait_status(32'h3, 32'h3, 20, "enabled and key loaded after a ring reset");
 
     // frames right after the release are dropped until the third edge
     frames.delete();
-    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY, 32'h1111_1111});
-    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY + 8'd1, 32'h2222_2222});
-    frames.push_back({node_id, 1'b0, 1'b1, REG_KEY + 8'd2, 32'h3333_3333});
+    frames.push_back({node_id, 1'b0, 1'b1, kept_register(0), 32'h1111_1111});
+    frames.push_back({node_id, 1'b0, 1'b1, kept_register(1), 32'h2222_2222 & kept_mask(1)});
+    frames.push_back({node_id, 1'b0, 1'b1, kept_register(2), 32'h3333_3333 & kept_mask(2)});
     u_ring.pulse_reset(4, frames, first);
     u_ring.wait_edges(6);
     for (int i = 0; i < 3; i++)
       if (u_ring.result_done.exists(first + i) && u_ring.result_dropped[first + i] != (i < 2))
         report_error("bench", $sformatf("frame on edge %0d after the ring reset was %s", i + 1,
                                         (i < 2) ? "executed" : "dropped"));
-    expect_register(REG_KEY, 32'hFFFF_FFFF, kept[0], "first edge after the ring reset");
-    expect_register(REG_KEY + 8'd1, 32'hFFFF_FFFF, kept[1], "second edge after the ring reset");
-    expect_register(REG_KEY + 8'd2, 32'hFFFF_FFFF, 32'h3333_3333, "third edge after the ring reset");
+    expect_register(kept_register(0), 32'hFFFF_FFFF, kept[0], "first edge after the ring reset");
+    expect_register(kept_register(1), 32'hFFFF_FFFF, kept[1], "second edge after the ring reset");
+    expect_register(kept_register(2), 32'hFFFF_FFFF, 32'h3333_3333 & kept_mask(2),
+                    "third edge after the ring reset");
 
     // a ring reset at each cycle of a load transfer
     loads = 0;
