@@ -399,7 +399,8 @@ ends.
 
 S5 and the walker share the cipher, one block per cycle; the walker has
 priority. A block leaves the cipher 49 cycles after it enters. The pad queue
-(128 entries) is allocated in S5 order, freed out of order, and written when the
+(128 entries) gives each request at S5 its lowest free entry, is freed out of
+order, and is written when the
 pad leaves the cipher: a read's entry holds its expected MAC (pad XOR stored
 MAC) and its tag, and a write's entry holds its pad. The walker's pads go to the
 walker.

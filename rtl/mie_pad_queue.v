@@ -181,6 +181,41 @@ module mie_pad_queue (
   wire [127:0] returned_mask = (check_ok | check_early) ? (128'd1 << check_index) : 128'd0;
   wire [127:0] issue_mask = rd_issue ? (128'd1 << rd_issue_index) : 128'd0;
 
+  // Next free entry, lowest index first. Reads return out of order, so a
+  // circular pointer would stall behind one slow read while most entries are
+  // free.
+  wire [127:0] busy_next = (busy_q | alloc_mask) & ~free_mask;
+  wire [7:0]   group_free;
+  wire [15:0]  group_entries [0:7];
+  reg  [2:0]   first_group;
+  reg  [3:0]   first_entry;
+  integer      search;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : free_group
+      assign group_entries[k] = ~busy_next[16 * k +: 16];
+      assign group_free[k] = |group_entries[k];
+    end
+  endgenerate
+
+  always @(*) begin
+    first_group = 3'd0;
+    for (search = 7; search >= 0; search = search - 1)
+      if (group_free[search])
+        first_group = search[2:0];
+  end
+
+  always @(*) begin
+    first_entry = 4'd0;
+    for (search = 15; search >= 0; search = search - 1)
+      if (group_entries[first_group][search])
+        first_entry = search[3:0];
+  end
+
+  reg alloc_ok_q;
+
   always @(posedge clk) begin
     if (rst) begin
       busy_q <= 128'd0;
@@ -189,15 +224,15 @@ module mie_pad_queue (
       read_out_q <= 128'd0;
       issued_q <= 128'd0;
       alloc_pointer_q <= 7'd0;
+      alloc_ok_q <= 1'b1;
     end else begin
-      busy_q <= (busy_q | alloc_mask) & ~free_mask;
+      busy_q <= busy_next;
       padded_q <= (padded_q | pad_mask) & ~alloc_mask;
       early_q <= (early_q | early_mask) & ~alloc_mask;
       read_out_q <= (read_out_q | sent_mask) & ~returned_mask & ~alloc_mask;
       issued_q <= (issued_q | issue_mask) & ~returned_mask;
-      if (alloc) begin
-        alloc_pointer_q <= alloc_pointer_q + 7'd1;
-      end
+      alloc_pointer_q <= {first_group, first_entry};
+      alloc_ok_q <= |group_free;
     end
   end
 
@@ -243,7 +278,7 @@ module mie_pad_queue (
 
   assign bucket_busy = bucket_busy_q;
 
-  assign alloc_ok = ~busy_q[alloc_pointer_q];
+  assign alloc_ok = alloc_ok_q;
   assign alloc_index = alloc_pointer_q;
   assign idle = ~(|busy_q) & write_empty & ~late_read_q;
 

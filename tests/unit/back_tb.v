@@ -472,6 +472,9 @@ module back_tb;
   reg  [5:0]   owt_wb [0:63];
   reg  [511:0] owt_data [0:63];
   reg  [55:0]  pad_of [0:127];
+  // A write's pad by its table entry: the pad-queue entry is reused once the
+  // write is staged, which can be long before its hash.
+  reg  [55:0]  pad_by_owt [0:63];
   reg          wb_busy [0:63];
   integer      owt_next = 0;
   integer      wb_next = 0;
@@ -522,6 +525,8 @@ module back_tb;
   always @(posedge clk) begin
     if (cph_out_valid) begin
       pad_of[cph_out_aux[76:70]] <= cph_out_pad;
+      if (cph_out_aux[77])
+        pad_by_owt[cph_out_aux[5:0]] <= cph_out_pad;
     end
 
     if (mac_valid) begin
@@ -664,7 +669,7 @@ module back_tb;
   function [55:0] pad_of_owt;
     input [5:0] owt;
     begin
-      pad_of_owt = pad_of[owt_pq[owt]];
+      pad_of_owt = pad_by_owt[owt];
     end
   endfunction
 

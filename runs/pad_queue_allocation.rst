@@ -1,0 +1,46 @@
+=============================================
+Run record: pad-queue allocation and line rate
+=============================================
+
+1. Cause
+========
+
+The sign-off bench's workload run gave 480 lines per 1000 cycles (0.96 of
+the goal's 500, against a bound of 0.98); the read pass alone ran at 441 in
+the simulator. A probe of the ports and of S5 over the read pass showed
+``w_req_ready`` high in 512 of 1,076 cycles, and S5 stalled on
+``pq_alloc_ok`` low while most pad-queue entries were free. The pad queue
+allocated strictly in circular order, so one read whose data the memory
+returned late (the memory model reorders) held back every allocation behind
+it.
+
+2. Fix
+======
+
+Each request at S5 now takes the lowest free entry, found from the entry
+states of the previous cycle through a two-level priority encoder (8 groups
+of 16) and registered. This changes the port trace; it is a fix of
+throughput, not a restructuring. The unit bench of the back kept the
+expected pad of a write by its pad-queue entry, which is now reused as soon
+as the write is staged (seen 450 cycles before its hash during a read
+stream), so it now keeps it by the write's table entry.
+
+3. Result
+=========
+
+============================  ========  ========
+figure (simulator, workload)  before    after
+============================  ========  ========
+write pass, lines per kcycle  500.0     500.0
+read pass, lines per kcycle   441.4     500.0
+lines_per_kcycle figure       441       500
+read_verify_cycles            7         7
+============================  ========  ========
+
+All ten system bench runs pass in the simulator; the back's unit bench gives
+44,350 passed, 0 failed, and the top smoke test 1,195 passed.
+
+4. Not checked
+==============
+
+Timing of the new encoder is judged at the next placement.
