@@ -20,7 +20,9 @@ layout_run   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl
 image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
                    $(VIEWER_TOOL) -no_splash -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
 
-# The four-state simulator for quick bench runs (scripts/run_bench.sh)
-SIM_TOOL     := poppy sim
-print-sim:
-	@echo $(SIM_TOOL)
+# The four-state simulator, with the kit's cell models for the clock gates
+SIM_TOOL        := poppy sim
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# sim_run TOP, FILES, ARGS: compile and run at once, two threads
+sim_run      = $(SIM_TOOL) --threads 2 --top $(1) $(2) -v $(KIT_CELL_MODELS) $(3)
