@@ -18,7 +18,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := flow
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
-        flow-check flow-check-bad function early model ci
+        flow-check flow-check-bad function early model ci sim xcheck xcheck-bad bench-quick
 
 flow: place image check
 
@@ -123,6 +123,35 @@ early: place
 
 model:
 	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+BENCH_FILES := $(shell grep -v '^//' tb/bench.f)
+SIM_TOP     ?= mie_tb
+SIM_FILES   ?= $(RTL_FILES) $(wildcard tb/macros/*.v) $(BENCH_FILES)
+SIM_ARGS    ?= +test=workload +period_ns=0.833
+
+# One simulation; scripts name the top, files and plusargs
+sim:
+	@$(call sim_run,$(SIM_TOP),$(SIM_FILES),$(SIM_ARGS))
+
+# No control output is unknown after reset, in four states
+xcheck:
+	$(call sim_run,xcheck_tb,$(RTL_FILES) $(wildcard tb/macros/*.v) tests/xcheck/xcheck_tb.sv,)
+
+# The same without a reset, which it must refuse
+xcheck-bad:
+	@if $(call sim_run,xcheck_tb,$(RTL_FILES) $(wildcard tb/macros/*.v) tests/xcheck/xcheck_tb.sv,+no_reset); then \
+	    echo "xcheck-bad: outputs known without a reset"; exit 1; \
+	else \
+	    echo "xcheck-bad: unknown outputs found without a reset, as they must be"; \
+	fi
+
+# Every bench run in the four-state simulator
+bench-quick:
+	bash scripts/run_bench.sh
 
 ci:
 	bash scripts/ci.sh

@@ -33,6 +33,8 @@ verdict() {
 mkdir -p build/ci
 
 step "function checks"   verdict build/ci/function.log make function
+step "four-state reset check" make xcheck
+step "four-state check refuses a run without reset" make xcheck-bad
 step "flow to placement" make flow
 step "flow structure"    make flow-check
 step "flow check refuses a bad log" make flow-check-bad

@@ -20,8 +20,6 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "trace")
-KIT_CELLS = os.path.expandvars(
-    "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 PLUSARGS = ["+test=workload", "+period_ns=0.833"]
 
 
@@ -82,8 +80,9 @@ def run(name, rtl_root):
     macros = sorted(os.path.join(ROOT, "tb", "macros", f) for f in os.listdir(os.path.join(ROOT, "tb", "macros")))
     bench = [os.path.join(ROOT, line.strip()) for line in open(os.path.join(ROOT, "tb", "bench.f"))
              if line.strip() and not line.startswith("//")]
-    command = ["poppy", "sim", "--threads", "4", "--top", "port_trace", *rtl, *macros, "-v", KIT_CELLS,
-               *bench, os.path.join(folder, "port_trace.sv"), *PLUSARGS]
+    files = " ".join([*rtl, *macros, *bench, os.path.join(folder, "port_trace.sv")])
+    command = ["make", "-s", "-C", ROOT, "sim", "SIM_TOP=port_trace", f"SIM_FILES={files}",
+               "SIM_ARGS=" + " ".join(PLUSARGS)]
     done = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=1800)
     open(os.path.join(folder, "sim.log"), "w").write(done.stdout + done.stderr)
     trace = [line for line in done.stdout.splitlines() if line.startswith("TRACE ")]
