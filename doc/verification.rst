@@ -1,0 +1,103 @@
+=====================================
+PAMPAS-MIE verification plan
+=====================================
+
+1. Testbench
+============
+
+The system testbench (``tb/``) is written from the block specification and
+the interface specification. It drives the west channel, plays the ring
+master and answers the east AXI4 port with its own memory model. A
+scoreboard keeps the expected data of every line of the session, matches
+read responses by tag, and knows the metadata layout and the set function,
+so it can force evictions and change lines in memory. A watchdog ends any
+run that hangs with ``BENCH FAIL``.
+
+The memory model has settable read and B latencies, random ready
+back-pressure, and reorders across IDs and between the read and write
+channels. It never returns read data earlier than L_min cycles after the AR
+handshake, and it is reset with ``rst_n``. It checks single-beat bursts,
+AWID 0 and full write strobes.
+
+2. Runs
+=======
+
+The following table lists the runs of ``design.json``. Each prints
+``BENCH PASS`` as its last line when every check passed.
+
+==================================  ==============================================================
+run                                 what it checks
+==================================  ==============================================================
+``+test=workload``                  sustained sequential writes, then reads, of 256 lines whose
+                                    metadata is cached after a warm-up pass; B latency 40; prints
+                                    the figures of section 3
+``+test=random +seed=1 +depth=7``   mixed random traffic with misses, walks, evictions and direct
+                                    updates, random latencies and reordering, at tree depth 7
+``+test=random +seed=2 +depth=2``   the same at depth 2
+``+test=tamper``                    flipped data, MAC and node bits, replayed data, MAC line and
+                                    leaf, tampering followed by a sibling write, two swapped lines
+                                    with equal counters; each affected read fails, others pass
+``+test=order``                     same-line pairs with a reordering memory (a read one cycle
+                                    after a write of its line included), sibling writes on a
+                                    missing leaf, three streams on one cache set, cold strided
+                                    requests at depth 7, requests to a group whose eviction is
+                                    pending, evict then refill of a leaf, a MAC line and a node
+``+test=lmin``                      memory latency equal to L_min at 0 and 30, back-to-back R
+                                    beats, read_verify_cycles at most 7
+``+test=ring``                      register access, foreign and answered frames, write-only keys,
+                                    loads accepted, rejected while enabled or not drained, and
+                                    refused without four new key words, sticky bits and their
+                                    clearing
+``+test=reset_core``                core reset alone in mid-traffic at 16 cycles, no request taken
+                                    before key load and enable, every line reads as never written
+                                    after a new load, pre-reset data replayed after a new write
+                                    fails, first access under the last root after the sweep
+``+test=reset_ring``                ring reset alone in mid-traffic at 4 ring cycles, frames in the
+                                    first ring cycles after it dropped and the one on the third
+                                    edge executed, a ring reset in each cycle of a load transfer
+``+test=reset_both``                both resets together at minimum length, in either order, from
+                                    mid-traffic, then a full restart
+==================================  ==============================================================
+
+3. Figures
+==========
+
+The workload run prints the following figures.
+
+=========================  ==================================================================
+figure                     definition
+=========================  ==================================================================
+``lines_per_kcycle``       the lower of the write pass and the read pass, each the number of
+                           lines completed per 1000 cycles between the 64th and the 448th of
+                           its 512 lines (W handshakes for writes, responses for reads)
+``mac_lanes``              8 if ``m_axi_rready`` is ever high in two cycles in a row, else 4
+``read_verify_cycles``     the most cycles from a read's R handshake to its ``w_rsp_valid``,
+                           printed by every run with reads
+=========================  ==================================================================
+
+4. Other checks
+===============
+
+The following table lists the checks beside the system testbench.
+
+==============================  ==================================================================
+check                           how it runs
+==============================  ==================================================================
+unit benches                    ``tests/unit``: cipher and hash against the reference model's
+                                vectors, ring node, line buffer, clock gate, ordering table, front
+                                and back halves with models of the other half
+reference model                 ``model/mie_crypto.py`` self-test with published DES answers
+protocol models                 ``make model``: two Murphi models (``doc/models.rst``)
+reset check                     ``make xcheck``: no handshake or valid output unknown after reset,
+                                in four states
+port trace comparison           ``scripts/trace_compare.py REV``: every port of the workload run,
+                                cycle for cycle, against revision REV
+==============================  ==================================================================
+
+5. Not covered
+==============
+
+The Murphi models' counterexample CX-1 (a victim whose parent is the node
+being installed) has no directed bench case yet; the random runs at depth 7
+reach evictions but are not shown to reach that order. The ECO revision has no
+bench run yet.
