@@ -20,9 +20,36 @@ layout_run   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl
 image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
                    $(VIEWER_TOOL) -no_splash -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
 
+# clock_check_run STAGE: the clock check of a stage's layout, with its log
+clock_check_run = CLOCK_STAGE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
+                      > $(LOG_DIR)/check_clock.log 2>&1
+
+# Equivalence: the reference from the RTL, and the job run in its own folder
+# with its inputs in in/ below it. The checker refuses paths through links,
+# and build/ is one.
+EQ_TOOL      := eqcheck
+EQ_JOB       := tools/eqcheck.yaml
+EQ_LIBS       = $(call setting,[concat $$lib_files $$macro_lib_files])
+
+# eqcheck_ref OUT FILES
+eqcheck_ref  = gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+                   --findings $(1).findings -o $(1) $(2)
+
+# eqcheck_run DIR
+eqcheck_run  = cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1
+
 # The four-state simulator, with the kit's cell models for the clock gates
 SIM_TOOL        := poppy sim
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_MODEL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Gate netlists need every kit model and run without specify blocks. The
+# kit's dff.v and empty.v redefine cells of these files and stay out.
+GATE_CELL_MODELS := $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v))
+GATE_SIM_OPTIONS := -nospecify
+
+SIM_CELL_MODELS ?= $(KIT_CELL_MODELS)
+SIM_OPTIONS     ?=
 
 # sim_run TOP, FILES, ARGS: compile and run at once, two threads
-sim_run      = $(SIM_TOOL) --threads 2 --top $(1) $(2) -v $(KIT_CELL_MODELS) $(3)
+sim_run      = $(SIM_TOOL) --threads 2 --top $(1) $(2) $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_OPTIONS) $(3)
