@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis and layout of pampas_mie through placement
+# Synthesis and layout of pampas_mie
 # ============================================================================
 
 DESIGN     := pampas_mie
@@ -18,7 +18,8 @@ include tools/tools.mk
 .DEFAULT_GOAL := flow
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
-        flow-check flow-check-bad function early model ci sim xcheck xcheck-bad bench-quick
+        flow-check flow-check-bad function early model ci \
+        cts route finish gds layout check-clock check-clock-bad eqcheck sim xcheck xcheck-bad bench-quick
 
 flow: place image check
 
@@ -67,6 +68,37 @@ place: scan
 	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/place.odb,$(call layout_run,place))
 
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/cts.odb,$(call layout_run,cts))
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/route.odb,$(call layout_run,route))
+
+finish: route
+	$(call stage,finish,$(BUILD)/route.odb flow/finish.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/final.odb,$(call layout_run,finish))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# Values of the layout settings, read by Tcl
+setting = $(shell echo 'source $(SETTINGS); puts [join $(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+GDS_ARGS = -rd tech=$(call setting,$$klayout_tech) \
+           -rd 'lefs=$(call setting,[concat $$tech_lef $$cell_lefs $$macro_lefs])' \
+           -rd 'gds=$(call setting,$$gds_files)' \
+           -rd 'empty=$(call setting,$$gds_allow_empty)' \
+           -rd def_file=$(BUILD)/final.def -rd top=$(DESIGN) -rd out=$(BUILD)/final.gds
+
+gds: finish
+	$(call stage,gds,$(BUILD)/final.def scripts/merge_gds.py $(SETTINGS),$(BUILD)/final.gds,\
+	    klayout -zz -r scripts/merge_gds.py $(GDS_ARGS) > $(LOG_DIR)/gds.log 2>&1)
+
+layout: gds check-clock
+
 # ----------------------------------------------------------------------------
 # Picture and checks
 # ----------------------------------------------------------------------------
@@ -88,6 +120,36 @@ check-bad: place
 	else \
 	    echo "check-bad: the damaged placement was refused, as it must be"; \
 	fi
+
+# Insertion delay, skew and port registers of the final clock trees at SS
+check-clock: finish
+	@$(call clock_check_run,final); status=$$?; grep '^CLOCK' $(LOG_DIR)/check_clock.log; exit $$status
+
+# The same check with a skew limit below any tree's, which it must refuse
+check-clock-bad: finish
+	@if CLOCK_MAX_SKEW=1 $(call clock_check_run,final); then \
+	    grep '^CLOCK' $(LOG_DIR)/check_clock.log; echo "check-clock-bad: a 1 ps skew limit passed"; exit 1; \
+	else \
+	    grep '^CLOCK' $(LOG_DIR)/check_clock.log; echo "check-clock-bad: the 1 ps skew limit was refused, as it must be"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ----------------------------------------------------------------------------
+
+EQ_DIR := $(BUILD)/eqcheck
+
+# The scan outputs, which the RTL ties low, leave both designs; scan_en is
+# held low by the job
+eqcheck: finish
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in $(LOG_DIR)
+	$(call eqcheck_ref,$(EQ_DIR)/in/ref.v,$(RTL_FILES)) > $(LOG_DIR)/eqcheck_ref.log 2>&1
+	python3 scripts/drop_ports.py $(BUILD)/final.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed 's|LIB_DIR|$(call setting,$$lib_dir)|g' $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	@$(call eqcheck_run,$(EQ_DIR)); status=$$?; cp $(EQ_DIR)/run.log $(LOG_DIR)/eqcheck.log; \
+	    grep -h 'Verdict' $(LOG_DIR)/eqcheck.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # CI checks of the layout
@@ -147,6 +209,56 @@ xcheck-bad:
 	    echo "xcheck-bad: outputs known without a reset"; exit 1; \
 	else \
 	    echo "xcheck-bad: unknown outputs found without a reset, as they must be"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan shift of the placed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_DIR     := build/scan_sim
+SCAN_NETLIST := $(BUILD)/place.v
+SCAN_PACKAGE := $(SCAN_DIR)/scan_chain_pkg.sv
+SCAN_MODELS  := $(GATE_CELL_MODELS) $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+SCAN_FILES   := $(wildcard tb/macros/*.v) $(SCAN_PACKAGE) tests/scan/scan_shift_tb.sv
+SCAN_SEED    ?= 1
+SCAN_BROKEN  := 3
+
+.PHONY: place-netlist scan-chains scan-sim scan-sim-bad
+
+scan-sim scan-sim-bad: SIM_CELL_MODELS = $(SCAN_MODELS)
+scan-sim scan-sim-bad: SIM_OPTIONS = $(GATE_SIM_OPTIONS)
+
+# The netlist only reads place.odb, so it leaves the place target alone
+place-netlist:
+	$(call stage,netlist,$(BUILD)/place.odb flow/netlist.tcl tools/tools.mk,$(SCAN_NETLIST),\
+	    $(call layout_run,netlist))
+
+# The kit models only the R cells. The L and SL cells have the same logic, so
+# their models are the R models under their own names.
+$(SCAN_DIR)/cells_%.v: $(GATE_CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+scan-chains: place-netlist $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(LOG_DIR)/place.log $(SCAN_PACKAGE)
+
+scan-sim: scan-chains
+	$(call sim_run,scan_shift_tb,$(SCAN_FILES) $(SCAN_NETLIST),+seed=$(SCAN_SEED))
+
+# The same on a copy with one scan input tied low, which must fail in that
+# chain alone
+scan-sim-bad: scan-chains
+	sed "s/(scan_in\[$(SCAN_BROKEN)\])/(1'b0)/" $(SCAN_NETLIST) > $(SCAN_DIR)/place_bad.v
+	@grep -q "(1'b0)" $(SCAN_DIR)/place_bad.v || { echo "scan-sim-bad: scan_in[$(SCAN_BROKEN)] not found"; exit 1; }
+	@if $(call sim_run,scan_shift_tb,$(SCAN_FILES) $(SCAN_DIR)/place_bad.v,+seed=$(SCAN_SEED)) \
+	        > $(SCAN_DIR)/scan_sim_bad.log 2>&1; then \
+	    echo "scan-sim-bad: the broken chain shifted clean"; exit 1; \
+	elif grep -q "^15 passed, 1 failed" $(SCAN_DIR)/scan_sim_bad.log && \
+	     grep -q "SCAN chain $(SCAN_BROKEN) FAILED" $(SCAN_DIR)/scan_sim_bad.log; then \
+	    grep "passed\|FAILED" $(SCAN_DIR)/scan_sim_bad.log; \
+	    echo "scan-sim-bad: chain $(SCAN_BROKEN) was refused, as it must be"; \
+	else \
+	    tail -n 20 $(SCAN_DIR)/scan_sim_bad.log; echo "scan-sim-bad: the simulation failed otherwise"; exit 1; \
 	fi
 
 # Every bench run in the four-state simulator
