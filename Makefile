@@ -175,7 +175,7 @@ flow-check-bad: flow-check
 
 SIGNOFF_CFG   := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-FUNCTION_ONLY ?= lock,design,bench
+FUNCTION_ONLY ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/function
