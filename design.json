@@ -11,6 +11,7 @@
   "rtl/mie_config.v",
   "rtl/mie_des_round.v",
   "rtl/mie_des_sbox.v",
+  "rtl/mie_first_free.v",
   "rtl/mie_front.v",
   "rtl/mie_gf64_reduce.v",
   "rtl/mie_hash_lanes.v",

@@ -183,36 +183,27 @@ module mie_pad_queue (
 
   // Next free entry, lowest index first. Reads return out of order, so a
   // circular pointer would stall behind one slow read while most entries are
-  // free.
+  // free. Both outcomes of this cycle's allocation are searched ahead, so
+  // the late allocate decision from S5 only selects between them.
   wire [127:0] busy_next = (busy_q | alloc_mask) & ~free_mask;
-  wire [7:0]   group_free;
-  wire [15:0]  group_entries [0:7];
-  reg  [2:0]   first_group;
-  reg  [3:0]   first_entry;
-  integer      search;
+  wire [127:0] busy_kept = busy_q & ~free_mask;
+  wire [127:0] busy_taken = busy_kept | (128'd1 << alloc_pointer_q);
+  wire [6:0]   free_if_kept;
+  wire [6:0]   free_if_taken;
+  wire         any_if_kept;
+  wire         any_if_taken;
 
-  genvar k;
+  mie_first_free u_free_if_kept (
+      .busy      (busy_kept),
+      .index     (free_if_kept),
+      .any       (any_if_kept)
+  );
 
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : free_group
-      assign group_entries[k] = ~busy_next[16 * k +: 16];
-      assign group_free[k] = |group_entries[k];
-    end
-  endgenerate
-
-  always @(*) begin
-    first_group = 3'd0;
-    for (search = 7; search >= 0; search = search - 1)
-      if (group_free[search])
-        first_group = search[2:0];
-  end
-
-  always @(*) begin
-    first_entry = 4'd0;
-    for (search = 15; search >= 0; search = search - 1)
-      if (group_entries[first_group][search])
-        first_entry = search[3:0];
-  end
+  mie_first_free u_free_if_taken (
+      .busy      (busy_taken),
+      .index     (free_if_taken),
+      .any       (any_if_taken)
+  );
 
   reg alloc_ok_q;
 
@@ -231,8 +222,8 @@ module mie_pad_queue (
       early_q <= (early_q | early_mask) & ~alloc_mask;
       read_out_q <= (read_out_q | sent_mask) & ~returned_mask & ~alloc_mask;
       issued_q <= (issued_q | issue_mask) & ~returned_mask;
-      alloc_pointer_q <= {first_group, first_entry};
-      alloc_ok_q <= |group_free;
+      alloc_pointer_q <= alloc ? free_if_taken : free_if_kept;
+      alloc_ok_q <= alloc ? any_if_taken : any_if_kept;
     end
   end
 

@@ -44,3 +44,16 @@ All ten system bench runs pass in the simulator; the back's unit bench gives
 ==============
 
 Timing of the new encoder is judged at the next placement.
+
+5. Follow-up: the encoder off the allocate path
+===============================================
+
+Placement of run 4 (commit 3e1b1d5 and later) put the new encoder on the
+worst path: from ``u_front.u_request_pipe.s5_number[2]`` through S5's
+allocate decision and the whole search into
+``u_back.u_pad_queue.alloc_pointer_q[0]``, slack -22.0 ps (WNS -27.9 ps,
+TNS -133 ps). The search now runs twice ahead of the decision, once as if
+this cycle's entry were taken and once as if not (``mie_first_free``), and the
+decision only selects between the two results. The function is the same:
+``scripts/trace_compare.py HEAD`` reported identical, 5716 port changes
+over 5716 cycles; all ten bench runs and the back's unit bench pass.
