@@ -48,7 +48,7 @@ Timing of the new encoder is judged at the next placement.
 5. Follow-up: the encoder off the allocate path
 ===============================================
 
-Placement of run 4 (commit 3e1b1d5 and later) put the new encoder on the
+Placement of run 4 (commit e2b4252) put the new encoder on the
 worst path: from ``u_front.u_request_pipe.s5_number[2]`` through S5's
 allocate decision and the whole search into
 ``u_back.u_pad_queue.alloc_pointer_q[0]``, slack -22.0 ps (WNS -27.9 ps,
