@@ -11,4 +11,6 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 1      a201f44     synthesis  -185 est.  n/a       n/a     n/a      n/a       22,848      first_synthesis.rst
 2      a201f44     placement  -70.2      -11,517   n/a     n/a      n/a       28,154      first_placement.rst
 3      e52266d     placement  -10.5      -10.5     n/a     n/a      n/a       24,943      restructure_back_area.rst
+4      e2b4252     placement  -27.9      -132.6    n/a     n/a      n/a       25,246      pad_queue_allocation.rst
+5      7cf1c18     placement  -33.4      -127.7    n/a     n/a      n/a       25,399      pad_queue_allocation.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
