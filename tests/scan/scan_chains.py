@@ -55,9 +55,9 @@ def next_stage(net, cells, loads, chain):
             cell, pins = cells[name]
             if cell.startswith("SDFH") and pin == "SI":
                 stops.append((name, inversions))
-            elif re.match(r"(BUF|HB\d)", cell) and pin == "A":
+            elif re.match(r"(CK)?(BUF|HB\d)", cell) and pin == "A":
                 pending.append((pins["Y"], inversions))
-            elif cell.startswith("INV") and pin == "A":
+            elif re.match(r"(CK)?INV", cell) and pin == "A":
                 pending.append((pins["Y"], inversions + 1))
     if len(stops) != 1:
         raise SystemExit(f"chain {chain}: net {net} reaches {len(stops)} scan inputs or ports")
