@@ -32,6 +32,17 @@ foreach tag $vt_tags {
 }
 set macro_lib_files    [lmap master $macro_masters { set path $lib_dir/$master.lib }]
 
+# Fast corner for hold; the SRAMs have one view, read at both corners
+set fast_lib_files {}
+foreach tag $vt_tags {
+    set vt ${tag}VT
+    lappend fast_lib_files $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+                           $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+                           $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+                           $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+                           $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
 set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs          [lmap tag $vt_tags { set path $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 set macro_lefs         [lmap master $macro_masters { set path $platform_dir/lef/$master.lef }]
@@ -133,3 +144,52 @@ set spare_sites        {order_table *u_order_table* ring_node *u_ring_node*}
 set setup_margin       0
 set clock_wire_layer   M5
 
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set trunk_buffer          BUFx16f_ASAP7_75t_SL
+set trunk_stages          4
+set trunk_width           4
+set trunk_layers          M6-M7
+set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer     BUFx16f_ASAP7_75t_SL
+set clock_gate_cell       ICGx4_ASAP7_75t_SL
+set macro_clock_buffer    BUFx8_ASAP7_75t_SL
+set clock_max_skew        40
+set clock_cluster_size    24
+set hold_margin           2
+set hold_delay_cells      {*/HB*xp67_ASAP7_75t_*}
+
+# Limits of the clock check at SS, in ps
+set clock_insertion_limit 380
+set clock_skew_limit      60
+set clock_port_window     30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_threads         8
+set route_adjustment      0.10
+set route_wide_late_nets  2
+set route_repair_rounds   3
+set route_setup_allowance 17
+set route_seed            0
+
+# A trial run accepts overflow and routes in detail even where setup misses on
+# the global routes, for a bounded time, to try the later stages. Its figures
+# do not count.
+set route_trial           [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+set route_trial_seconds   900
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+set fill_cells            [concat {*}[lmap tag $vt_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+set rcx_rules             $platform_dir/rcx_patterns.rules
+set gds_files             [lmap tag $vt_tags { set path $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+set gds_allow_empty       {fakeram.*|fakeregfile.*}
+set klayout_tech          $platform_dir/KLayout/asap7.lyt

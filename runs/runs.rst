@@ -2,8 +2,10 @@
 PAMPAS-MIE runs
 ==================
 
-The following table lists the layout runs. Slacks are at the slow corner in
-mode func, in ps; area is standard-cell area.
+The following table lists the layout runs. Setup slacks are at the slow
+corner in mode func, in ps, and hold at the fast corner; area is
+standard-cell area. Run 7 is a trial, routed in detail despite the
+overflow and the setup miss on its global routes.
 
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
 run    commit      stage      WNS        TNS       hold    overfl.  DRC       area um2    record
@@ -13,4 +15,7 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 3      e52266d     placement  -10.5      -10.5     n/a     n/a      n/a       24,943      restructure_back_area.rst
 4      e2b4252     placement  -27.9      -132.6    n/a     n/a      n/a       25,246      pad_queue_allocation.rst
 5      7cf1c18     placement  -33.4      -127.7    n/a     n/a      n/a       25,399      pad_queue_allocation.rst
+6      e52266d     clock tree -12.6      -76.0     +4.0    n/a      n/a       26,315      first_clock_tree.rst
+7      e52266d     route try  -240.8     -270,026  -51.5   GRT-0232 1,630     26,917      first_clock_tree.rst
+8      7cf1c18     gl. route  -180.1     -69,930   -6.8    none     n/a       26,488      first_clock_tree.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
