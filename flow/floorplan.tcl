@@ -246,10 +246,14 @@ proc channel_width {insts} {
     expr {max($::macro_channel, $::edge_row_min + 2 * $::macro_halo, $buffers + 2 * $::macro_halo)}
 }
 
+# The SRAM pins sit on M4, whose tracks run every 0.048 um, so a macro's
+# origin must lie on that pitch as well as on the 0.27 um rows: a 2.16 um grid.
 proc place_group_macro {inst x y facing} {
     set master [$inst getMaster]
     set orient [facing_orientation $master $facing]
     set x [snap $x $::site_width]
+    set y [snap $y $::macro_y_grid]
+    if {$y < $::core_ly} { set y [expr {$y + $::macro_y_grid}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "FLOORPLAN macro %-48s %-18s %8.3f %8.3f %s" [$inst getName] [$master getName] $x $y $orient]

@@ -71,6 +71,7 @@ set tap_distance       25
 set macro_halo         1.5
 set macro_channel      18.0
 set macro_gap          4.0
+set macro_y_grid       2.16
 set edge_band          15.0
 set edge_row_min       14.0
 set hold_buffer_area   0.25

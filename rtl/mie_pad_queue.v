@@ -186,7 +186,9 @@ module mie_pad_queue (
   // free. Both outcomes of this cycle's allocation are searched ahead, so
   // the late allocate decision from S5 only selects between them.
   wire [127:0] busy_next = (busy_q | alloc_mask) & ~free_mask;
-  wire [127:0] busy_kept = busy_q & ~free_mask;
+  // An entry freed in this cycle is offered from the cycle after next, which
+  // keeps the free decode (R check, late answers, write staging) off the search.
+  wire [127:0] busy_kept = busy_q;
   wire [127:0] busy_taken = busy_kept | (128'd1 << alloc_pointer_q);
   wire [6:0]   free_if_kept;
   wire [6:0]   free_if_taken;
