@@ -57,3 +57,27 @@ this cycle's entry were taken and once as if not (``mie_first_free``), and the
 decision only selects between the two results. The function is the same:
 ``scripts/trace_compare.py HEAD`` reported identical, 5716 port changes
 over 5716 cycles; all ten bench runs and the back's unit bench pass.
+
+6. Follow-up: SRAM grid and the free decode
+===========================================
+
+With the SRAM origins snapped to the 2.16 um grid that both the rows and the
+M4 tracks allow (floorplan fix from the detailed-route trial in
+``runs/first_clock_tree.rst``), placement at 8 threads gave WNS -51.0 ps: the
+worst path ran from the write-order FIFO's read pointer through the freed
+entry's decode into the next-free search (-21.8 ps). An entry freed in a
+cycle is now offered one cycle later, so the search starts from registered
+state. This changes which free entry a read takes, and so the port trace
+(AR IDs); all ten bench runs pass and the line rate stays at 500.
+
+======================  =========  =========
+figure                  run 5      run 9
+======================  =========  =========
+cells after synthesis   141,690    137,697
+setup WNS / TNS (ps)    -33.4 /    -7.3 /
+                        -127.7     -37.6
+utilization (global)    55.20%     55.21%
+======================  =========  =========
+
+Run 9's worst path runs from the ``w_req_valid`` port into the intake's
+``w_req_ready`` register (-6.6 ps in the repair log).

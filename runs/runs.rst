@@ -18,4 +18,5 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 6      e52266d     clock tree -12.6      -76.0     +4.0    n/a      n/a       26,315      first_clock_tree.rst
 7      e52266d     route try  -240.8     -270,026  -51.5   GRT-0232 1,630     26,917      first_clock_tree.rst
 8      7cf1c18     gl. route  -180.1     -69,930   -6.8    none     n/a       26,488      first_clock_tree.rst
+9      e979659     placement  -7.3       -37.6     n/a     n/a      n/a       25,251      first_clock_tree.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================

@@ -11,7 +11,7 @@ with 512-bit data), with a register ring on its own clock.
 
 ![Placed layout](doc/images/pampas_mie_placed.png)
 
-*Placement of run 5 (commit 7cf1c18), drawn by `make image`: line buffers
+*Placement of run 9 (commit e979659), drawn by `make image`: line buffers
 west, cache data and tags east, pad queue and root store in the middle;
 336 x 269 um core.*
 
@@ -21,13 +21,13 @@ Figures are from the runs named; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -33.4 ps, TNS -127.7 ps after placement (ideal clock) | run 5 |
-| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, simulator, commit 7cf1c18 |
-| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit 7cf1c18 |
-| cells | about 82,000 | 141,690 after synthesis, 170,233 after placement | run 5 |
-| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.20% after global placement | run 5 |
-| SLVT share | at most 25% | 5.8% | run 5 |
-| clock insertion / skew | 380 ps / 60 ps | no clock tree yet | |
+| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -7.3 ps, TNS -37.6 ps after placement (ideal clock); -180 ps on global routes after the clock tree | runs 9 and 8 |
+| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, simulator, commit e979659 |
+| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit e979659 |
+| cells | about 82,000 | 137,697 after synthesis, 166,415 after placement | run 9 |
+| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.21% after global placement | run 9 |
+| SLVT share | at most 25% | 4.6% | run 9 |
+| clock insertion / skew | 380 ps / 60 ps | 400 ps / 33.5 ps on estimated wires | run 8 |
 | IR drop | 2% per rail | not analysed yet | |
 | sign-off | SIGNOFF PASS | not run in full yet | |
 
@@ -37,8 +37,10 @@ Closed so far: the specification, reference model and protocol models; the
 full RTL with the system testbench (all ten runs pass, coverage passes);
 constraints by mode; the flow through placement at full size within 5% of
 the period; scan stitched and shifted through all 16 chains; the four-state
-reset check. Open: the mutant check (a simulator race on the flat RTL, see
-`signoff/pending`), the clock tree, routing, GDS and the full sign-off run,
+reset check; a first clock tree. Open: the mutant check (a simulator race on
+the flat RTL, see `signoff/pending`), clock insertion (400 ps against 380),
+routing (setup on global routes, congestion before the east SRAMs), GDS and
+the full sign-off run,
 IR drop, and the cell count, which is 1.7 times the estimate and above what
 one full sign-off run fits on this machine (about 110,000 cells). RTL freeze
 has not been declared.
