@@ -285,11 +285,20 @@ module mie_meta_cache (
     end
   end
 
+  // Pointers are written at constant indices. A variable part-select base
+  // becomes a negative-offset select once the design is flattened, and
+  // Verilator then writes zero to every pointer but the first.
+  integer pointer;
+
   always @(posedge clk) begin
-    if (rst || load_start)
+    if (rst || load_start) begin
       round_robin_pointers <= 256'd0;
-    else if (victim_take && victim_rotated)
-      round_robin_pointers[victim_set*2 +: 2] <= victim_way + 2'd1;
+    end else if (victim_take && victim_rotated) begin
+      for (pointer = 0; pointer < 128; pointer = pointer + 1) begin
+        if (victim_set == pointer[6:0])
+          round_robin_pointers[pointer*2 +: 2] <= victim_way + 2'd1;
+      end
+    end
   end
 
 endmodule

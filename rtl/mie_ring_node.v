@@ -159,12 +159,21 @@ module mie_ring_node (
         end
     end
 
+    // Key and hash power words are written at constant indices. A variable
+    // part-select base becomes a negative-offset select once the design is
+    // flattened, and Verilator then writes zeros to every word but the first.
+    integer word;
+
     always @(posedge ring_clk) begin
         if (config_write) begin
-            if (frame_addr[7:2] == ADDR_KEY_PAGE)
-                ring_key[32*frame_addr[1:0] +: 32] <= frame_data;
-            if (frame_addr[7:4] == ADDR_HPOW_PAGE)
-                ring_hpow[32*frame_addr[3:0] +: 32] <= frame_data;
+            for (word = 0; word < 4; word = word + 1) begin
+                if (frame_addr == {ADDR_KEY_PAGE, word[1:0]})
+                    ring_key[32*word +: 32] <= frame_data;
+            end
+            for (word = 0; word < 16; word = word + 1) begin
+                if (frame_addr == {ADDR_HPOW_PAGE, word[3:0]})
+                    ring_hpow[32*word +: 32] <= frame_data;
+            end
             if (frame_addr == ADDR_REGION_LOW)
                 ring_region_base[31:0] <= frame_data;
             if (frame_addr == ADDR_REGION_HIGH)
