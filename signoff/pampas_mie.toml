@@ -65,14 +65,3 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode     = "func"
 workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-# Registers behind a clock gate take their data from registers of the free
-# clock on the same edge; simulated without the wrapper as written, the gated
-# edge comes a delta late and the capture races.
-[[mutants.keep]]
-module = "mie_clock_gate"
-reason = "the gate's latch and AND must be simulated as written so gated registers capture on the same edge"
