@@ -287,7 +287,7 @@ module mie_meta_cache (
 
   // Pointers are written at constant indices. A variable part-select base
   // becomes a negative-offset select once the design is flattened, and
-  // Verilator then writes zero to every pointer but the first.
+  // one simulator then writes zero to every pointer but the first.
   integer pointer;
 
   always @(posedge clk) begin

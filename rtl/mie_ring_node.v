@@ -161,7 +161,8 @@ module mie_ring_node (
 
     // Key and hash power words are written at constant indices. A variable
     // part-select base becomes a negative-offset select once the design is
-    // flattened, and Verilator then writes zeros to every word but the first.
+    // flattened, and one simulator then writes zeros to every word but the
+    // first.
     integer word;
 
     always @(posedge ring_clk) begin
