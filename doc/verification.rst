@@ -101,3 +101,15 @@ The Murphi models' counterexample CX-1 (a victim whose parent is the node
 being installed) has no directed bench case yet; the random runs at depth 7
 reach evictions but are not shown to reach that order. The ECO revision has no
 bench run yet.
+
+6. Mutants
+==========
+
+The sign-off command's mutant check ran at commit c4d9342: 23 of 30 mutants
+over all modules caught (76.7%, against a bar of 85%) with 2 proved
+equivalent and 1 set aside, and the control-logic draw met its bar of 14 of
+20. The seven survivors over all modules have no better test yet; they are
+listed in ``signoff/pending``. The six survivors of the control draw are two
+victim-pin terms of the cache, the walker's zero-parent test and its MAC-kind
+test on a victim, S5's MAC-load term for writes, and the merge buffer's
+full-entry test.
