@@ -37,8 +37,9 @@ Closed so far: the specification, reference model and protocol models; the
 full RTL with the system testbench (all ten runs pass, coverage passes);
 constraints by mode; the flow through placement at full size within 5% of
 the period; scan stitched and shifted through all 16 chains; the four-state
-reset check; a first clock tree. Open: the mutant check (a simulator race on
-the flat RTL, see `signoff/pending`), clock insertion (400 ps against 380),
+reset check; a first clock tree. Open: the mutant check (23 of 30 caught
+over all modules against a bar of 85%; the survivors need better tests),
+clock insertion (400 ps against 380),
 routing (setup on global routes, congestion before the east SRAMs), GDS and
 the full sign-off run,
 IR drop, and the cell count, which is 1.7 times the estimate and above what
