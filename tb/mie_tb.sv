@@ -1403,11 +1403,12 @@ module mie_tb;
     u_scoreboard.expect_range_error = 1'b0;
     check_sticky(expected_sticky(), "after clearing range_error");
 
-    // a load without four new key words is refused by the ring node
-    reg_write(REG_KEY, ~session_key[31:0]);
+    // a load with three of the four key words new is refused by the ring node
+    for (int i = 0; i < 3; i++)
+      reg_write(REG_KEY + 8'(i), ~session_key[32 * i +: 32]);
     reg_write(REG_LOAD, 32'h1);
     wait_transfer_idle();
-    wait_status(32'h1 << ST_RING_REFUSED, 32'h1 << ST_RING_REFUSED, 10, "ring_refused after a load without new keys");
+    wait_status(32'h1 << ST_RING_REFUSED, 32'h1 << ST_RING_REFUSED, 10, "ring_refused after a load with three new key words");
     wait_status(32'h3, 32'h3, 10, "still enabled with the old keys after a refused load");
     reg_write(REG_CTRL, 32'h0000_2001);
     wait_transfer_idle();
