@@ -31,12 +31,13 @@ EQ_TOOL      := eqcheck
 EQ_JOB       := tools/eqcheck.yaml
 EQ_LIBS       = $(call setting,[concat $$lib_files $$macro_lib_files])
 
-# eqcheck_ref OUT FILES
-eqcheck_ref  = gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+# equiv_ref OUT FILES
+equiv_ref    = gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
                    --findings $(1).findings -o $(1) $(2)
 
-# eqcheck_run DIR
-eqcheck_run  = cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1
+# equiv_run DIR: the job, its log copied beside the others, and its verdict line
+equiv_run    = cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+               cp run.log $(CURDIR)/$(LOG_DIR)/equiv.log; grep -h 'Verdict' run.log; exit $$status
 
 # The four-state simulator, with the kit's cell models for the clock gates
 SIM_TOOL        := poppy sim
