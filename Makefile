@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
-        cts route finish gds layout check-clock check-clock-bad eqcheck sim xcheck xcheck-bad bench-quick
+        cts route finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick
 
 flow: place image check
 
@@ -137,19 +137,18 @@ check-clock-bad: finish
 # Equivalence of the final netlist with the RTL
 # ----------------------------------------------------------------------------
 
-EQ_DIR := $(BUILD)/eqcheck
+EQ_DIR := $(BUILD)/equiv
 
 # The scan outputs, which the RTL ties low, leave both designs; scan_en is
 # held low by the job
-eqcheck: finish
+equiv: finish
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(LOG_DIR)
-	$(call eqcheck_ref,$(EQ_DIR)/in/ref.v,$(RTL_FILES)) > $(LOG_DIR)/eqcheck_ref.log 2>&1
+	$(call equiv_ref,$(EQ_DIR)/in/ref.v,$(RTL_FILES)) > $(LOG_DIR)/equiv_ref.log 2>&1
 	python3 scripts/drop_ports.py $(BUILD)/final.v $(EQ_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed 's|LIB_DIR|$(call setting,$$lib_dir)|g' $(EQ_JOB) > $(EQ_DIR)/job.yaml
-	@$(call eqcheck_run,$(EQ_DIR)); status=$$?; cp $(EQ_DIR)/run.log $(LOG_DIR)/eqcheck.log; \
-	    grep -h 'Verdict' $(LOG_DIR)/eqcheck.log; exit $$status
+	@$(call equiv_run,$(EQ_DIR))
 
 # ----------------------------------------------------------------------------
 # CI checks of the layout

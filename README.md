@@ -76,7 +76,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, finishing and GDS, then the clock check (routing is not closed yet) |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
-| `make eqcheck` | equivalence of the final netlist with the RTL |
+| `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models and the reference model's self-test (needs Debian's `rumur`; not in CI) |
 | `scripts/trace_compare.py REV` | port trace of the sustained workload against revision REV, cycle for cycle |
