@@ -19,6 +19,17 @@ channels. It never returns read data earlier than L_min cycles after the AR
 handshake, and it is reset with ``rst_n``. It checks single-beat bursts,
 AWID 0 and full write strobes.
 
+Every line that the engine writes to memory is checked as it is written,
+with the testbench's own pad cipher and hash (checked against the reference
+model's vectors). A data line must hold one of its accepted writes, never one
+older than a copy already written. Each MAC slot must be zero or the MAC of
+one of its line's writes. The counters of a node may not pass the writes
+below it, and its MAC must match under a parent counter equal to the number of
+times the node has been written in the session. The engine may read only lines
+that were written in the session. A MAC slot that a tamper case has changed is
+skipped until it holds a valid MAC again, because the engine fills MAC lines
+without a check and may write the changed slot back.
+
 2. Runs
 =======
 
@@ -72,7 +83,8 @@ figure                     definition
                            its 512 lines (W handshakes for writes, responses for reads)
 ``mac_lanes``              8 if ``m_axi_rready`` is ever high in two cycles in a row, else 4
 ``read_verify_cycles``     the most cycles from a read's R handshake to its ``w_rsp_valid``,
-                           printed by every run with reads
+                           printed by every run with reads; a read is paired with the first
+                           R handshake of its line after the read was accepted
 =========================  ==================================================================
 
 4. Other checks
@@ -101,6 +113,14 @@ The Murphi models' counterexample CX-1 (a victim whose parent is the node
 being installed) has no directed bench case yet; the random runs at depth 7
 reach evictions but are not shown to reach that order. The ECO revision has no
 bench run yet.
+
+Two outstanding reads of one line that are answered out of order can be
+paired with each other's R handshake, which bends ``read_verify_cycles`` but
+no pass or fail. The early-data case of ``+test=lmin`` uses data 47 cycles
+early and so does not probe the exact boundary. A line written with a BRESP
+error may read back either way. A ring reset during a load transfer is
+accepted whether the core took the load or not, provided the outcome is a
+clean session under one of the two keys.
 
 6. Mutants
 ==========

@@ -66,6 +66,9 @@ module mie_scoreboard
   int              slot_seen [bit [33:0]];
   int              line_mode [bit [33:0]];
 
+  // Slots the test has tampered with, skipped until they hold a valid MAC again
+  bit              slot_unchecked [bit [33:0]];
+
   // Per node: memory writes this session and the last image written
   int              node_writes [bit [39:0]];
   line_t           node_image [bit [39:0]];
@@ -124,6 +127,8 @@ module mie_scoreboard
     data_seen.delete();
     slot_seen.delete();
     line_mode.delete();
+    slot_unchecked.delete();
+    r_cycles.delete();
     node_writes.delete();
     node_image.delete();
     expect_range_error = 1'b0;
@@ -306,11 +311,20 @@ module mie_scoreboard
       endcase
     end
 
-    // R handshake to response, first unmatched R of the line
+    // R handshake to response, first R of the line since the read was accepted
     if (entry.expects_data && !w_rsp_fail) begin
-      if (r_cycles.exists(entry.line) && r_cycles[entry.line].size() > 0) begin
+      int index;
+      index = -1;
+      if (r_cycles.exists(entry.line))
+        foreach (r_cycles[entry.line][i])
+          if (r_cycles[entry.line][i] >= entry.cycle) begin
+            index = i;
+            break;
+          end
+      if (index >= 0) begin
         int span;
-        span = int'(core_cycle - r_cycles[entry.line].pop_front());
+        span = int'(core_cycle - r_cycles[entry.line][index]);
+        r_cycles[entry.line].delete(index);
         verify_count++;
         if (span > verify_max)
           verify_max = span;
@@ -412,11 +426,14 @@ module mie_scoreboard
             found = v;
             break;
           end
-      if (found < 0)
+      if (found >= 0) begin
+        slot_seen[line] = found;
+        if (slot_unchecked.exists(line))
+          slot_unchecked.delete(line);
+      end else if (!slot_unchecked.exists(line)) begin
         error($sformatf("MAC line %0d slot %0d holds %h, the MAC of no write of line %0d from version %0d on",
                         group, i, slot[55:0], line, from));
-      else
-        slot_seen[line] = found;
+      end
     end
   endtask
 
