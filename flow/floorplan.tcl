@@ -246,12 +246,41 @@ proc channel_width {insts} {
     expr {max($::macro_channel, $::edge_row_min + 2 * $::macro_halo, $buffers + 2 * $::macro_halo)}
 }
 
+# The router reached pins crossed by an M5 track with a via on the pin, whose
+# landing stuck out of the pin's end towards the macro's own rails: the
+# register file, placed so, left 400 violations at its pins. The macro is moved
+# west by whole sites until its pins lie between two M5 tracks.
+proc track_clear_x {x master orient} {
+    set grid [$::block findTrackGrid [[[ord::get_db] getTech] findLayer $::macro_via_layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set width [$master getWidth]
+    set lo $width; set hi 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set lo [expr {min($lo, [$box xMin])}]
+                set hi [expr {max($hi, [$box xMax])}]
+            }
+        }
+    }
+    if {$orient eq "MY"} { lassign [list [expr {$width - $hi}] [expr {$width - $lo}]] lo hi }
+    for {set k 0} {$k < 16} {incr k} {
+        set candidate [expr {$x - $k * $::site_width}]
+        set start [expr {int(round($candidate * $::dbu)) + $lo}]
+        set end   [expr {int(round($candidate * $::dbu)) + $hi}]
+        set next  [expr {$origin + int(ceil(double($start - $origin) / $step)) * $step}]
+        if {$next > $end} { return $candidate }
+    }
+    error "[$master getName]: no place within 16 sites keeps its pins off the $::macro_via_layer tracks"
+}
+
 # The SRAM pins sit on M4, whose tracks run every 0.048 um, so a macro's
 # origin must lie on that pitch as well as on the 0.27 um rows: a 2.16 um grid.
 proc place_group_macro {inst x y facing} {
     set master [$inst getMaster]
     set orient [facing_orientation $master $facing]
-    set x [snap $x $::site_width]
+    set x [track_clear_x [snap $x $::site_width] $master $orient]
     set y [snap $y $::macro_y_grid]
     if {$y < $::core_ly} { set y [expr {$y + $::macro_y_grid}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -286,13 +315,31 @@ foreach column [pack_columns $west_groups [expr {$core_uy - $core_ly}] $macro_ga
 }
 set center_lx $x
 
-# East: AXI edge registers, then columns with pins facing west
+# East: AXI edge registers, then a comb of short columns with pins facing
+# west, one row along the north edge and one along the south. Each column's
+# channel opens into the band between the rows, which carries the AXI nets
+# and the metadata logic; tall columns walled the AXI band off from the center.
 set x [expr {$core_ux - $edge_band}]
-foreach column [pack_columns $east_groups [expr {$core_uy - $core_ly}] $macro_gap] {
-    set width [tcl::mathfunc::max {*}[lmap inst $column { microns [[$inst getMaster] getWidth] }]]
+set teeth [pack_columns $east_groups $east_tooth_height $macro_gap]
+for {set i 0} {$i < [llength $teeth]} {incr i 2} {
+    set pair  [lrange $teeth $i [expr {$i + 1}]]
+    set width 0.0
+    foreach column $pair {
+        set width [tcl::mathfunc::max $width {*}[lmap inst $column { microns [[$inst getMaster] getWidth] }]]
+    }
     set x [expr {$x - $width}]
-    foreach inst $column y [column_rows $column] { place_group_macro $inst $x $y west }
-    set x [expr {$x - [channel_width $column]}]
+    set y $core_uy
+    foreach inst [lindex $pair 0] {
+        set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
+        place_group_macro $inst $x $y west
+        set y [expr {$y - $macro_gap}]
+    }
+    set y $core_ly
+    foreach inst [lindex $pair 1] {
+        place_group_macro $inst $x $y west
+        set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_gap}]
+    }
+    set x [expr {$x - [tcl::mathfunc::max {*}[lmap column $pair { channel_width $column }]]}]
 }
 set center_ux $x
 

@@ -72,7 +72,9 @@ set macro_halo         1.5
 set macro_channel      18.0
 set macro_gap          4.0
 set macro_y_grid       2.16
+set macro_via_layer    M5
 set edge_band          15.0
+set east_tooth_height  100.0
 set edge_row_min       14.0
 set hold_buffer_area   0.25
 set hold_buffers_pin   5
