@@ -42,7 +42,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-set west_in   [get_ports -filter "direction == input"  w_*]
+# Bits 5:0 of the request address are ignored and drive nothing. An input
+# delay referenced to a register's clock pin makes the timer count them as
+# unconstrained ends, so theirs counts from the clock itself.
+set line_offset {w_req_addr[0] w_req_addr[1] w_req_addr[2] w_req_addr[3] w_req_addr[4] w_req_addr[5]}
+set west_in   {}
+foreach port [get_ports -filter "direction == input" w_*] {
+    if {[get_full_name $port] ni $line_offset} { lappend west_in $port }
+}
 set west_out  [get_ports -filter "direction == output" w_*]
 set east_in   [get_ports -filter "direction == input"  m_axi_*]
 set east_out  [get_ports -filter "direction == output" m_axi_*]
@@ -69,6 +76,8 @@ set core_clock [at_mean_arrival clk]
 
 set_input_delay  {*}$core_clock -max 300 $west_in
 set_input_delay  {*}$core_clock -min 0   $west_in
+set_input_delay  -clock clk -max 300 [get_ports $line_offset]
+set_input_delay  -clock clk -min 0   [get_ports $line_offset]
 set_output_delay {*}$core_clock -max 300 $west_out
 set_output_delay {*}$core_clock -min 0   $west_out
 

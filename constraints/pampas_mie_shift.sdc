@@ -46,9 +46,17 @@ set ring_scan_in  [get_ports {scan_in[15]}]
 set ring_scan_out [get_ports {scan_out[15]}]
 set ring_in   [concat [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}] $ring_scan_in]
 set ring_out  [concat [get_ports {ring_out_valid ring_out_data*}] $ring_scan_out]
-set core_in   [get_ports -filter "direction == input" {w_* m_axi_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2]
-                          scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
-                          scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+
+# Bits 5:0 of the request address drive nothing. An input delay referenced to
+# a register's clock pin makes the timer count them as unconstrained ends, so
+# theirs counts from the clock itself.
+set line_offset {w_req_addr[0] w_req_addr[1] w_req_addr[2] w_req_addr[3] w_req_addr[4] w_req_addr[5]}
+set core_in   {}
+foreach port [get_ports -filter "direction == input" {w_* m_axi_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2]
+                  scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+                  scan_in[11] scan_in[12] scan_in[13] scan_in[14]}] {
+    if {[get_full_name $port] ni $line_offset} { lappend core_in $port }
+}
 set core_out  [get_ports -filter "direction == output" {w_* m_axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                           scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
                           scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
@@ -64,6 +72,8 @@ set core_clock [at_mean_arrival clk]
 
 set_input_delay  {*}$core_clock -max 2000 $core_in
 set_input_delay  {*}$core_clock -min 0    $core_in
+set_input_delay  -clock clk -max 2000 [get_ports $line_offset]
+set_input_delay  -clock clk -min 0    [get_ports $line_offset]
 set_output_delay {*}$core_clock -max 2000 $core_out
 set_output_delay {*}$core_clock -min 0    $core_out
 
