@@ -19,7 +19,8 @@ include tools/tools.mk
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
-        cts route finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick
+        cts route eco finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick \
+        route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
 
 flow: place image check
 
@@ -76,8 +77,12 @@ route: cts
 	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/route.odb,$(call layout_run,route))
 
-finish: route
-	$(call stage,finish,$(BUILD)/route.odb flow/finish.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+eco: route
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(BUILD)/eco.odb,$(call layout_run,eco))
+
+finish: eco
+	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/final.odb,$(call layout_run,finish))
 
 # ----------------------------------------------------------------------------
@@ -157,15 +162,55 @@ equiv: finish
 flow-check: place
 	@mkdir -p $(LOG_DIR)
 	CHECK_STAGE=place $(call layout_run,check)
-	python3 scripts/check_flow.py $(LOG_DIR)/check.log signoff/pending
+	cp $(LOG_DIR)/check.log $(LOG_DIR)/check_place.log
+	python3 scripts/check_flow.py $(LOG_DIR)/check_place.log signoff/pending
 
 # The same verdict on a log with two illegal macros, which it must refuse
 flow-check-bad: flow-check
-	sed 's/^CHECK illegal_macros 0$$/CHECK illegal_macros 2/' $(LOG_DIR)/check.log > $(LOG_DIR)/check_bad.log
+	sed 's/^CHECK illegal_macros 0$$/CHECK illegal_macros 2/' $(LOG_DIR)/check_place.log > $(LOG_DIR)/check_bad.log
 	@if python3 scripts/check_flow.py $(LOG_DIR)/check_bad.log signoff/pending; then \
 	    echo "flow-check-bad: the damaged log passed"; exit 1; \
 	else \
 	    echo "flow-check-bad: the damaged log was refused, as it must be"; \
+	fi
+
+# The routed stage: nets without wires, router markers and extracted slack
+route-check: finish
+	@mkdir -p $(LOG_DIR)
+	CHECK_STAGE=final $(call layout_run,check)
+	cp $(LOG_DIR)/check.log $(LOG_DIR)/check_final.log
+	python3 scripts/check_flow.py $(LOG_DIR)/check_final.log signoff/pending
+
+# The same verdict on a log with an unrouted net, which it must refuse
+route-check-bad: route-check
+	sed 's/^CHECK unrouted_nets 0$$/CHECK unrouted_nets 1/' $(LOG_DIR)/check_final.log > $(LOG_DIR)/check_final_bad.log
+	@grep -q '^CHECK unrouted_nets 1$$' $(LOG_DIR)/check_final_bad.log || { echo "route-check-bad: nothing to damage"; exit 1; }
+	@if python3 scripts/check_flow.py $(LOG_DIR)/check_final_bad.log signoff/pending; then \
+	    echo "route-check-bad: the damaged log passed"; exit 1; \
+	else \
+	    echo "route-check-bad: the damaged log was refused, as it must be"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# The feed points of the sign-off configuration follow the M9 straps
+power-sources: finish
+	python3 scripts/power_sources.py $(BUILD)/final.def $(SIGNOFF_CFG)
+
+power-sources-check: finish
+	python3 scripts/power_sources.py $(BUILD)/final.def $(SIGNOFF_CFG) --check
+
+# The same check on a configuration with one point moved, which it must refuse
+power-sources-check-bad: finish
+	@mkdir -p $(LOG_DIR)
+	sed '0,/\["M9", \([0-9]\)/s//["M9", 9\1/' $(SIGNOFF_CFG) > $(LOG_DIR)/power_bad.toml
+	@if cmp -s $(SIGNOFF_CFG) $(LOG_DIR)/power_bad.toml; then echo "power-sources-check-bad: nothing to damage"; exit 1; fi
+	@if python3 scripts/power_sources.py $(BUILD)/final.def $(LOG_DIR)/power_bad.toml --check; then \
+	    echo "power-sources-check-bad: the moved point passed"; exit 1; \
+	else \
+	    echo "power-sources-check-bad: the moved point was refused, as it must be"; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -181,6 +226,10 @@ function:
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# The whole layout, the full sign-off run and the project's own checks
+signoff: layout
+	bash scripts/signoff.sh
 
 model:
 	$(MAKE) -C model

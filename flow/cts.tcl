@@ -13,7 +13,7 @@ define_corners slow fast
 foreach lib [concat $lib_files $macro_lib_files] { read_liberty -corner slow $lib }
 foreach lib [concat $fast_lib_files $macro_lib_files] { read_liberty -corner fast $lib }
 read_db $build_dir/place.odb
-read_sdc $func_sdc
+read_flow_sdc
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -200,7 +200,7 @@ repair_clock_tree -max_skew $clock_max_skew -no_timing
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

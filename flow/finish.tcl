@@ -12,7 +12,7 @@ source flow/settings.tcl
 define_corners slow fast
 foreach lib [concat $lib_files $macro_lib_files] { read_liberty -corner slow $lib }
 foreach lib [concat $fast_lib_files $macro_lib_files] { read_liberty -corner fast $lib }
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

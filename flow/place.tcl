@@ -253,6 +253,9 @@ global_connect
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -14,7 +14,7 @@ foreach lib [concat $lib_files $macro_lib_files] { read_liberty -corner slow $li
 foreach lib [concat $fast_lib_files $macro_lib_files] { read_liberty -corner fast $lib }
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_flow_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells

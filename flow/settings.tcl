@@ -13,6 +13,18 @@ set build_dir          [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUIL
 set func_sdc           constraints/pampas_mie_func.sdc
 set shift_sdc          constraints/pampas_mie_shift.sdc
 
+# The tree, routing and the ECO time the scan enable as a free input, so that
+# repair buffers its net and mends hold on the shift paths. Sign-off and the
+# final reports hold it by mode, and so does placement, whose worst slack went
+# from 0 to -54 ps with it free. Its input delay counts from clk, so its paths
+# into the ring node's flops are left out.
+set flow_free_ports    {scan_en}
+proc read_flow_sdc {} {
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports $::flow_free_ports]
+    set_false_path -from [get_ports $::flow_free_ports] -to [get_clocks ring_clk]
+}
+
 # ----------------------------------------------------------------------------
 # Libraries, slow corner
 # ----------------------------------------------------------------------------
@@ -156,7 +168,9 @@ set trunk_buffer          BUFx16f_ASAP7_75t_SL
 set trunk_stages          4
 set trunk_width           4
 set trunk_layers          M6-M7
-set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# No BUFx4 in the tree: one took 63 ps to drive a gated branch of the read
+# responses, which set the latest arrival and the port skew
+set clock_buffers         {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer     BUFx16f_ASAP7_75t_SL
 set clock_gate_cell       ICGx4_ASAP7_75t_SL
 set macro_clock_buffer    BUFx8_ASAP7_75t_SL
@@ -180,6 +194,7 @@ set route_wide_late_nets  2
 set route_repair_rounds   3
 set route_setup_allowance 17
 set route_seed            0
+set eco_hold_beyond       2
 
 # A trial run accepts overflow and routes in detail even where setup misses on
 # the global routes, for a bounded time, to try the later stages. Its figures
