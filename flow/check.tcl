@@ -9,6 +9,7 @@ set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place
 
 foreach lib [concat $lib_files $macro_lib_files] { read_liberty $lib }
 read_db $build_dir/$stage.odb
+if {$stage eq "final"} { set ::clock_tree_built 1 }
 read_sdc $func_sdc
 source $rc_script
 
@@ -70,10 +71,43 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The routed stage counts nets without wires and the router's markers from
+# the check that the finishing stage wrote
+if {$stage eq "final"} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            if {$unrouted < 10} { puts "CHECK unrouted net [$net getName]" }
+            incr unrouted
+        }
+    }
+    puts "CHECK unrouted_nets $unrouted"
+    set report $build_dir/logs/final_drc.rpt
+    if {[file exists $report]} {
+        set channel [open $report]
+        set markers [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        puts "CHECK router_violations $markers"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+# Extracted wires at the routed stage, estimates before it; the clock is
+# propagated once a tree is built
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/final.slow.spef
+} else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 puts "CHECK setup_wns [sta::worst_slack -max]"
 puts "CHECK setup_tns [sta::total_negative_slack -max]"

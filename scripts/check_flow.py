@@ -6,7 +6,9 @@
 """Reads the log of flow/check.tcl and fails on an unconstrained endpoint or
 other check_setup finding, an illegal macro, a placement violation, an
 unconnected supply pin, a power-grid fault, or negative setup slack that
-signoff/pending does not list under flow_setup_slack.
+signoff/pending does not list under flow_setup_slack. On the routed stage it
+also fails on a signal net without wires, and on router markers that
+signoff/pending does not list under flow_router_violations.
 
     scripts/check_flow.py CHECK_LOG [PENDING]
 """
@@ -73,6 +75,21 @@ def main():
         faults = [] if grid is None else [line for line in grid.splitlines() if re.search(r"error|unconnected|fail", line, re.I)]
         judge(f"grid {net}", grid is not None and not faults,
               "no check_power_grid section" if grid is None else ("clean" if not faults else faults[0][:120]))
+
+    # Figures of the routed stage, present only in its log
+    if re.search(r"^CHECK unrouted_nets ", text, re.M) or re.search(r"^CHECK router_violations ", text, re.M):
+        unrouted = figure(text, "unrouted_nets")
+        judge("routed nets", unrouted == 0,
+              "missing figure" if unrouted is None else f"{int(unrouted)} signal nets without wires")
+        markers = figure(text, "router_violations")
+        if markers is None:
+            judge("router markers", False, "missing figure: no router check report")
+        elif markers == 0:
+            judge("router markers", True, "none")
+        else:
+            listed = "flow_router_violations" in pending
+            judge("router markers", listed,
+                  f"{int(markers)}, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
 
     wns = figure(text, "setup_wns")
     if wns is None:

@@ -62,6 +62,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # Power
 # ----------------------------------------------------------------------------
 
+# The SoC feeds each rail at points on the M9 straps on a 50 um pitch
 [power]
 mode     = "func"
 workload = "test=workload"
+# begin of the feed points, written by scripts/power_sources.py
+sources.VDD = [["M9", 17.55, 25.0], ["M9", 82.35, 25.0], ["M9", 125.55, 25.0], ["M9", 168.75, 25.0], ["M9", 233.55, 25.0], ["M9", 276.75, 25.0], ["M9", 319.95, 25.0], ["M9", 17.55, 75.0], ["M9", 82.35, 75.0], ["M9", 125.55, 75.0], ["M9", 168.75, 75.0], ["M9", 233.55, 75.0], ["M9", 276.75, 75.0], ["M9", 319.95, 75.0], ["M9", 17.55, 125.0], ["M9", 82.35, 125.0], ["M9", 125.55, 125.0], ["M9", 168.75, 125.0], ["M9", 233.55, 125.0], ["M9", 276.75, 125.0], ["M9", 319.95, 125.0], ["M9", 17.55, 175.0], ["M9", 82.35, 175.0], ["M9", 125.55, 175.0], ["M9", 168.75, 175.0], ["M9", 233.55, 175.0], ["M9", 276.75, 175.0], ["M9", 319.95, 175.0], ["M9", 17.55, 225.0], ["M9", 82.35, 225.0], ["M9", 125.55, 225.0], ["M9", 168.75, 225.0], ["M9", 233.55, 225.0], ["M9", 276.75, 225.0], ["M9", 319.95, 225.0]]
+sources.VSS = [["M9", 28.35, 25.0], ["M9", 71.55, 25.0], ["M9", 114.75, 25.0], ["M9", 179.55, 25.0], ["M9", 222.75, 25.0], ["M9", 265.95, 25.0], ["M9", 330.75, 25.0], ["M9", 28.35, 75.0], ["M9", 71.55, 75.0], ["M9", 114.75, 75.0], ["M9", 179.55, 75.0], ["M9", 222.75, 75.0], ["M9", 265.95, 75.0], ["M9", 330.75, 75.0], ["M9", 28.35, 125.0], ["M9", 71.55, 125.0], ["M9", 114.75, 125.0], ["M9", 179.55, 125.0], ["M9", 222.75, 125.0], ["M9", 265.95, 125.0], ["M9", 330.75, 125.0], ["M9", 28.35, 175.0], ["M9", 71.55, 175.0], ["M9", 114.75, 175.0], ["M9", 179.55, 175.0], ["M9", 222.75, 175.0], ["M9", 265.95, 175.0], ["M9", 330.75, 175.0], ["M9", 28.35, 225.0], ["M9", 71.55, 225.0], ["M9", 114.75, 225.0], ["M9", 179.55, 225.0], ["M9", 222.75, 225.0], ["M9", 265.95, 225.0], ["M9", 330.75, 225.0]]
+# end of the feed points
