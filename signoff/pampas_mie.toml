@@ -59,6 +59,25 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Constant ports
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+          "m_axi_araddr[5]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+          "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock",
+          "m_axi_arcache", "m_axi_arprot", "m_axi_arqos", "m_axi_awid", "m_axi_awlen", "m_axi_awsize",
+          "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos", "m_axi_wstrb",
+          "m_axi_wlast"]
+reason = "every AXI transfer is one aligned 64-byte beat with fixed attributes, and writes use one ID (interface specification, section 1.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["w_req_addr[0]", "w_req_addr[1]", "w_req_addr[2]", "w_req_addr[3]", "w_req_addr[4]", "w_req_addr[5]"]
+reason = "requests name whole 64-byte lines, so the byte offset is ignored (interface specification, section 1.1)"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
