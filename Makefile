@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick \
-        route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
+        image-final route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
 
 flow: place image check
 
@@ -112,6 +112,12 @@ image: place
 	$(call stage,image,$(BUILD)/place.def scripts/layout_image.tcl tools/tools.mk,\
 	    $(BUILD)/$(DESIGN)_placed.png,$(call image_run,$(BUILD)/place.def,$(BUILD)/$(DESIGN)_placed.png))
 	python3 scripts/png_shrink.py $(BUILD)/$(DESIGN)_placed.png $(BUILD)/$(DESIGN)_placed_small.png 2
+
+# The routed layout with its signal and clock wires
+image-final: finish
+	$(call stage,image_final,$(BUILD)/final.def scripts/layout_image.tcl tools/tools.mk,\
+	    $(BUILD)/$(DESIGN)_final.png,LAYOUT_WIRES=1 $(call image_run,$(BUILD)/final.def,$(BUILD)/$(DESIGN)_final.png))
+	python3 scripts/png_shrink.py $(BUILD)/$(DESIGN)_final.png $(BUILD)/$(DESIGN)_final_small.png 2
 
 check: place
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
