@@ -62,6 +62,8 @@ module mie_axi_memory
   // Read latency counts edges from the AR handshake to the R handshake
   int  read_latency_min = 8;
   int  read_latency_max = 60;
+  // Added per unit of a data ARID, so that reads return in entry order
+  int  read_latency_step = 0;
   int  lmin             = 0;
   int  b_latency_min    = 40;
   int  b_latency_max    = 40;
@@ -358,6 +360,8 @@ module mie_axi_memory
         read_t entry;
         int    latency;
         latency = random_range(read_latency_min, read_latency_max);
+        if (!arid[7])
+          latency += read_latency_step * int'(arid[6:0]);
         if (latency < lmin)
           latency = lmin;
         if (latency < 1)

@@ -225,6 +225,20 @@ module mie_ring_driver
       error($sformatf("register write %h dropped", address));
   endtask
 
+  // Frames back to back, one per edge, then every answer
+  task automatic write_registers(bit [7:0] addresses [$], bit [31:0] values [$]);
+    int        serials [$];
+    bit        dropped;
+    bit [31:0] value;
+    foreach (addresses[i])
+      serials.push_back(queue_frame(make_frame(node_id, 1'b0, 1'b1, addresses[i], values[i])));
+    foreach (serials[i]) begin
+      wait_result(serials[i], dropped, value);
+      if (dropped)
+        error($sformatf("register write %h dropped", addresses[i]));
+    end
+  endtask
+
   task automatic read_register(bit [7:0] address, output bit [31:0] data);
     int serial;
     bit dropped;

@@ -141,6 +141,10 @@ module mie_scoreboard
     r_cycles.delete();
     aw_lines.delete();
     w_lines.delete();
+    reads_in_flight.delete();
+    writes_in_flight.delete();
+    b_lines.delete();
+    b_data.delete();
   endfunction
 
   // ==========================================================================
@@ -195,6 +199,12 @@ module mie_scoreboard
       end
     end
     return place;
+  endfunction
+
+  function automatic bit is_data_line(bit [33:0] line);
+    place_t place;
+    place = classify(line);
+    return place.kind == KIND_LINE;
   endfunction
 
   function automatic string place_name(place_t place);
@@ -343,6 +353,16 @@ module mie_scoreboard
   bit [33:0]       ar_lines [bit [7:0]][$];
   longint unsigned r_cycles [bit [33:0]][$];
 
+  // Same-line order: data reads from AR to R, data writes from AW to B
+  int              reads_in_flight [bit [33:0]];
+  int              writes_in_flight [bit [33:0]];
+  bit [33:0]       b_lines [$];
+  bit              b_data [$];
+
+  // Data ARIDs from an idle pad queue, lowest entry first
+  int              arid_order_left = 0;
+  int              arid_expected   = 0;
+
   task automatic check_read_address(bit [33:0] address, bit [7:0] id);
     place_t place;
     bit     allowed;
@@ -366,6 +386,20 @@ module mie_scoreboard
                       {address, 6'd0}, place_name(place)));
     if ((place.kind == KIND_LINE) != (id[7] == 1'b0))
       error($sformatf("AR ID %h for %s", id, place_name(place)));
+  endtask
+
+  task automatic take_data_ar(bit [33:0] line, bit [7:0] id);
+    if (writes_in_flight.exists(line) && writes_in_flight[line] > 0)
+      error($sformatf("AR of data line %0d while a write of it is outstanding", line));
+    if (arid_order_left > 0) begin
+      if (int'(id) != arid_expected)
+        error($sformatf("AR of data line %0d with ID %h, expected the lowest free entry %h", line, id,
+                        arid_expected));
+      arid_expected++;
+      arid_order_left--;
+    end
+    ar_lines[id].push_back(line);
+    reads_in_flight[line] = reads_in_flight.exists(line) ? reads_in_flight[line] + 1 : 1;
   endtask
 
   task automatic check_written_line(bit [33:0] address, line_t data);
@@ -527,20 +561,43 @@ module mie_scoreboard
       if (arvalid && arready) begin
         check_read_address(araddr[39:6], arid);
         if (!arid[7])
-          ar_lines[arid].push_back(line_of(araddr));
+          take_data_ar(line_of(araddr), arid);
       end
 
       if (rvalid && rready && !rid[7]) begin
-        if (ar_lines.exists(rid) && ar_lines[rid].size() > 0)
-          r_cycles[ar_lines[rid][0]].push_back(core_cycle);
-        if (ar_lines.exists(rid) && ar_lines[rid].size() > 0)
-          void'(ar_lines[rid].pop_front());
-        else
+        if (ar_lines.exists(rid) && ar_lines[rid].size() > 0) begin
+          bit [33:0] line;
+          line = ar_lines[rid].pop_front();
+          r_cycles[line].push_back(core_cycle);
+          reads_in_flight[line]--;
+        end else begin
           error($sformatf("R with ID %h that no AR awaits", rid));
+        end
       end
 
-      if (awvalid && awready)
+      if (awvalid && is_data_line(awaddr[39:6])) begin
+        bit [33:0] line;
+        line = line_of(awaddr);
+        if (reads_in_flight.exists(line) && reads_in_flight[line] > 0)
+          error($sformatf("AW of data line %0d while a read of it is outstanding", line));
+      end
+
+      if (bvalid && bready && b_lines.size() > 0) begin
+        bit [33:0] line;
+        line = b_lines.pop_front();
+        if (b_data.pop_front())
+          writes_in_flight[line]--;
+      end
+
+      if (awvalid && awready) begin
+        bit [33:0] line;
+        line = line_of(awaddr);
         aw_lines.push_back(awaddr[39:6]);
+        b_lines.push_back(line);
+        b_data.push_back(is_data_line(awaddr[39:6]));
+        if (is_data_line(awaddr[39:6]))
+          writes_in_flight[line] = writes_in_flight.exists(line) ? writes_in_flight[line] + 1 : 1;
+      end
       if (wvalid && wready)
         w_lines.push_back(wdata);
       while (aw_lines.size() > 0 && w_lines.size() > 0)

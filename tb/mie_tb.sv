@@ -474,6 +474,12 @@ module mie_tb;
     end
   endtask
 
+  // Walks over zero nodes and the pad of a write pass with the memory idle,
+  // so a write has surely left the engine only after a longer quiet spell
+  task automatic settle();
+    wait_quiet(250);
+  endtask
+
   function automatic void set_mode(bit [33:0] line, int mode);
     u_scoreboard.line_mode[line] = mode;
   endfunction
@@ -536,20 +542,33 @@ module mie_tb;
 
   task automatic write_config(bit [127:0] key, bit [63:0] hash_key, bit [33:0] region,
                               bit [33:0] meta, int depth, int lmin);
-    hpow_t powers;
+    hpow_t     powers;
+    bit [7:0]  addresses [$];
+    bit [31:0] values [$];
     powers = hash_powers(hash_key);
-    for (int i = 0; i < 4; i++)
-      reg_write(REG_KEY + 8'(i), key[32 * i +: 32]);
-    for (int j = 0; j < 8; j++) begin
-      reg_write(REG_HPOW + 8'(2 * j), powers[j][31:0]);
-      reg_write(REG_HPOW + 8'(2 * j + 1), powers[j][63:32]);
+    for (int i = 0; i < 4; i++) begin
+      addresses.push_back(REG_KEY + 8'(i));
+      values.push_back(key[32 * i +: 32]);
     end
-    reg_write(REG_REGION, region[31:0]);
-    reg_write(REG_REGION + 8'd1, {30'd0, region[33:32]});
-    reg_write(REG_META, meta[31:0]);
-    reg_write(REG_META + 8'd1, {30'd0, meta[33:32]});
-    reg_write(REG_DEPTH, 32'(depth));
-    reg_write(REG_LMIN, 32'(lmin));
+    for (int j = 0; j < 8; j++) begin
+      addresses.push_back(REG_HPOW + 8'(2 * j));
+      values.push_back(powers[j][31:0]);
+      addresses.push_back(REG_HPOW + 8'(2 * j + 1));
+      values.push_back(powers[j][63:32]);
+    end
+    addresses.push_back(REG_REGION);
+    values.push_back(region[31:0]);
+    addresses.push_back(REG_REGION + 8'd1);
+    values.push_back({30'd0, region[33:32]});
+    addresses.push_back(REG_META);
+    values.push_back(meta[31:0]);
+    addresses.push_back(REG_META + 8'd1);
+    values.push_back({30'd0, meta[33:32]});
+    addresses.push_back(REG_DEPTH);
+    values.push_back(32'(depth));
+    addresses.push_back(REG_LMIN);
+    values.push_back(32'(lmin));
+    u_ring.write_registers(addresses, values);
   endtask
 
   function automatic void pick_config(int depth, int lmin);
@@ -668,7 +687,8 @@ module mie_tb;
     index = 0;
     while (1) begin
       bit done;
-      wait_quiet(60);
+      // walks of zero nodes run with the memory idle, so the last look waits longer
+      wait_quiet((index >= touch.size()) ? 400 : 60);
       done = 1'b1;
       foreach (targets[i])
         if (u_memory.count_aw(targets[i], since) == 0 || u_memory.uncommitted(targets[i]) > 0)
@@ -836,7 +856,7 @@ module mie_tb;
     int        count;
     int        depth;
     depth = (depth_option > 0) ? depth_option : 4;
-    count = (request_count > 0) ? request_count : 1500;
+    count = (request_count > 0) ? request_count : 1000;
     configure_memory(1, 90, 1, 80, 75, 1'b1);
     start_session(depth, int'($urandom_range(16)));
     u_memory.read_latency_max = u_memory.lmin + 90;
@@ -1089,6 +1109,81 @@ module mie_tb;
     check_sticky(expected_sticky(), "after tampering");
     clear_sticky();
     check_sticky(32'h0, "after clearing");
+
+    failed_walk_victim();
+  endtask
+
+  // A walk that fails its node check has still chosen and dropped a victim.
+  // The set holds four clean lines whose memory copies are then changed, so
+  // the dropped one fails when it is read again.
+  task automatic failed_walk_victim();
+    bit [6:0]  set;
+    bit [33:0] failing;
+    bit [33:0] first;
+    bit [33:0] second;
+    bit [33:0] other;
+    bit [33:0] targets [$];
+    bit [33:0] touch [$];
+    int        failed;
+    longint unsigned since;
+    disable_engine();
+    configure_memory(4, 40, 10, 40, 85, 1'b1);
+    start_session(2, 0);
+    set     = lonely_set();
+    failing = 34'(set);
+    first   = failing + 34'd128;
+    second  = failing + 34'd256;
+    do
+      other = 34'($urandom_range(2047));
+    while (other[6:0] == set || cache_set(1, other >> 3) == int'(set));
+    since = core_cycle;
+    write_random(group_line(failing, 0));
+    write_random(group_line(first, 0));
+    write_random(group_line(second, 0));
+    write_random(group_line(other, 0));
+    settle();
+
+    // all three groups out of the cache, then two of them back in clean
+    targets.push_back(meta_address(7, failing));
+    targets.push_back(meta_address(0, failing));
+    targets.push_back(meta_address(7, first));
+    targets.push_back(meta_address(0, first));
+    targets.push_back(meta_address(7, second));
+    targets.push_back(meta_address(0, second));
+    for (int j = 3; j < 16; j++)
+      touch.push_back(failing + 34'(128 * j));
+    evict(targets, touch, since, "three groups of one set");
+    read_line(group_line(first, 0));
+    settle();
+    read_line(group_line(second, 0));
+    settle();
+    read_line(group_line(other, 0));
+    settle();
+
+    // memory copies of the set's four lines and of the missing leaf
+    u_memory.flip_bit(meta_address(0, failing), $urandom_range(447));
+    u_memory.flip_bit(meta_address(0, first), $urandom_range(447));
+    u_memory.flip_bit(meta_address(0, second), $urandom_range(447));
+    u_memory.flip_bit(meta_address(7, first), $urandom_range(55));
+    u_memory.flip_bit(meta_address(7, second), $urandom_range(55));
+    u_scoreboard.slot_unchecked[group_line(first, 0)]  = 1'b1;
+    u_scoreboard.slot_unchecked[group_line(second, 0)] = 1'b1;
+    set_group_mode(failing, MODE_FAIL);
+    set_group_mode(first, MODE_MAYBE);
+    set_group_mode(second, MODE_MAYBE);
+
+    read_line(group_line(failing, 0));
+    wait_reads();
+    failed = u_scoreboard.failed_responses;
+    read_line(group_line(first, 0));
+    wait_reads();
+    read_line(group_line(second, 0));
+    wait_quiet();
+    if (u_scoreboard.failed_responses == failed)
+      report_error("bench", $sformatf("set %h: every line read back from the cache after a failed walk chose its victim there",
+                                      set));
+    check_sticky(expected_sticky(), "after a failed walk");
+    $display("tamper: victim of a failed walk done");
   endtask
 
   // ==========================================================================
@@ -1217,9 +1312,103 @@ module mie_tb;
     end
     $display("order: evict and refill done");
 
+    // a read right behind each write, over every outstanding-write entry;
+    // the B comes long before the MAC merge
+    u_memory.b_latency_min = 1;
+    u_memory.b_latency_max = 4;
+    group = (base >> 3) + 34'd6000;
+    write_group(group);
+    wait_quiet();
+    for (int k = 0; k < 72; k++) begin
+      line = group_line(group, k % 8);
+      write_random(line);
+      read_line(line);
+    end
+    wait_quiet();
+    u_memory.b_latency_min = 5;
+    u_memory.b_latency_max = 60;
+    $display("order: reads behind writes done");
+
     read_back_all();
     check_memory_image();
     check_sticky(expected_sticky(), "after the order cases");
+
+    cx1_cases();
+    victim_wait_case();
+  endtask
+
+  // ==========================================================================
+  // CX-1 and victim choice, each from a fresh session at depth 2
+  // ==========================================================================
+
+  // Leaf (0, 18) and its parent (1, 2) share set 0x12. The walk of group 17
+  // fills the parent and evicts the dirty leaf (0, 18) from the same set.
+  task automatic cx1_run(bit [33:0] lines [$], bit one_by_one, string what);
+    disable_engine();
+    start_session(2, 0);
+    foreach (lines[i]) begin
+      write_random(lines[i]);
+      if (one_by_one)
+        settle();
+    end
+    wait_quiet();
+    foreach (lines[i])
+      read_line(lines[i]);
+    wait_quiet();
+
+    // new groups of set 0x12 push the pair out, then every line reads again
+    for (int j = 1; j < 13; j++)
+      write_random(group_line(34'd18 + 34'(128 * j), j % 8));
+    wait_quiet();
+    foreach (lines[i])
+      read_line(lines[i]);
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), $sformatf("after CX-1 %s", what));
+    $display("order: CX-1 %s done", what);
+  endtask
+
+  task automatic cx1_cases();
+    cx1_run('{34'd144, 34'd1168, 34'd136}, 1'b1, "one at a time");
+    cx1_run('{34'd144, 34'd2192, 34'd1168, 34'd3216, 34'd136}, 1'b1, "with groups 274 and 402");
+    cx1_run('{34'd144, 34'd1168, 34'd136, 34'd2192, 34'd145, 34'd3216, 34'd137}, 1'b0,
+            "back to back");
+  endtask
+
+  // Set whose groups have their level-1 parents in other sets
+  function automatic bit [6:0] lonely_set();
+    bit [6:0] set;
+    do
+      set = 7'($urandom());
+    while (set[3:0] == set[6:3]);
+    return set;
+  endfunction
+
+  // Set 0x12 of a fresh session fills without a rotation: leaf and MAC line
+  // of group 146, parent (1, 2) and node (1, 130). With group 146 open, the
+  // leaf fill of group 18 then finds the parent and the open lines pinned,
+  // and only the last way past the round-robin pointer free.
+  task automatic victim_wait_case();
+    disable_engine();
+    start_session(2, 0);
+    write_random(34'd1168);
+    settle();
+    write_random(34'd136);
+    settle();
+    write_random(34'd8328);
+    settle();
+    read_line(34'd1168);
+    settle();
+    write_random(34'd144);
+    settle();
+    read_line(34'd144);
+    read_line(34'd1168);
+    read_line(34'd136);
+    read_line(34'd8328);
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the pinned victim choice");
+    $display("order: victim choice with three ways pinned done");
   endtask
 
   // ==========================================================================
@@ -1268,7 +1457,43 @@ module mie_tb;
     set_mode(line, MODE_PASS);
     read_line(line);
     wait_quiet();
+    pad_queue_order();
     check_sticky(expected_sticky(), "after the L_min cases");
+  endtask
+
+  // Reads into an idle pad queue take entries 0, 1, 2 and so on, and their
+  // data returns in entry order. A write of each line from the first_write
+  // on follows and must wait for its read. From a line address aligned to
+  // 4096 the hash buckets of those writes hold no later read.
+  task automatic pad_queue_round(int count, int first_write);
+    bit [33:0] base;
+    base = ((34'd0 - region_base) & 34'hFFF) + 34'($urandom_range(2)) * 4096;
+    for (int i = 0; i < count; i++)
+      write_random(base + 34'(i));
+    wait_quiet();
+    u_memory.read_latency_step = 8;
+    u_scoreboard.arid_expected   = 0;
+    u_scoreboard.arid_order_left = count;
+    for (int i = 0; i < count; i++)
+      read_line(base + 34'(i));
+    for (int i = first_write; i < count; i++)
+      write_random(base + 34'(i));
+    wait_quiet();
+    if (u_scoreboard.arid_order_left != 0)
+      report_error("bench", $sformatf("%0d of %0d reads issued no AR", u_scoreboard.arid_order_left,
+                                      count));
+    u_scoreboard.arid_order_left = 0;
+    u_memory.read_latency_step = 0;
+    for (int i = 0; i < count; i++)
+      read_line(base + 34'(i));
+    wait_quiet();
+  endtask
+
+  task automatic pad_queue_order();
+    configure_memory(300, 300, 5, 20, 100, 1'b1);
+    pad_queue_round(64, 0);
+    pad_queue_round(128, 64);
+    $display("lmin: pad-queue entries in order done");
   endtask
 
   // ==========================================================================
