@@ -130,7 +130,8 @@ detailed_placement
 # against the rest of the tree.
 set_cts_config -skip_nets [lmap net $trunk_nets { $net getName }]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size -apply_ndr half
+    -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_size $clock_cluster_size -apply_ndr half
 report_cts
 
 # ----------------------------------------------------------------------------
@@ -155,9 +156,11 @@ while {[llength $pending]} {
     }
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from
-# the net above the leaf of the register pin nearest to it, so that it is
-# clocked with its neighbours without loading their leaf
+# Each SRAM gets a leaf buffer of its own, driven from the net above the leaf
+# of the register pin nearest to it, so that it is clocked with its
+# neighbours. The buffer stands beside that leaf's buffer and drives the wire
+# to the SRAM itself: standing at the SRAM, its wire loaded the shared net
+# (57 fF), whose other leaves then came 30 ps late.
 set macros {}
 foreach item $macro_clock_pins {
     lassign $item iterm old_name
@@ -165,7 +168,6 @@ foreach item $macro_clock_pins {
     dict lappend macros [$iterm getInst] $iterm
 }
 set macro_buffer_master [$db findMaster $macro_clock_buffer]
-set parent_master [$db findMaster $clock_root_buffer]
 dict for {macro pins} $macros {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
@@ -176,7 +178,7 @@ dict for {macro pins} $macros {
         if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
     set parent [[[driver_of $best] findITerm A] getNet]
-    [driver_of $parent] swapMaster $parent_master
+    lassign [centre [driver_of $best]] x y
     set name [string map {. _ \\ {} [ _ ] _} [$macro getName]]
     set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
