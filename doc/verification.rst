@@ -110,9 +110,10 @@ port trace comparison           ``scripts/trace_compare.py REV``: every port of 
 ==============
 
 The Murphi models' counterexample CX-1 (a victim whose parent is the node
-being installed) has no directed bench case yet; the random runs at depth 7
-reach evictions but are not shown to reach that order. The ECO revision has no
-bench run yet.
+being installed) is run by ``+test=order`` only in the geometry of the
+models, set 0x12 at depth 2, with the groups and orders named there. Other
+sets and depths are left to the random runs. The ECO revision has no bench
+run yet.
 
 Two outstanding reads of one line that are answered out of order can be
 paired with each other's R handshake, which bends ``read_verify_cycles`` but
@@ -120,16 +121,33 @@ no pass or fail. The early-data case of ``+test=lmin`` uses data 47 cycles
 early and so does not probe the exact boundary. A line written with a BRESP
 error may read back either way. A ring reset during a load transfer is
 accepted whether the core took the load or not, provided the outcome is a
-clean session under one of the two keys.
+clean session under one of the two keys. The pad-queue entries are checked
+against the lowest free entry only when reads start from an idle queue. After
+a walk that fails its node check, the bench checks that one line of the set
+was dropped, not which one.
 
 6. Mutants
 ==========
 
-The sign-off command's mutant check ran at commit c4d9342: 23 of 30 mutants
-over all modules caught (76.7%, against a bar of 85%) with 2 proved
-equivalent and 1 set aside, and the control-logic draw met its bar of 14 of
-20. The seven survivors over all modules have no better test yet; they are
-listed in ``signoff/pending``. The six survivors of the control draw are two
-victim-pin terms of the cache, the walker's zero-parent test and its MAC-kind
-test on a victim, S5's MAC-load term for writes, and the merge buffer's
-full-entry test.
+The sign-off command's mutant check, run with the bench of commit efbef05,
+caught 28 of 30 mutants over all modules (93.3%, against a bar of 85%) with 2 proved
+equivalent and 1 set aside, and 15 of 20 in the control logic (75%, against a
+bar of 70%). The former survivors are caught by ``+test=order`` (the mac_done
+bit of write-table entry 60, and the victim choice with three ways pinned), by
+``+test=tamper`` (the walker's V_CHOOSE tag request) and by ``+test=lmin``
+(the pad-queue bucket compare and a first-free busy bit).
+
+The two survivors over all modules change no output. The S4 spare's
+late-allocation term is never read, because the spare is empty in every cycle
+after an allocation and is loaded with a fresh compare. An inverted product
+bit of lane 0 adds the same constant to both halves of every line, and the sum
+of the halves cancels it.
+
+Of the five survivors in the control logic, two change no output either. No
+pin names an invalid way, so the pin term of the first-invalid search cannot
+act, and the walker sets ``memory_node`` in the state just before every
+address sum, so its zero-parent term has no effect. The other three change
+only timing. With them a write also loads the open MAC register, merge-buffer
+entry 1 is merged as soon as it is taken, and a request of a group whose MAC
+line is being evicted walks again instead of waiting. Data, fail flags, the
+order of same-line transfers and the figures stay the same.

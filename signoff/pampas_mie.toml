@@ -59,6 +59,39 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.status_req", "u_config.xfer_ack", "u_ring_node.status_ack", "u_ring_node.xfer_req"]
+reason = "requests and acknowledges of the two four-phase handshakes, each into a two-stage synchronizer (specification, section 11.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.reset_stage1_q"]
+reason = "the core reset is asynchronous and synchronized in its domain (specification, section 11.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.reset_stage1_q"]
+reason = "the ring reset is asynchronous and synchronized in its domain (specification, section 11.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_region_base", "u_ring_node.ring_meta_base", "u_ring_node.ring_lmin",
+          "u_ring_node.ring_key", "u_ring_node.ring_hpow", "u_ring_node.ring_depth", "u_ring_node.xfer_kind",
+          "u_ring_node.ctrl_enable_q", "u_ring_node.ctrl_clear_q"]
+reason = "held by the ring from before xfer_req rises until xfer_ack, and taken by the core on the synchronized request (specification, section 11.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.status_word"]
+reason = "held by the core while status_req is high, and taken by the ring on the synchronized request (specification, section 11.3)"
+
+# ----------------------------------------------------------------------------
 # Constant ports
 # ----------------------------------------------------------------------------
 
