@@ -12,23 +12,25 @@ netlist: standard-cell area, plus the area that the scan swap adds, plus
 taps, plus the 22 macros (26,112 um2), plus half of the area that timing
 repair is expected to add (7% of the cells), divided by 0.56.
 
-The following table gives the outline of the first placement (run record
-``runs/first_placement.rst``).
+The following table gives the outline of runs 10 to 12 (commits 6c123a5 to
+a4c859d, run records ``runs/comb_floorplan.rst`` and
+``runs/signoff_layout.rst``), which share it.
 
 =======================================  ==================================
 figure                                   value
 =======================================  ==================================
-standard cells after synthesis           22,848 um2
-scan swap                                2,648 um2
-taps                                     235 um2
+standard cells after synthesis           21,002 um2
+scan swap                                2,631 um2
+taps                                     210 um2
 macros                                   26,112 um2
-core                                     344.952 x 275.940 um
-die                                      347.652 x 278.100 um
-utilization after global placement       55.22%
-utilization after timing repair          57.01%
+core                                     336.474 x 269.190 um
+die                                      339.174 x 271.350 um (92,035 um2)
+utilization after global placement       55.29%
+utilization after timing repair          56.78%
 =======================================  ==================================
 
-The outline is fixed at RTL freeze. Until then it follows the netlist.
+The outline is fixed at RTL freeze (README) at the figures above, which the
+floorplan script computes from the frozen netlist.
 
 2. Macros
 =========
@@ -43,17 +45,37 @@ group                  macros                  place
 write buffer           4 x fakeram7_64x256     west, first column, pins east
 read buffer            4 x fakeram7_64x256     west, second column, pins east
 pad queue              1 x fakeregfile_128x64  center, beside the hash compare
-cache data             8 x fakeram_256x128     east, two columns of four, pins west
-tags                   4 x fakeram7_128x64     east, beside the cache data, with the
-                                               request pipe and the ordering table
-root store             1 x fakeram_256x64      east of center, beside the tags
+cache data             8 x fakeram_256x128     east, four short columns along the north
+                                               edge and four along the south, pins west
+tags                   4 x fakeram7_128x64     east, one column at the north edge,
+                                               nearest the center, pins west
+root store             1 x fakeram_256x64      east, at the south edge below the tags,
+                                               pins west
 =====================  ======================  ===========================================
 
-Macros keep a halo of 1.5 um and channels of 18 um between columns, which
-leaves room for about five hold buffers on each input pin. Rows under 14 um
-beside a macro get no tap, so macros stand flush with the core edge where a
-narrower strip would remain. The script finds every macro by its master and
+The east macros form a comb. Each column is one cache data macro (84 um), or
+a stack of at most 100 um, and columns stand in pairs, one flush with the
+north edge of the core and one with the south edge. The band of about 96 um
+between the two rows is free of macros from the center to the east edge. It
+holds the AXI edge registers, the request pipe and the metadata logic, and it
+carries the AXI nets, so that the 1,266 east pins reach the center without
+crossing a macro. Each column's channel opens into that band. An earlier
+floorplan stood the east macros in three full-height columns, so every AXI net
+crossed them on M6, and global routing crowded the channels in front of them
+(run record ``runs/first_clock_tree.rst``).
+
+Macros keep a halo of 1.5 um and channels of 18 um beside their pin edges,
+which leaves room for about five hold buffers on each input pin. Rows under
+14 um beside a macro get no tap, so macros stand flush with the core edge where
+a narrower strip would remain. The script finds every macro by its master and
 instance name.
+
+Every macro origin lies on a grid that puts its pins on the M4 tracks
+(0.048 um in y, with the 0.27 um rows a grid of 2.16 um). In x each macro is
+moved west by whole sites until no M5 track crosses its pins. Where a track
+crossed them, the router dropped a via onto the pin whose landing stuck out of
+the pin's end towards the macro's own supply rails. The register file, which
+was placed so, left about 400 of 503 router markers at its pin edge.
 
 3. Pins
 =======
@@ -94,8 +116,31 @@ The targets at the slow corner are at most 380 ps of insertion delay, at most
 farthest registers lie about 540 um of Manhattan wire from the clock pin.
 ``ring_clk`` enters on the north edge and clocks only the ring node.
 
-The clock tree is not built yet; its insertion and skew are measured at the
-first clock tree.
+The tree below the tap is built of BUFx6f, BUFx8 and BUFx12f cells, aiming
+at 25 ps of slew at the registers, and balances the gated branches against
+the rest. Each SRAM gets a leaf buffer of its own beside the leaf of its
+nearest register, which drives the wire to the SRAM. The following table
+gives the clock figures of run 12 at SS on extracted wires, measured by
+``make check-clock`` midway between the early and late arrival of each
+register.
+
+==========================  ==============  ==========
+figure                      run 12          limit
+==========================  ==============  ==========
+clk latest register         381.3 ps        380 ps
+clk mean arrival            352.3 ps
+clk skew                    47.8 ps         60 ps
+clk port registers          15.7 ps         30 ps
+ring_clk latest register    93.5 ps         380 ps
+ring_clk skew               5.7 ps          60 ps
+==========================  ==============  ==========
+
+The insertion delay misses its limit by 1.3 ps on a few registers of the
+cipher; 98% of the ``clk`` registers arrive between 339.3 and 371.9 ps. The
+trunk reaches the tap in about 137 ps, and the tree below it takes about
+215 ps on average, with four levels above a clock gate and up to four below
+it. Trials that changed the tree's settings moved the whole tree by about
+20 ps either way (run record ``runs/signoff_layout.rst``).
 
 6. Scan
 =======
@@ -104,3 +149,9 @@ Flip-flops are swapped for scan flops (SDFH) after the floorplan. After a
 first global placement they are stitched by location into 16 chains: 15 on
 ``clk`` of about 2,366 flops each and one of 830 flops on ``ring_clk``. No
 chain crosses a clock domain or ends on a synchronizer's first stage.
+
+From the clock tree on, the flow times ``scan_en`` as a free input, so that
+repair builds a buffer tree for its 36,000 loads and mends hold on the shift
+paths. Sign-off holds it at 0 in ``func`` and at 1 in ``shift``. Held at 0
+throughout the flow, its net was left unbuffered and reached 474 ps of slew
+at the scan-enable pins of the cipher against a limit of 320 ps.

@@ -5,7 +5,9 @@ PAMPAS-MIE runs
 The following table lists the layout runs. Setup slacks are at the slow
 corner in mode func, in ps, and hold at the fast corner; area is
 standard-cell area. Run 7 is a trial, routed in detail despite the
-overflow and the setup miss on its global routes.
+overflow and the setup miss on its global routes. The final stage's slacks
+are on extracted wires, after the ECO stage where there is one, and its DRC
+count is the router's check after fill.
 
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
 run    commit      stage      WNS        TNS       hold    overfl.  DRC       area um2    record
@@ -19,4 +21,7 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 7      e52266d     route try  -240.8     -270,026  -51.5   GRT-0232 1,630     26,917      first_clock_tree.rst
 8      7cf1c18     gl. route  -180.1     -69,930   -6.8    none     n/a       26,488      first_clock_tree.rst
 9      e979659     placement  -7.3       -37.6     n/a     n/a      n/a       25,251      first_clock_tree.rst
+10     6c123a5     final      +26.3      0         +2.9    none     0         26,430      comb_floorplan.rst
+11     0499bab     final      +5.0       0         +0.3    none     0         27,271      signoff_layout.rst
+12     a4c859d     final      +14.8      0         +2.6    none     0         27,690      first_signoff.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
