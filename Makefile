@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick \
-        image-final route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
+        image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
 
 flow: place image check
 
@@ -178,6 +178,16 @@ flow-check-bad: flow-check
 	    echo "flow-check-bad: the damaged log passed"; exit 1; \
 	else \
 	    echo "flow-check-bad: the damaged log was refused, as it must be"; \
+	fi
+
+# The same verdict on a log whose SLVT share is over the limit
+slvt-check-bad: flow-check
+	sed 's/^CHECK slvt_share .*/CHECK slvt_share 0.3000/' $(LOG_DIR)/check_place.log > $(LOG_DIR)/check_slvt_bad.log
+	@grep -q '^CHECK slvt_share 0.3000$$' $(LOG_DIR)/check_slvt_bad.log || { echo "slvt-check-bad: nothing to damage"; exit 1; }
+	@if python3 scripts/check_flow.py $(LOG_DIR)/check_slvt_bad.log signoff/pending; then \
+	    echo "slvt-check-bad: the damaged log passed"; exit 1; \
+	else \
+	    echo "slvt-check-bad: the damaged log was refused, as it must be"; \
 	fi
 
 # The routed stage: nets without wires, router markers and extracted slack

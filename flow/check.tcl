@@ -48,6 +48,21 @@ check_placement -verbose
 puts "CHECK placement end"
 
 # ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+puts [format "CHECK slvt_share %.4f" [expr {double($slvt) / $cells}]]
+puts "CHECK slvt_limit $slvt_max_share"
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
 

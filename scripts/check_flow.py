@@ -4,8 +4,8 @@
 # CI verdict on the flow's structural check log
 # ============================================================================
 """Reads the log of flow/check.tcl and fails on an unconstrained endpoint or
-other check_setup finding, an illegal macro, a placement violation, an
-unconnected supply pin, a power-grid fault, or negative setup slack that
+other check_setup finding, an illegal macro, a placement violation, an SLVT
+share above the setting slvt_max_share, an unconnected supply pin, a power-grid fault, or negative setup slack that
 signoff/pending does not list under flow_setup_slack. On the routed stage it
 also fails on a signal net without wires, and on router markers that
 signoff/pending does not list under flow_router_violations.
@@ -66,6 +66,12 @@ def main():
     judge("placement", placement is not None and not faults,
           "no check_placement section" if placement is None else
           ("clean" if not faults else f"{len(faults)} lines, first: {faults[0][:120]}"))
+
+    share = figure(text, "slvt_share")
+    limit = figure(text, "slvt_limit")
+    judge("SLVT share", share is not None and limit is not None and share <= limit,
+          "missing figure" if share is None or limit is None else
+          f"{100 * share:.1f}% of cells, limit {100 * limit:.0f}%")
 
     supplies = figure(text, "unconnected_supply_pins")
     judge("supply pins", supplies == 0, "missing figure" if supplies is None else f"{int(supplies)} unconnected")

@@ -14,6 +14,7 @@ step "four-state check refuses a run without reset" make xcheck-bad
 step "flow to placement" make flow
 step "flow structure"    make flow-check
 step "flow check refuses a bad log" make flow-check-bad
+step "flow check refuses an SLVT share over its limit" make slvt-check-bad
 step "scan shift of the placed netlist" make scan-sim
 step "scan shift refuses a broken chain" make scan-sim-bad
 step "floorplan check refuses a bad placement" make check-bad
