@@ -325,6 +325,40 @@ scan-sim-bad: scan-chains
 	    tail -n 20 $(SCAN_DIR)/scan_sim_bad.log; echo "scan-sim-bad: the simulation failed otherwise"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Routed netlist in the four-state simulator
+# ----------------------------------------------------------------------------
+
+# The bench's ring reset run on the final netlist, which stands in for the
+# sign-off command's gate simulation of that run (signoff/pending)
+GATE_DIR   := build/gate_sim
+GATE_FILES := $(wildcard tb/macros/*.v) $(BENCH_FILES)
+GATE_ARGS  := +test=reset_ring +seed=1 +period_ns=0.833
+
+.PHONY: gatesim-final gatesim-final-bad
+
+gatesim-final gatesim-final-bad: SIM_CELL_MODELS = $(SCAN_MODELS)
+gatesim-final gatesim-final-bad: SIM_OPTIONS = $(GATE_SIM_OPTIONS)
+
+gatesim-final: finish $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	@mkdir -p $(GATE_DIR)
+	$(call sim_run,$(SIM_TOP),$(GATE_FILES) $(BUILD)/final.v,$(GATE_ARGS)) > $(GATE_DIR)/final.log 2>&1; \
+	    status=$$?; grep "^test\|^reset_ring\|^BENCH\|^ERROR" $(GATE_DIR)/final.log | head -n 20; \
+	    [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(GATE_DIR)/final.log
+
+# The same run on a copy whose ring output valid register is tied low, which
+# must fail
+gatesim-final-bad: finish $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	@mkdir -p $(GATE_DIR)
+	sed '/u_ring_node.ring_out_valid\$$_DFF_P_ /,/;/ s/\.D([^)]*)/.D(1'"'"'b0)/' $(BUILD)/final.v > $(GATE_DIR)/final_bad.v
+	@if cmp -s $(BUILD)/final.v $(GATE_DIR)/final_bad.v; then echo "gatesim-final-bad: nothing to damage"; exit 1; fi
+	@if $(call sim_run,$(SIM_TOP),$(GATE_FILES) $(GATE_DIR)/final_bad.v,$(GATE_ARGS)) > $(GATE_DIR)/bad.log 2>&1 && \
+	    grep -q "^BENCH PASS" $(GATE_DIR)/bad.log; then \
+	    echo "gatesim-final-bad: the damaged netlist passed"; exit 1; \
+	else \
+	    grep -m 3 "ERROR\|FAIL" $(GATE_DIR)/bad.log; echo "gatesim-final-bad: the damaged netlist failed, as it must"; \
+	fi
+
 # Every bench run in the four-state simulator
 bench-quick:
 	bash scripts/run_bench.sh

@@ -23,5 +23,7 @@ step "flow through detailed routing" make finish
 step "routed layout"     make route-check
 step "routed check refuses an unrouted net" make route-check-bad
 step "equivalence of the routed netlist" make equiv
+step "ring reset run on the routed netlist" make gatesim-final
+step "routed netlist run refuses a damaged netlist" make gatesim-final-bad
 
 tally

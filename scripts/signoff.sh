@@ -17,5 +17,6 @@ step "supply feed points" make power-sources-check
 step "four-state reset check" make xcheck
 step "scan shift of the placed netlist" make scan-sim
 step "equivalence of the routed netlist" make equiv
+step "ring reset run on the routed netlist" make gatesim-final
 
 tally
