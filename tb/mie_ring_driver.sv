@@ -73,6 +73,12 @@ module mie_ring_driver
 
   bit direct_drive = 1'b0;
 
+  // The tasks below change the inputs 1 ns after the edge. Changed at the edge
+  // itself, the sign-off command's gate simulation, which drives the flattened
+  // netlist's registers from a copy of ring_clk, let them take the new value
+  // at that edge.
+  localparam realtime drive_delay = 1.0;
+
   always @(posedge ring_clk) begin
     if (!direct_drive) begin
       if (send_queue.size() > 0) begin
@@ -254,19 +260,19 @@ module mie_ring_driver
       @(posedge ring_clk);
     direct_drive = 1'b1;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_rst_n    <= 1'b0;
+    ring_in_valid <= #(drive_delay) 1'b0;
+    ring_rst_n    <= #(drive_delay) 1'b0;
     repeat (low_cycles) @(posedge ring_clk);
-    ring_rst_n     <= 1'b1;
+    ring_rst_n     <= #(drive_delay) 1'b1;
     first_serial = next_serial;
     foreach (frames[i]) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data  <= frames[i];
+      ring_in_valid <= #(drive_delay) 1'b1;
+      ring_in_data  <= #(drive_delay) frames[i];
       in_flight.push_back(next_serial);
       next_serial++;
       @(posedge ring_clk);
     end
-    ring_in_valid <= 1'b0;
+    ring_in_valid <= #(drive_delay) 1'b0;
     direct_drive = 1'b0;
   endtask
 
@@ -280,23 +286,23 @@ module mie_ring_driver
     serial = next_serial;
     next_serial++;
     in_flight.push_back(serial);
-    ring_in_valid <= 1'b1;
-    ring_in_data  <= frame;
+    ring_in_valid <= #(drive_delay) 1'b1;
+    ring_in_data  <= #(drive_delay) frame;
     if (offset < 0)
-      ring_rst_n <= 1'b0;
+      ring_rst_n <= #(drive_delay) 1'b0;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    ring_in_valid <= #(drive_delay) 1'b0;
     for (int i = 0; i < offset; i++)
       @(posedge ring_clk);
-    ring_rst_n <= 1'b0;
+    ring_rst_n <= #(drive_delay) 1'b0;
     repeat (low_cycles) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #(drive_delay) 1'b1;
     direct_drive = 1'b0;
   endtask
 
   task automatic set_reset(bit value);
     @(posedge ring_clk);
-    ring_rst_n <= value;
+    ring_rst_n <= #(drive_delay) value;
   endtask
 
 endmodule
