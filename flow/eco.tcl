@@ -32,6 +32,18 @@ proc report_slack {stage} {
     }
 }
 
+# With both corners in one session, hold on the paths from the input ports
+# reads about 8 ps better at the fast corner than in a session of that corner
+# alone, as sign-off times it (16 ends of w_req_data missed by up to 5.2 ps).
+# Their minimum input delay counts earlier here, so that the repair below
+# mends them.
+set port_hold_margin 10
+set early_inputs {}
+foreach port [get_ports -filter "direction == input" {w_* m_axi_*}] {
+    if {[get_full_name $port] ni $line_offset} { lappend early_inputs $port }
+}
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] $early_inputs
+
 extract_parasitics -ext_model_file $rcx_rules
 foreach corner {slow fast} { write_spef $build_dir/logs/eco_in.$corner.spef }
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/logs/eco_in.$corner.spef }
