@@ -92,13 +92,15 @@ run that covers it.
        415 ps against 380 ps.
      - medium
      - Trunk of few large buffers on wide M6 and M7.
-     - first clock-tree run record
+     - ``make check-clock`` on run 12: 381.3 ps, still 1.3 ps over
+       (``runs/signoff_layout.rst``)
    * - DR-12
      - No stated supply feed, so the 2% IR target could not be judged.
      - medium
      - Feed points on the M9 straps at a 50 um pitch per rail, stated in the
        integration notes.
-     - first IR analysis
+     - sign-off power sources written by ``scripts/power_sources.py``
+       (``runs/first_signoff.rst``)
 
 2. Second review of the plan
 ============================

@@ -24,4 +24,5 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 10     6c123a5     final      +26.3      0         +2.9    none     0         26,430      comb_floorplan.rst
 11     0499bab     final      +5.0       0         +0.3    none     0         27,271      signoff_layout.rst
 12     a4c859d     final      +14.8      0         +2.6    none     0         27,690      first_signoff.rst
+13     5cfa322     final      +14.8      0         +7.3    none     0         27,691      first_signoff.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================

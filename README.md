@@ -9,42 +9,53 @@ verified the same way and returned with a fail flag. It sits between the
 encryption lanes (west, valid/ready) and the memory controller (east, AXI4
 with 512-bit data), with a register ring on its own clock.
 
-![Placed layout](doc/images/pampas_mie_placed.png)
+![Routed layout](doc/images/pampas_mie_final.png)
 
-*Placement of run 9 (commit e979659), drawn by `make image`: line buffers
-west, cache data and tags east, pad queue and root store in the middle;
-336 x 269 um core.*
+*Routed layout of run 12 (commit a4c859d), drawn by `make image-final`:
+line buffers in two columns west, cache data, tags and root store in a comb
+of short columns along the north and south edges east, pad queue in the
+middle; 339 x 271 um die. `doc/images/pampas_mie_placed.png` shows the same
+run's placement without wires. Run 12 differs from it in its clock tree only.*
 
 ## Targets and results
 
-Figures are from the runs named; `runs/runs.rst` lists every run.
+Figures are from the runs named; `runs/runs.rst` lists every run. Timing is
+at SS for setup and FF for hold, on extracted wires after the ECO stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | WNS -7.3 ps, TNS -37.6 ps after placement (ideal clock); -180 ps on global routes after the clock tree | runs 9 and 8 |
-| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, simulator, commit e979659 |
-| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit e979659 |
-| cells | about 82,000 | 137,697 after synthesis, 166,415 after placement | run 9 |
-| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.21% after global placement | run 9 |
-| SLVT share | at most 25% | 4.6% | run 9 |
-| clock insertion / skew | 380 ps / 60 ps | 400 ps / 33.5 ps on estimated wires | run 8 |
-| IR drop | 2% per rail | not analysed yet | |
-| sign-off | SIGNOFF PASS | not run in full yet | |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off: setup +25.6 ps at SS, hold -5.2 ps at FF on 16 input-port ends (run 12); after the port-hold ECO a fast-corner session of the flow reads +1.8 ps (run 13) | runs 12 and 13 |
+| placement | within 5% of the period at SS | WNS +7.2 ps after placement (ideal clock) | run 13 |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | runs 12 and 13 |
+| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
+| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit efbef05 |
+| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 15 of 20 (75%) | sign-off mutant check, run 12 |
+| coverage | 90% of lines and branches | 97.56% of lines, 97.91% of branches | sign-off coverage check, commit efbef05 |
+| cells | about 82,000 | 138,580 after synthesis, 185,957 routed (no fill or taps) | run 13 |
+| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | run 13 |
+| SLVT share | at most 25% | 8.3% | run 13 |
+| clock insertion / skew / port registers | 380 / 60 / 30 ps | 381.3 / 47.8 / 15.7 ps | run 13 |
+| IR drop | 2% per rail | 12.65% VDD, 12.01% VSS (worst pins, at SS with 176 mW) | run 12, sign-off |
+| sign-off | SIGNOFF PASS | not passed: IR drop, and the items of `signoff/pending` | run 12 (`runs/first_signoff.rst`) |
 
 The design is **not signed off**. What is open stands in `signoff/pending`.
 
+**RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 13 and of
+the sign-off run is that commit's, and the outline is fixed at a core of
+336.474 x 269.190 um in a die of 339.174 x 271.350 um (92,035 um2), 55.29%
+utilization after global placement (runs 10 to 13).
+
 Closed so far: the specification, reference model and protocol models; the
-full RTL with the system testbench (all ten runs pass, coverage passes);
-constraints by mode; the flow through placement at full size within 5% of
-the period; scan stitched and shifted through all 16 chains; the four-state
-reset check; a first clock tree. Open: the mutant check (23 of 30 caught
-over all modules against a bar of 85%; the survivors need better tests),
-clock insertion (400 ps against 380),
-routing (setup on global routes, congestion before the east SRAMs), GDS and
-the full sign-off run,
-IR drop, and the cell count, which is 1.7 times the estimate and above what
-one full sign-off run fits on this machine (about 110,000 cells). RTL freeze
-has not been declared.
+full RTL with the system testbench (all ten runs pass, coverage and mutants
+meet their bars); constraints by mode; scan stitched and shifted through all
+16 chains; the four-state reset check; the layout to GDS at full size, routed
+with no marker; a full sign-off run in both modes at SS, TT and FF, in which
+DRC, LVS, equivalence, crossings, setup, electrical and the function checks
+pass. Open (`signoff/pending`, `runs/first_signoff.rst`): the static IR drop
+(12.65% against 2%, which needs a stronger power grid), hold at FF on 16
+input-port ends (mended by the ECO of run 13, not yet timed by sign-off), the
+clock insertion delay (381.3 ps against 380), and the cell count, which is
+1.7 times the estimate.
 
 ## Layout of the repository
 
@@ -72,14 +83,19 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command, the flow through placement, the structural checks and the early sign-off (`.ci/run` calls it) |
+| `make ci` | the test command: function checks of the sign-off command, the flow through detailed routing and the ECO, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
-| `make layout` | clock tree, routing, finishing and GDS, then the clock check (routing is not closed yet) |
+| `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
+| `make signoff` | everything to GDS, the full sign-off run and the project's own checks (`scripts/signoff.sh`) |
+| `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models and the reference model's self-test (needs Debian's `rumur`; not in CI) |
 | `scripts/trace_compare.py REV` | port trace of the sustained workload against revision REV, cycle for cycle |
+
+Each check of the project's own has a `-bad` target that shows it refusing a
+damaged input.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and a plain folder in CI; it is never committed.
