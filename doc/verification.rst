@@ -104,6 +104,8 @@ reset check                     ``make xcheck``: no handshake or valid output un
                                 in four states
 port trace comparison           ``scripts/trace_compare.py REV``: every port of the workload run,
                                 cycle for cycle, against revision REV
+routed netlist                  ``make gatesim-final``: the ring reset run on the final netlist
+                                with the kit's cell models, in four states
 ==============================  ==================================================================
 
 5. Not covered
@@ -125,6 +127,12 @@ clean session under one of the two keys. The pad-queue entries are checked
 against the lowest free entry only when reads start from an idle queue. After
 a walk that fails its node check, the bench checks that one line of the set
 was dropped, not which one.
+
+The ring tasks of the bench change their inputs 1 ns after the ``ring_clk``
+edge. Driven at the edge itself, the sign-off command's gate simulation of the
+final netlist took a released ring reset one edge early and failed the ring
+reset run (``runs/first_signoff.rst``, section 3.1). The other drivers of the
+bench still change their outputs at the edge.
 
 6. Mutants
 ==========
