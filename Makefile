@@ -243,8 +243,9 @@ function:
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole layout, the full sign-off run and the project's own checks
-signoff: layout
+# The whole layout to GDS, then the full sign-off run and the project's own
+# checks, each of which runs even when another fails
+signoff: gds
 	bash scripts/signoff.sh
 
 model:
