@@ -159,3 +159,12 @@ only timing. With them a write also loads the open MAC register, merge-buffer
 entry 1 is merged as soon as it is taken, and a request of a group whose MAC
 line is being evicted walks again instead of waiting. Data, fail flags, the
 order of same-line transfers and the figures stay the same.
+
+With the bench of commit 05c32d4, whose ring tasks drive 1 ns after the edge,
+the check caught 26 of 30 over all modules (86.7%) and 14 of 20 in the
+control logic (70%), both at or above their bars. The later drive shifts the
+random runs' timing (the ``lmin`` run takes 14,293 cycles instead of 14,323),
+and three mutants survive again: the pad-queue bucket compare, whose ``lmin``
+case no longer reaches its corner, the open-lines term ``!mac_pending_stale``
+and the merge buffer's ``entry_valid[3]`` in its head-hit test. These three
+need tests that do not rest on the random runs' timing.
