@@ -63,6 +63,11 @@ on commit 05c32d4 gave:
     PASS  coverage     3 of 3 items passed, 738 s
     PASS  bench        14 of 14 items passed, 739 s
     PASS  gatesim      20 of 20 items passed, 1996 s
+    PASS  mutants      2 of 2 items passed, 3025 s
+
+The mutant check there caught 26 of 30 over all modules and 14 of 20 in the
+control logic, against 28 and 15 in the full run; the verification plan,
+section 6, names the three mutants that survive again.
 
 3. Misses
 =========
