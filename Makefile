@@ -330,8 +330,9 @@ scan-sim-bad: scan-chains
 # Routed netlist in the four-state simulator
 # ----------------------------------------------------------------------------
 
-# The bench's ring reset run on the final netlist, which stands in for the
-# sign-off command's gate simulation of that run (signoff/pending)
+# The bench's ring reset run on the final netlist in four states, beside the
+# sign-off command's gate simulation, which once failed that run on a race in
+# the bench
 GATE_DIR   := build/gate_sim
 GATE_FILES := $(wildcard tb/macros/*.v) $(BENCH_FILES)
 GATE_ARGS  := +test=reset_ring +seed=1 +period_ns=0.833
