@@ -139,7 +139,10 @@ minimum delay of the ``w_`` and ``m_axi_`` inputs 10 ps earlier and mends the
 ends that miss (commit 5cfa322, run 13: 23 hold buffers, 46 nets routed again,
 no router marker). A fast-corner session of its own on run 13 reads +1.8 ps
 worst hold, and +2.2 ps on the ``w_req_data`` ends. A sign-off timing run on
-run 13 was started and had not finished when this record was written.
+run 13 (``--only timing``) had timed mode func at every corner when this
+record was written: setup +25.6 ps at SS, hold +2.4 ps at FF (at
+``m_axi_bresp[0]``; the ``w_req_data`` ends +2.5 ps), and no slew,
+capacitance or fanout violation. Mode shift had not reported.
 
 4. Not checked
 ==============

@@ -24,7 +24,7 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off: setup +25.6 ps at SS, hold -5.2 ps at FF on 16 input-port ends (run 12); after the port-hold ECO a fast-corner session of the flow reads +1.8 ps (run 13) | runs 12 and 13 |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, mode func: setup +25.6 ps at SS, hold +2.4 ps at FF (run 13, after the port-hold ECO; run 12 missed hold by 5.2 ps on 16 input-port ends); mode shift at FF not yet reported on run 13 | runs 12 and 13 |
 | placement | within 5% of the period at SS | WNS +7.2 ps after placement (ideal clock) | run 13 |
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | runs 12 and 13 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
@@ -53,7 +53,8 @@ with no marker; a full sign-off run in both modes at SS, TT and FF, in which
 DRC, LVS, equivalence, crossings, setup, electrical and the function checks
 pass. Open (`signoff/pending`, `runs/first_signoff.rst`): the static IR drop
 (12.65% against 2%, which needs a stronger power grid), hold at FF on 16
-input-port ends (mended by the ECO of run 13, not yet timed by sign-off), the
+input-port ends (mended by the ECO of run 13 in mode func; mode shift not
+yet timed by sign-off on run 13), the
 clock insertion delay (381.3 ps against 380), and the cell count, which is
 1.7 times the estimate.
 
