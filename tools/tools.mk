@@ -16,6 +16,10 @@ synth_run    = $(SYNTH_TOOL) tools/synth.tcl $(THREADS) $(1) $(2) > $(LOG_DIR)/s
 # layout_run STAGE: flow/STAGE.tcl with its log
 layout_run   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1
 
+# view_run VIEW: flow/views.tcl for one view (lef, slow or fast), with its log
+view_run     = FLOW_VIEW=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/views.tcl \
+                   > $(LOG_DIR)/views_$(1).log 2>&1
+
 # image_run DEF PNG: the layout tool draws no pictures, the viewer does
 image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
                    $(VIEWER_TOOL) -no_splash -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
