@@ -20,7 +20,8 @@ include tools/tools.mk
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick \
-        image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff
+        image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
+        views
 
 flow: place image check
 
@@ -103,6 +104,28 @@ gds: finish
 	    klayout -zz -r scripts/merge_gds.py $(GDS_ARGS) > $(LOG_DIR)/gds.log 2>&1)
 
 layout: gds check-clock
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+# The LEF and each corner's timing model come from sessions of their own. The
+# GDS, netlist and parasitics are linked, and the constraints copied as they
+# stand.
+views: finish gds
+	$(call stage,views_lef,$(BUILD)/final.odb flow/views.tcl tools/tools.mk $(SETTINGS),\
+	    $(VIEWS)/$(DESIGN).lef,$(call view_run,lef))
+	$(call stage,views_slow,$(BUILD)/final.odb $(BUILD)/final.slow.spef flow/views.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(VIEWS)/$(DESIGN)_slow.lib,$(call view_run,slow))
+	$(call stage,views_fast,$(BUILD)/final.odb $(BUILD)/final.fast.spef flow/views.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	    $(VIEWS)/$(DESIGN)_fast.lib,$(call view_run,fast))
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	ln -sfn ../final.gds        $(VIEWS)/$(DESIGN).gds
+	ln -sfn ../final.v          $(VIEWS)/$(DESIGN).v
+	ln -sfn ../final.slow.spef  $(VIEWS)/$(DESIGN)_slow.spef
+	ln -sfn ../final.fast.spef  $(VIEWS)/$(DESIGN)_fast.spef
 
 # ----------------------------------------------------------------------------
 # Picture and checks

@@ -41,5 +41,39 @@ scan                            ``scan_en`` is 0 in functional mode; chains shif
 3. Views
 ========
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are built by the
-Makefile from the routed database. They are not built yet.
+``make views`` builds the hand-off views from the routed database and places
+them in ``build/pampas_mie/views``. The abstract is 339.174 um by 271.35 um,
+with the signal pins on M4 and M5 at the block's edges and the supply pins on
+the M9 straps of the grid. The block uses every layer from M1 to M9, so each
+is obstructed over the whole block.
+
+The timing models cover the functional mode. Each is written in a session
+with only its own corner's libraries and the extracted parasitics of the
+block. The inputs carry no driving cell, so the top counts its own drivers.
+The clock tree's delay from ``clk`` and ``ring_clk`` is part of every arc and
+is also given as the clock pins' clock tree path, so the top's tree can be
+balanced against it. Ports without an arc are the 135 outputs that are tied
+constant, ``scan_en`` (held low in this mode) and ``w_req_addr[5:0]``, which
+drive nothing.
+
+The following table lists the views.
+
+==========================  ======================================================  ===============================
+file                        contents                                                source
+==========================  ======================================================  ===============================
+``pampas_mie.gds``          layout, cells merged                                    link to ``final.gds``
+``pampas_mie.lef``          abstract with pins and obstructions                     written from ``final.odb``
+``pampas_mie.v``            netlist without fill and tap cells                      link to ``final.v``
+``pampas_mie_slow.lib``     timing model at SS, 0.63 V, 100 C                       written from ``final.odb``
+``pampas_mie_fast.lib``     timing model at FF, 0.77 V, 0 C                         written from ``final.odb``
+``pampas_mie_slow.spef``    parasitics for the SS corner                            link to ``final.slow.spef``
+``pampas_mie_fast.spef``    parasitics for the FF corner                            link to ``final.fast.spef``
+``pampas_mie_func.sdc``     constraints of the functional mode                      copy of ``constraints/``
+``pampas_mie_shift.sdc``    constraints of the scan shift mode                      copy of ``constraints/``
+==========================  ======================================================  ===============================
+
+The platform has one set of extraction rules, so both parasitic files hold the
+same values. Both constraint files source the sign-off helper that places the
+port budgets at the mean clock arrival (``at_mean_arrival``), which must be
+found where they are read. Links resolve inside the build folder, so the
+folder is copied with its links followed (``cp -rL``).
