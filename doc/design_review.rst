@@ -98,7 +98,9 @@ run that covers it.
      - No stated supply feed, so the 2% IR target could not be judged.
      - medium
      - Feed points on the M9 straps at a 50 um pitch per rail, stated in the
-       integration notes.
+       integration notes. Each bump is taken as a 16 um pad over the straps,
+       since a point feed on M9 (0.4 ohm a square) reads the pad's own
+       spreading resistance as drop.
      - sign-off power sources written by ``scripts/power_sources.py``
        (``runs/first_signoff.rst``)
 

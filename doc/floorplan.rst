@@ -93,17 +93,34 @@ south                  ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, and
 4. Power grid
 =============
 
-The standard-cell rows are fed by M1 and M2 rails. Straps run on M5 (10.8 um
-pitch), M6 (10.8 um), M7 (21.6 um, 0.544 um wide) and M8 and M9 (21.6 um,
-1.6 um wide), and the SRAMs get their own M5 straps at 4.32 um. Signals use
-M1 to M7; M8 and M9 carry only the supply. Vias between M6 and M7 use a cut
-pitch of 0.078 um and those between M7 and M9 0.114 um, to meet the via
-spacing rules.
+The standard-cell rows are fed by M1 and M2 rails, and straps on M5 to M9 carry
+the supply down to them. Signals use M1 to M7, and M8 and M9 carry only the
+supply. The following table gives the straps of each rail.
 
-The IR target of 2% per rail is judged at the slow corner with each SRAM
-drawing 2.5 mW. The block is fed at points on its M9 straps on a 50 um pitch
-for each rail, standing for the SoC's bump and redistribution grid
-(integration notes).
+=======  ==========  =========  ==================================================
+layer    width (um)  pitch (um) reason
+=======  ==========  =========  ==================================================
+M5       0.12        5.4        rails of 28 ohm/um (M1 and M2 together) reach a
+                                strap within 2.7 um
+M5       0.312       2.16       over the SRAMs, picking up their M4 supply pins
+M6       0.576       5.4        carries an SRAM's current to M7 (tag SRAM:
+                                9.4 mA in 17 x 22 um)
+M7       0.544       10.8       widest width below the layer's 0.64 um limit
+M8, M9   2.0         6.48       layer's width limit, and 1.24 um between the
+                                rails against the 1 um wide-metal spacing
+=======  ==========  =========  ==================================================
+
+Vias between M6 and M7 use a cut pitch of 0.078 um and those between M7 and M9
+0.114 um, to meet the via spacing rules.
+
+The IR target of 2% per rail (12.6 mV at 0.63 V) is judged at the slow corner.
+The sign-off analysis adds the specified 2.5 mW to each SRAM's own Liberty
+power, so each SRAM draws about 5.9 mW and the block 176 mW, or 280 mA a rail.
+The block is fed through bumps on a 50 um pitch for each rail (integration
+notes), 35 a rail, so each bump carries about 8 mA. A bump lands on a 16 um
+pad, which contacts the two or three M9 straps of its rail beneath it. M9 has
+0.4 ohm a square, so a feed at a single 2 um point would read some 3 mV of
+spreading drop in the strap next to it.
 
 5. Clocks
 =========

@@ -32,8 +32,11 @@ reset lengths                   ``rst_n`` low for at least 16 ``clk`` cycles;
                                 ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, and
                                 no ring frame until the third ``ring_clk`` edge after it
                                 rises.
-supply feed                     The SoC feeds each rail at points on the block's M9 straps
-                                on a 50 um pitch.
+supply feed                     The SoC feeds each rail through bumps on a 50 um pitch,
+                                the VSS bumps 25 um above the VDD bumps. Each bump lands
+                                on a 16 um pad that contacts every M9 strap of its rail
+                                under it. The first VDD bump sits 25 um from the die's
+                                lower left corner in x and y.
 scan                            ``scan_en`` is 0 in functional mode; chains shift at
                                 100 MHz.
 ==============================  ============================================================

@@ -3,9 +3,11 @@
 # power_sources.py
 # Supply feed points on the M9 straps
 # ============================================================================
-"""Writes the supply feed points of the sign-off configuration: for each rail,
-one point on a 50 um grid over the die, moved onto the nearest M9 strap of
-that rail. The points replace the block between the marker lines of the
+"""Writes the supply feed points of the sign-off configuration. Each rail has
+a bump on a 50 um grid over the die, the VSS grid 25 um above the VDD grid.
+A bump lands on a 16 um pad, which feeds every M9 strap of its rail that lies
+wholly under it. Each such strap gets five points spread over the pad's
+height. The points replace the block between the marker lines of the
 configuration file.
 
     scripts/power_sources.py DEF CONFIG [--check]
@@ -17,6 +19,8 @@ import re
 import sys
 
 PITCH_UM = 50.0
+PAD_UM = 16.0
+ORIGIN_UM = {"VDD": (25.0, 25.0), "VSS": (25.0, 50.0)}
 LAYER = "M9"
 NETS = ("VDD", "VSS")
 BEGIN = "# begin of the feed points, written by scripts/power_sources.py"
@@ -35,12 +39,12 @@ def read_straps(path):
         name = block.split(None, 1)[0] if block.strip() else ""
         if name not in straps:
             continue
-        for x1, y1, x2, y2 in re.findall(
-                rf"{LAYER} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+        for width, x1, y1, x2, y2 in re.findall(
+                rf"{LAYER} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
             if x1 != x2:
                 continue
             low, high = sorted((float(y1) / units, float(y2) / units))
-            straps[name].append((float(x1) / units, low, high))
+            straps[name].append((float(x1) / units, low, high, float(width) / units))
     for net in NETS:
         if not straps[net]:
             raise SystemExit(f"{path}: no vertical {LAYER} straps on {net}")
@@ -49,20 +53,25 @@ def read_straps(path):
 
 def feed_points(die, straps):
     lx, ly, ux, uy = die
+    half = PAD_UM / 2
     points = {}
     for net, segments in straps.items():
         chosen = []
-        y = ly + PITCH_UM / 2
-        while y < uy:
-            x = lx + PITCH_UM / 2
-            while x < ux:
-                candidates = [s for s in segments if s[1] <= y <= s[2]]
-                if not candidates:
-                    raise SystemExit(f"no {net} strap spans y = {y:.1f} um")
-                strap = min(candidates, key=lambda s: abs(s[0] - x))
-                point = (round(strap[0], 3), round(y, 3))
-                if point not in chosen:
-                    chosen.append(point)
+        y = ly + ORIGIN_UM[net][1]
+        while y + half <= uy:
+            x = lx + ORIGIN_UM[net][0]
+            while x + half <= ux:
+                under = [s for s in segments
+                         if s[0] - s[3] / 2 >= x - half and s[0] + s[3] / 2 <= x + half
+                         and s[1] <= y - half and y + half <= s[2]]
+                if not under:
+                    raise SystemExit(f"no {net} strap lies under the pad at ({x:.1f}, {y:.1f}) um")
+                for strap in sorted(under):
+                    edge = half - strap[3] / 2
+                    for offset in (-edge, -half / 2, 0.0, half / 2, edge):
+                        point = (round(strap[0], 3), round(y + offset, 3))
+                        if point not in chosen:
+                            chosen.append(point)
                 x += PITCH_UM
             y += PITCH_UM
         points[net] = chosen
