@@ -51,39 +51,39 @@ endef
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 synth:
-	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),$(SYNTH_NETLIST),\
+	$(call stage,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),$(SYNTH_NETLIST),\
 	    $(call synth_run,$(BUILD)/synth,$(RTL_FILES)))
 
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/floorplan.odb,$(call layout_run,floorplan))
 
 pdn: floorplan
-	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl tools/tools.mk $(SETTINGS),\
+	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS),\
 	    $(BUILD)/pdn.odb,$(call layout_run,pdn))
 
 scan: pdn
-	$(call stage,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl tools/tools.mk $(SETTINGS),\
+	$(call stage,scan_swap,$(BUILD)/pdn.odb flow/scan_swap.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS),\
 	    $(BUILD)/scan.odb,$(call layout_run,scan_swap))
 
 place: scan
-	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/place.odb,$(call layout_run,place))
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/cts.odb,$(call layout_run,cts))
 
 route: cts
-	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/route.odb,$(call layout_run,route))
 
 eco: route
-	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/eco.odb,$(call layout_run,eco))
 
 finish: eco
-	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(BUILD)/final.odb,$(call layout_run,finish))
 
 # ----------------------------------------------------------------------------
@@ -115,11 +115,11 @@ VIEWS := $(BUILD)/views
 # GDS, netlist and parasitics are linked, and the constraints copied as they
 # stand.
 views: finish gds
-	$(call stage,views_lef,$(BUILD)/final.odb flow/views.tcl tools/tools.mk $(SETTINGS),\
+	$(call stage,views_lef,$(BUILD)/final.odb flow/views.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS),\
 	    $(VIEWS)/$(DESIGN).lef,$(call view_run,lef))
-	$(call stage,views_slow,$(BUILD)/final.odb $(BUILD)/final.slow.spef flow/views.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,views_slow,$(BUILD)/final.odb $(BUILD)/final.slow.spef flow/views.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(VIEWS)/$(DESIGN)_slow.lib,$(call view_run,slow))
-	$(call stage,views_fast,$(BUILD)/final.odb $(BUILD)/final.fast.spef flow/views.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC),\
+	$(call stage,views_fast,$(BUILD)/final.odb $(BUILD)/final.fast.spef flow/views.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
 	    $(VIEWS)/$(DESIGN)_fast.lib,$(call view_run,fast))
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 	ln -sfn ../final.gds        $(VIEWS)/$(DESIGN).gds

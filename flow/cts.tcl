@@ -110,7 +110,7 @@ foreach buffer $trunk_cells {
 create_ndr -name clock_trunk -width [list M6:M7 *$trunk_width] -spacing [list M6:M7 *$trunk_width]
 foreach net [lrange $trunk_nets 1 end] {
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers $trunk_layers [$net getName]
+    keep_net_on_layers $trunk_layers [$net getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -128,10 +128,14 @@ detailed_placement
 # The tree is built from the tap down. Left to itself the builder would buffer
 # the trunk again, so its nets are skipped. Gated branches are balanced
 # against the rest of the tree.
+# Every clock net gets double spacing: with the straps of the power grid at
+# 5.4 um on M6, the tree's wires took enough coupling capacitance to bring the
+# latest register from 390 to 406 ps with the rule on half of the tree only.
+
 set_cts_config -skip_nets [lmap net $trunk_nets { $net getName }]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size -apply_ndr half
+    -sink_clustering_size $clock_cluster_size -apply_ndr full
 report_cts
 
 # ----------------------------------------------------------------------------
@@ -194,7 +198,7 @@ dict for {macro pins} $macros {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -no_timing
+balance_clock_tree $clock_max_skew
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
-repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_beyond -hold_missed_only
+repair_hold_misses $eco_hold_beyond
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 foreach inst $fixed { $inst setPlacementStatus PLACED }
@@ -93,7 +93,7 @@ puts "ECO [dict size $touched] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/logs/eco_drc.rpt -or_seed $route_seed \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
-puts "ECO wiring faults [check_wiring]"
+puts "ECO wiring faults [wiring_faults]"
 
 estimate_parasitics -global_routing
 report_slack repaired

@@ -29,7 +29,7 @@ set dbu   [$block getDefUnits]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-puts "FINISH wiring faults [check_wiring]"
+puts "FINISH wiring faults [wiring_faults]"
 drt::check_drc -output_file $build_dir/logs/final_drc.rpt
 
 # ----------------------------------------------------------------------------
@@ -55,7 +55,7 @@ write_verilog -remove_cells $physical $build_dir/final.v
 # The platform has one set of extraction rules, so both corners get the same
 # parasitics and differ in their libraries. A trial's shorts would stop the
 # extraction, so there it keeps what it finds.
-set trial_options [expr {$route_trial ? {-allow_connection_faults} : {}}]
+set trial_options [expr {$route_trial ? [extraction_fault_options] : {}}]
 extract_parasitics -ext_model_file $rcx_rules {*}$trial_options
 foreach corner {slow fast} {
     write_spef $build_dir/final.$corner.spef

@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adj
 
 # Long late nets get a rule that keeps the next tracks free where that gains
 # time, since the worst paths cross the die between crowded macro channels
-set_opt_config -wide_late_nets $route_wide_late_nets
+give_late_nets_room $route_wide_late_nets
 
 proc report_slack {stage} {
     foreach corner {slow fast} {
@@ -86,10 +86,10 @@ if {$antenna_faults} { error "$antenna_faults antenna faults on the global route
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set trial_options [expr {$route_trial ? [list -droute_time_limit $route_trial_seconds] : {}}]
+set trial_options [expr {$route_trial ? [route_time_limit_options $route_trial_seconds] : {}}]
 detailed_route -output_drc $build_dir/logs/route_drc.rpt -or_seed $route_seed {*}$trial_options \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "ROUTE wiring faults $faults"
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@
 # ----------------------------------------------------------------------------
 
 set design_name        pampas_mie
+source tools/hooks.tcl
 set platform_dir       $::env(FLOW_HOME)/platforms/asap7
 set build_dir          [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/pampas_mie"}]
 set func_sdc           constraints/pampas_mie_func.sdc
