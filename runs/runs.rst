@@ -25,4 +25,6 @@ run    commit      stage      WNS        TNS       hold    overfl.  DRC       ar
 11     0499bab     final      +5.0       0         +0.3    none     0         27,271      signoff_layout.rst
 12     a4c859d     final      +14.8      0         +2.6    none     0         27,690      first_signoff.rst
 13     5cfa322     final      +14.8      0         +7.3    none     0         27,691      first_signoff.rst
+14     ad36564     final      +22.4      0         +3.2    none     0         27,512      power_grid.rst
+15     37ee546     final      +10.3      0         +1.6    none     0         26,932      power_grid.rst
 =====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
