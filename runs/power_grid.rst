@@ -123,8 +123,25 @@ clk latest register (ps)  381.3       406.0       390.7
 clk skew (ps)             47.8        62.6        45.4
 ========================  ==========  ==========  ==========
 
-5. Open
+5. Sign-off IR check
+====================
+
+``signoff run --only ir`` on run 14 (commit ad36564, which brings the power
+check with it) took 27 minutes with 4 cores:
+
+::
+
+    Worstcase IR drop: 8.05e-03 V      (VDD)
+    Percentage drop  : 1.28 %
+    Worstcase IR drop: 7.16e-03 V      (VSS)
+    Percentage drop  : 1.14 %
+    note: static, with ideal supplies: VDD at the 375 points of power.sources; VSS at the 375 points of power.sources
+
+Both rails pass the 2% limit, so the two pending rows of IR drop are removed;
+the run failed only on those rows (``nothing fails under the pending row``).
+Run 15 has the same grid and feed points.
+
+6. Open
 =======
 
-The latest register stays 10.7 ps over the 380 ps target. The sign-off IR
-figures of the new grid are in ``runs/runs.rst`` once its run has reported.
+The latest register stays 10.7 ps over the 380 ps target.

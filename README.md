@@ -11,11 +11,11 @@ with 512-bit data), with a register ring on its own clock.
 
 ![Routed layout](doc/images/pampas_mie_final.png)
 
-*Routed layout of run 12 (commit a4c859d), drawn by `make image-final`:
+*Routed layout of run 15 (commit 37ee546), drawn by `make image-final`:
 line buffers in two columns west, cache data, tags and root store in a comb
 of short columns along the north and south edges east, pad queue in the
-middle; 339 x 271 um die. `doc/images/pampas_mie_placed.png` shows the same
-run's placement without wires. Run 12 differs from it in its clock tree only.*
+middle; 339 x 271 um die. `doc/images/pampas_mie_placed.png` shows the
+placement of run 12 without wires.*
 
 ## Targets and results
 
@@ -26,17 +26,17 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 |---|---|---|---|
 | core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, mode func: setup +25.6 ps at SS, hold +2.4 ps at FF (run 13, after the port-hold ECO; run 12 missed hold by 5.2 ps on 16 input-port ends); mode shift at FF not yet reported on run 13 | runs 12 and 13 |
 | placement | within 5% of the period at SS | WNS +7.2 ps after placement (ideal clock) | run 13 |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | runs 12 and 13 |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass on run 12 | runs 12 to 15 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit efbef05 |
 | mutants | 85% over all modules, 70% in control logic | 26 of 30 (86.7%), 14 of 20 (70%) with the bench of commit 05c32d4; 28 of 30 and 15 of 20 with that of efbef05 | sign-off mutant check |
 | coverage | 90% of lines and branches | 97.56% of lines, 97.91% of branches | sign-off coverage check, commit efbef05 |
-| cells | about 82,000 | 138,580 after synthesis, 185,957 routed (no fill or taps) | run 13 |
+| cells | about 82,000 | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 |
 | outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | run 13 |
-| SLVT share | at most 25% | 8.3% | run 13 |
-| clock insertion / skew / port registers | 380 / 60 / 30 ps | 381.3 / 47.8 / 15.7 ps | run 13 |
-| IR drop | 2% per rail | 12.65% VDD, 12.01% VSS (worst pins, at SS with 176 mW) | run 12, sign-off |
-| sign-off | SIGNOFF PASS | not passed: IR drop, and the items of `signoff/pending` | run 12 (`runs/first_signoff.rst`) |
+| SLVT share | at most 25% | 8.5% | run 15 |
+| clock insertion / skew / port registers | 380 / 60 / 30 ps | 390.7 / 45.4 / 14.5 ps | run 15 |
+| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, sign-off IR check (`runs/power_grid.rst`) |
+| sign-off | SIGNOFF PASS | not passed: the full run on run 12 failed IR drop, hold at FF and the reset gate-level run; run 14 passes the IR check; the items of `signoff/pending` stay open | runs 12 and 14 (`runs/first_signoff.rst`, `runs/power_grid.rst`) |
 
 The design is **not signed off**. What is open stands in `signoff/pending`.
 
@@ -51,12 +51,12 @@ meet their bars); constraints by mode; scan stitched and shifted through all
 16 chains; the four-state reset check; the layout to GDS at full size, routed
 with no marker; a full sign-off run in both modes at SS, TT and FF, in which
 DRC, LVS, equivalence, crossings, setup, electrical and the function checks
-pass. Open (`signoff/pending`, `runs/first_signoff.rst`): the static IR drop
-(12.65% against 2%, which needs a stronger power grid), hold at FF on 16
-input-port ends (mended by the ECO of run 13 in mode func; mode shift not
-yet timed by sign-off on run 13), the
-clock insertion delay (381.3 ps against 380), and the cell count, which is
-1.7 times the estimate.
+pass; and the static IR drop under 2% on both rails with the power grid of
+run 14. Open (`signoff/pending`, `runs/first_signoff.rst`,
+`runs/power_grid.rst`): hold at FF on 16 input-port ends in mode shift
+(mended by the ECO of run 13 in mode func; mode shift not yet timed by
+sign-off since), the clock insertion delay (390.7 ps against 380 after the
+denser grid), and the cell count, which is 1.7 times the estimate.
 
 ## Layout of the repository
 
