@@ -93,7 +93,8 @@ run that covers it.
      - medium
      - Trunk of few large buffers on wide M6 and M7.
      - ``make check-clock`` on run 12: 381.3 ps, still 1.3 ps over
-       (``runs/signoff_layout.rst``)
+       (``runs/signoff_layout.rst``); on run 15, with the denser power
+       grid, 390.7 ps (``runs/power_grid.rst``)
    * - DR-12
      - No stated supply feed, so the 2% IR target could not be judged.
      - medium
