@@ -85,7 +85,7 @@ drove 165 um of M6 and M7 with a 65 ps slew, beside the denser M6 straps.
 4. Run 15: clock spacing
 ========================
 
-Three trials from run 14's placement:
+Four trials from run 14's placement:
 
 ==========================================  ============  ========  ===========
 trial                                       latest (ps)   skew      setup
@@ -95,6 +95,9 @@ slew target 20 ps instead of 25             n/a           n/a       -26.3 ps at
                                                                     global route
 copies of the gates of banks over 128       405.4 at the  29.5 at   -28.0 ps at
 registers, one a part of the bank           clock tree    the tree  global route
+gates of the latest 2% of registers         398.7         75.0      +0.9 ps
+clocked one level up the tree (44 gates,
+with double spacing)
 ==========================================  ============  ========  ===========
 
 The first is run 15 (commit 37ee546), which also moves the layout tool's own
@@ -144,4 +147,7 @@ Run 15 has the same grid and feed points.
 6. Open
 =======
 
-The latest register stays 10.7 ps over the 380 ps target.
+The latest register stays 10.7 ps over the 380 ps target. Moving the late
+gates up the tree loaded the upper nets and made other branches later, and
+copying gates added sinks that the tree builder balanced later still. The
+target is listed in ``signoff/pending`` with run 15's figure.
