@@ -268,7 +268,7 @@ early: place
 
 # The whole layout to GDS, then the full sign-off run and the project's own
 # checks, each of which runs even when another fails
-signoff: gds
+signoff: gds views
 	bash scripts/signoff.sh
 
 model:

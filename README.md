@@ -87,7 +87,8 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make ci` | the test command: function checks of the sign-off command, the flow through detailed routing and the ECO, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
-| `make signoff` | everything to GDS, the full sign-off run and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | everything to GDS and the hand-off views, the full sign-off run and the project's own checks (`scripts/signoff.sh`) |
+| `make views` | hand-off views in `build/pampas_mie/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC (integration notes, section 3) |
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
