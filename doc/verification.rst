@@ -52,9 +52,13 @@ run                                 what it checks
                                     after a write of its line included), sibling writes on a
                                     missing leaf, three streams on one cache set, cold strided
                                     requests at depth 7, requests to a group whose eviction is
-                                    pending, evict then refill of a leaf, a MAC line and a node
+                                    pending, evict then refill of a leaf, a MAC line and a node,
+                                    a read behind seven writes of its group in each merge-buffer
+                                    entry, merge-buffer entry reuse, a read behind a MAC-line
+                                    eviction whose B is held
 ``+test=lmin``                      memory latency equal to L_min at 0 and 30, back-to-back R
-                                    beats, read_verify_cycles at most 7
+                                    beats, read_verify_cycles at most 7, pad-queue rounds with
+                                    reads 20 cycles apart
 ``+test=ring``                      register access, foreign and answered frames, write-only keys,
                                     loads accepted, rejected while enabled or not drained, and
                                     refused without four new key words, sticky bits and their
@@ -128,6 +132,15 @@ against the lowest free entry only when reads start from an idle queue. After
 a walk that fails its node check, the bench checks that one line of the set
 was dropped, not which one.
 
+The merge-buffer cases of ``+test=order`` fill the four entries with writes
+of four groups sent back to back. With the bench of this change their MACs
+arrive within about 15 cycles, just inside the 16-cycle limit. Nothing on the
+AXI port moves them, but a slower group change at S5 would leave the cases
+short of their corner without a failure. The read behind seven writes is held to a lower
+bound on its AR, not to an exact cycle. The MAC-line eviction case finds its
+victims through the round-robin order of a fresh session, which the
+specification does not fix, and fails when the eviction does not come.
+
 The ring tasks of the bench change their inputs 1 ns after the ``ring_clk``
 edge. Driven at the edge itself, the sign-off command's gate simulation of the
 final netlist took a released ring reset one edge early and failed the ring
@@ -137,34 +150,58 @@ bench still change their outputs at the edge.
 6. Mutants
 ==========
 
-The sign-off command's mutant check, run with the bench of commit efbef05,
-caught 28 of 30 mutants over all modules (93.3%, against a bar of 85%) with 2 proved
-equivalent and 1 set aside, and 15 of 20 in the control logic (75%, against a
-bar of 70%). The former survivors are caught by ``+test=order`` (the mac_done
-bit of write-table entry 60, and the victim choice with three ways pinned), by
-``+test=tamper`` (the walker's V_CHOOSE tag request) and by ``+test=lmin``
-(the pad-queue bucket compare and a first-free busy bit).
+The sign-off command's mutant check, run with the bench of this change,
+caught 28 of 30 mutants over all modules (93.3%, against a bar of 85%), with 2
+proved equivalent and 1 set aside, and 17 of 20 in the control logic (85%,
+against a bar of 70%), with 2 proved equivalent. The bench of commit 05c32d4
+caught 26 of 30 and 14 of 20.
 
-The two survivors over all modules change no output. The S4 spare's
-late-allocation term is never read, because the spare is empty in every cycle
-after an allocation and is loaded with a fresh compare. An inverted product
-bit of lane 0 adds the same constant to both halves of every line, and the sum
-of the halves cancels it.
+The following table lists the cases that catch the mutants which the bench of
+commit 05c32d4 reached only through the timing of its random runs, or not at
+all. Each case builds its corner from the order of its requests. In scratch
+runs with the bench of this change, each still caught its mutant with every
+memory latency one cycle longer or shorter, with the ring tasks' drive delay
+at 0, 0.5 and 1.833 ns, and with the ring clock moved by one core cycle.
 
-Of the five survivors in the control logic, two change no output either. No
-pin names an invalid way, so the pin term of the first-invalid search cannot
+======  ===================================  ==================================================
+mutant  change                               case and check
+======  ===================================  ==================================================
+13      bucket compare of pad-queue entry    ``+test=lmin``, pad-queue rounds. Reads hold each
+        87 stuck at 0                        entry in turn and return at least 20 cycles
+                                             apart, so every write is staged while the read of
+                                             its line is out, and its AW fails the scoreboard.
+98      merge-buffer entry 1 merged as soon  ``+test=order``, a read behind seven writes of its
+        as it is taken                       group, once in each entry. Its AR may not leave
+                                             before 114 - L_min cycles after the seventh write
+                                             (cipher 49, 16 cycles without a new MAC, AR delay
+                                             49 - L_min).
+106     ``entry_valid[3]`` inverted in the   ``+test=order``, merge-buffer entry reuse. A new
+        head-hit test                        MAC revives the stale MACs of entry 3, and reads
+                                             of the line fail.
+108     a MAC-line victim writes no          ``+test=order``, MAC-line eviction. A read that
+        eviction entry                       hits, behind a read of the evicted group, must
+                                             issue its AR after the write back's B.
+======  ===================================  ==================================================
+
+The survivors over all modules change no output. The S4 spare's
+late-allocation term (6) is never read, because the spare is empty in every
+cycle after an allocation and is loaded with a fresh compare. An inverted
+product bit of lane 0 (10) adds the same constant to both halves of every
+line, and the sum of the halves cancels it. The open-lines term
+``!mac_pending_stale`` (14) acts only when a merge writes the MAC line in the
+cycle after the open MAC register's load was granted. The load and a merge's
+read share the cache data port, and a merge writes in the cycle after its
+read, so that cycle never comes. A merge in the capture cycle is caught by the
+other term. The check proved this mutant equivalent with the benches of
+commit efbef05 and of this change, and left it undecided, so a survivor, with
+the bench of commit 05c32d4.
+
+Of the survivors in the control logic, two change no output either. No pin
+names an invalid way, so the pin term of the first-invalid search (90) cannot
 act, and the walker sets ``memory_node`` in the state just before every
-address sum, so its zero-parent term has no effect. The other three change
-only timing. With them a write also loads the open MAC register, merge-buffer
-entry 1 is merged as soon as it is taken, and a request of a group whose MAC
-line is being evicted walks again instead of waiting. Data, fail flags, the
-order of same-line transfers and the figures stay the same.
-
-With the bench of commit 05c32d4, whose ring tasks drive 1 ns after the edge,
-the check caught 26 of 30 over all modules (86.7%) and 14 of 20 in the
-control logic (70%), both at or above their bars. The later drive shifts the
-random runs' timing (the ``lmin`` run takes 14,293 cycles instead of 14,323),
-and three mutants survive again: the pad-queue bucket compare, whose ``lmin``
-case no longer reaches its corner, the open-lines term ``!mac_pending_stale``
-and the merge buffer's ``entry_valid[3]`` in its head-hit test. These three
-need tests that do not rest on the random runs' timing.
+address sum, so its zero-parent term (92) has no effect. With the third (97)
+a write also loads the open MAC register. That changes only when a later read
+of the group finds its MAC line, and which ways a victim choice finds pinned.
+The specification gives no cycle count for S5 and does not say which requests
+load the register, so both behaviours meet it and the bench has no check for
+it.

@@ -395,6 +395,58 @@ module mie_tb;
   end
 
   // ==========================================================================
+  // Transfer times
+  // ==========================================================================
+
+  localparam int LOG_ACCEPT   = 0;
+  localparam int LOG_AR_START = 1;
+  localparam int LOG_AW_START = 2;
+  localparam int LOG_B        = 3;
+
+  typedef struct {
+    longint unsigned cycle;
+    int              kind;
+    bit [33:0]       line;
+  } transfer_t;
+
+  transfer_t transfers [$];
+  bit [33:0] b_pending [$];
+  bit        ar_held = 1'b0;
+  bit        aw_held = 1'b0;
+
+  // Write acceptances, first cycles of AR and AW, and Bs, by line address
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_pending.delete();
+      ar_held = 1'b0;
+      aw_held = 1'b0;
+    end else begin
+      if (w_req_valid && w_req_ready && w_req_write)
+        transfers.push_back('{core_cycle, LOG_ACCEPT, w_req_addr[39:6]});
+      if (m_axi_arvalid && !ar_held)
+        transfers.push_back('{core_cycle, LOG_AR_START, m_axi_araddr[39:6]});
+      if (m_axi_awvalid && !aw_held)
+        transfers.push_back('{core_cycle, LOG_AW_START, m_axi_awaddr[39:6]});
+      if (m_axi_bvalid && m_axi_bready && b_pending.size() > 0)
+        transfers.push_back('{core_cycle, LOG_B, b_pending.pop_front()});
+      if (m_axi_awvalid && m_axi_awready)
+        b_pending.push_back(m_axi_awaddr[39:6]);
+      ar_held = m_axi_arvalid && !m_axi_arready;
+      aw_held = m_axi_awvalid && !m_axi_awready;
+    end
+  end
+
+  // First cycle of an event of a line at or after since, -1 if none
+  function automatic longint transfer_time(int kind, bit [33:0] line, longint unsigned since);
+    longint found;
+    found = -1;
+    for (int i = transfers.size() - 1; i >= 0 && transfers[i].cycle >= since; i--)
+      if (transfers[i].kind == kind && transfers[i].line == line)
+        found = longint'(transfers[i].cycle);
+    return found;
+  endfunction
+
+  // ==========================================================================
   // Session state
   // ==========================================================================
 
@@ -1329,12 +1381,105 @@ module mie_tb;
     u_memory.b_latency_max = 60;
     $display("order: reads behind writes done");
 
+    merge_wait_case((base >> 3) + 34'd7100);
+    merge_entry_reuse((base >> 3) + 34'd7000);
+
     read_back_all();
     check_memory_image();
     check_sticky(expected_sticky(), "after the order cases");
 
     cx1_cases();
     victim_wait_case();
+    mac_eviction_case();
+  endtask
+
+  // ==========================================================================
+  // Merge buffer
+  // ==========================================================================
+
+  // Writes of four groups back to back fill merge-buffer entries 0 to 3,
+  // and a second write of the last line follows while entry 3 is open. A
+  // write of another line of that group, after every entry has been merged,
+  // must start a new entry and not bring back the first MAC of the line,
+  // which the reads would then fail. The gap before the second write is
+  // swept, so that its MAC comes both while entries 0 to 2 are open and
+  // after entry 0 has been merged.
+  task automatic merge_entry_reuse(bit [33:0] first_group);
+    bit [33:0] groups [4];
+    bit [33:0] target;
+    bit [33:0] other;
+    int        ready;
+    for (int k = 0; k < 4; k++) begin
+      groups[k] = first_group + 34'(9 * k);
+      write_random(group_line(groups[k], 7));
+    end
+    wait_quiet();
+    ready = u_memory.ready_percent;
+    u_memory.ready_percent = 100;
+    target = group_line(groups[3], 1);
+    for (int gap = 0; gap < 16; gap += 2) begin
+      other = group_line(groups[3], 2 + (gap / 2) % 5);
+      write_random(group_line(groups[0], 0));
+      write_random(group_line(groups[1], 0));
+      write_random(group_line(groups[2], 0));
+      write_random(target);
+      write_random(target, gap);
+      wait_quiet(60);
+      write_random(other);
+      read_line(other);
+      read_line(target);
+      wait_quiet(60);
+    end
+    u_memory.ready_percent = ready;
+    $display("order: merge-buffer entry reuse done");
+  endtask
+
+  // Seven writes of one group, each less than 16 cycles after the last, then
+  // a read of the first line. The read waits at S4 for the group's merge,
+  // which comes at least 16 cycles after the seventh MAC, and that MAC takes
+  // a pad that leaves the cipher 49 cycles after the seventh write at the
+  // earliest. The read's AR leaves 49 - L_min cycles after the read enters
+  // the cipher. Writes of up to three other groups go first, so that the
+  // group takes each of the four merge-buffer entries in turn.
+  task automatic merge_wait_case(bit [33:0] group);
+    longint unsigned since;
+    longint          accepted;
+    longint          issued;
+    longint          closest;
+    int              least;
+    int              saved [3];
+    for (int k = 0; k < 4; k++)
+      write_random(group_line(group + 34'(9 * k), 7));
+    wait_quiet();
+    saved = '{u_memory.ready_percent, u_memory.b_latency_min, u_memory.b_latency_max};
+    u_memory.ready_percent = 100;
+    u_memory.b_latency_min = 1;
+    u_memory.b_latency_max = 4;
+    least   = 49 + 16 + 49 - ((session_lmin > 48) ? 48 : session_lmin);
+    closest = -1;
+    for (int entry = 0; entry < 4; entry++) begin
+      since = core_cycle;
+      for (int k = 1; k <= entry; k++)
+        write_random(group_line(group + 34'(9 * k), 0));
+      for (int i = 0; i < 7; i++)
+        write_random(group_line(group, i), (i == 0) ? 0 : 6);
+      read_line(group_line(group, 0));
+      wait_quiet();
+      accepted = transfer_time(LOG_ACCEPT, data_address(group_line(group, 6)), since);
+      issued   = transfer_time(LOG_AR_START, data_address(group_line(group, 0)), since);
+      if (accepted < 0 || issued < 0)
+        report_error("bench", $sformatf("group %0d: no write accepted or no AR for the read behind it", group));
+      else if (issued - accepted < longint'(least))
+        report_error("bench", $sformatf("read of line %0d issued its AR %0d cycles after the seventh write of its group, before the merge allows (%0d)",
+                                        group_line(group, 0), issued - accepted, least));
+      if (closest < 0 || issued - accepted < closest)
+        closest = issued - accepted;
+    end
+    u_memory.ready_percent = saved[0];
+    u_memory.b_latency_min = saved[1];
+    u_memory.b_latency_max = saved[2];
+    $display("order: reads behind seven writes of their group, AR at least %0d cycles after the last write (bound %0d)",
+             closest, least);
   endtask
 
   // ==========================================================================
@@ -1412,6 +1557,103 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Eviction of a MAC line
+  // ==========================================================================
+
+  // Set s of a fresh session at depth 2 takes the leaf and MAC line of
+  // groups s and s + 128. Two walks then install level-1 nodes (1, n) and
+  // (1, n + 128), n = s ^ 0x10, each into one way of set s, and evict the
+  // leaf of group s, then its dirty MAC line. The memory holds the B of that
+  // write back for 400 cycles, so both reads below arrive while the walk
+  // lasts. The read of group s waits at S4 for the walk, and the read of
+  // group s + 128, which hits, waits behind it.
+  task automatic mac_eviction_case();
+    bit [6:0]        set;
+    bit [33:0]       group;
+    bit [33:0]       neighbour;
+    bit [33:0]       walker_node;
+    bit [33:0]       walk_groups [2];
+    bit [33:0]       mac_line;
+    bit [33:0]       trailing_line;
+    longint unsigned since;
+    longint          written;
+    longint          b_done;
+    longint          issued;
+    bit              used [int];
+
+    // a set apart from the parents of its groups, and two walk groups in free sets
+    do begin
+      set         = 7'($urandom());
+      walker_node = 34'(set ^ 7'h10);
+    end while (set == 7'd0 || walker_node == 34'(set >> 3) || walker_node == 34'(set >> 3) + 34'd16
+               || cache_set(1, 34'(set >> 3)) == int'(set));
+    group     = 34'(set);
+    neighbour = group + 34'd128;
+    used[int'(set)] = 1'b1;
+    used[cache_set(1, group >> 3)] = 1'b1;
+    used[cache_set(1, neighbour >> 3)] = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      int slot;
+      slot = 0;
+      while (slot < 7 && used.exists(int'(((walker_node + 34'(128 * k)) * 8 + 34'(slot)) & 34'h7F)))
+        slot++;
+      walk_groups[k] = (walker_node + 34'(128 * k)) * 8 + 34'(slot);
+      used[int'(walk_groups[k] & 34'h7F)] = 1'b1;
+    end
+
+    // set s full, then the first walk evicts the leaf of group s
+    disable_engine();
+    configure_memory(4, 40, 5, 20, 100, 1'b0);
+    start_session(2, 0);
+    mac_line = meta_address(7, group);
+    since    = core_cycle;
+    write_random(group_line(group, 1));
+    settle();
+    write_random(group_line(neighbour, 2));
+    settle();
+    write_random(group_line(walk_groups[0], 0));
+    settle();
+    if (transfer_time(LOG_AW_START, meta_address(0, group), since) < 0)
+      report_error("bench", $sformatf("set %h: the first walk did not evict the leaf of group %0d", set, group));
+
+    // the second walk evicts the MAC line, and the reads follow its AW
+    u_memory.b_latency_min = 400;
+    u_memory.b_latency_max = 400;
+    since = core_cycle;
+    write_random(group_line(walk_groups[1], 0));
+    for (int guard = 0; guard < 2000 && transfer_time(LOG_AW_START, mac_line, since) < 0; guard++)
+      @(posedge clk);
+    written = transfer_time(LOG_AW_START, mac_line, since);
+    wait_cycles(4);
+    u_memory.b_latency_min = 5;
+    u_memory.b_latency_max = 20;
+    if (written < 0) begin
+      report_error("bench", $sformatf("set %h: the second walk did not evict MAC line %0d", set, group));
+      return;
+    end
+    trailing_line = group_line(neighbour, 2);
+    read_line(group_line(group, 1));
+    read_line(trailing_line);
+    wait_quiet();
+
+    b_done   = transfer_time(LOG_B, mac_line, since);
+    issued   = transfer_time(LOG_AR_START, data_address(trailing_line), since);
+    if (b_done < 0 || issued < 0)
+      report_error("bench", $sformatf("set %h: no B for MAC line %0d or no AR for line %0d", set, group, trailing_line));
+    else if (issued <= b_done)
+      report_error("bench", $sformatf("read of line %0d issued its AR in cycle %0d, before the B of MAC line %0d in cycle %0d ended the walk that evicted it",
+                                      trailing_line, issued, group, b_done));
+    // every line of the case reads back
+    read_line(group_line(group, 1));
+    read_line(trailing_line);
+    read_line(group_line(walk_groups[1], 0));
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the MAC-line eviction");
+    $display("order: requests behind a MAC-line eviction done, AR %0d cycles after its B", issued - b_done);
+  endtask
+
+  // ==========================================================================
   // lmin
   // ==========================================================================
 
@@ -1462,16 +1704,18 @@ module mie_tb;
   endtask
 
   // Reads into an idle pad queue take entries 0, 1, 2 and so on, and their
-  // data returns in entry order. A write of each line from the first_write
-  // on follows and must wait for its read. From a line address aligned to
-  // 4096 the hash buckets of those writes hold no later read.
+  // data returns in entry order, at least 20 cycles apart. Writes of the
+  // lines from first_write on follow, in order, and each must wait for the
+  // read of its line, which is still out when the write before it leaves.
+  // From a line address aligned to 4096 a write shares its hash bucket only
+  // with reads that are back long before.
   task automatic pad_queue_round(int count, int first_write);
     bit [33:0] base;
     base = ((34'd0 - region_base) & 34'hFFF) + 34'($urandom_range(2)) * 4096;
     for (int i = 0; i < count; i++)
       write_random(base + 34'(i));
     wait_quiet();
-    u_memory.read_latency_step = 8;
+    u_memory.read_latency_step = 20;
     u_scoreboard.arid_expected   = 0;
     u_scoreboard.arid_order_left = count;
     for (int i = 0; i < count; i++)
