@@ -133,7 +133,7 @@ a walk that fails its node check, the bench checks that one line of the set
 was dropped, not which one.
 
 The merge-buffer cases of ``+test=order`` fill the four entries with writes
-of four groups sent back to back. With the bench of this change their MACs
+of four groups sent back to back. With the bench of commit ec989a4 their MACs
 arrive within about 15 cycles, just inside the 16-cycle limit. Nothing on the
 AXI port moves them, but a slower group change at S5 would leave the cases
 short of their corner without a failure. The read behind seven writes is held to a lower
@@ -150,7 +150,7 @@ bench still change their outputs at the edge.
 6. Mutants
 ==========
 
-The sign-off command's mutant check, run with the bench of this change,
+The sign-off command's mutant check, run with the bench of commit ec989a4,
 caught 28 of 30 mutants over all modules (93.3%, against a bar of 85%), with 2
 proved equivalent and 1 set aside, and 17 of 20 in the control logic (85%,
 against a bar of 70%), with 2 proved equivalent. The bench of commit 05c32d4
@@ -159,7 +159,7 @@ caught 26 of 30 and 14 of 20.
 The following table lists the cases that catch the mutants which the bench of
 commit 05c32d4 reached only through the timing of its random runs, or not at
 all. Each case builds its corner from the order of its requests. In scratch
-runs with the bench of this change, each still caught its mutant with every
+runs with the bench of commit ec989a4, each still caught its mutant with every
 memory latency one cycle longer or shorter, with the ring tasks' drive delay
 at 0, 0.5 and 1.833 ns, and with the ring clock moved by one core cycle.
 
@@ -193,7 +193,7 @@ cycle after the open MAC register's load was granted. The load and a merge's
 read share the cache data port, and a merge writes in the cycle after its
 read, so that cycle never comes. A merge in the capture cycle is caught by the
 other term. The check proved this mutant equivalent with the benches of
-commit efbef05 and of this change, and left it undecided, so a survivor, with
+commits efbef05 and ec989a4, and left it undecided, so a survivor, with
 the bench of commit 05c32d4.
 
 Of the survivors in the control logic, two change no output either. No pin
