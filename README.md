@@ -30,7 +30,7 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit efbef05 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); the two survivors over all modules and two of the three in control logic change no output, the third changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4 |
-| coverage | 90% of lines and branches | 97.56% of lines, 97.91% of branches | sign-off coverage check, commit efbef05 |
+| coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, commit ec989a4 |
 | cells | about 82,000 | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 |
 | outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | run 13 |
 | SLVT share | at most 25% | 8.5% | run 15 |
