@@ -1,0 +1,75 @@
+=====================================================
+Run record: sign-off of run 15 (power grid, clocks)
+=====================================================
+
+1. Runs
+=======
+
+Run 15 (``runs/power_grid.rst``) was taken to the sign-off command twice.
+Both runs read the same layout (``final.def``, ``final.gds`` and the
+synthesis netlist of run 15) from a clean checkout of their commit with
+``signoff run signoff/pampas_mie.toml -j 8``.
+
+* Commit 37ee546, the commit of run 15, with the bench of commit 05c32d4
+  and the pending rows of run 13. It was stopped after 95 minutes, while
+  the checks of clocks, SDC, constraints and exceptions were still running
+  their first session, so that a run of the later commit could start with
+  the machine's memory free. It has no verdict line.
+* Commit c25ffa8, with the bench of commit ec989a4 and the pending list
+  of section 3. Its results are in section 4.
+
+2. Results at commit 37ee546
+============================
+
+Every check that reported passed, except the slack check, which failed only
+on a pending row with nothing left under it:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1020 s
+    PASS  gatesim      20 of 20 items passed, 1281 s
+    PASS  rtl          7 of 7 items passed, 1416 s
+    PASS  drc          3 of 3 items passed, 2310 s
+    PASS  mutants      2 of 2 items passed, 2370 s
+    PASS  power        4 of 4 items passed, 3658 s
+    PASS  crossings    7 of 7 items passed, 4411 s
+    PASS  electrical   13 of 13 items passed, 4912 s
+    FAIL  slack        36 of 37 items passed, 4921 s
+            fail pending/hold/shift/FF: nothing fails under the pending row pampas_mie:slack:hold/shift/FF: remove the row
+    PASS  corners      11 of 11 items passed, 4923 s
+    PASS  grid         7 of 7 items passed, 5006 s
+
+The other checks that passed were lock, size, structure, design, bench,
+placement, equiv and coverage. The gate-level runs pass 20 of 20, so the
+ring reset race of run 12 is gone. The IR check had not reported; it passed
+on run 14, whose grid and feed points run 15 shares (``runs/power_grid.rst``).
+
+The following table gives the worst slack of each session, in ps, from its
+reports.
+
+==========  ==========  =======
+session     setup       hold
+==========  ==========  =======
+func SS     +63.3       +19.8
+func TT     +169.1      +11.3
+func FF     +224.5      +1.3
+shift SS    +320.0      +19.8
+shift TT    +477.9      +11.3
+shift FF    +560.6      +1.3
+==========  ==========  =======
+
+Hold at FF is met in both modes, so the pending row of mode shift was
+removed at commit c25ffa8, as were the two rows of IR drop.
+
+3. Pending at commit c25ffa8
+============================
+
+Only the clock insertion delay of the project's own check is listed: 390.7 ps
+against 380 ps (``make check-clock`` on run 15). It is not a check of the
+sign-off command, so it does not change that command's verdict, but the design
+is not signed off while it is open.
+
+4. Results at commit c25ffa8
+============================
+
+The run had not reported when this record was written.
