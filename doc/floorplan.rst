@@ -135,29 +135,32 @@ farthest registers lie about 540 um of Manhattan wire from the clock pin.
 
 The tree below the tap is built of BUFx6f, BUFx8 and BUFx12f cells, aiming
 at 25 ps of slew at the registers, and balances the gated branches against
-the rest. Each SRAM gets a leaf buffer of its own beside the leaf of its
-nearest register, which drives the wire to the SRAM. The following table
-gives the clock figures of run 12 at SS on extracted wires, measured by
-``make check-clock`` midway between the early and late arrival of each
-register.
+the rest. Every clock net has double spacing, which keeps the coupling to the
+power grid's M6 straps (5.4 um pitch) down. Each SRAM gets a leaf buffer of
+its own beside the leaf of its nearest register, which drives the wire to the
+SRAM. The following table gives the clock figures of run 15 at SS on
+extracted wires, measured by ``make check-clock`` midway between the early
+and late arrival of each register.
 
 ==========================  ==============  ==========
-figure                      run 12          limit
+figure                      run 15          limit
 ==========================  ==============  ==========
-clk latest register         381.3 ps        380 ps
-clk mean arrival            352.3 ps
-clk skew                    47.8 ps         60 ps
-clk port registers          15.7 ps         30 ps
-ring_clk latest register    93.5 ps         380 ps
-ring_clk skew               5.7 ps          60 ps
+clk latest register         390.7 ps        380 ps
+clk mean arrival            364.1 ps
+clk skew                    45.4 ps         60 ps
+clk port registers          14.5 ps         30 ps
+ring_clk latest register    95.4 ps         380 ps
+ring_clk skew               7.4 ps          60 ps
 ==========================  ==============  ==========
 
-The insertion delay misses its limit by 1.3 ps on a few registers of the
-cipher; 98% of the ``clk`` registers arrive between 339.3 and 371.9 ps. The
-trunk reaches the tap in about 137 ps, and the tree below it takes about
-215 ps on average, with four levels above a clock gate and up to four below
-it. Trials that changed the tree's settings moved the whole tree by about
-20 ps either way (run record ``runs/signoff_layout.rst``).
+The insertion delay misses its limit by 10.7 ps on the gated branch of the
+slot arbiter's staged data, 512 registers over 155 by 85 um below one clock
+gate. 98% of the ``clk`` registers arrive between 348.6 and 378.0 ps. With
+the power grid of run 12, whose M6 straps stood at 10.8 um, the latest
+register came at 381.3 ps. Trials that changed the tree's settings, copied
+the large banks' gates or moved late gates up the tree did not bring it
+under the limit (run records ``runs/signoff_layout.rst`` and
+``runs/power_grid.rst``).
 
 6. Scan
 =======
