@@ -24,15 +24,15 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, mode func: setup +25.6 ps at SS, hold +2.4 ps at FF (run 13, after the port-hold ECO; run 12 missed hold by 5.2 ps on 16 input-port ends); mode shift at FF not yet reported on run 13 | runs 12 and 13 |
-| placement | within 5% of the period at SS | WNS +7.2 ps after placement (ideal clock) | run 13 |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass on run 12 | runs 12 to 15 |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, both modes at SS, TT and FF: setup +63.3 ps at SS, hold +1.3 ps at FF | run 15 (`runs/second_signoff.rst`) |
+| placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 15 |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 15 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit efbef05 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); the two survivors over all modules and two of the three in control logic change no output, the third changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4 |
 | coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, commit ec989a4 |
 | cells | about 82,000 | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 |
-| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | run 13 |
+| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | runs 13 and 15 |
 | SLVT share | at most 25% | 8.5% | run 15 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | 390.7 / 45.4 / 14.5 ps | run 15 |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, sign-off IR check (`runs/power_grid.rst`) |
