@@ -72,4 +72,38 @@ is not signed off while it is open.
 4. Results at commit c25ffa8
 ============================
 
-The run had not reported when this record was written.
+The run started at 09:57 with 8 cores. After 77 minutes every check that
+had reported passed:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    7 of 7 items passed, 126 s
+    PASS  design       14 of 14 items passed, 187 s
+    PASS  bench        14 of 14 items passed, 233 s
+    PASS  equiv        6 of 6 items passed, 376 s
+    PASS  coverage     3 of 3 items passed, 418 s
+    PASS  grid         7 of 7 items passed, 440 s
+    PASS  gatesim      20 of 20 items passed, 1140 s
+    PASS  rtl          7 of 7 items passed, 1221 s
+    PASS  placement    4 of 4 items passed, 1447 s
+    PASS  lvs          7 of 7 items passed, 1562 s
+    PASS  mutants      2 of 2 items passed, 2041 s
+    PASS  drc          3 of 3 items passed, 2152 s
+    PASS  crossings    7 of 7 items passed, 2300 s
+    PASS  electrical   13 of 13 items passed, 4592 s
+    PASS  parasitics   3 of 3 items passed, 4595 s
+    PASS  slack        36 of 36 items passed, 4603 s
+    PASS  corners      11 of 11 items passed, 4604 s
+
+The mutant check caught 28 of 30 over all modules and 17 of 20 in the control
+logic; the survivors are 6 and 10, and 90, 92 and 97 (verification plan,
+section 6). The sessions' worst slacks are those of section 2. The rtl check
+notes that 3 of its 113,307 compare points (product bits of the hash lanes)
+rest on 20,000 random cycles rather than a proof.
+
+Not reported at the time of this record: power, ir, clocks, sdc,
+constrained and exceptions. The last four are audits of the constraints,
+which take one session a mode at SS; in the run on run 12 one such session
+had covered 1,560 of the block's ports in 51 minutes.
