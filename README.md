@@ -36,12 +36,12 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 | SLVT share | at most 25% | 8.5% | run 15 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | 390.7 / 45.4 / 14.5 ps | run 15 |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, sign-off IR check (`runs/power_grid.rst`) |
-| sign-off | SIGNOFF PASS | not passed: the full run on run 12 failed IR drop, hold at FF and the reset gate-level run; run 14 passes the IR check; the items of `signoff/pending` stay open | runs 12 and 14 (`runs/first_signoff.rst`, `runs/power_grid.rst`) |
+| sign-off | SIGNOFF PASS | no verdict yet: the full run of commit c25ffa8 on run 15 passes every one of the 19 checks that had reported, slack 36 of 36; power, IR and the four audits of the constraints had not reported; IR passes on run 14, which has the same grid | run 15 (`runs/second_signoff.rst`) |
 
 The design is **not signed off**. What is open stands in `signoff/pending`.
 
-**RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 13 and of
-the sign-off run is that commit's, and the outline is fixed at a core of
+**RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 15 and of
+the sign-off runs is that commit's, and the outline is fixed at a core of
 336.474 x 269.190 um in a die of 339.174 x 271.350 um (92,035 um2), 55.29%
 utilization after global placement (runs 10 to 13).
 
@@ -49,14 +49,14 @@ Closed so far: the specification, reference model and protocol models; the
 full RTL with the system testbench (all ten runs pass, coverage and mutants
 meet their bars); constraints by mode; scan stitched and shifted through all
 16 chains; the four-state reset check; the layout to GDS at full size, routed
-with no marker; a full sign-off run in both modes at SS, TT and FF, in which
-DRC, LVS, equivalence, crossings, setup, electrical and the function checks
-pass; and the static IR drop under 2% on both rails with the power grid of
-run 14. Open (`signoff/pending`, `runs/first_signoff.rst`,
-`runs/power_grid.rst`): hold at FF on 16 input-port ends in mode shift
-(mended by the ECO of run 13 in mode func; mode shift not yet timed by
-sign-off since), the clock insertion delay (390.7 ps against 380 after the
-denser grid), and the cell count, which is 1.7 times the estimate.
+with no marker; the hand-off views; the static IR drop, under 2% on both
+rails since the power grid of run 14; and in the sign-off run of run 15, DRC,
+LVS, equivalence, crossings, setup and hold in both modes at SS, TT and FF,
+electrical, the gate-level runs and the function checks. Open
+(`signoff/pending`, `runs/second_signoff.rst`): the clock insertion delay
+(390.7 ps against 380), the verdict of that sign-off run, whose audits of the
+constraints and power checks had not reported, and the cell count, which is
+1.7 times the estimate.
 
 ## Layout of the repository
 
