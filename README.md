@@ -27,8 +27,8 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 | core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, both modes at SS, TT and FF: setup +63.3 ps at SS, hold +1.3 ps at FF | run 15 (`runs/second_signoff.rst`) |
 | placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 15 |
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 15 |
-| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit efbef05 |
-| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit efbef05 |
+| line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
+| read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); the two survivors over all modules and two of the three in control logic change no output, the third changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4 |
 | coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, commit ec989a4 |
 | cells | about 82,000 | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 |
