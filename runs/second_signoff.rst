@@ -103,7 +103,11 @@ section 6). The sessions' worst slacks are those of section 2. The rtl check
 notes that 3 of its 113,307 compare points (product bits of the hash lanes)
 rest on 20,000 random cycles rather than a proof.
 
-Not reported at the time of this record: power, ir, clocks, sdc,
-constrained and exceptions. The last four are audits of the constraints,
-which take one session a mode at SS; in the run on run 12 one such session
-had covered 1,560 of the block's ports in 51 minutes.
+The power check passed after 5,114 s. Not reported at the time of this
+record: ir, clocks, sdc, constrained and exceptions. The last four rest on
+audits of the constraints, one session a mode at SS, run one at a time. The
+session of mode func started at about 11:25; it passed over the 2,348
+constrained ports in about 55 minutes and had begun a second pass over them
+at 12:20, so each mode takes about two hours and the run's verdict comes
+about five and a half hours after its start. A full run must therefore start
+at least six hours before its verdict is needed.

@@ -36,7 +36,7 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 | SLVT share | at most 25% | 8.5% | run 15 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | 390.7 / 45.4 / 14.5 ps | run 15 |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, sign-off IR check (`runs/power_grid.rst`) |
-| sign-off | SIGNOFF PASS | no verdict yet: the full run of commit c25ffa8 on run 15 passes every one of the 19 checks that had reported, slack 36 of 36; power, IR and the four audits of the constraints had not reported; IR passes on run 14, which has the same grid | run 15 (`runs/second_signoff.rst`) |
+| sign-off | SIGNOFF PASS | no verdict yet: the full run of commit c25ffa8 on run 15 passes every one of the 20 checks that had reported (slack 36 of 36, power 4 of 4); IR and the four audits of the constraints, about two hours a mode, had not reported; IR passes on run 14, which has the same grid | run 15 (`runs/second_signoff.rst`) |
 
 The design is **not signed off**. What is open stands in `signoff/pending`.
 
@@ -55,8 +55,8 @@ LVS, equivalence, crossings, setup and hold in both modes at SS, TT and FF,
 electrical, the gate-level runs and the function checks. Open
 (`signoff/pending`, `runs/second_signoff.rst`): the clock insertion delay
 (390.7 ps against 380), the verdict of that sign-off run, whose audits of the
-constraints and power checks had not reported, and the cell count, which is
-1.7 times the estimate.
+constraints and IR check had not reported, and the cell count, which is 1.7
+times the estimate.
 
 ## Layout of the repository
 
