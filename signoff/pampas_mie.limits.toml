@@ -89,3 +89,15 @@ min = 0.98
 [[goal]]
 figure = "bench_max_read_verify_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: a 1.25:1 rectangle sized for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 91990
+max = 92080
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.2475
+max = 1.2525
