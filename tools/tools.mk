@@ -28,6 +28,10 @@ image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
 clock_check_run = CLOCK_STAGE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
                       > $(LOG_DIR)/check_clock.log 2>&1
 
+# clock_path_run STAGE: stage-by-stage clock paths of a stage's layout, with its log
+clock_path_run = CLOCK_STAGE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/clock_path.tcl \
+                     > $(LOG_DIR)/clock_path.log 2>&1
+
 # Equivalence: the reference from the RTL, and the job run in its own folder
 # with its inputs in in/ below it. The checker refuses paths through links,
 # and build/ is one.
