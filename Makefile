@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad clean \
         flow-check flow-check-bad function early model ci \
-        cts route eco finish gds layout check-clock check-clock-bad equiv sim xcheck xcheck-bad bench-quick \
+        cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
         views
 
@@ -158,6 +158,10 @@ check-bad: place
 # Insertion delay, skew and port registers of the final clock trees at SS
 check-clock: finish
 	@$(call clock_check_run,final); status=$$?; grep '^CLOCK' $(LOG_DIR)/check_clock.log; exit $$status
+
+# The latest, a mean and the late registers' clock paths, stage by stage
+clock-path: finish
+	@$(call clock_path_run,final); status=$$?; grep '^CLKPATH' $(LOG_DIR)/clock_path.log; exit $$status
 
 # The same check with a skew limit below any tree's, which it must refuse
 check-clock-bad: finish
