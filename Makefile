@@ -17,7 +17,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := flow
 
-.PHONY: flow synth floorplan pdn scan place image check check-bad clean \
+.PHONY: flow synth floorplan pdn scan place image check check-bad size size-bad clean \
         flow-check flow-check-bad function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
@@ -169,6 +169,28 @@ check-clock-bad: finish
 	    grep '^CLOCK' $(LOG_DIR)/check_clock.log; echo "check-clock-bad: a 1 ps skew limit passed"; exit 1; \
 	else \
 	    grep '^CLOCK' $(LOG_DIR)/check_clock.log; echo "check-clock-bad: the 1 ps skew limit was refused, as it must be"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+
+# The table of the specification, section 4.2, with the routed count where a
+# routed netlist exists
+size: synth
+	python3 scripts/size_by_unit.py $(if $(wildcard $(BUILD)/final.v),--routed $(BUILD)/final.v) $(BUILD)/synth
+
+# The same on a netlist with a walker register moved out of every unit, which
+# it must refuse
+size-bad: synth
+	@mkdir -p $(BUILD)/size_bad
+	cp $(BUILD)/synth/results.rpt $(BUILD)/size_bad/
+	sed '0,/u_front\.u_walker\./s//u_front.u_stray./' $(BUILD)/synth/$(DESIGN).v > $(BUILD)/size_bad/$(DESIGN).v
+	@grep -q 'u_front\.u_stray\.' $(BUILD)/size_bad/$(DESIGN).v || { echo "size-bad: nothing to damage"; exit 1; }
+	@if python3 scripts/size_by_unit.py $(BUILD)/size_bad > /dev/null; then \
+	    echo "size-bad: the damaged netlist passed"; exit 1; \
+	else \
+	    echo "size-bad: the damaged netlist was refused, as it must be"; \
 	fi
 
 # ----------------------------------------------------------------------------
