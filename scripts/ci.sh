@@ -12,6 +12,8 @@ step "function checks"   verdict build/ci/function.log make function
 step "four-state reset check" make xcheck
 step "four-state check refuses a run without reset" make xcheck-bad
 step "flow to placement" make flow
+step "cells by unit"     make size
+step "cell count refuses a register of no unit" make size-bad
 step "flow structure"    make flow-check
 step "flow check refuses a bad log" make flow-check-bad
 step "flow check refuses an SLVT share over its limit" make slvt-check-bad

@@ -85,7 +85,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command, the flow through detailed routing and the ECO, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` calls it) |
+| `make ci` | the test command: function checks of the sign-off command, the flow through detailed routing and the ECO, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
 | `make signoff` | everything to GDS and the hand-off views, the full sign-off run and the project's own checks (`scripts/signoff.sh`) |
