@@ -10,9 +10,9 @@ LIMIT    := 300
 RUMUR    := rumur --threads $(THREADS) --deadlock-detection off
 CC_FLAGS := -O2 -mcx16
 
-.PHONY: all messages pipeline tlm counterexamples clean
+.PHONY: all messages pipeline pipeline_toggled tlm counterexamples clean
 
-all: messages pipeline tlm
+all: messages pipeline pipeline_toggled tlm
 
 # ----------------------------------------------------------------------------
 # Verifier build and run
@@ -39,6 +39,13 @@ messages:
 
 pipeline:
 	$(call check,mie_pipeline,mie_pipeline.m)
+
+pipeline_toggled:
+	@mkdir -p $(BUILD)
+	sed -e 's/\(RULE_CHANGES *\): false/\1: true/' mie_pipeline.m \
+	  > $(BUILD)/mie_pipeline_toggled.m
+	grep -q "RULE_CHANGES *: true" $(BUILD)/mie_pipeline_toggled.m
+	$(call check,mie_pipeline_toggled,$(BUILD)/mie_pipeline_toggled.m)
 
 tlm:
 	python3 mie_tlm.py
@@ -72,6 +79,9 @@ counterexamples:
 	$(call expect_error,loop_late_entry,mie_pipeline.m,\
 	  -e 's/\(FILL_ENTRY_LATE *\): false/\1: true/',\
 	  second walk queued for a group with a fill pending)
+	$(call expect_error,replay_sees_fills,mie_pipeline.m,\
+	  -e 's/\(REPLAY_SEES_FILLS *\): false/\1: true/',\
+	  every request answered or dropped.*violated)
 
 clean:
 	rm -rf $(BUILD)

@@ -26,6 +26,12 @@ const
   -- True delays a new fill entry by one cycle, which breaks the one-cycle
   -- loop on purpose.
   FILL_ENTRY_LATE     : false;
+  -- True compares a replayed initiator with the fill entries of other walks
+  -- too, which deadlocks once a read of another slot has queued a walk.
+  REPLAY_SEES_FILLS   : false;
+  -- True lets the ring change base_rule at the end of any cycle. False
+  -- keeps the value chosen at the start of the run.
+  RULE_CHANGES        : false;
 
 type
   group_t : 0..GROUPS-1;
@@ -242,6 +248,35 @@ begin
   end;
 end;
 
+function queued_fill_stall(r : request_r) : boolean;
+begin
+  return exists i : 0..WALK_DEPTH-1 do
+    i < walk_count & group_of(walk_queue[i].line) = group_of(r.line) &
+    (base_rule | r.write | slot_of(walk_queue[i].line) = slot_of(r.line))
+  end;
+end;
+
+function same_slot_fill(r : request_r) : boolean;
+begin
+  if walker != W_IDLE & initiator.line = r.line then
+    return true;
+  end;
+  return exists i : 0..WALK_DEPTH-1 do
+    i < walk_count & walk_queue[i].line = r.line
+  end;
+end;
+
+function fill_groups_pending(g : group_t) : boolean;
+begin
+  return exists i : 0..WALK_DEPTH-1 do
+    i < walk_count & group_of(walk_queue[i].line) = g &
+    ((walker != W_IDLE & group_of(initiator.line) = g) |
+     exists j : 0..WALK_DEPTH-1 do
+       j < i & group_of(walk_queue[j].line) = g
+     end)
+  end;
+end;
+
 function evict_stall(r : request_r) : boolean;
 begin
   return evict_entry[leaf(group_of(r.line))] | evict_entry[mac_line(group_of(r.line))];
@@ -389,13 +424,16 @@ begin
 end;
 
 -- go: 0 the walker waits, 1 it takes a step, 2 the leaf it is about to
--- install fails its check (memory tampered), after the way was made free
-ruleset arrival : 0..2*DATA_LINES; go : 0..2; done : 0..WRITES do
+-- install fails its check (memory tampered), after the way was made free.
+-- change: the ring's new base_rule reaches the core register at the end of
+-- the cycle, so S4 sees it from the next cycle on.
+ruleset arrival : 0..2*DATA_LINES; go : 0..2; done : 0..WRITES; change : boolean do
   rule "clock"
     (arrival = 0 | (issued < REQUESTS & skid_count < SKID_DEPTH &
                     (arrival <= DATA_LINES | written < WRITES))) &
     (done = 0 | done <= owt_count) &
-    (go < 2 | (walker = W_VICTIM & is_leaf(target)))
+    (go < 2 | (walker = W_VICTIM & is_leaf(target))) &
+    (!change | RULE_CHANGES)
   ==>
   var
     flush   : boolean;
@@ -470,7 +508,7 @@ ruleset arrival : 0..2*DATA_LINES; go : 0..2; done : 0..WRITES do
     if s4.valid & !flush then
       r := s4.req;
       if s4.replay then
-        if s4_read_stall(s4) then
+        if s4_read_stall(s4) | (REPLAY_SEES_FILLS & queued_fill_stall(r)) then
           stall := true;
         else
           assert hit(r.line) "replayed initiator missed";
@@ -543,6 +581,7 @@ ruleset arrival : 0..2*DATA_LINES; go : 0..2; done : 0..WRITES do
       s2.owt := false;
       skid_issued := skid_issued + 1;
     end;
+
     -- stage 5
     if s5.valid then
       stage5();
@@ -578,6 +617,11 @@ ruleset arrival : 0..2*DATA_LINES; go : 0..2; done : 0..WRITES do
       skid_count := skid_count + 1;
       issued := issued + 1;
     end;
+
+    -- ring bit into the core register
+    if change then
+      base_rule := !base_rule;
+    end;
   end;
 end;
 
@@ -585,8 +629,6 @@ end;
 -- Start state
 -- ============================================================================
 
--- The ring bit is fixed for a run. The message model covers a change of it
--- between two requests.
 ruleset rule_bit : boolean do
 startstate "session start"
 begin
@@ -662,6 +704,14 @@ cover "read passes a fill entry of its group"
 
 cover "walker waits with every way pinned"
   walker = W_LOOKUP & (forall w : way_t do way[w].valid & pinned(w) end);
+
+cover "base rule back on with two walks of one group pending"
+  !RULE_CHANGES | (base_rule & exists g : group_t do fill_groups_pending(g) end);
+
+cover "base rule holds a read on a fill of another slot"
+  !RULE_CHANGES | (base_rule & s4.valid & !s4.replay & !s4.req.write &
+                   !evict_stall(s4.req) & fill_stall(s4.req) &
+                   !same_slot_fill(s4.req));
 
 liveness "every request answered or dropped"
   quiet();
