@@ -4,6 +4,7 @@
 # Transaction-level model of the integrity engine
 # ============================================================================
 
+import copy
 import os
 import random
 import sys
@@ -63,6 +64,8 @@ class MieTlm:
         self.meta_reads = []
         self.forwarded_updates = 0
         self.forward_direct = True
+        self.base_rule = False
+        self.victims = []
         self.load(key128, hpow, region_base, meta_base, depth)
 
     # -- session ------------------------------------------------------------
@@ -82,6 +85,7 @@ class MieTlm:
     def reset(self):
         for name in STATUS_BITS:
             self.status[name] = False
+        self.base_rule = False
         self.load(self.key, self.hpow, self.region_base, self.meta_base,
                   self.depth)
 
@@ -137,6 +141,8 @@ class MieTlm:
         self.held = (key, list(values))
         victim = self.sets[set_index][way]
         self.sets[set_index][way] = None
+        if victim is not None:
+            self.victims.append(victim.key)
         if victim is not None and victim.dirty:
             self.write_back(victim)
         key, values = self.held
@@ -237,6 +243,25 @@ class MieTlm:
                 self.held = (node, list(counters))
                 self.forwarded_updates += 1
         return new
+
+    # -- ordering rule ------------------------------------------------------
+
+    def order_stall(self, write, line, entry, replay=False):
+        """True when a request at S4 waits for one ordering-table entry.
+
+        entry is ("fill", group, slot) or ("eviction", group).
+        """
+        if entry[1] != line >> 3:
+            return False
+        if entry[0] == "eviction":
+            return True
+        if replay:
+            return False
+        return self.base_rule or write or entry[2] == line & 7
+
+    def present(self, group):
+        return (self.lookup((0, group)) is not None and
+                self.lookup((MAC_KIND, group)) is not None)
 
     # -- walk ---------------------------------------------------------------
 
@@ -584,6 +609,163 @@ def check_random(tally, generator, depth, operations):
                 "random traffic tree at depth %d" % depth)
 
 
+# ----------------------------------------------------------------------------
+# Completion order under the ordering rule
+# ----------------------------------------------------------------------------
+
+
+class SameSlotPass(MieTlm):
+    """Wrong rule, in which reads pass every fill entry of their group."""
+
+    def order_stall(self, write, line, entry, replay=False):
+        if entry[0] == "fill" and not write and entry[1] == line >> 3:
+            return False
+        return MieTlm.order_stall(self, write, line, entry, replay)
+
+
+def execute(tlm, request):
+    write, line, value = request
+    if write:
+        return tlm.write(byte_address(tlm, line), value)
+    return tlm.read(byte_address(tlm, line))[1:]
+
+
+def pipe_order_run(tlm, requests, generator, rule_changes, passes):
+    # A miss at S4 queues a walk. The walker first fills the oldest walk's
+    # lines and later replays its initiator, and requests that reach S4 in
+    # between meet its fill and eviction entries.
+    responses = [None] * len(requests)
+    walks = []
+    filled = None
+    evictions = []
+    position = 0
+    while position < len(requests) or walks or filled:
+        if rule_changes and generator.random() < 0.15:
+            tlm.base_rule = not tlm.base_rule
+        walker_step = (position == len(requests) or
+                       ((walks or filled) and generator.random() < 0.3))
+        if not walker_step:
+            write, line, _ = requests[position]
+            fills = [("fill", other[1] >> 3, other[1] & 7)
+                     for _, other in walks + ([filled] if filled else [])]
+            entries = fills + evictions
+            group_fill = any(entry[1] == line >> 3 for entry in fills)
+            if any(tlm.order_stall(write, line, entry) for entry in entries):
+                walker_step = True
+            elif tlm.present(line >> 3):
+                responses[position] = execute(tlm, requests[position])
+                passes[0] += group_fill
+                position += 1
+            elif len(walks) < 4:
+                walks.append((position, requests[position]))
+                passes[1] += group_fill
+                position += 1
+            else:
+                walker_step = True
+        if not walker_step:
+            continue
+
+        # Walker: replay the filled walk, else fill the oldest queued one
+        if filled:
+            index, request = filled
+            responses[index] = execute(tlm, request)
+            filled = None
+            evictions = []
+            continue
+        index, request = walks.pop(0)
+        tlm.victims = []
+        try:
+            tlm.walk(request[1] >> 3)
+        except NodeFailure:
+            responses[index] = execute(tlm, request)
+            continue
+        evictions = [("eviction", key[1]) for key in tlm.victims
+                     if key[0] in (0, MAC_KIND)]
+        filled = (index, request)
+    return responses
+
+
+def order_case(generator, model_class):
+    # Groups 3, 131 and 259 share set 3, so walks evict each other
+    lines = [3 * 8 + 0, 3 * 8 + 1, 3 * 8 + 2, 131 * 8 + 0, 131 * 8 + 5,
+             259 * 8 + 7]
+    key = generator.getrandbits(128)
+    hpow = crypto.hash_powers(generator.getrandbits(64))
+    tlm = model_class(key, hpow, region_base=0x1000, meta_base=0x4000_0000,
+                      depth=2)
+    for line in lines:
+        if generator.random() < 0.6:
+            tlm.write(byte_address(tlm, line), generator.getrandbits(512))
+    tlm.evict_all()
+    damage = generator.random()
+    if damage < 0.15:
+        flip(tlm, tlm.meta_address((0, generator.choice((3, 131)))), 9)
+    elif damage < 0.3:
+        flip(tlm, tlm.data_address(generator.choice(lines)), 200)
+    requests = []
+    for number in range(12):
+        write = generator.random() < 0.4
+        value = generator.getrandbits(512) if write else None
+        requests.append((write, generator.choice(lines), value))
+    return tlm, lines, requests
+
+
+def order_mismatches(generator, model_class, cases, rule_changes, passes):
+    wrong = 0
+    for _ in range(cases):
+        tlm, lines, requests = order_case(generator, model_class)
+        reference = copy.deepcopy(tlm)
+        expected = [execute(reference, request) for request in requests]
+        tlm.base_rule = generator.random() < 0.5 if rule_changes else False
+        answered = pipe_order_run(tlm, requests, generator, rule_changes,
+                                  passes)
+        image = [tlm.memory.get(tlm.data_address(line)) for line in lines]
+        reference_image = [reference.memory.get(reference.data_address(line))
+                           for line in lines]
+        if (answered != expected or image != reference_image or
+                tlm.status != reference.status):
+            wrong += 1
+    return wrong
+
+
+def check_eco_order(tally, generator):
+    tlm = engine(generator)
+    rows = [
+        (False, 8 * 6 + 1, ("fill", 6, 1), False, True, True),
+        (False, 8 * 6 + 1, ("fill", 6, 2), False, False, True),
+        (True, 8 * 6 + 1, ("fill", 6, 2), False, True, True),
+        (False, 8 * 6 + 1, ("fill", 7, 1), False, False, False),
+        (False, 8 * 6 + 1, ("eviction", 6), False, True, True),
+        (True, 8 * 6 + 1, ("eviction", 6), False, True, True),
+        (True, 8 * 6 + 1, ("fill", 6, 2), True, False, False),
+        (False, 8 * 6 + 1, ("eviction", 6), True, True, True),
+    ]
+    table = []
+    for write, line, entry, replay, eco, base in rows:
+        tlm.base_rule = False
+        eco_stall = tlm.order_stall(write, line, entry, replay)
+        tlm.base_rule = True
+        base_stall = tlm.order_stall(write, line, entry, replay)
+        table.append((eco_stall, base_stall) == (eco, base))
+    tally.check(all(table), "ordering rule matches the outcome table")
+    tlm.reset()
+    tally.check(not tlm.base_rule, "core reset restores the ECO rule")
+
+    for rule_changes in (False, True):
+        passes = [0, 0]
+        wrong = order_mismatches(generator, MieTlm, 150, rule_changes, passes)
+        label = "base_rule toggled" if rule_changes else "ECO rule"
+        tally.check(wrong == 0, "%s: reads ahead of fills of other slots "
+                    "(%d of 150 cases wrong)" % (label, wrong))
+        tally.check(passes[0] > 0 and passes[1] > 0,
+                    "%s: reads passed fills with a hit (%d) and with a "
+                    "miss (%d)" % (label, passes[0], passes[1]))
+
+    wrong = order_mismatches(generator, SameSlotPass, 150, False, [0, 0])
+    tally.check(wrong > 0, "a read passing a fill of its own slot is caught "
+                "(%d of 150 cases)" % wrong)
+
+
 def self_test():
     tally = Tally()
     generator = random.Random(11)
@@ -595,6 +777,7 @@ def self_test():
     check_replay(tally, generator)
     for depth in (1, 2, 3):
         check_random(tally, generator, depth, 150)
+    check_eco_order(tally, generator)
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return tally.failed == 0
 
