@@ -425,13 +425,81 @@ whole path held.
 8.2 ECO rule
 ------------
 
-The ECO revision lets a read pass a fill entry of its own group whose slot
-differs from the read's slot. The read is then treated by its S3 lookup: a hit
-passes to S5, and a miss queues a walk of its own, which finds the lines present
-when its turn comes and replays the read. Eviction entries always stall, in
-both revisions, and writes never pass. The ring bit ``base_rule`` (CTRL bit 1,
-reset value 0, that is the ECO rule on) restores the base rule. It is taken
-while the engine runs, between two requests.
+The ECO revision (``pampas_mie_eco``) lets a read pass a fill entry of its own
+group whose slot differs from the read's slot. Writes never pass a fill entry,
+and eviction entries stall every request of their group, in both revisions.
+The ring bit ``base_rule`` (CTRL bit 1) restores the base rule. Its reset value
+0 selects the ECO rule. The base revision has no such bit and always applies the
+base rule.
+
+The following table gives the decision at S4 for a request that meets an entry
+of its own group. Entries of other groups never stall a request, even in the
+same set. A request that meets several entries takes the strictest outcome.
+
+==========================  ===================================  ==========================
+request and entry           ECO revision, ``base_rule`` = 0      ``base_rule`` = 1, and the
+                                                                 base revision
+==========================  ===================================  ==========================
+read, fill entry of the     stalls until the entry retires (the  same
+same slot                   initiator's replay passes S4), then
+                            looks up again after the flush
+read, fill entry of         passes to S5 and is answered         stalls as above
+another slot, S3 hit        without waiting for the initiator
+read, fill entry of         queues a walk with a fill entry of   stalls as above
+another slot, S3 miss       its own (or stalls while the walk
+                            queue is full)
+read of another slot,       passes as above; the walk it         stalls until the failed
+its group's fill fails      queues reads the nodes again and     walk retires its entry,
+its node check              fails the same way while memory is   then misses and walks
+                            unchanged (fail flag, zeros,         again with the same
+                            ``tree_error``)                      outcome
+write, fill entry of any    stalls                               stalls
+slot
+any request, eviction       stalls until the walk that made the  same
+entry                       entry ends
+replayed initiator          compared with eviction entries       same
+                            only, never with fill entries; a
+                            replayed read also waits for the
+                            outstanding-write table
+==========================  ===================================  ==========================
+
+A read that passes returns the data and fail flag of the last write to its
+line accepted before it, as under the base rule. Any such write is either in S5
+or the outstanding-write table, which hold the read (section 6.2), or it is the
+initiator of a fill entry of the read's own slot, which stalls the read. The
+rule therefore changes only the order in which reads of different lines of one
+group are answered, and the order of their AR requests. Under the base rule a
+read that met a fill entry issues its AR after the initiator's replay has passed
+S4. Under the ECO rule a read that passes with a hit can issue its AR and be
+answered before the initiator.
+
+A read that passes with a miss takes its place in the walk queue. When its walk
+starts, the walker usually finds the leaf and MAC line present, reads nothing
+and replays the read at once. If they were evicted in the meantime, the walk
+fills them again. Two walks never fill the same line, because the walker runs
+one walk at a time and each walk looks the lines up before it fills them.
+
+Fill entries of one group therefore follow a fixed pattern. At most one belongs
+to a write, and it is then the oldest entry of the group. Every other entry
+belongs to a read, each of a different slot. A replayed initiator ignores fill
+entries because every other fill entry of its group belongs to a later read,
+which waits in the walk queue behind it. A write initiator compared with such
+an entry, or any initiator once ``base_rule`` is set, would wait for ever
+(design review, SP-2).
+
+Writes never pass, for two reasons. A write changes the leaf's counters, which
+the walk in progress uses for the zero test of the MAC line (section 8.3, step
+4). A write that missed would also queue a second walk of its group, and the
+two walks together would lose an increment (section 8.1).
+
+``base_rule`` crosses from the ring with the control transfer (section 11.3).
+The request at S4 in the cycle after the core's copy of the bit changes is the
+first request decided under the new value. A request stalled at S4 is compared
+again in every cycle under the value of that cycle, so a read that stalls under
+the base rule can pass in the first cycle after the ECO rule returns. A change
+never falls inside one decision. Fill entries written under one rule stay valid
+under the other, including a second fill entry of one group written under the
+ECO rule.
 
 8.3 Walk
 --------
@@ -637,6 +705,20 @@ load, and KEY and HPOW are write-only. Enable and the
 clearing of sticky bits cross the same way at any time; enable takes effect
 only once a key is loaded. Status crosses back by a second handshake that runs
 continuously.
+
+In the ECO revision the control transfer also carries ``base_rule``. The ring
+node keeps bit 1 of every CTRL write in a register beside the enable bit,
+cleared by a ring reset, and drives it on bit 1 of the transfer's control word.
+The core takes it into its own register, cleared by a core reset, in the cycle
+in which the control transfer starts in the core, the same cycle as the enable
+bit. It is taken whether or not the engine is enabled or a key is loaded. A
+load transfer leaves it unchanged, and a CTRL write that the ring node ignores
+because a transfer is busy changes neither copy. The core register changes
+about three ``clk`` cycles after the ring node raises the transfer request, a
+delay that depends on the phase of the two clocks, so the ports cannot tell
+which request is the first to see a change (section 8.2). Every request
+accepted on the west port after STATUS shows ``status_fresh`` following the
+CTRL write is decided under the new value.
 
 11.4 Scan and clock gates
 -------------------------
