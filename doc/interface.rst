@@ -162,13 +162,14 @@ ignored.
 address    name              access  content
 =========  ================  ======  ==========================================
 0x00       VERSION           RO      32'h4D49_4501
-0x01       CTRL              W/R     [0] enable, [8] clear tree_error,
+0x01       CTRL              W/R     [0] enable, [1] ``base_rule`` (ECO
+                                     revision only), [8] clear tree_error,
                                      [9] clear write_dropped, [10] clear
                                      range_error, [11] clear axi_error,
                                      [12] clear load_rejected, [13] clear
                                      ring_refused (at once, in the ring node);
-                                     bit 1 is reserved; a write starts a
-                                     control transfer; reads return [0]
+                                     a write starts a control transfer; reads
+                                     return [0] and [1]
 0x02       LOAD              W       writing 1 in [0] starts a load transfer,
                                      refused unless KEY0 to KEY3 have all been
                                      written since the last load
@@ -197,6 +198,28 @@ a sticky bit of the ring node, set when a write is ignored because a transfer is
 busy or when a LOAD is refused. ``drained`` is high when the
 engine holds no request, no outstanding transfer and no pending merge.
 
+CTRL bit 1 is reserved in the base revision: it is ignored on a write and
+reads 0. In the ECO revision it is ``base_rule``, which selects the ordering
+rule of the block specification (section 8.2). The following table gives its
+two copies.
+
+==============  ==========================  ==========================================
+copy            reset                       written
+==============  ==========================  ==========================================
+ring node       0 by ``ring_rst_n``         by every CTRL write that is not ignored;
+                                            this copy is read back in CTRL bit 1
+core            0 (ECO rule) by ``rst_n``   when the control transfer of that write
+                                            starts in the core
+==============  ==========================  ==========================================
+
+The rule in force is the core's copy, which no register shows. The two copies
+differ after a reset of one domain alone. After a ring reset CTRL bit 1 reads 0
+while the core keeps the rule it was running, until the next CTRL write. After
+a core reset the core runs the ECO rule while CTRL bit 1 still reads the last
+value written. The CTRL write that enables the engine again after a core reset
+carries bit 1, so from that write on the core runs what CTRL reads. A ring
+master that must be sure of the rule after a ring reset writes CTRL again.
+
 4. Sequences
 ============
 
@@ -210,6 +233,15 @@ after that. To change keys, the master writes CTRL with enable clear, waits for
 sets ``load_rejected``. A load starts a new session: every line then reads as
 never written. A session must use a new key, so every load needs the four KEY
 words written again.
+
+In the ECO revision the master changes the ordering rule during traffic by a
+CTRL write with bit 1 at the new value. Because the write also rewrites the
+enable and clear bits, bit 0 must carry the enable as STATUS shows it, and bits
+8 to 13 must be 0 unless the master means to clear a sticky bit. The write must
+wait until ``transfer_busy`` is clear, like every CTRL write, or it is ignored
+and sets ``ring_refused``. Traffic need not stop. Every request accepted after
+STATUS next shows ``status_fresh`` runs under the new rule. Requests accepted
+before may be decided under either rule.
 
 5. Outcomes where requests meet
 ===============================
@@ -228,15 +260,25 @@ two reads of one line                  both return the same data; response order
                                        is free
 sibling lines (one group), any mix     each line behaves as above; the order
                                        between lines is free
-requests to one node whose fill or     requests keep their arrival order (base
-eviction is pending                    rule); in the ECO revision a read of
-                                       another slot than the pending fill's may
-                                       be answered first
+a read and a pending fill of its own   the read waits for the fill's initiator
+line                                   and returns data as for the two requests
+                                       in arrival order
+a read and a pending fill of another   the read returns the last write to its
+line of its group                      own line accepted before it; ECO rule:
+                                       its AR and response may come before
+                                       the initiator's; base rule: its AR is
+                                       issued after the initiator is replayed
+                                       (block specification, section 8.2)
+a write and a pending fill of its      the write waits for the fill's initiator
+group                                  (both rules)
+a request and a pending eviction of    the request waits until the walk ends
+its group                              (both rules)
 lines of one cache set                 any number of groups may share a set; the
                                        order between groups is free
-a ring access during traffic           control transfers and the ECO ring bit
-                                       take effect between two requests; a load
-                                       during traffic is rejected
+a ring access during traffic           control transfers and ``base_rule``
+                                       take effect between two ordering
+                                       decisions; a load during traffic is
+                                       rejected
 a core reset during traffic            outstanding reads get no response; the
                                        session ends
 a ring reset during traffic            no effect on requests and responses
