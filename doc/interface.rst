@@ -59,37 +59,37 @@ fail flag clear.
 The east edge is an AXI4 master with 512-bit data and 40-bit addresses. Every
 transfer is one beat of one line.
 
-==================================  =====  ====  ====================================
-port                                dir    bits  value or meaning
-==================================  =====  ====  ====================================
-``m_axi_awid``                      out    8     always 0
-``m_axi_awaddr``                    out    40    line address, bits 5:0 zero
-``m_axi_awlen``                     out    8     0
-``m_axi_awsize``                    out    3     6 (64 bytes)
-``m_axi_awburst``                   out    2     1 (INCR)
-``m_axi_awlock``                    out    1     0
-``m_axi_awcache``                   out    4     4'b0011
-``m_axi_awprot``                    out    3     3'b000
-``m_axi_awqos``                     out    4     0
-``m_axi_awvalid``, ``awready``      out/in 1     handshake
-``m_axi_wdata``                     out    512   line
-``m_axi_wstrb``                     out    64    all ones
-``m_axi_wlast``                     out    1     1
-``m_axi_wvalid``, ``wready``        out/in 1     handshake
-``m_axi_bid``                       in     8     expected 0
-``m_axi_bresp``                     in     2     not OKAY sets ``axi_error``
-``m_axi_bvalid``, ``bready``        in/out 1     handshake
-``m_axi_arid``                      out    8     {0, pad-queue entry} for data,
-                                                 8'h80 for metadata
-``m_axi_araddr`` and the other AR                as for AW
+==================================  ======  ====  ====================================
+port                                dir     bits  value or meaning
+==================================  ======  ====  ====================================
+``m_axi_awid``                      out     8     always 0
+``m_axi_awaddr``                    out     40    line address, bits 5:0 zero
+``m_axi_awlen``                     out     8     0
+``m_axi_awsize``                    out     3     6 (64 bytes)
+``m_axi_awburst``                   out     2     1 (INCR)
+``m_axi_awlock``                    out     1     0
+``m_axi_awcache``                   out     4     4'b0011
+``m_axi_awprot``                    out     3     3'b000
+``m_axi_awqos``                     out     4     0
+``m_axi_awvalid``, ``awready``      out/in  1     handshake
+``m_axi_wdata``                     out     512   line
+``m_axi_wstrb``                     out     64    all ones
+``m_axi_wlast``                     out     1     1
+``m_axi_wvalid``, ``wready``        out/in  1     handshake
+``m_axi_bid``                       in      8     expected 0
+``m_axi_bresp``                     in      2     not OKAY sets ``axi_error``
+``m_axi_bvalid``, ``bready``        in/out  1     handshake
+``m_axi_arid``                      out     8     {0, pad-queue entry} for data,
+                                                  8'h80 for metadata
+``m_axi_araddr`` and the other AR                 as for AW
 fields
-``m_axi_arvalid``, ``arready``      out/in 1     handshake
-``m_axi_rid``                       in     8     the AR's ID
-``m_axi_rdata``                     in     512   line
-``m_axi_rresp``                     in     2     not OKAY fails the read
-``m_axi_rlast``                     in     1     must be 1
-``m_axi_rvalid``, ``rready``        in/out 1     handshake
-==================================  =====  ====  ====================================
+``m_axi_arvalid``, ``arready``      out/in  1     handshake
+``m_axi_rid``                       in      8     the AR's ID
+``m_axi_rdata``                     in      512   line
+``m_axi_rresp``                     in      2     not OKAY fails the read
+``m_axi_rlast``                     in      1     must be 1
+``m_axi_rvalid``, ``rready``        in/out  1     handshake
+==================================  ======  ====  ====================================
 
 With four MAC lanes ``m_axi_rready`` is high at most in every second cycle.
 ``m_axi_bready`` is high whenever the engine is out of reset. AW and W of one

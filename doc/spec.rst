@@ -655,12 +655,12 @@ are posted and have no response. Reads return out of order, each with its tag.
 
 The following table gives the clocks by mode.
 
-==========  ===========  ===============================  =========
-clock       port         func                             shift
-==========  ===========  ===============================  =========
-core        ``clk``      0.833 ns                         10 ns
-ring        ``ring_clk`` 5.0 ns, asynchronous to ``clk``  10 ns
-==========  ===========  ===============================  =========
+==========  ============  ===============================  =========
+clock       port          func                             shift
+==========  ============  ===============================  =========
+core        ``clk``       0.833 ns                         10 ns
+ring        ``ring_clk``  5.0 ns, asynchronous to ``clk``  10 ns
+==========  ============  ===============================  =========
 
 11.2 Resets
 -----------
