@@ -758,12 +758,14 @@ def check_eco_order(tally, generator):
         tally.check(wrong == 0, "%s: reads ahead of fills of other slots "
                     "(%d of 150 cases wrong)" % (label, wrong))
         tally.check(passes[0] > 0 and passes[1] > 0,
-                    "%s: reads passed fills with a hit (%d) and with a "
-                    "miss (%d)" % (label, passes[0], passes[1]))
+                    "%s: reads passed fills with a hit and with a miss" %
+                    label)
+        print("%s: reads passed a fill entry %d times with a hit and %d "
+              "times with a miss" % (label, passes[0], passes[1]))
 
     wrong = order_mismatches(generator, SameSlotPass, 150, False, [0, 0])
-    tally.check(wrong > 0, "a read passing a fill of its own slot is caught "
-                "(%d of 150 cases)" % wrong)
+    tally.check(wrong > 0, "a read passing a fill of its own slot is caught")
+    print("read passing a fill of its own slot: %d of 150 cases wrong" % wrong)
 
 
 def self_test():
