@@ -485,12 +485,11 @@ belongs to a read, each of a different slot. A replayed initiator ignores fill
 entries because every other fill entry of its group belongs to a later read,
 which waits in the walk queue behind it. A write initiator compared with such
 an entry, or any initiator once ``base_rule`` is set, would wait for ever
-(design review, SP-2).
+(PAMPAS-MIE design review, SP-2).
 
-Writes never pass, for two reasons. A write changes the leaf's counters, which
-the walk in progress uses for the zero test of the MAC line (section 8.3, step
-4). A write that missed would also queue a second walk of its group, and the
-two walks together would lose an increment (section 8.1).
+Writes never pass. The ECO change is limited to reads, and writes keep the
+one-cycle loop of section 8.1 as in the base revision, so a write never queues
+a walk while a fill entry of its group is pending.
 
 ``base_rule`` crosses from the ring with the control transfer (section 11.3).
 The request at S4 in the cycle after the core's copy of the bit changes is the
@@ -500,6 +499,12 @@ the base rule can pass in the first cycle after the ECO rule returns. A change
 never falls inside one decision. Fill entries written under one rule stay valid
 under the other, including a second fill entry of one group written under the
 ECO rule.
+
+The two Murphi models check this rule with ``base_rule`` fixed and with it
+changed in any cycle, and find no error. With a replay compared with fill
+entries they find the hang of SP-2. The decisions above that the models had
+to make, and the bench cases taken from them, are listed in PAMPAS-MIE ordering
+and transaction models, section 6.
 
 8.3 Walk
 --------
