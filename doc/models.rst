@@ -18,25 +18,29 @@ covers the ordering table, the walker, evictions, direct updates, the AXI
 same-line rules and a memory that reorders. The pipeline model
 (``model/mie_pipeline.m``) runs stages S2 to S5 cycle by cycle. It covers the
 skid queue, flushes, replays, the one-cycle loop of the ordering table and the
-open counter register. A transaction-level model in Python
+open counter register. Both models carry the ECO rule and the ring bit
+``base_rule`` (section 6). A transaction-level model in Python
 (``model/mie_tlm.py``) gives the expected responses and memory image for the
 testbench. It uses the crypto functions of the reference model.
 
 The following table gives the result of each model, from one run of
-``make -C model`` at four threads.
+``make -C model`` at four threads on commit 38953ec. The machine was shared
+with other jobs during the run (load average about 25 on 15 cores).
 
-================  =============  ==========  ========================
-model             states         run time    result
-================  =============  ==========  ========================
-message model     3,120,382      71 s        no error, 11 covers hit
-pipeline model    1,399,730      98 s        no error, 6 covers hit
-TLM self-test     41 checks      2 s         41 passed, 0 failed
-================  =============  ==========  ========================
+========================  =============  ==========  ========================
+model                     states         run time    result
+========================  =============  ==========  ========================
+message model             3,120,382      84 s        no error, 11 covers hit
+pipeline model, fixed     1,399,730      152 s       no error, 8 covers hit
+pipeline model, toggled   1,474,580      191 s       no error, 8 covers hit
+TLM self-test             48 checks      23 s        48 passed, 0 failed
+========================  =============  ==========  ========================
 
-The search itself takes 14 s (message model) and 21 s (pipeline model), and
-the rest of the time goes on the liveness proof. Each model must finish within
-300 s, and ``make`` fails when either of them reports an error, leaves a cover
-unhit or runs over that limit.
+The search itself takes 17 s (message model), 29 s (fixed run) and 47 s
+(toggled run), and the rest of the time goes on the liveness proof, which runs
+on one thread. The TLM time was taken in a run of the self-test alone on the
+same commit. Each model must finish within 300 s, and ``make`` fails when one
+of them reports an error, leaves a cover unhit or runs over that limit.
 
 Both models include the fixes for the counterexamples in section 5. Each fix
 can be switched off by a constant at the top of its model, and
@@ -148,7 +152,9 @@ groups                                 3 (2 data lines in group 0, 1 in
 cache                                  1 set of 4 ways, round-robin victims
 skid queue, walk queue                 3 and 2 entries
 requests per run                       4, of which at most 3 writes
-``base_rule``                          chosen at the start of a run
+``base_rule``                          chosen at the start of a run (fixed
+                                       run), or also changed at the end of
+                                       any cycle (toggled run)
 =====================================  =====================================
 
 Four ways is the least size that can drain. With three ways the model
@@ -194,7 +200,9 @@ no deadlock with the walk queue full (DR-9)       liveness, with the cover
 Every run must also hit these covers: replay flushing a request stalled at S4,
 read passing a fill entry of its group, read queueing a second walk of its
 group, walker waiting with every way pinned, and walk failing after an
-eviction.
+eviction. The toggled run must also hit the base rule coming back while two
+walks of one group are pending, and the base rule holding a read on a fill
+entry of another slot. These two covers hold trivially in the fixed run.
 
 3.3 Left out
 ------------
@@ -230,25 +238,30 @@ call                                       result
                                            checks of the image only
 ``tree_verifies(line)``                    checks a line's path from its root
                                            in memory, raises on a failure
+``base_rule``                              the ring bit, False after
+                                           ``reset()``
+``order_stall(write, line, entry,``        True when the request at S4 waits
+``replay)``                                for the entry (section 6.5)
 =========================================  ====================================
 
 Metadata lines in the image depend on the order of evictions, which the RTL
 may choose differently, so only data lines and read responses are exact
 references. ``evict_all`` has no counterpart in the design.
 
-``python3 model/mie_tlm.py`` runs the self-test (41 checks): never-written
+``python3 model/mie_tlm.py`` runs the self-test (48 checks): never-written
 reads without a memory read, write then read, later write wins, range errors,
 RRESP errors, evictions over seven groups of one set, a leaf in the set of its
 parent, tampered data line, MAC slot, leaf and level-1 node (fail flags,
 ``tree_error``, ``write_dropped``), replay of old data and metadata, a new
-session, and random traffic at depths 1, 2 and 3.
+session, random traffic at depths 1, 2 and 3, and the ECO rule (section 6.5).
 
 5. Counterexamples
 ==================
 
 Each counterexample below becomes a bench case. Cases CX-1 to CX-3 show
 defects in the rules as written, and each needs a change to the
-specification.
+specification. The loop check and the replay check (section 6.3) show that a
+check of the model works.
 
 5.1 CX-1, stale parent installed after a direct update
 ------------------------------------------------------
@@ -333,7 +346,130 @@ specification. The bench case is two writes of sibling lines in consecutive
 cycles with their leaf missing. Both must be read back with their data, and
 the walker must read the leaf once.
 
-6. Decisions
+6. ECO rule
+===========
+
+6.1 Rule in the models
+----------------------
+
+Both models apply the rule of the block specification (section 8.2). At S4 a
+read stalls on a fill entry of its own slot and passes a fill entry of another
+slot of its group unless ``base_rule`` is set. A write stalls on every fill
+entry of its group, every request stalls on an eviction entry of its group,
+and a replayed initiator is compared with eviction entries only. A read that
+passes with a hit goes on to S5, and one that misses queues a walk with a fill
+entry of its own. The walk queue therefore can hold two walks of one group,
+and the second finds its lines present and replays at once unless they were
+evicted in between.
+
+The message model lets the ring change ``base_rule`` between any two S4
+decisions. The pipeline model runs twice. In the fixed run the start state
+sets ``base_rule`` to 0 or 1 for the whole run. In the toggled run the bit can
+also change at the end of any cycle, which is when the core register changes,
+so S4 sees the new value from the next cycle on. A request stalled at S4 is
+decided again in every cycle under the value of that cycle.
+
+6.2 Findings
+------------
+
+No run of the rule as specified found an error. With reads passing fill
+entries, with a second walk of a group queued by such a read, and with the rule
+changed while both walks are pending, the models keep every check of sections
+2.2 and 3.2: no lost increment, no double fill, no stale lookup, no read ahead
+of a write of its line, a read returning the last write accepted before it, and
+liveness. A read that passes a fill of another slot returns what it would have
+returned in arrival order, because a write to its own line ahead of it is
+either in S5 or the outstanding-write table, or is the initiator of a fill
+entry of the same slot.
+
+The rule change adds states in which the base rule meets two fill entries of
+one group, one of them written under the ECO rule by a read. The toggled run
+reaches them (cover "base rule back on with two walks of one group pending")
+and they drain. It adds 74,850 states (5%) to the fixed run, because
+``base_rule`` changes the next state only when a read of group 0 meets a fill
+entry of the other slot of group 0.
+
+6.3 Replay check (SP-2)
+-----------------------
+
+A replayed initiator must ignore the fill entries of later walks of its group.
+With the constant ``REPLAY_SEES_FILLS`` set, the replay is compared with them
+like any request, and the pipeline model reports that the liveness property
+"every request answered or dropped" is violated. In its trace a write of line 1
+(group 0, slot 1) misses and queues a walk, and a read of line 0 (slot 0)
+reaches S4 with a miss three cycles behind it. Under the ECO rule the read passes
+the write's fill entry and queues a second walk of group 0. When the walker
+replays the write, the replay meets the read's fill entry and stalls, and the
+read's walk cannot start until the replay has passed. With ``base_rule`` fixed
+at 1 no second walk of a group is ever queued, so the check fails only under
+the ECO rule or after a change of the rule.
+
+The bench case (SP-2) writes line 8g + 1 of a group g whose leaf misses and
+reads line 8g in the next cycle. Both must complete, and later reads of both
+lines must return their data. The case is run in a fresh session, where the
+read returns zeros without an AR, and again after line 8g has been written and
+the leaf evicted by writes to four other groups of its set, where the read
+returns that data. A second form makes the first request a read of line 8g + 1
+and writes ``base_rule`` = 1 while both walks are pending, so that the read
+initiator meets the base rule with a later fill entry of its group. The
+crossing delay varies, so this form is repeated with several delays between
+the requests and the CTRL write.
+
+6.4 Decisions
+-------------
+
+The ECO rule rests on these decisions, which the models had to make and the
+specification now states (PAMPAS-MIE block specification, sections 8.2 and
+11.3).
+
+1. A read that passes a fill entry and misses at S3 queues a walk of its own
+   with a fill entry, rather than waiting for the pending walk (decision 4 of
+   section 7).
+2. A replayed initiator ignores fill entries in both rules (decision 3 of
+   section 7, and section 6.3).
+3. A walk whose lines are present when it starts reads nothing and replays its
+   initiator at once.
+4. ``base_rule`` changes at a clock edge, and the request at S4 in the next
+   cycle is the first to see it. No entry is written, rewritten or retired by a
+   change, so fill entries written under one rule stay valid under the other.
+5. Writes never pass, so the assertion of the one-cycle loop (section 5.4)
+   still holds for every write. It is relaxed for reads that pass under the
+   ECO rule, which may queue a second walk of their group.
+
+6.5 Transaction-level model
+---------------------------
+
+The TLM runs one request at a time, so the cycle of a decision, the one-cycle
+loop and the crossing of ``base_rule`` are not visible in it. It holds the
+rule as ``order_stall``, which gives the decision at S4 for one request and
+one entry under either value of ``base_rule``. Its self-test checks the
+following.
+
+* ``order_stall`` gives the table of the specification, section 8.2, for both
+  values, and a core reset restores the ECO rule.
+* A small model of the pipe in the test runs 150 random sequences of 12
+  requests over six lines in three groups of one set, with the rule fixed and
+  again with ``base_rule`` changed at random between decisions. S4 decides in
+  order, walks run one at a time, and a walk first fills its lines and later
+  replays its initiator, so reads of other slots pass with a hit and with a
+  miss. Leaf nodes and data lines are tampered in some cases. Every response,
+  every data line and the sticky bits must equal those of the same requests run
+  in arrival order. So the bench can take the TLM's responses in arrival order
+  as the reference under either rule.
+* A rule that lets a read pass a fill entry of its own slot must give a
+  different response in at least one of 150 cases.
+
+The self-test prints how often reads passed a fill entry. In the run of
+section 1, reads passed a fill entry of another slot 43 times with a hit and
+86 times with a miss under the ECO rule, and 24 and 36 times with the rule
+toggled. The wrong rule gave a different result in 12 of 150 cases.
+
+It cannot check that writes stall, because a write that passed a fill entry
+of another slot would change nothing that a transaction model sees. The
+pipeline model's loop assertion checks it. The pipe in the test is a model
+written for the test, not the RTL.
+
+7. Decisions
 ============
 
 The models rest on these decisions, which the specification does not state.
@@ -365,12 +501,17 @@ The models rest on these decisions, which the specification does not state.
     covers round-robin order. The pipeline model uses one round-robin pointer
     that moves past each installed way.
 
-7. Running
+8. Running
 ==========
 
-``make -C model`` builds and runs both models and the TLM self-test.
-``make -C model counterexamples`` runs the four variants of section 5 (about
-70 s), each of which must fail. They stop at the first error, so their state
-counts vary from run to run with the thread timing. Verifier sources, binaries and logs with the
-traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
+``make -C model`` builds and runs the message model, the pipeline model in
+its fixed and toggled runs, and the TLM self-test. The toggled run is the
+pipeline model with ``RULE_CHANGES`` set, made by ``sed`` in the build folder.
+``make -C model counterexamples`` runs the five variants of sections 5 and 6.3,
+each of which must fail. They stop at the first error, so their state
+counts vary from run to run with the thread timing, except the replay check,
+whose liveness failure is found only after the whole search (1,373,434 states
+in 146 s with the model files of commit 519871f, where all five variants
+failed as expected). Verifier
+sources, binaries and logs with the traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
 (version 2025.02.02).
