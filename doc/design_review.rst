@@ -197,7 +197,8 @@ nothing was simulated.
      - high
      - Replays are compared with eviction entries only; entries retire by an
        index kept in the walk queue; the next walk starts after the replay.
-     - pipeline model; ECO bench run
+     - pipeline model (replay check, PAMPAS-MIE ordering and transaction models,
+       section 6.3); ECO bench run
    * - SP-3
      - A load that kept the key restarted counters at zero under the same
        key, so a pad was used twice and old data verified again.

@@ -121,6 +121,13 @@ models, set 0x12 at depth 2, with the groups and orders named there. Other
 sets and depths are left to the random runs. The ECO revision has no bench
 run yet.
 
+In the ECO revision the rule in force is the core's copy of ``base_rule``,
+which no register reads back (PAMPAS-MIE interface specification, section 3).
+After a reset of one domain alone, a test can tell the two rules apart only by
+the order of the ARs of reads that meet a fill entry of another slot. The
+transaction model checks the ECO rule at transaction level only (PAMPAS-MIE
+ordering and transaction models, section 6.5).
+
 Two outstanding reads of one line that are answered out of order can be
 paired with each other's R handshake, which bends ``read_verify_cycles`` but
 no pass or fail. The early-data case of ``+test=lmin`` uses data 47 cycles
