@@ -145,15 +145,18 @@ image-final: finish
 check: place
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 
-# The same check on a placement with a scan chain cut and a macro turned away
-# from the logic, which it must refuse
+# The same check on a placement with a scan chain cut, a macro turned away
+# from the logic and the die's east edge moved, which it must refuse on each
 check-bad: place
 	python3 tests/cases/make_bad_floorplan.py $(BUILD)/place.def $(BUILD)/place_bad.def
-	@if python3 scripts/check_floorplan.py $(BUILD)/place_bad.def; then \
+	@if python3 scripts/check_floorplan.py $(BUILD)/place_bad.def > $(BUILD)/check_bad.log; then \
 	    echo "check-bad: the damaged placement passed"; exit 1; \
-	else \
-	    echo "check-bad: the damaged placement was refused, as it must be"; \
-	fi
+	fi; \
+	grep "^FAIL" $(BUILD)/check_bad.log; \
+	for fault in "FAIL: die at" "FAIL: scan chain 3:" "FAIL: .*fakeram_256x128"; do \
+	    grep -q "$$fault" $(BUILD)/check_bad.log || { echo "check-bad: no failure '$$fault'"; exit 1; }; \
+	done; \
+	echo "check-bad: the damaged placement was refused on each fault, as it must be"
 
 # Insertion delay, skew and port registers of the final clock trees at SS
 check-clock: finish

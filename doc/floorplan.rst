@@ -5,16 +5,17 @@ PAMPAS-MIE floorplan and clocking
 1. Outline
 ==========
 
-The block is a rectangle 1.25 times as wide as it is high. Its core is sized
+The block is a rectangle 1.25 times as wide as it is high. Its core was sized
 so that standard cells, taps and macros fill 56% of it after global placement
-with scan flops. The floorplan script computes the core from the synthesized
-netlist: standard-cell area, plus the area that the scan swap adds, plus
-taps, plus the 22 macros (26,112 um2), plus half of the area that timing
-repair is expected to add (7% of the cells), divided by 0.56.
+with scan flops: standard-cell area after synthesis, plus the area that the
+scan swap adds, plus taps (1% of the cells), plus the 22 macros
+(26,112 um2), plus half of the area that timing repair was expected to add
+(7% of the cells), divided by 0.56. The core was then snapped to whole rows
+(0.27 um) and sites (0.054 um) at the same ratio, and the die keeps a margin
+of four rows above and below the core and 1.35 um at either side.
 
-The following table gives the outline of runs 10 to 12 (commits 6c123a5 to
-a4c859d, run records ``runs/comb_floorplan.rst`` and
-``runs/signoff_layout.rst``), which share it.
+The following table gives that derivation from the netlist of runs 10 to 13
+(commits 6c123a5 to 5cfa322), which share it.
 
 =======================================  ==================================
 figure                                   value
@@ -29,8 +30,22 @@ utilization after global placement       55.29%
 utilization after timing repair          56.78%
 =======================================  ==================================
 
-The outline is fixed at RTL freeze (README) at the figures above, which the
-floorplan script computes from the frozen netlist.
+The outline was fixed at RTL freeze at these figures. From then on the die
+and core are settings of the flow (``die_area`` and ``core_area``), and the
+floorplan script no longer sizes them from the netlist. The following table
+gives the frozen coordinates.
+
+=============  ========================================
+area           corners (um)
+=============  ========================================
+die            (0, 0) to (339.174, 271.350)
+core           (1.350, 1.080) to (337.824, 270.270)
+=============  ========================================
+
+The die is 92,036.9 um2 with a ratio of 1.24995. The floorplan check fails
+when the placed die or the rows' extent differ from these settings by more
+than one database unit, and it still holds the utilization after global
+placement to 56% within 2 points, so that a larger netlist shows there.
 
 2. Macros
 =========
@@ -97,18 +112,18 @@ The standard-cell rows are fed by M1 and M2 rails, and straps on M5 to M9 carry
 the supply down to them. Signals use M1 to M7, and M8 and M9 carry only the
 supply. The following table gives the straps of each rail.
 
-=======  ==========  =========  ==================================================
-layer    width (um)  pitch (um) reason
-=======  ==========  =========  ==================================================
-M5       0.12        5.4        rails of 28 ohm/um (M1 and M2 together) reach a
-                                strap within 2.7 um
-M5       0.312       2.16       over the SRAMs, picking up their M4 supply pins
-M6       0.576       5.4        carries an SRAM's current to M7 (tag SRAM:
-                                9.4 mA in 17 x 22 um)
-M7       0.544       10.8       widest width below the layer's 0.64 um limit
-M8, M9   2.0         6.48       layer's width limit, and 1.24 um between the
-                                rails against the 1 um wide-metal spacing
-=======  ==========  =========  ==================================================
+=======  ==========  ==========  ==================================================
+layer    width (um)  pitch (um)  reason
+=======  ==========  ==========  ==================================================
+M5       0.12        5.4         rails of 28 ohm/um (M1 and M2 together) reach a
+                                 strap within 2.7 um
+M5       0.312       2.16        over the SRAMs, picking up their M4 supply pins
+M6       0.576       5.4         carries an SRAM's current to M7 (tag SRAM:
+                                 9.4 mA in 17 x 22 um)
+M7       0.544       10.8        widest width below the layer's 0.64 um limit
+M8, M9   2.0         6.48        layer's width limit, and 1.24 um between the
+                                 rails against the 1 um wide-metal spacing
+=======  ==========  ==========  ==================================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um and those between M7 and M9
 0.114 um, to meet the via spacing rules.

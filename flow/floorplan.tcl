@@ -25,9 +25,11 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
 
 # ----------------------------------------------------------------------------
-# Core size from the netlist
+# Outline
 # ----------------------------------------------------------------------------
 
+# The die and core were fixed at RTL freeze. The netlist's areas are printed
+# beside them, so that a change of the netlist shows in the utilization.
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -54,33 +56,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} break
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set tap_extra  [expr {$tap_area_margin * $cell_area}]
-
-# Repair adds buffers after the first placement, so the core is sized for half
-# of that growth, which centres both readings on the target.
+set tap_extra   [expr {$tap_area_margin * $cell_area}]
 set placed_area [expr {$cell_area + $scan_extra + $tap_extra + $macro_area}]
-set core_area   [expr {($placed_area + $repair_growth * $cell_area / 2) / $target_util}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$aspect_ratio * $core_height}]
 
-# Snap to whole rows and sites, keeping the outline's ratio
-set row_count   [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
-set site_count  [expr {int(round($aspect_ratio * $core_height / $site_width))}]
-set core_width  [expr {$site_count * $site_width}]
-
-# A margin of four rows, wider at the sides by the ratio, so the die keeps it too
-set space_y     [expr {4 * $row_height}]
-set space_x     [expr {round($aspect_ratio * $space_y / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $space_x}]
-set die_height  [expr {$core_height + 2 * $space_y}]
+lassign $die_area  die_lx die_ly die_ux die_uy
+lassign $core_area core_lx core_ly core_ux core_uy
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set die_width   [expr {$die_ux - $die_lx}]
+set die_height  [expr {$die_uy - $die_ly}]
 
 puts [format "FLOORPLAN cells %d flops %d" [llength [$block getInsts]] $flop_count]
 puts [format "FLOORPLAN cell area %.1f um2, scan swap %.1f, taps %.1f, macros %.1f (%d)" \
@@ -90,16 +80,10 @@ puts [format "FLOORPLAN core %.3f x %.3f um (%.0f um2) at %.1f%%, die %.3f x %.3
           [expr {100.0 * $placed_area / ($core_width * $core_height)}] $die_width $die_height \
           [expr {$die_width / $die_height}]]
 
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $space_x $space_y [expr {$space_x + $core_width}] [expr {$space_y + $core_height}]]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
-set core_lx $space_x
-set core_ly $space_y
-set core_ux [expr {$space_x + $core_width}]
-set core_uy [expr {$space_y + $core_height}]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -74,10 +74,14 @@ set slvt_max_share     0.25
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze, in um, as derived in the floorplan document,
+# section 1. The ratio and the starting utilization are the targets that it
+# was sized for, and the floorplan check holds the placement to them.
 set site_name          asap7sc7p5t
+set die_area           {0 0 339.174 271.350}
+set core_area          {1.350 1.080 337.824 270.270}
 set aspect_ratio       1.25
 set target_util        0.56
-set repair_growth      0.07
 set tap_area_margin    0.010
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25

@@ -15,7 +15,8 @@ import sys
 from collections import defaultdict
 
 SETTING_NAMES = [
-    "tech_lef", "cell_lefs", "macro_lefs", "aspect_ratio", "target_util", "macro_groups", "macro_halo",
+    "tech_lef", "cell_lefs", "macro_lefs", "die_area", "core_area", "aspect_ratio", "target_util",
+    "macro_groups", "macro_halo",
     "scan_chain_count", "ring_chain", "core_clock_port", "ring_clock_port", "max_route_layer",
 ]
 UTIL_TOLERANCE = 2.0
@@ -177,6 +178,13 @@ class Checker:
                     f"die {(ux - lx) / self.dbu:.3f} x {(uy - ly) / self.dbu:.3f} um, ratio {ratio:.4f} (target {target})")
 
         core = self.core()
+        for name, placed in (("die", self.design["die"]), ("core", core)):
+            frozen = [int(round(float(value) * self.dbu)) for value in self.settings[f"{name}_area"].split()]
+            placed_um = " ".join(f"{value / self.dbu:.3f}" for value in placed)
+            frozen_um = " ".join(f"{value / self.dbu:.3f}" for value in frozen)
+            self.expect(len(frozen) == 4 and all(abs(a - b) <= 1 for a, b in zip(placed, frozen)),
+                        f"{name} at {placed_um} um (frozen {frozen_um})")
+
         core_area = (core[2] - core[0]) * (core[3] - core[1]) / self.dbu ** 2
         used = 0.0
         for component in self.design["components"].values():

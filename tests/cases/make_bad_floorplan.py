@@ -5,9 +5,10 @@
 # ============================================================================
 """Usage: make_bad_floorplan.py PLACED.def BAD.def
 
-Copies the DEF with three faults that the floorplan check must find: the first
+Copies the DEF with four faults that the floorplan check must find: the first
 cache data macro turned with its pins to the east edge, the keep-out of every
-macro removed, and scan chain 3 cut off its output port.
+macro removed, scan chain 3 cut off its output port, and the die's east edge
+moved out by one site.
 """
 
 import re
@@ -24,8 +25,13 @@ def main():
     section = None
     statement = []
     out = []
+    moved = False
     for line in open(source):
         words = line.split()
+        if words[:1] == ["DIEAREA"] and not moved:
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            line = "DIEAREA ( %d %d ) ( %d %d ) ;\n" % (numbers[0], numbers[1], numbers[2] + 54, numbers[3])
+            moved = True
         if words and words[0] in ("COMPONENTS", "NETS", "END"):
             section = words[0] if words[0] != "END" else None
         if section == "COMPONENTS" and "+ HALO" in line:
@@ -45,8 +51,8 @@ def main():
             continue
         out.append(line)
     open(target, "w").writelines(out)
-    print(f"wrote {target}: macro turned {turned}, scan chain 3 cut {cut}")
-    return 0 if turned and cut else 1
+    print(f"wrote {target}: macro turned {turned}, scan chain 3 cut {cut}, die edge moved {moved}")
+    return 0 if turned and cut and moved else 1
 
 
 if __name__ == "__main__":
