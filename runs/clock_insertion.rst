@@ -29,7 +29,7 @@ port to the first trunk buffer          4.7                      4.7
 trunk buffer 0 at (2.4, 1.2)            19.8 + 10.0              19.8 + 10.0
 trunk buffer 1 at (58.1, 45.5)          23.8 + 14.2              23.8 + 14.2
 trunk buffer 2 at (113.8, 90.6)         25.6 + 11.5              25.6 + 11.5
-trunk buffer 3, the tap, (169.0, 135.7) 25.8 + 8.3               25.8 + 7.2
+trunk buffer 3, the tap, at (169, 136)  25.8 + 8.3               25.8 + 7.2
 arrival at the first tree buffer        143.5                    142.5
 tree above the gate                     4 levels, 105.3          3 levels, 92.0
 arrival at the gate                     248.8                    234.5
