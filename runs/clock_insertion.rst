@@ -75,3 +75,66 @@ levels of 30 and 33 ps.
 The enable of the staged data's gate arrives with 290 ps of slack at SS
 (``staged_landing_q`` to the gate's enable pin), so the gate can move
 towards its registers without a setup cost.
+
+2. Trials
+=========
+
+Each trial starts from run 15's placement (commit 37ee546) and changes only
+the clock tree stage, then routes, repairs and extracts as the flow does.
+Figures at the clock tree stage are on estimated wires, which read the mean
+arrival about 18 ps later than the extracted wires of the final stage.
+
+==========================================  ==============  ==============  =======  =========  =======
+trial                                       latest (ps)     mean (ps)       skew     setup      cells
+==========================================  ==============  ==============  =======  =========  =======
+run 15, gates where the placer put them     390.7           364.1           45.4     +10.3      174,573
+A1: each gate at the centre of its          394.3           351.1           60.7     +1.8       180,165
+registers
+A2: A1, and tree buffers at most 50 um      397.5           366.6           51.7     +9.4       188,845
+apart
+A3: A1, and the 94 gates of 64 registers    407.8 at the    387.3 at the    34.7     -56.4 at   178,680
+or more that spread over 120 um split in    tree stage      tree stage               the tree
+two, each half gated by a copy              (stopped)
+A4: A1, and the routed tree evened out on   414.1           n/a             92.1     +3.1       180,049
+extracted wires before the ECO stage's                                      routed
+repair
+==========================================  ==============  ==============  =======  =========  =======
+
+A1 moves all 557 gates. The mean arrival falls by 13 ps and 98% of the
+registers arrive within 339.9 to 366.1 ps, but one branch comes late: the
+gate of pad cipher round 19 (163 registers over 380 ps, the latest at
+394.3 ps), whose first buffer below the gate drives a net of 177 um
+half-perimeter with 41.8 ps of wire delay. The registers of each pad cipher
+round spread over 300 to 423 um half-perimeter (255 registers a round,
+measured on the placement), because the round's side data and key halves
+pass from round to round without logic and are placed along the whole
+pipeline. A gate at their centre still leaves branches across half the die.
+
+A2 makes the tree builder buffer every tree wire longer than 50 um. The
+round 19 branch is cured, but the added levels make the whole tree later,
+and twelve rounds of the pad cipher end over the limit.
+
+A3 splits each widely spread gate in two. The 94 new gates deepen the tree
+above the gates (14 levels against 13), and the enables that now drive two
+gates apart cost 56 ps of setup at the tree stage, so the trial was stopped
+there.
+
+A4 evens out A1's routed tree on its extracted wires. The tool's balancer
+read a routed skew of 92.1 ps and a clock slew of 81.5 ps on that tree, kept
+two rounds that changed 1,546 clock cells and connections, and left the
+round 19 branch later still (414.1 ps, 235 registers over the limit). A
+fifth setting, A1 with tree buffers at most 120 um apart, built a tree equal
+to A1's at the tree stage and was not routed.
+
+3. Result
+=========
+
+No trial brought the latest register under 380 ps, and the flow keeps
+run 15's tree. The miss stays in ``signoff/pending`` at 390.7 ps. Its cause
+is the placement of the wide banks, not the tree: the trunk from the clock
+pin in the south-west corner takes 143 ps to the die centre, and the gated
+banks whose registers spread over 240 to 423 um half-perimeter (the staged
+write data and the 48 pad cipher rounds) need three to four levels below
+their gates, one more than compact banks. A cure would place those banks
+compactly, by regions or by a pipeline floorplan of the pad cipher, which
+changes the placement of a third of the registers and was not tried.
