@@ -420,5 +420,66 @@ bench-quick:
 ci:
 	bash scripts/ci.sh
 
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+# The ECO revision is the base sources with eco/rtl.patch and eco/tb.patch
+# applied to a copy in build/pampas_mie_eco/src. To change a patch, run make
+# eco-src, edit the copy, run make eco-patches, and commit both patches. The
+# copy is rebuilt only when a patch or a base source changes, so edits in it
+# survive the simulation targets until then.
+ECO_DESIGN   := pampas_mie_eco
+ECO_BUILD    := build/$(ECO_DESIGN)
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_STAMP    := $(ECO_SRC)/.applied
+ECO_BASE     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/macros/*.v) $(shell find tests -type f 2>/dev/null)
+ECO_PATCH    = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(1)
+
+.PHONY: eco-src eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-trace eco-tests-bad
+
+eco-src: $(ECO_STAMP)
+
+# Offsets count as a failure too, since the base sources are frozen
+$(ECO_STAMP): eco/rtl.patch eco/tb.patch $(ECO_BASE)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	@for part in eco/rtl.patch eco/tb.patch; do \
+	    grep -q '^--- ' $$part || { echo "eco-src: $$part changes nothing"; continue; }; \
+	    if ! $(call ECO_PATCH,$$part) > $(ECO_BUILD)/$$(basename $$part).log 2>&1 || \
+	       grep -q 'offset\|fuzz\|FAILED\|reversed' $(ECO_BUILD)/$$(basename $$part).log; then \
+	        cat $(ECO_BUILD)/$$(basename $$part).log; echo "eco-src: $$part does not apply cleanly"; \
+	        rm -rf $(ECO_SRC); exit 1; \
+	    fi; \
+	    echo "eco-src: $$part applied"; \
+	done
+	touch $@
+
+eco-patches:
+	python3 scripts/eco_patch.py $(ECO_SRC) eco/rtl.patch \
+	    "ECO revision $(ECO_DESIGN): RTL patch against the base revision $(DESIGN)." rtl
+	python3 scripts/eco_patch.py $(ECO_SRC) eco/tb.patch \
+	    "ECO revision $(ECO_DESIGN): testbench patch against the base revision $(DESIGN)." tb tests
+
+# Recursive, so that the copy's files are listed after eco-src has made it
+ECO_RTL_FILES   = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(shell grep -v '^//' $(ECO_SRC)/tb/bench.f))
+ECO_SIM_FILES   = $(ECO_RTL_FILES) $(wildcard tb/macros/*.v) $(ECO_BENCH_FILES)
+
+eco-sim: eco-src
+	@$(call sim_run,$(SIM_TOP),$(ECO_SIM_FILES),$(SIM_ARGS))
+
+eco-xcheck: eco-src
+	$(call sim_run,xcheck_tb,$(ECO_RTL_FILES) $(wildcard tb/macros/*.v) $(ECO_SRC)/tests/xcheck/xcheck_tb.sv,)
+
+# The same without a reset, which it must refuse
+eco-xcheck-bad: eco-src
+	@if $(call sim_run,xcheck_tb,$(ECO_RTL_FILES) $(wildcard tb/macros/*.v) $(ECO_SRC)/tests/xcheck/xcheck_tb.sv,+no_reset); then \
+	    echo "eco-xcheck-bad: outputs known without a reset"; exit 1; \
+	else \
+	    echo "eco-xcheck-bad: unknown outputs found without a reset, as they must be"; \
+	fi
+
 clean:
 	rm -rf $(BUILD)
