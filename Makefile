@@ -436,7 +436,7 @@ ECO_STAMP    := $(ECO_SRC)/.applied
 ECO_BASE     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/macros/*.v) $(shell find tests -type f 2>/dev/null)
 ECO_PATCH    = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(1)
 
-.PHONY: eco-src eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-trace eco-tests-bad
+.PHONY: eco-src eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-tests-bad eco-trace eco-trace-bad
 
 eco-src: $(ECO_STAMP)
 
@@ -479,6 +479,44 @@ eco-xcheck-bad: eco-src
 	    echo "eco-xcheck-bad: outputs known without a reset"; exit 1; \
 	else \
 	    echo "eco-xcheck-bad: unknown outputs found without a reset, as they must be"; \
+	fi
+
+# Every run of design_eco.json on the patched copy
+eco-bench: eco-src
+	bash scripts/run_bench.sh $(ECO_BUILD)/bench design_eco.json eco-sim
+
+# The ECO bench run on the base RTL and on damaged copies of the ECO RTL,
+# each of which must fail with its own message
+eco-tests-bad: eco-src
+	bash scripts/eco_tests_bad.sh
+
+# With base_rule set, the ECO revision's ports must equal the base
+# revision's, cycle for cycle. Both run the patched bench.
+ECO_TRACE_RUNS := workload order random_1 random_2
+ECO_TRACE_ARGS_workload := +test=workload
+ECO_TRACE_ARGS_order    := +test=order
+ECO_TRACE_ARGS_random_1 := +test=random +seed=1 +depth=7
+ECO_TRACE_ARGS_random_2 := +test=random +seed=2 +depth=2
+
+eco-trace: eco-src
+	@for name in $(ECO_TRACE_RUNS); do \
+	    case $$name in \
+	        workload) args="$(ECO_TRACE_ARGS_workload)";; order) args="$(ECO_TRACE_ARGS_order)";; \
+	        random_1) args="$(ECO_TRACE_ARGS_random_1)";; random_2) args="$(ECO_TRACE_ARGS_random_2)";; \
+	    esac; \
+	    printf '%-9s ' $$name; \
+	    python3 scripts/trace_compare.py --bench $(ECO_SRC) --out $(ECO_BUILD)/trace/$$name \
+	        --run "$$args +base_rule=1 +period_ns=0.833" $(CURDIR) $(ECO_SRC) || exit 1; \
+	done
+
+# The same comparison of the order run without base_rule, which must differ
+eco-trace-bad: eco-src
+	@python3 scripts/trace_compare.py --bench $(ECO_SRC) --out $(ECO_BUILD)/trace/order_bad \
+	    --run "+test=order +period_ns=0.833" $(CURDIR) $(ECO_SRC); status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	    echo "eco-trace-bad: the ECO rule changed the trace, as it must"; \
+	else \
+	    echo "eco-trace-bad: no difference found (status $$status)"; exit 1; \
 	fi
 
 clean:

@@ -3,16 +3,19 @@
 # trace_compare.py
 # Port trace comparison of two RTL revisions
 # ============================================================================
-"""Runs the sustained workload on two revisions of the RTL and compares every
-port of pampas_mie, cycle for cycle.
+"""Runs one bench run on two revisions of the RTL and compares every port of
+pampas_mie, cycle for cycle.
 
-    scripts/trace_compare.py OLD [NEW]
+    scripts/trace_compare.py [--bench ROOT] [--run PLUSARGS] [--out DIR] OLD [NEW]
 
-OLD and NEW are git revisions; NEW defaults to the working tree. The bench is
-taken from the working tree for both, so only the RTL differs. Exits 0 when
-the traces are identical, 1 when they differ, 2 when a run cannot be made.
+OLD and NEW are git revisions or folders that hold rtl/; NEW defaults to the
+working tree. The bench is taken from ROOT/tb (default: the working tree) for
+both, so only the RTL differs. The run is the sustained workload unless
+--run names other plusargs. Exits 0 when the traces are identical, 1 when
+they differ, 2 when a run cannot be made.
 """
 
+import argparse
 import os
 import re
 import subprocess
@@ -20,6 +23,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 WORK = os.path.join(ROOT, "build", "trace")
+BENCH = ROOT
 PLUSARGS = ["+test=workload", "+period_ns=0.833"]
 
 
@@ -62,6 +66,8 @@ def harness(port_list, path):
 def tree(revision, folder):
     if revision is None:
         return ROOT
+    if os.path.isdir(os.path.join(revision, "rtl")):
+        return os.path.abspath(revision)
     subprocess.run(["rm", "-rf", folder], check=True)
     os.makedirs(folder)
     archive = subprocess.run(["git", "-C", ROOT, "archive", revision, "rtl"], capture_output=True)
@@ -78,7 +84,7 @@ def run(name, rtl_root):
     harness(ports(top), os.path.join(folder, "port_trace.sv"))
     rtl = sorted(os.path.join(rtl_root, "rtl", f) for f in os.listdir(os.path.join(rtl_root, "rtl")) if f.endswith(".v"))
     macros = sorted(os.path.join(ROOT, "tb", "macros", f) for f in os.listdir(os.path.join(ROOT, "tb", "macros")))
-    bench = [os.path.join(ROOT, line.strip()) for line in open(os.path.join(ROOT, "tb", "bench.f"))
+    bench = [os.path.join(BENCH, line.strip()) for line in open(os.path.join(BENCH, "tb", "bench.f"))
              if line.strip() and not line.startswith("//")]
     files = " ".join([*rtl, *macros, *bench, os.path.join(folder, "port_trace.sv")])
     command = ["make", "-s", "-C", ROOT, "sim", "SIM_TOP=port_trace", f"SIM_FILES={files}",
@@ -92,10 +98,22 @@ def run(name, rtl_root):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        fail("usage: scripts/trace_compare.py OLD [NEW]")
-    old = tree(sys.argv[1], os.path.join(WORK, "old_tree"))
-    new = tree(sys.argv[2] if len(sys.argv) == 3 else None, os.path.join(WORK, "new_tree"))
+    global WORK, BENCH, PLUSARGS
+    parser = argparse.ArgumentParser(prog="scripts/trace_compare.py")
+    parser.add_argument("--bench", default=ROOT)
+    parser.add_argument("--run", default=None)
+    parser.add_argument("--out", default=WORK)
+    parser.add_argument("old")
+    parser.add_argument("new", nargs="?")
+    options = parser.parse_args()
+    WORK = os.path.abspath(options.out)
+    BENCH = os.path.abspath(options.bench)
+    if options.run:
+        PLUSARGS = options.run.split()
+    if not os.path.isfile(os.path.join(BENCH, "tb", "bench.f")):
+        fail(f"no bench at {BENCH}")
+    old = tree(options.old, os.path.join(WORK, "old_tree"))
+    new = tree(options.new, os.path.join(WORK, "new_tree"))
     old_trace = run("old", old)
     new_trace = run("new", new)
     for index, (a, b) in enumerate(zip(old_trace, new_trace)):

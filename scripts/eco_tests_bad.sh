@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco_tests_bad.sh
+# ECO bench run on the base RTL and on damaged copies
+# ============================================================================
+# Usage: scripts/eco_tests_bad.sh, after make eco-src. Each case runs
+# +test=eco on its RTL and must fail with its own message.
+
+cd "$(dirname "$0")/.."
+src=build/pampas_mie_eco/src
+out=build/pampas_mie_eco/bad
+run="+test=eco +period_ns=0.833"
+[ -f "$src/.applied" ] || { echo "eco_tests_bad: no patched copy, run make eco-src"; exit 2; }
+rm -rf "$out"
+mkdir -p "$out"
+missed=0
+
+# damage NAME FILE OLD NEW: a copy of the ECO RTL with one text replaced
+damage() {
+    mkdir -p "$out/$1"
+    cp -r "$src/rtl" "$out/$1/rtl"
+    sed -i "s/$3/$4/" "$out/$1/rtl/$2"
+    if cmp -s "$src/rtl/$2" "$out/$1/rtl/$2"; then
+        echo "eco_tests_bad: $1 found nothing to change in $2"
+        exit 2
+    fi
+}
+
+# expect NAME RTL_DIR TEXT: the run fails and its log holds TEXT
+expect() {
+    local log="$out/$1.log"
+    make -s eco-sim ECO_RTL_FILES="$(ls "$2"/*.v | tr '\n' ' ')" SIM_ARGS="$run" > "$log" 2>&1
+    if grep -q "^BENCH PASS" "$log"; then
+        echo "MISSED  $1: the run passed"
+        missed=$((missed + 1))
+    elif grep -q "$3" "$log"; then
+        echo "failed  $1: $(grep -m1 "$3" "$log" | cut -c1-150)"
+    else
+        echo "MISSED  $1: the run failed otherwise: $(grep -m1 -E 'ERROR|FAIL' "$log" | cut -c1-120)"
+        missed=$((missed + 1))
+    fi
+}
+
+# Base RTL: reads never pass a fill entry
+expect base rtl "slot 5 behind a fill of slot 2.*should have passed"
+
+# Reads pass a fill entry of their own slot too
+damage same_slot mie_order_table.v "(entry_slot != request_slot)" "1'b1"
+expect same_slot "$out/same_slot/rtl" "read of slot 3 behind a fill of slot 3.*should have waited"
+
+# Writes pass like reads
+damage write_passes mie_order_table.v "read_passes = query_is_read \& !base_rule" "read_passes = !base_rule"
+expect write_passes "$out/write_passes/rtl" "write of slot 0 behind a fill of slot 4.*should have waited"
+
+# Reads pass an eviction entry of another slot
+damage eviction_passes mie_order_table.v "!(entry_fill \& request_passes" "!(request_passes"
+expect eviction_passes "$out/eviction_passes/rtl" "before the B of the leaf"
+
+# The core never takes the bit
+damage core_ignores_bit mie_config.v "base_rule <= xfer_ctrl\[1\];" "base_rule <= 1'b0;"
+expect core_ignores_bit "$out/core_ignores_bit/rtl" "base rule, read of slot 7.*should have waited"
+
+# The ring node never keeps the bit
+damage ring_ignores_bit mie_ring_node.v "ctrl_base_rule_q <= frame_data\[1\];" "ctrl_base_rule_q <= 1'b0;"
+expect ring_ignores_bit "$out/ring_ignores_bit/rtl" "CTRL after a rule change"
+
+echo "$missed missed"
+[ "$missed" -eq 0 ]
