@@ -64,5 +64,11 @@ expect core_ignores_bit "$out/core_ignores_bit/rtl" "base rule, read of slot 7.*
 damage ring_ignores_bit mie_ring_node.v "ctrl_base_rule_q <= frame_data\[1\];" "ctrl_base_rule_q <= 1'b0;"
 expect ring_ignores_bit "$out/ring_ignores_bit/rtl" "CTRL after a rule change"
 
+# A replay ignores only its own fill entry, as in the base revision. Fill
+# entries of one group hold different slots, so its own is the one of its slot.
+terms=$(for i in $(seq 15 -1 0); do printf 'entry_slot[%d] == query_slot, ' "$i"; done)
+damage replay_own_fill mie_order_table.v "query_replay ? entry_fill : 16'd0" "query_replay ? (entry_fill \\& {${terms%, }}) : 16'd0"
+expect replay_own_fill "$out/replay_own_fill/rtl" "watchdog"
+
 echo "$missed missed"
 [ "$missed" -eq 0 ]
