@@ -64,6 +64,17 @@ expect core_ignores_bit "$out/core_ignores_bit/rtl" "base rule, read of slot 7.*
 damage ring_ignores_bit mie_ring_node.v "ctrl_base_rule_q <= frame_data\[1\];" "ctrl_base_rule_q <= 1'b0;"
 expect ring_ignores_bit "$out/ring_ignores_bit/rtl" "CTRL after a rule change"
 
+# One entry of the table never matches, for the first four, which fills take
+for entry in 0 1 2 3; do
+    damage "entry_${entry}_ignored" mie_order_table.v "match_vector\[match_index\] = entry_match(" \
+        "match_vector[match_index] = (match_index != $entry) \\&\\& entry_match("
+    if [ "$entry" -eq 0 ]; then
+        expect entry_0_ignored "$out/entry_0_ignored/rtl" "read of slot 3 behind a fill of slot 3:.*should have waited"
+    else
+        expect "entry_${entry}_ignored" "$out/entry_${entry}_ignored/rtl" "in entry $entry:.*should have waited"
+    fi
+done
+
 # A replay ignores only its own fill entry, as in the base revision. Fill
 # entries of one group hold different slots, so its own is the one of its slot.
 terms=$(for i in $(seq 15 -1 0); do printf 'entry_slot[%d] == query_slot, ' "$i"; done)
