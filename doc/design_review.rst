@@ -127,7 +127,9 @@ plan; the specification carries the fix.
      - high
      - Eviction entries name the evicted line itself and stall its group, in
        both revisions, until the write back's B.
-     - bench ``order`` (request to a node whose eviction is pending)
+     - bench ``order`` (request to a node whose eviction is pending); bench
+       ``eco`` on the ECO revision (reads behind a leaf and a MAC-line
+       eviction)
    * - SR-2
      - A later write to a line could overtake an older write held in a side
        queue behind a read.
@@ -198,7 +200,9 @@ nothing was simulated.
      - Replays are compared with eviction entries only; entries retire by an
        index kept in the walk queue; the next walk starts after the replay.
      - pipeline model (replay check, PAMPAS-MIE ordering and transaction models,
-       section 6.3); ECO bench run
+       section 6.3); bench ``eco`` on the ECO revision (a write initiator
+       replayed with a younger read's fill entry pending), seen to hang when
+       a replay ignores only its own entry (verification plan, section 7.1)
    * - SP-3
      - A load that kept the key restarted counters at zero under the same
        key, so a pad was used twice and old data verified again.

@@ -118,8 +118,8 @@ routed netlist                  ``make gatesim-final``: the ring reset run on th
 The Murphi models' counterexample CX-1 (a victim whose parent is the node
 being installed) is run by ``+test=order`` only in the geometry of the
 models, set 0x12 at depth 2, with the groups and orders named there. Other
-sets and depths are left to the random runs. The ECO revision has no bench
-run yet.
+sets and depths are left to the random runs. The limits of the ECO
+revision's tests are given in section 7.4.
 
 In the ECO revision the rule in force is the core's copy of ``base_rule``,
 which no register reads back (PAMPAS-MIE interface specification, section 3).
@@ -212,3 +212,169 @@ of the group finds its MAC line, and which ways a victim choice finds pinned.
 The specification gives no cycle count for S5 and does not say which requests
 load the register, so both behaviours meet it and the bench has no check for
 it.
+
+7. ECO revision
+===============
+
+The ECO revision is simulated from a copy of the sources with ``eco/rtl.patch``
+and ``eco/tb.patch`` applied (``make eco-src``, in
+``build/pampas_mie_eco/src``). ``design_eco.json`` lists the copy's files and
+the ten runs of section 2 plus ``+test=eco`` and ``+test=order +base_rule=1``.
+The bench option ``+base_rule=1`` sets CTRL bit 1 in every CTRL write of a
+run. Without it the ECO rule is on, so the ten base runs also run under the
+ECO rule.
+
+The following targets run the ECO revision.
+
+=========================  ==========================================================
+target                     what it runs
+=========================  ==========================================================
+``make eco-bench``         every run of ``design_eco.json`` on the patched copy
+``make eco-xcheck``        the reset check of section 4 on the ECO RTL
+                           (``eco-xcheck-bad`` without a reset must fail)
+``make eco-trace``         the port trace comparison with ``+base_rule=1``
+                           (section 7.2)
+``make eco-trace-bad``     the order run without ``+base_rule=1``, whose traces
+                           must differ
+``make eco-tests-bad``     ``+test=eco`` on the base RTL and on damaged copies of the
+                           ECO RTL (``scripts/eco_tests_bad.sh``), each of which must
+                           fail with its own message
+=========================  ==========================================================
+
+7.1 The eco run
+---------------
+
+The run works at depth 2 with every memory read answered after exactly 150
+cycles. It writes all lines of sixteen groups of one set in turn, so that the
+early groups are evicted with their leaves written back, and a hot group in
+another set. A round then sends its requests back to back: a write of slot t
+to an evicted group, whose walk reads the leaf 150 cycles after its AR, the
+request under test, and a read of a hot line, which hits. A request that
+passes lets the hot read issue its AR before that leaf returns. A request
+that waits holds the hot read until the leaf of its own group has returned.
+In the rounds for fill entries 1 to 3, writes to other groups (an evicted
+one, then groups never written) queue their walks first, so the group under
+test takes the next fill entry. Every response is checked by the scoreboard
+as in the other runs.
+
+The following table lists the cases of the run and the RTL on which each was
+seen to fail (``make eco-tests-bad``).
+
+======================================  ===============================  ===========================================
+case                                    expected                         seen to fail on
+======================================  ===============================  ===========================================
+read of slot 5 behind a fill of         the read passes, its data is     base RTL (the hot read's AR 466 cycles
+slot 2                                  correct                          after the leaf's AR)
+read of slot 6, its data bit flipped    the read passes and is           base RTL
+in memory, behind a fill of slot 1      answered with the fail flag
+read of slot 3 behind a fill of slot 3  the read waits                   reads pass fills of their own slot
+write of slot 0 behind a fill of        the write waits                  writes pass like reads
+slot 4
+the write initiator of the first        the replay passes S4             a replay ignores only its own fill entry,
+round replayed while the read's fill                                     as in the base revision (watchdog)
+entry is pending
+read of slot 6 behind a fill of slot 6  the request waits                entry 1, 2 or 3 of the table never
+in entry 1, write of slot 2 behind a                                     matches (one copy for each); entry 0 is
+fill of slot 1 in entry 2, read of                                       caught by the read of slot 3 above
+slot 5 behind a fill of slot 5 in
+entry 3
+read of slot 4 behind a fill of slot 3  the read passes                  base RTL
+in entry 2
+CTRL written with ``base_rule`` set     CTRL reads 3, and the read       the core never takes the bit; the ring node
+while 120 requests to the hot group     waits                            never keeps it (CTRL reads 1)
+are queued, then a read of slot 7
+behind a fill of slot 2
+``base_rule`` cleared the same way,     the read passes again            base RTL
+then a read of slot 1 behind a fill
+of slot 0
+leaf eviction: a walk evicts the        both ARs come after the B        reads pass an eviction entry of another
+dirty leaf of group s with its B held                                    slot
+400 cycles, then a read of group s
+(slot 3) and a hit read behind it
+MAC-line eviction case of the order     the hit read's AR comes after    reads pass an eviction entry of another
+run                                     the B                            slot (its read of group s is slot 1)
+======================================  ===============================  ===========================================
+
+Each damaged copy changes one expression of the patched RTL: the slot
+compare of ``entry_match`` replaced by 1, ``read_passes`` without the read
+term, ``entry_match`` without the fill term, ``base_rule`` loaded with 0 in
+``mie_config`` or ``ctrl_base_rule_q`` in ``mie_ring_node``, one entry's
+match forced low, and the replay mask narrowed to fill entries of the
+replay's own slot.
+
+The rounds in entries 1 to 3 were added after the sign-off mutant check left
+the group compare of entry 2 stuck at 0 as a survivor, when every round used
+entry 0. A round that must wait in entry 3 is held to the return of its own
+group's leaf because a full walk queue alone would also hold the request.
+
+7.2 Trace with the base rule
+----------------------------
+
+With ``base_rule`` set, the ECO revision must behave as the base revision.
+``make eco-trace`` runs the patched bench with ``+base_rule=1`` on the base
+RTL and on the ECO RTL and compares every port, cycle for cycle. The base RTL
+ignores CTRL bit 1, so both see the same ring frames. The results of the run
+at commit d07e664 were as follows.
+
+=========================================  ========================================
+run                                        result
+=========================================  ========================================
+``+test=workload``                         identical, 5230 changes over 5230 cycles
+``+test=order``                            identical, 121869 changes over 121874
+                                           cycles
+``+test=random +seed=1 +depth=7``          identical, 72706 changes over 72715
+                                           cycles
+``+test=random +seed=2 +depth=2``          identical, 49955 changes over 49968
+                                           cycles
+=========================================  ========================================
+
+Without ``+base_rule=1`` the order runs differ from change 18107 on (cycle
+18112), which ``make eco-trace-bad`` requires.
+
+7.3 Sign-off of the function
+----------------------------
+
+The function part of the ECO sign-off configuration was run at commit
+d07e664 with ``signoff run signoff/pampas_mie_eco.toml --only
+lock,design,bench,coverage,mutants -j 4``. Its results were as follows.
+
+==========  ======  =================================================================
+check       result  figures
+==========  ======  =================================================================
+lock        pass    2 of 2 items
+design      pass    14 of 14 items
+bench       pass    16 of 16 items, all twelve runs of ``design_eco.json``
+coverage    pass    97.66% of lines (2130 of 2181), 98.00% of branches (1226 of 1251)
+mutants     pass    29 of 30 over all modules (96.7%), 17 of 20 in control logic (85%)
+==========  ======  =================================================================
+
+The verdict was SIGNOFF PARTIAL, because the other checks were left out. No
+line or branch of the patched code in ``mie_order_table``, ``mie_ring_node``
+or ``mie_config`` is left uncovered. The survivors are those of the base
+revision (10, 90, 92 and 97), which section 6 explains. The first run of the
+same command, at commit 03a0c99, also passed both bars but left the group
+compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
+catch.
+
+7.4 Not covered
+---------------
+
+The run checks rounds sent after the CTRL transfer has ended against the new
+rule, and the CTRL write is made while requests are in flight. It does not
+find at the ports the request at which the bit takes effect. The ECO rounds
+run at depth 2 in one set of one session, with fixed memory latency and seed
+1. A ring reset clears CTRL bit 1 in the ring node while the core keeps its
+``base_rule`` until the next CTRL write, and no run checks that.
+
+The slot that an eviction entry holds is the slot of the last request loaded
+into S4 and is never compared. The damaged copy whose reads pass eviction
+entries of another slot was caught by both eviction cases because their reads
+(slots 3 and 1) differ from the slot of the walk's initiator (slot 0), the
+last request loaded into S4. A read of slot 0 would not catch it.
+
+The run needs 13 evicted groups of the 16 that it writes, and seed 1 leaves
+14. A set choice that leaves fewer ends the run with an error, not a pass.
+
+The Murphi models take ``base_rule`` as fixed for a whole run. A change of the
+rule while fill entries of the ECO rule are pending is checked only by the
+eco run, in which the replays ignore every fill entry in both rules.
