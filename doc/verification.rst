@@ -352,7 +352,7 @@ The verdict was SIGNOFF PARTIAL, because the other checks were left out. No
 line or branch of the patched code in ``mie_order_table``, ``mie_ring_node``
 or ``mie_config`` is left uncovered. The survivors are those of the base
 revision (10, 90, 92 and 97), which section 6 explains. The first run of the
-same command, at commit 03a0c99, also passed both bars but left the group
+same command, with the patches of commit ae4372d, also passed both bars but left the group
 compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
 catch.
 
