@@ -224,6 +224,12 @@ The bench option ``+base_rule=1`` sets CTRL bit 1 in every CTRL write of a
 run. Without it the ECO rule is on, so the ten base runs also run under the
 ECO rule.
 
+The testbench patch also adapts three unit benches to the patched ports:
+``order_table_tb`` (the replay and ECO match rules and eviction entries under
+the ECO rule, 33 checks), ``ring_tb`` (CTRL bit 1 passed on, taken as
+``base_rule`` and read back, 218 checks) and ``front_tb`` (``base_rule`` tied
+to 0). Each passed on the patched copy when run by hand in the simulator.
+
 The following targets run the ECO revision.
 
 =========================  ==========================================================
