@@ -433,19 +433,20 @@ ECO_DESIGN   := pampas_mie_eco
 ECO_BUILD    := build/$(ECO_DESIGN)
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_STAMP    := $(ECO_SRC)/.applied
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch
 ECO_BASE     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/macros/*.v) $(shell find tests -type f 2>/dev/null)
 ECO_PATCH    = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(1)
 
-.PHONY: eco-src eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-tests-bad eco-trace eco-trace-bad
+.PHONY: eco-src eco-src-bad eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-tests-bad eco-trace eco-trace-bad
 
 eco-src: $(ECO_STAMP)
 
 # Offsets count as a failure too, since the base sources are frozen
-$(ECO_STAMP): eco/rtl.patch eco/tb.patch $(ECO_BASE)
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_BASE)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests $(ECO_SRC)/
-	@for part in eco/rtl.patch eco/tb.patch; do \
+	@for part in $(ECO_PATCHES); do \
 	    grep -q '^--- ' $$part || { echo "eco-src: $$part changes nothing"; continue; }; \
 	    if ! $(call ECO_PATCH,$$part) > $(ECO_BUILD)/$$(basename $$part).log 2>&1 || \
 	       grep -q 'offset\|fuzz\|FAILED\|reversed' $(ECO_BUILD)/$$(basename $$part).log; then \
@@ -455,6 +456,18 @@ $(ECO_STAMP): eco/rtl.patch eco/tb.patch $(ECO_BASE)
 	    echo "eco-src: $$part applied"; \
 	done
 	touch $@
+
+# The same with one context line of the RTL patch changed, which must fail
+eco-src-bad:
+	@mkdir -p $(ECO_BUILD)
+	awk '/^@@/ { hunk = 1 } hunk && !done && /^ .*[a-z]/ { sub(/[a-z]/, "X"); done = 1 } { print }' \
+	    eco/rtl.patch > $(ECO_BUILD)/rtl_bad.patch
+	@if cmp -s eco/rtl.patch $(ECO_BUILD)/rtl_bad.patch; then echo "eco-src-bad: nothing to damage"; exit 1; fi
+	@if $(MAKE) -s eco-src ECO_SRC=$(ECO_BUILD)/bad_src ECO_PATCHES="$(ECO_BUILD)/rtl_bad.patch eco/tb.patch"; then \
+	    echo "eco-src-bad: the damaged patch applied"; exit 1; \
+	else \
+	    echo "eco-src-bad: the damaged patch was refused, as it must be"; \
+	fi
 
 eco-patches:
 	python3 scripts/eco_patch.py $(ECO_SRC) eco/rtl.patch \

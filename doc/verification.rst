@@ -235,6 +235,9 @@ The following targets run the ECO revision.
 =========================  ==========================================================
 target                     what it runs
 =========================  ==========================================================
+``make eco-src``           the patched copy, which fails when a patch needs fuzz or an
+                           offset (``eco-src-bad`` with one context line changed must
+                           fail)
 ``make eco-bench``         every run of ``design_eco.json`` on the patched copy
 ``make eco-xcheck``        the reset check of section 4 on the ECO RTL
                            (``eco-xcheck-bad`` without a reset must fail)
