@@ -384,6 +384,8 @@ last request loaded into S4. A read of slot 0 would not catch it.
 The run needs 13 evicted groups of the 16 that it writes, and seed 1 leaves
 14. A set choice that leaves fewer ends the run with an error, not a pass.
 
-The Murphi models take ``base_rule`` as fixed for a whole run. A change of the
-rule while fill entries of the ECO rule are pending is checked only by the
-eco run, in which the replays ignore every fill entry in both rules.
+The message model lets the ring change ``base_rule`` between any two S4
+decisions, and the pipeline model's toggled run in any cycle (models
+document, section 6). In the bench a change of the rule while fill entries of the
+ECO rule are pending is checked by the eco run, in which the replays ignore
+every fill entry in both rules.
