@@ -62,3 +62,27 @@ SIM_OPTIONS     ?=
 
 # sim_run TOP, FILES, ARGS: compile and run at once, two threads
 sim_run      = $(SIM_TOOL) --threads 2 --top $(1) $(2) $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_OPTIONS) $(3)
+
+# Survivor proofs: the mutated level synthesized, the RTL as the reference,
+# and the job run in its real folder as for equiv
+PROOF_THREADS := 4
+MUTANT_JOB    := tools/mutant_eqcheck.yaml
+list_comma    := ,
+list_space    := $(subst ,, )
+
+# mutant_synth DIR TOP: the files of DIR/mutant.f into DIR/in
+mutant_synth = gatesyn tools/mutant_synth.tcl $(PROOF_THREADS) $(2) $(1)/in $(1)/mutant.f > $(1)/synth.log 2>&1
+
+# mutant_ref DIR TOP FILES
+mutant_ref   = gatesyn ref --top $(2) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --findings $(1)/in/ref.findings \
+                   -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
+
+# mutant_job DIR TOP BUDGET
+mutant_job   = sed -e 's|@TOP@|$(2)|g' -e 's|@BUDGET@|$(3)|' \
+                   -e 's|@LIBRARIES@|$(subst $(list_space),$(list_comma)$(list_space),$(strip $(EQ_LIBS)))|' \
+                   $(MUTANT_JOB) > $(1)/job.yaml
+
+# mutant_run DIR: the verdict line, time and exit status, kept in DIR/status
+mutant_run   = cd $$(realpath $(1)) && start=$$(date +%s); $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+               echo $$status > status; grep -h 'Verdict' run.log; \
+               echo "$(notdir $(1)): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
