@@ -214,6 +214,60 @@ equiv: finish
 	@$(call equiv_run,$(EQ_DIR))
 
 # ----------------------------------------------------------------------------
+# Proofs of the mutant survivors
+# ----------------------------------------------------------------------------
+
+# Each survivor is proved at its own level: a module of the RTL, or a wrapper
+# in tests/mutants that holds what the enclosing logic guarantees. The
+# mutated copy is made by tests/mutants/survivors.py from the RTL.
+SURVIVOR_DIR    := $(BUILD)/survivors
+SURVIVORS       := 6 10 90 92
+SURVIVOR_BUDGET ?= 900
+
+LEVEL_6_TOP     := mie_request_pipe
+LEVEL_6_FILES   := rtl/mie_request_pipe.v rtl/mie_clock_gate.v
+LEVEL_10_TOP    := mie_hash_slot
+LEVEL_10_FILES  := tests/mutants/hash_slot.v rtl/mie_hash_lanes.v rtl/mie_clmul64.v rtl/mie_clmul32.v \
+                   rtl/mie_gf64_reduce.v rtl/mie_clock_gate.v
+LEVEL_90_TOP    := mie_victim_pins
+LEVEL_90_FILES  := tests/mutants/victim_pins.v rtl/mie_meta_cache.v rtl/mie_sram_128x64.v rtl/mie_sram_256x128.v
+LEVEL_92_TOP    := mie_walker
+LEVEL_92_FILES  := rtl/mie_walker.v rtl/mie_clock_gate.v
+LEVEL_bad_TOP   := $(LEVEL_90_TOP)
+LEVEL_bad_FILES := $(LEVEL_90_FILES)
+
+.PHONY: survivor-proofs survivor-proofs-bad $(addprefix survivor-proof-,$(SURVIVORS) bad)
+
+$(addprefix survivor-proof-,$(SURVIVORS) bad): survivor-proof-%:
+	rm -rf $(SURVIVOR_DIR)/$*
+	mkdir -p $(SURVIVOR_DIR)/$*/in
+	python3 tests/mutants/survivors.py $* $(SURVIVOR_DIR)/$*/mutant $(LEVEL_$*_FILES) > $(SURVIVOR_DIR)/$*/mutant.f
+	@$(call mutant_synth,$(SURVIVOR_DIR)/$*,$(LEVEL_$*_TOP))
+	@$(call mutant_ref,$(SURVIVOR_DIR)/$*,$(LEVEL_$*_TOP),$(LEVEL_$*_FILES))
+	@$(call mutant_job,$(SURVIVOR_DIR)/$*,$(LEVEL_$*_TOP),$(SURVIVOR_BUDGET))
+	@$(call mutant_run,$(SURVIVOR_DIR)/$*)
+
+# Every proof runs, and the target fails unless each one passes
+survivor-proofs:
+	@failed=""; \
+	for name in $(SURVIVORS); do \
+	    $(MAKE) --no-print-directory survivor-proof-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "survivor-proofs: not proved:$$failed"; exit 1; fi; \
+	echo "survivor-proofs: all proved"
+
+# A mutant that the bench catches, at the level of survivor 90: the round-robin
+# search ignores pins. The checker must find it not equivalent.
+survivor-proofs-bad:
+	-@$(MAKE) --no-print-directory survivor-proof-bad
+	@status=$$(cat $(SURVIVOR_DIR)/bad/status 2>/dev/null); \
+	if [ "$$status" = 1 ]; then \
+	    echo "survivor-proofs-bad: the caught mutant was refused, as it must be"; \
+	else \
+	    echo "survivor-proofs-bad: the caught mutant was not refused (exit $${status:-none})"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # CI checks of the layout
 # ----------------------------------------------------------------------------
 
