@@ -148,6 +148,12 @@ bound on its AR, not to an exact cycle. The MAC-line eviction case finds its
 victims through the round-robin order of a fresh session, which the
 specification does not fix, and fails when the eviction does not come.
 
+Two mutant survivors (6 and 10) rest on argument alone, since the
+equivalence checker gave no answer for them (section 6). The proof of
+survivor 90 assumes that no pin names an invalid way, which is not proved.
+The sign-off command's mutant 92 survives a bench that catches the mutated
+copy made from its note, and the difference is not explained.
+
 The ring tasks of the bench change their inputs 1 ns after the ``ring_clk``
 edge. Driven at the edge itself, the sign-off command's gate simulation of the
 final netlist took a released ring reset one edge early and failed the ring
@@ -190,28 +196,70 @@ mutant  change                               case and check
                                              issue its AR after the write back's B.
 ======  ===================================  ==================================================
 
-The survivors over all modules change no output. The S4 spare's
-late-allocation term (6) is never read, because the spare is empty in every
-cycle after an allocation and is loaded with a fresh compare. An inverted
-product bit of lane 0 (10) adds the same constant to both halves of every
-line, and the sum of the halves cancels it. The open-lines term
-``!mac_pending_stale`` (14) acts only when a merge writes the MAC line in the
-cycle after the open MAC register's load was granted. The load and a merge's
-read share the cache data port, and a merge writes in the cycle after its
-read, so that cycle never comes. A merge in the capture cycle is caught by the
-other term. The check proved this mutant equivalent with the benches of
-commits efbef05 and ec989a4, and left it undecided, so a survivor, with
-the bench of commit 05c32d4.
+The survivors over all modules and two of those in the control logic were
+put to the equivalence checker. Each mutated copy was proved against the RTL
+at the smallest level at which its claim can hold (``make survivor-proofs``,
+run record ``runs/survivor_proofs.rst``), and only an answer of equivalence
+counts as a proof. The following table gives the verdicts.
 
-Of the survivors in the control logic, two change no output either. No pin
-names an invalid way, so the pin term of the first-invalid search (90) cannot
-act, and the walker sets ``memory_node`` in the state just before every
-address sum, so its zero-parent term (92) has no effect. With the third (97)
-a write also loads the open MAC register. That changes only when a later read
-of the group finds its MAC line, and which ways a victim choice finds pinned.
-The specification gives no cycle count for S5 and does not say which requests
-load the register, so both behaviours meet it and the bench has no check for
-it.
+======  =================================  ==================================  ========================
+mutant  change                             proof level                         verdict
+======  =================================  ==================================  ========================
+6       ``spare_line == alloc_line_q``     request pipe                        undecided, argued only
+        inverted in the S4 spare's
+        late-allocation term
+10      product bit 6 of lane 0's high     hash lanes, a line entering only    undecided, argued only
+        multiplier inverted                in the first cycle of a two-cycle
+                                           slot and the hash read only with
+                                           ``out_valid``
+90      pin term of the first-invalid      metadata cache, with pins on        proved, under the
+        victim search stuck at 1           invalid ways masked                 assumption on pins
+92      ``memory_node`` left as it is      walker                              not equivalent, caught
+        when a fill fetches its node                                           by ``+test=order``
+======  =================================  ==================================  ========================
+
+The S4 spare's late-allocation term (6) is never read, because the spare is
+empty in every cycle after an allocation and is loaded with a fresh compare.
+An inverted product bit of lane 0 (10) adds the same constant to both halves
+of every line, and the sum of the halves cancels it. That holds because no
+line enters the lanes in two cycles in a row and the hash is read only with
+``out_valid``. Both arguments rest on an invariant over registers that differ
+between the two designs (the spare's match vector while the spare is empty,
+the hash accumulator between the halves), and the checker found no relation
+between the registers within its budget. If the arguments are right, no bench
+case can fail on these mutants, so none was added, and both remain survivors
+argued but not proved.
+
+The open-lines term ``!mac_pending_stale`` (14) acts only when a merge writes
+the MAC line in the cycle after the open MAC register's load was granted. The
+load and a merge's read share the cache data port, and a merge writes in the
+cycle after its read, so that cycle never comes. A merge in the capture cycle
+is caught by the other term. The check proved this mutant equivalent with the
+benches of commits efbef05 and ec989a4, and left it undecided, so a survivor,
+with the bench of commit 05c32d4.
+
+No pin names an invalid way, so the pin term of the first-invalid search (90)
+cannot act. With pins on invalid ways masked, the mutated cache is proved
+equal to the RTL, and without the mask the checker finds the difference at
+``victim_way``. The assumption itself is not proved. Way validity is held in
+the tag SRAMs, which the checker compares at their pins alone.
+
+Survivor 92 is read from the check's note as a walker that does not set
+``memory_node`` in the fill step that fetches a node under a nonzero parent
+counter. So read, the node fill that follows a MAC-line read or a MAC-line
+eviction goes to a MAC-line address. The checker finds the difference at the
+walker's ``ar_line``, and the mutated copy fails ``+test=order`` in its
+evict-and-refill case in the four-state simulator, which the RTL passes. The
+sign-off command's mutant check reports its mutant 92 as surviving the same
+bench, so either its mutant is not this copy or its run differs from this
+one. That is not resolved. The earlier statement that the term has no effect
+does not hold for this reading.
+
+With the third survivor in the control logic (97) a write also loads the open
+MAC register. That changes only when a later read of the group finds its MAC
+line, and which ways a victim choice finds pinned. The specification gives no
+cycle count for S5 and does not say which requests load the register, so both
+behaviours meet it and the bench has no check for it.
 
 7. ECO revision
 ===============

@@ -29,7 +29,7 @@ at SS for setup and FF for hold, on extracted wires after the ECO stage.
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 15 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
-| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); the two survivors over all modules and two of the three in control logic change no output, the third changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4 |
+| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), 92 as read from its note is caught by the bench, and 97 changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4; `make survivor-proofs` (`runs/survivor_proofs.rst`) |
 | coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, commit ec989a4 |
 | cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 (`make size`) |
 | outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | runs 13 and 15 |
@@ -94,6 +94,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
+| `make survivor-proofs` | equivalence of mutated copies of four mutant survivors with the RTL, each at its own level; fails unless every proof passes (verification plan, section 6) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models and the reference model's self-test (needs Debian's `rumur`; not in CI) |
 | `scripts/trace_compare.py REV` | port trace of the sustained workload against revision REV, cycle for cycle |
