@@ -10,6 +10,42 @@ controller across a channel on its east edge. Port budgets count from the
 mean clock arrival at the block's registers: 300 ps outside the block on the
 west, 400 ps on the east and 2.0 ns on the ring.
 
+The following table gives the pin sides, which both revisions share.
+
+=======  ==========================================================================
+edge     pins
+=======  ==========================================================================
+west     ``w_*``, the encryption lanes' request and response channels (1,085 pins)
+east     ``m_axi_*``, the AXI4 port to the memory controller (1,266 pins)
+north    ``ring_*`` and ``ring_clk`` (106 pins)
+south    ``clk`` as the westmost pin, ``rst_n``, ``scan_en``, ``scan_in[15:0]``
+         and ``scan_out[15:0]``
+=======  ==========================================================================
+
+``clk`` enters at the southwest corner. Its latest register is clocked
+390.7 ps after the pin and the mean register 364.1 ps after it, at SS on
+extracted wires (run 15, ``make check-clock``). The insertion limit of the
+specification is 380 ps, so this is an open item of the base revision
+(``signoff/pending``). ``ring_clk`` reaches its registers within 88.0 to
+95.4 ps. The views carry these delays as the clock pins' clock tree path.
+
+1.1 Revisions
+-------------
+
+Two revisions of the block are delivered, with the same pins, outline,
+macros and clock tree. The ECO revision changes the ordering rule, so that a
+read may pass a pending fill of another counter slot of its group
+(specification, section 8.2), and adds the ring bit ``base_rule``, CTRL
+bit 1, which restores the base rule (interface specification, section 3).
+The bit resets to 0, so the ECO rule is on after every reset. The ring
+master must carry the bit in every CTRL write, including the writes that
+only enable the engine or clear sticky bits, because every CTRL write
+rewrites it. After a core reset alone the core runs the ECO rule while CTRL
+still reads the last value written, so the ring master writes CTRL again
+after every core reset, together with the key load. Software that needs the
+base revision's order sets the bit once after the key load and before the
+first request. The base revision keeps CTRL bit 1 reserved.
+
 2. Requirements on the SoC
 ==========================
 
@@ -24,7 +60,8 @@ minimum read latency            The controller returns read data no earlier than
                                 cycles after the AR handshake, with L_min written to LMIN.
 keys                            A new pad key and hash key are loaded after every core
                                 reset and for every load; a key is never reused across
-                                sessions.
+                                sessions. A core reset clears the key, so the engine
+                                stays disabled until the next load.
 regions                         The protected region and the metadata region do not
                                 overlap, and the metadata region covers the layout of the
                                 block specification, section 2.3.
@@ -80,3 +117,15 @@ same values. Both constraint files source the sign-off helper that places the
 port budgets at the mean clock arrival (``at_mean_arrival``), which must be
 found where they are read. Links resolve inside the build folder, so the
 folder is copied with its links followed (``cp -rL``).
+
+4. Estimates
+============
+
+The SRAM macros have timing views at a typical corner only and no layout.
+The sign-off timing of every path that starts or ends at an SRAM pin is
+therefore an estimate at SS and FF, and so are the SRAMs' share of the power
+and of the IR drop, which add 2.5 mW for each SRAM to what its Liberty file
+states. The following figures rest on these models and are estimates: setup
+and hold slack on SRAM paths (both revisions), the block's power (176 mW at
+SS, floorplan and clocking, section 4) and the IR drop of 1.28% on VDD and
+1.14% on VSS (run 14, power grid run record). The SoC must recheck them with the SRAMs' final views.
