@@ -18,7 +18,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := flow
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad size size-bad clean \
-        flow-check flow-check-bad function early model ci \
+        flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
         views
@@ -345,6 +345,11 @@ FUNCTION_ONLY ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/function
+
+ECO_SIGNOFF_CFG := signoff/pampas_mie_eco.toml
+
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/eco_function
 
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
