@@ -122,7 +122,7 @@ needs wider M8 and M9 straps and a denser mesh below them; the fix is a
 layout change and has not been made.
 
 3.3 Hold at FF
--------------
+--------------
 
 ::
 

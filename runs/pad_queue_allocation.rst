@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run record: pad-queue allocation and line rate
-=============================================
+==============================================
 
 1. Cause
 ========

@@ -18,26 +18,26 @@ workload stayed identical to commit a201f44 and every system bench run ended
 as before (the port traces of all runs were compared too). Cells are from
 module syntheses at low effort without a clock.
 
-=====  ======================================================  ===================  ==========
-step   change                                                  cells                trace
-=====  ======================================================  ===================  ==========
-1      FIFOs (AR delay, B order, write order) behind a clock   AXI 21,240 to 14,158 identical
+=====  ======================================================  ====================  ==========
+step   change                                                  cells                 trace
+=====  ======================================================  ====================  ==========
+1      FIFOs (AR delay, B order, write order) behind a clock   AXI 21,240 to 14,158  identical
        gate per entry
-2      read buckets as an issued flag per pad-queue entry,     AXI 14,158 to 9,815  identical
+2      read buckets as an issued flag per pad-queue entry,     AXI 14,158 to 9,815   identical
        compared with the staged write's bucket
-3      pad-queue bucket store behind a clock gate per entry    pad queue to 7,049   identical
-4      AR delay: a 48-cycle wait line and a count of ripe      AXI 9,815 to 9,187   identical
+3      pad-queue bucket store behind a clock gate per entry    pad queue to 7,049    identical
+4      AR delay: a 48-cycle wait line and a count of ripe      AXI 9,815 to 9,187    identical
        reads instead of a stamp per entry
-5      clock gates on the slot arbiter, read path and AR       about 900 fewer      identical
+5      clock gates on the slot arbiter, read path and AR       about 900 fewer       identical
        registers
-6      transport and skid registers hold their data            about 1,100 fewer    identical
+6      transport and skid registers hold their data            about 1,100 fewer     identical
        inverted, saving the inverter at each flop's
        inverting output
-7      B order holds one bit (walker or data); the write       AXI 8,498 to 7,966   identical
+7      B order holds one bit (walker or data); the write       AXI 8,498 to 7,966    identical
        table index comes from a count
-8      R check uses the AR-out flag alone                      pad queue to 6,916   identical
-9      R ID and write-buffer index back on the free clock      small                identical
-=====  ======================================================  ===================  ==========
+8      R check uses the AR-out flag alone                      pad queue to 6,916    identical
+9      R ID and write-buffer index back on the free clock      small                 identical
+=====  ======================================================  ====================  ==========
 
 3. Result
 =========

@@ -9,22 +9,22 @@ overflow and the setup miss on its global routes. The final stage's slacks
 are on extracted wires, after the ECO stage where there is one, and its DRC
 count is the router's check after fill.
 
-=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
-run    commit      stage      WNS        TNS       hold    overfl.  DRC       area um2    record
-=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
-1      a201f44     synthesis  -185 est.  n/a       n/a     n/a      n/a       22,848      first_synthesis.rst
-2      a201f44     placement  -70.2      -11,517   n/a     n/a      n/a       28,154      first_placement.rst
-3      e52266d     placement  -10.5      -10.5     n/a     n/a      n/a       24,943      restructure_back_area.rst
-4      e2b4252     placement  -27.9      -132.6    n/a     n/a      n/a       25,246      pad_queue_allocation.rst
-5      7cf1c18     placement  -33.4      -127.7    n/a     n/a      n/a       25,399      pad_queue_allocation.rst
-6      e52266d     clock tree -12.6      -76.0     +4.0    n/a      n/a       26,315      first_clock_tree.rst
-7      e52266d     route try  -240.8     -270,026  -51.5   GRT-0232 1,630     26,917      first_clock_tree.rst
-8      7cf1c18     gl. route  -180.1     -69,930   -6.8    none     n/a       26,488      first_clock_tree.rst
-9      e979659     placement  -7.3       -37.6     n/a     n/a      n/a       25,251      first_clock_tree.rst
-10     6c123a5     final      +26.3      0         +2.9    none     0         26,430      comb_floorplan.rst
-11     0499bab     final      +5.0       0         +0.3    none     0         27,271      signoff_layout.rst
-12     a4c859d     final      +14.8      0         +2.6    none     0         27,690      first_signoff.rst
-13     5cfa322     final      +14.8      0         +7.3    none     0         27,691      first_signoff.rst
-14     ad36564     final      +22.4      0         +3.2    none     0         27,512      power_grid.rst
-15     37ee546     final      +10.3      0         +1.6    none     0         26,932      power_grid.rst
-=====  ==========  =========  =========  ========  ======  =======  ========  ==========  ============================
+=====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
+run    commit      stage       WNS        TNS       hold    overfl.   DRC       area um2    record
+=====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
+1      a201f44     synthesis   -185 est.  n/a       n/a     n/a       n/a       22,848      first_synthesis.rst
+2      a201f44     placement   -70.2      -11,517   n/a     n/a       n/a       28,154      first_placement.rst
+3      e52266d     placement   -10.5      -10.5     n/a     n/a       n/a       24,943      restructure_back_area.rst
+4      e2b4252     placement   -27.9      -132.6    n/a     n/a       n/a       25,246      pad_queue_allocation.rst
+5      7cf1c18     placement   -33.4      -127.7    n/a     n/a       n/a       25,399      pad_queue_allocation.rst
+6      e52266d     clock tree  -12.6      -76.0     +4.0    n/a       n/a       26,315      first_clock_tree.rst
+7      e52266d     route try   -240.8     -270,026  -51.5   GRT-0232  1,630     26,917      first_clock_tree.rst
+8      7cf1c18     gl. route   -180.1     -69,930   -6.8    none      n/a       26,488      first_clock_tree.rst
+9      e979659     placement   -7.3       -37.6     n/a     n/a       n/a       25,251      first_clock_tree.rst
+10     6c123a5     final       +26.3      0         +2.9    none      0         26,430      comb_floorplan.rst
+11     0499bab     final       +5.0       0         +0.3    none      0         27,271      signoff_layout.rst
+12     a4c859d     final       +14.8      0         +2.6    none      0         27,690      first_signoff.rst
+13     5cfa322     final       +14.8      0         +7.3    none      0         27,691      first_signoff.rst
+14     ad36564     final       +22.4      0         +3.2    none      0         27,512      power_grid.rst
+15     37ee546     final       +10.3      0         +1.6    none      0         26,932      power_grid.rst
+=====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================

@@ -78,8 +78,8 @@ trial  change against run 11                 latest     mean      skew   port   
 base   run 11                                403.0      370.9     53.5   22.4   +5.0/+0.3
 A      slew aim 25 ps                        390.4      348.6     59.7   19.1   +36.6/+3.2
 B      3 trunk stages, not 4                 403.1      371.4     50.6   17.4   +6.4/+0.7
-C      slew aim 20 ps                        route stopped: -18.4 ps on global routes
-D      as A, skew limit 30 ps                the same figures as A
+C      slew aim 20 ps                        n/a        n/a       n/a    n/a    -18.4 at global route, stopped
+D      as A, skew limit 30 ps                390.4      348.6     59.7   19.1   +36.6/+3.2, as A
 E      as A, SRAM leaf at the register leaf  381.3      352.3     47.8   15.7   +14.8/+2.6
 F      as E, 32 sinks a cluster              401.1      371.1     50.0   23.2   +14.2/+1.1
 G      as E, slew aim 23 ps                  401.9      366.2     58.8   26.4   +25.0/+3.7
