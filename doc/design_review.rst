@@ -265,3 +265,90 @@ nothing was simulated.
      - Tables corrected; a core reset acknowledges a pending transfer without
        acting on it.
      - bench ``reset_core``
+
+4. Review of the ECO revision
+=============================
+
+The ECO revision's rule (specification, section 8.2) and its ring bit were
+reviewed as the plan was, from the requirements and the changed
+specification and interface alone. The review worked cases of reads passing
+fills of other slots, two walks of one group, replays, the bit changing under
+stalls and resets alone, and recomputed the table bound: at most 4 fill
+entries and T + 1 = 8 eviction entries, 12 of 16. It found no fault in the
+stall and pass decision itself. The following table gives the cases that it
+reported and what followed. Open entries are listed in the verification
+plan's weaknesses too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - ER-1
+     - Walk 2 of group g, queued by a read that passed, evicts MAC line g
+       (unpinned, in the set of the parent it fills). Its eviction entry
+       stalls the replay of walk 2's initiator, and the text let the entry
+       live until the walk ends, after the replay.
+     - high, text
+     - No fault in the RTL: the walker retires every eviction entry of a walk
+       when the walk ends or fails, after its write backs' B and before the
+       replay. Section 8.1 now says so.
+     - bench ``eco`` and ``order`` (eviction cases); no case that makes a
+       walk evict its own group's MAC line was written, so that exact
+       sequence is not run
+   * - ER-2
+     - A direct update whose first pass fails: the text has the victim's tag
+       cleared when it is chosen and also has the victim stay in the cache.
+       If the tag is cleared, a dirty leaf is dropped and its old copy in
+       memory still verifies.
+     - high
+     - The entry does retire when the walk fails, so nothing hangs. Whether
+       the RTL restores the victim's tag on a failed first pass was not
+       checked at this revision; open.
+     - none yet (open)
+   * - ER-3
+     - The outcome table said a second walk of a group whose fill failed
+       fails the same way, but a walk that failed on a victim's path leaves
+       the group's own lines able to succeed.
+     - medium
+     - The outcome row names that exception.
+     - text only
+   * - ER-4
+     - The rule in force has no read-back in the core; after a ring reset
+       alone CTRL reads 0 while the core keeps the base rule, and a
+       read-modify-write of CTRL then switches the core to the ECO rule.
+     - medium
+     - Not changed: the plan gives the reset value (ECO rule on), and a
+       STATUS read-back would add cells beyond the change. The integration
+       notes ask the ring master to carry the bit in every CTRL write and to
+       write it again after every core reset.
+     - listed weakness; no test
+   * - ER-5
+     - A CTRL write refused as busy leaves the old rule, yet the next
+       ``status_fresh`` was promised to show the new one.
+     - low
+     - The interface (section 4) makes the promise depend on ``ring_refused``
+       being clear.
+     - text only
+   * - ER-6
+     - Outcome rows: a failed walk has no replay; a write waits for every
+       pending fill of its group, up to 4 walks; a write initiator has no
+       response.
+     - low
+     - Not yet reworded; open.
+     - none
+   * - ER-7
+     - Statements missing for verification: whether a request that queues a
+       walk frees its skid-queue entry, the meaning of an S3 hit, flush and
+       S4 decisions in one cycle, the sharing of the tag macros, the line
+       rate of sibling reads under the ECO rule, and the crossing register
+       of bit 1.
+     - low
+     - Open, except the crossing: bit 1 is the ring node's
+       ``ctrl_base_rule_q``, carried by the CTRL transfer and declared as a
+       held crossing in the ECO configuration.
+     - sign-off crossings check on the ECO configuration (not yet run)

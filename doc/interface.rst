@@ -240,7 +240,9 @@ enable and clear bits, bit 0 must carry the enable as STATUS shows it, and bits
 8 to 13 must be 0 unless the master means to clear a sticky bit. The write must
 wait until ``transfer_busy`` is clear, like every CTRL write, or it is ignored
 and sets ``ring_refused``. Traffic need not stop. Every request accepted after
-STATUS next shows ``status_fresh`` runs under the new rule. Requests accepted
+STATUS next shows ``status_fresh`` runs under the new rule, provided that
+``ring_refused`` was clear before the write and is still clear then. A refused
+write leaves the rule as it was. Requests accepted
 before may be decided under either rule.
 
 5. Outcomes where requests meet

@@ -397,8 +397,10 @@ address (level and index), a counter slot, and its kind:
   MAC line g, and the slot A[2:0]. The walk queue keeps the entry's index, and
   the entry is retired when the walk's initiator, replayed, passes S4.
 - An eviction entry is written when the walker chooses a leaf node or a MAC
-  line as a victim. It names the evicted line, and is retired when the write
-  back has completed (its B) at the end of the walk.
+  line as a victim, clean or dirty. It names the evicted line. Every eviction
+  entry of a walk is retired when the walk ends or fails, which comes after
+  the B of each of its write backs and before the initiator is replayed, so a
+  replay never waits for an entry of its own walk.
 
 Nodes of level 1 and above take no entry, because no request names them and
 the walker handles one walk at a time.
@@ -452,7 +454,10 @@ read of another slot,       passes as above; the walk it         stalls until th
 its group's fill fails      queues reads the nodes again and     walk retires its entry,
 its node check              fails the same way while memory is   then misses and walks
                             unchanged (fail flag, zeros,         again with the same
-                            ``tree_error``)                      outcome
+                            ``tree_error``); where the first     outcome, with the same
+                            walk failed on a victim's path       exception
+                            (section 8.4) rather than its own,
+                            the second may succeed
 write, fill entry of any    stalls                               stalls
 slot
 any request, eviction       stalls until the walk that made the  same

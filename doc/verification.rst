@@ -437,3 +437,10 @@ decisions, and the pipeline model's toggled run in any cycle (models
 document, section 6). In the bench a change of the rule while fill entries of the
 ECO rule are pending is checked by the eco run, in which the replays ignore
 every fill entry in both rules.
+
+The review of the ECO revision (design review, section 4) left these open.
+Whether a failed first pass of a direct update restores the victim's tag is
+not checked (ER-2). No case makes a walk evict its own group's MAC line
+(ER-1). The rule in force has no read-back in the core (ER-4). Some outcome
+rows and statements that verification needs are still to be written
+(ER-6, ER-7).
