@@ -306,16 +306,22 @@ plan's weaknesses too.
        If the tag is cleared, a dirty leaf is dropped and its old copy in
        memory still verifies.
      - high
-     - The entry does retire when the walk fails, so nothing hangs. Whether
-       the RTL restores the victim's tag on a failed first pass was not
-       checked at this revision; open.
-     - none yet (open)
+     - Read against the RTL: on a failed first pass the walker sets
+       ``tree_error``, drops the victim, whose tag it cleared at the choice,
+       and goes on with the walk, so nothing hangs and the walk does not
+       fail. The specification (section 8.4) now states that behaviour and
+       its cost: after a detected fault the victim's increments are lost and
+       its older copy verifies. The frozen RTL is not changed; the weakness
+       stays open for the security review that the ECO awaits.
+     - bench ``tamper`` runs failing paths; no case checks the dropped
+       victim (open)
    * - ER-3
      - The outcome table said a second walk of a group whose fill failed
        fails the same way, but a walk that failed on a victim's path leaves
        the group's own lines able to succeed.
      - medium
-     - The outcome row names that exception.
+     - With the RTL's behaviour (ER-2) a failure on a victim's path does not
+       fail the walk, so the row holds as written.
      - text only
    * - ER-4
      - The rule in force has no read-back in the core; after a ring reset

@@ -454,10 +454,7 @@ read of another slot,       passes as above; the walk it         stalls until th
 its group's fill fails      queues reads the nodes again and     walk retires its entry,
 its node check              fails the same way while memory is   then misses and walks
                             unchanged (fail flag, zeros,         again with the same
-                            ``tree_error``); where the first     outcome, with the same
-                            walk failed on a victim's path       exception
-                            (section 8.4) rather than its own,
-                            the second may succeed
+                            ``tree_error``)                      outcome
 write, fill entry of any    stalls                               stalls
 slot
 any request, eviction       stalls until the walk that made the  same
@@ -555,9 +552,12 @@ counter:
 - Otherwise the walker updates the path directly in memory, top-down, without
   allocating a way. A first pass reads every missing node from the nearest
   cached ancestor (or the root) down to the parent and checks it, keeping only
-  the counter for the next node down. If a node fails, nothing is changed, the
-  victim stays in the cache and the walk fails (section 8.3) with
-  ``tree_error``. Otherwise a second pass increments the counter in the
+  the counter for the next node down. If a node fails, nothing in memory is
+  changed, ``tree_error`` is set, the victim is dropped (its tag was cleared
+  when it was chosen) and the walk goes on. The victim's increments since its
+  last write back are then lost, and its older copy in memory still verifies,
+  so lines below it can read older data after such a detected fault (design
+  review, ER-2). Otherwise a second pass increments the counter in the
   ancestor (or the root), and for each missing node from there down to the
   parent reads it again, checks it with the old counter, increments the slot
   on the path, computes its MAC with the new counter above it and writes it

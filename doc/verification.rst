@@ -439,8 +439,8 @@ ECO rule are pending is checked by the eco run, in which the replays ignore
 every fill entry in both rules.
 
 The review of the ECO revision (design review, section 4) left these open.
-Whether a failed first pass of a direct update restores the victim's tag is
-not checked (ER-2). No case makes a walk evict its own group's MAC line
+No case checks what a failed first pass of a direct update does to the
+victim, which the RTL drops (ER-2). No case makes a walk evict its own group's MAC line
 (ER-1). The rule in force has no read-back in the core (ER-4). Some outcome
 rows and statements that verification needs are still to be written
 (ER-6, ER-7).
