@@ -7,7 +7,9 @@ corner in mode func, in ps, and hold at the fast corner; area is
 standard-cell area. Run 7 is a trial, routed in detail despite the
 overflow and the setup miss on its global routes. The final stage's slacks
 are on extracted wires, after the ECO stage where there is one, and its DRC
-count is the router's check after fill.
+count is the router's check after fill. Run 16 has the outline as settings
+of the flow and is identical to run 15 (its final DEF differs only in its
+header lines). The trials of the clock insertion record are not listed.
 
 =====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
 run    commit      stage       WNS        TNS       hold    overfl.   DRC       area um2    record
@@ -27,4 +29,5 @@ run    commit      stage       WNS        TNS       hold    overfl.   DRC       
 13     5cfa322     final       +14.8      0         +7.3    none      0         27,691      first_signoff.rst
 14     ad36564     final       +22.4      0         +3.2    none      0         27,512      power_grid.rst
 15     37ee546     final       +10.3      0         +1.6    none      0         26,932      power_grid.rst
+16     327ec0d     final       +10.3      0         +1.6    none      0         26,932      clock_insertion.rst
 =====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
