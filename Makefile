@@ -591,5 +591,18 @@ eco-trace-bad: eco-src
 	    echo "eco-trace-bad: no difference found (status $$status)"; exit 1; \
 	fi
 
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+
+ECO_THREADS := 4
+
+.PHONY: eco-synth
+
+# The patched RTL through the base revision's own synthesis, into
+# build/pampas_mie_eco/synth with its stages, stamp and log
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL_FILES)"
+
 clean:
 	rm -rf $(BUILD)
