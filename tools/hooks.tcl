@@ -37,3 +37,9 @@ proc extraction_fault_options {} {
 proc route_time_limit_options {seconds} {
     return [list -droute_time_limit $seconds]
 }
+
+# A new netlist taken into the placed and routed design, cells that still
+# serve kept
+proc take_netlist {netlist} {
+    update_netlist $netlist
+}
