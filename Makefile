@@ -599,10 +599,104 @@ ECO_THREADS := 4
 
 .PHONY: eco-synth
 
+.PHONY: eco-start eco-patch eco-layout eco-gds eco-stages eco-equiv eco-equiv-run eco-scan-chains eco-scan-sim eco-scan-sim-bad
+
 # The patched RTL through the base revision's own synthesis, into
 # build/pampas_mie_eco/synth with its stages, stamp and log
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The base layout's routed database, netlist and parasitics are copied when
+# they change, so that a rebuild of the base reruns the ECO on the new base.
+# make finish builds them; the ECO does not call it, since the base stays as
+# it was signed off.
+ECO_START   := $(ECO_BUILD)/start
+ECO_PATCHED := $(ECO_BUILD)/patch/$(DESIGN).v
+ECO_LIBS     = $(call setting,[concat $$lib_files $$macro_lib_files])
+
+eco-start:
+	@mkdir -p $(ECO_BUILD)
+	@for kind in odb def v slow.spef; do \
+	    [ -f $(BUILD)/final.$$kind ] || { echo "eco-start: $(BUILD)/final.$$kind is missing (make finish)"; exit 1; }; \
+	done
+	@for kind in odb def v slow.spef; do \
+	    cmp -s $(BUILD)/final.$$kind $(ECO_START).$$kind || cp $(BUILD)/final.$$kind $(ECO_START).$$kind; \
+	done
+
+# The base netlist with the ECO netlist's new logic, for the layout stage
+eco-patch: eco-synth eco-start
+	@$(MAKE) --no-print-directory eco-stages BUILD=$(ECO_BUILD) ECO_STEP=patch
+
+eco-layout: eco-patch
+	@$(MAKE) --no-print-directory eco-stages BUILD=$(ECO_BUILD) ECO_STEP=layout THREADS=$(ECO_THREADS)
+
+eco-gds: eco-layout
+	@$(MAKE) --no-print-directory eco-stages BUILD=$(ECO_BUILD) ECO_STEP=gds
+
+# Stages of the ECO, called with BUILD set to the ECO's folder
+eco-stages:
+ifeq ($(ECO_STEP),patch)
+	$(call stage,eco_patch,$(ECO_START).v $(BUILD)/synth/$(DESIGN).v scripts/eco_netlist.py $(SETTINGS),$(ECO_PATCHED),\
+	    mkdir -p $(BUILD)/patch && python3 scripts/eco_netlist.py $(ECO_START).v $(BUILD)/synth/$(DESIGN).v \
+	        $(ECO_PATCHED) $(BUILD)/patch/report.txt $(ECO_LIBS) > $(LOG_DIR)/eco_patch.log 2>&1)
+else ifeq ($(ECO_STEP),layout)
+	$(call stage,eco_function,$(ECO_START).odb $(ECO_START).slow.spef $(ECO_PATCHED) flow/eco_function.tcl \
+	        tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),$(BUILD)/final.odb,\
+	    ECO_START_DB=$(ECO_START).odb ECO_START_SPEF=$(ECO_START).slow.spef ECO_NETLIST=$(ECO_PATCHED) \
+	        $(call layout_run,eco_function))
+else ifeq ($(ECO_STEP),gds)
+	$(call stage,gds,$(BUILD)/final.def scripts/merge_gds.py $(SETTINGS),$(BUILD)/final.gds,\
+	    klayout -zz -r scripts/merge_gds.py $(GDS_ARGS) > $(LOG_DIR)/gds.log 2>&1)
+endif
+
+# The ECO's final netlist against the patched RTL, as make equiv does for the
+# base, with the ECO synthesis stages as hints
+ECO_EQ_DIR := $(ECO_BUILD)/equiv
+
+eco-equiv: eco-layout
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in $(ECO_BUILD)/logs
+	$(call equiv_ref,$(ECO_EQ_DIR)/in/ref.v,$(ECO_RTL_FILES)) > $(ECO_BUILD)/logs/equiv_ref.log 2>&1
+	python3 scripts/drop_ports.py $(ECO_BUILD)/final.v $(ECO_EQ_DIR)/in/net.v scan_out
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQ_DIR)/in/stages
+	sed 's|LIB_DIR|$(call setting,$$lib_dir)|g' $(EQ_JOB) > $(ECO_EQ_DIR)/job.yaml
+	@$(MAKE) --no-print-directory eco-equiv-run BUILD=$(ECO_BUILD)
+
+eco-equiv-run:
+	@$(call equiv_run,$(ECO_EQ_DIR))
+
+# Scan shift through every chain of the ECO's final netlist, with the chain
+# lengths that the ECO stage logs
+ECO_SCAN_DIR     := build/scan_sim_eco
+ECO_SCAN_PACKAGE := $(ECO_SCAN_DIR)/scan_chain_pkg.sv
+ECO_SCAN_FILES   := $(wildcard tb/macros/*.v) $(ECO_SCAN_PACKAGE) tests/scan/scan_shift_tb.sv
+ECO_SCAN_BROKEN  := 15
+
+eco-scan-sim eco-scan-sim-bad: SIM_CELL_MODELS = $(SCAN_MODELS)
+eco-scan-sim eco-scan-sim-bad: SIM_OPTIONS = $(GATE_SIM_OPTIONS)
+
+eco-scan-chains: eco-layout $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+	@mkdir -p $(ECO_SCAN_DIR)
+	python3 tests/scan/scan_chains.py $(ECO_BUILD)/final.v $(ECO_BUILD)/logs/eco_function.log $(ECO_SCAN_PACKAGE)
+
+eco-scan-sim: eco-scan-chains
+	$(call sim_run,scan_shift_tb,$(ECO_SCAN_FILES) $(ECO_BUILD)/final.v,+seed=$(SCAN_SEED))
+
+# The same with the ring chain's scan input tied low, which must fail in that
+# chain alone
+eco-scan-sim-bad: eco-scan-chains
+	sed "s/(scan_in\[$(ECO_SCAN_BROKEN)\])/(1'b0)/" $(ECO_BUILD)/final.v > $(ECO_SCAN_DIR)/final_bad.v
+	@grep -q "(1'b0)" $(ECO_SCAN_DIR)/final_bad.v || { echo "eco-scan-sim-bad: scan_in[$(ECO_SCAN_BROKEN)] not found"; exit 1; }
+	@if $(call sim_run,scan_shift_tb,$(ECO_SCAN_FILES) $(ECO_SCAN_DIR)/final_bad.v,+seed=$(SCAN_SEED)) \
+	        > $(ECO_SCAN_DIR)/scan_sim_bad.log 2>&1; then \
+	    echo "eco-scan-sim-bad: the broken chain shifted clean"; exit 1; \
+	elif grep -q "^15 passed, 1 failed" $(ECO_SCAN_DIR)/scan_sim_bad.log && \
+	     grep -q "SCAN chain $(ECO_SCAN_BROKEN) FAILED" $(ECO_SCAN_DIR)/scan_sim_bad.log; then \
+	    grep "passed\|FAILED" $(ECO_SCAN_DIR)/scan_sim_bad.log; \
+	    echo "eco-scan-sim-bad: chain $(ECO_SCAN_BROKEN) was refused, as it must be"; \
+	else \
+	    tail -n 20 $(ECO_SCAN_DIR)/scan_sim_bad.log; echo "eco-scan-sim-bad: the simulation failed otherwise"; exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD)

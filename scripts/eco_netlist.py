@@ -50,6 +50,7 @@ AGREE = ("u_config.base_rule$_DFFE_PP_", PIPE + "s4_replay$_DFF_P_")
 
 ROUNDS = 4
 TRIES = 12
+FANOUT = 4
 
 # ----------------------------------------------------------------------------
 # Liberty
@@ -414,6 +415,38 @@ def is_output(patch, instance, pin):
     return pin.split("[")[0] in patch.sources.get(cell, [pin.split("[")[0]])
 
 
+def try_old_version(patch, old, eco_net, inverted, made, serial, loads, before):
+    """Moves the loads of OLD to the ECO net's copy; kept if fewer endpoints differ."""
+    patch.made = dict(made)
+    patch.serial = serial
+    cells = []
+    new = patch.build(eco_net, cells)
+    if inverted:
+        output = patch.new_net()
+        cells.append(("INVx1_ASAP7_75t_R", output.replace("eco_net", "eco_cell"), {"A": new, "Y": output}, eco_net))
+        new = output
+    moved = [(instance, pin) for instance, pin in loads(old) if not is_output(patch, instance, pin)]
+    saved_moves = dict(patch.moves)
+    saved_cells = list(patch.cells)
+    patch.cells += cells
+    for key in moved:
+        patch.moves[key] = new
+    patch.simulate()
+    after = len(patch.endpoints())
+    print(f"try {old} as the old {'inverse ' if inverted else ''}{eco_net}: {before} -> {after} endpoints")
+    if after < before:
+        patch.notes.append(f"net {old} ({len(moved)} loads) takes its new version {new}, "
+                           f"{len(cells)} gates; {after} endpoints left")
+        return True
+    patch.refused.add((old, eco_net))
+    patch.moves = saved_moves
+    patch.cells = saved_cells
+    patch.simulate()
+    patch.made = dict(made)
+    patch.serial = serial
+    return False
+
+
 def mend(patch, agree, loads):
     """One round: the most upstream old version of a new net, else every endpoint."""
     mismatched = patch.endpoints()
@@ -427,46 +460,34 @@ def mend(patch, agree, loads):
         patch.build(eco_net, trial)
     old_versions = {}
     for net, signal in patch.signature.items():
-        if not one_sided(signal & agree) and not net.startswith("spare_"):
-            old_versions.setdefault(signal & agree, []).append(net)
+        if one_sided(signal) or one_sided(signal & agree) or net.startswith("spare_"):
+            continue
+        driver = patch.drivers.get(net)
+        if driver is None or patch.base.instances.get(driver, ("",))[0].startswith(("TIE", "BUF", "HB")):
+            continue
+        old_versions.setdefault(signal & agree, []).append(net)
+    fanout = {}
+    for cell, name, pins, source in trial:
+        for pin, net in pins.items():
+            if pin not in patch.functions[cell]:
+                fanout[net] = fanout.get(net, 0) + 1
     tries = 0
     for cell, name, pins, source in trial:
         for pin in patch.functions[cell]:
             eco_net = patch.eco.instances[source][1].get(pin)
-            if eco_net is None:
+            if eco_net is None or fanout.get(pins[pin], 0) < FANOUT:
                 continue
             signal = patch.eco.signature[eco_net]
-            for old in old_versions.get(signal & agree, []):
-                if patch.signature[old] == signal or old.startswith("eco_net") or (old, eco_net) in patch.refused:
-                    continue
-                if tries == TRIES:
-                    break
-                tries += 1
-                patch.made = dict(made)
-                patch.serial = serial
-                cells = []
-                new = patch.build(eco_net, cells)
-                moved = [(instance, load_pin) for instance, load_pin in loads(old)
-                         if not is_output(patch, instance, load_pin)]
-                before = len(mismatched)
-                saved_moves = dict(patch.moves)
-                saved_cells = list(patch.cells)
-                patch.cells += cells
-                for key in moved:
-                    patch.moves[key] = new
-                patch.simulate()
-                after = len(patch.endpoints())
-                if after < before:
-                    patch.notes.append(f"net {old} ({len(moved)} loads) takes its new version {new}, "
-                                       f"{len(cells)} gates; {after} endpoints left")
-                    print(patch.notes[-1])
-                    return True
-                patch.refused.add((old, eco_net))
-                patch.moves = saved_moves
-                patch.cells = saved_cells
-                patch.simulate()
-                patch.made = dict(made)
-                patch.serial = serial
+            for inverted in (False, True):
+                wanted = (signal ^ MASK if inverted else signal) & agree
+                for old in old_versions.get(wanted, []):
+                    if old.startswith("eco_net") or (old, eco_net) in patch.refused or tries == TRIES:
+                        continue
+                    if patch.signature[old] in (signal, signal ^ MASK):
+                        continue
+                    tries += 1
+                    if try_old_version(patch, old, eco_net, inverted, made, serial, loads, len(mismatched)):
+                        return True
     patch.made = made
     patch.serial = serial
     cells = []

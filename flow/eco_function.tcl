@@ -1,0 +1,304 @@
+# ============================================================================
+# eco_function.tcl
+# Functional ECO on the routed base layout
+# ============================================================================
+
+source flow/settings.tcl
+
+set start_db      $::env(ECO_START_DB)
+set patch_netlist $::env(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Design at both corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib [concat $lib_files $macro_lib_files] { read_liberty -corner slow $lib }
+foreach lib [concat $fast_lib_files $macro_lib_files] { read_liberty -corner fast $lib }
+read_db $start_db
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc microns {value} { expr {double($value) / $::dbu} }
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        puts [format "ECO %-9s %s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $stage $corner \
+                  [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+                  [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_physical {master} {
+    expr {[$master isFiller] || [string match TAPCELL* [$master getName]]}
+}
+
+# Cells of the base by name: master and place
+proc cell_table {} {
+    set table [dict create]
+    foreach inst [$::block getInsts] {
+        if {[is_physical [$inst getMaster]]} continue
+        dict set table [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $table
+}
+
+proc unlock {names} {
+    foreach name $names {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+}
+
+proc lock_placed {} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend names [$inst getName]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Base timing
+# ----------------------------------------------------------------------------
+
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_START_SPEF) }
+report_slack base
+
+set base_cells [cell_table]
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+# Fillers leave before the new cells need room. Every placed cell is locked,
+# so that only the new ones are placed.
+remove_fillers
+global_route -start_incremental
+
+set locked [lock_placed]
+
+take_netlist $patch_netlist
+
+set new_flops {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend new_flops $inst
+    }
+}
+puts "ECO [llength $new_flops] new scan flops"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Scan flop that a net reaches through buffers and inverters
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(CK)?(BUF|HB[0-9]|INV)} $master] && $pin eq "A"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc chain_flops {chain} {
+    set flops {}
+    set net [[$::block findBTerm [format {scan_in[%d]} $chain]] getNet]
+    while {1} {
+        set next [scan_loads $net]
+        if {[llength $next] != 1} break
+        set flop [lindex $next 0]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# Chain of every stitched flop, and its domain from the ring chain's number
+set chain_of [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    foreach flop [chain_flops $chain] { dict set chain_of [$flop getName] $chain }
+}
+
+# Each new flop goes into the chain just ahead of the nearest chained flop of
+# its domain: it takes that flop's scan input net, and drives that scan input
+proc nearest_chained {flop ring} {
+    lassign [centre $flop] x y
+    set best ""
+    set best_distance 0
+    dict for {name chain} $::chain_of {
+        if {($chain == $::ring_chain) != $ring} continue
+        set other [$::block findInst $name]
+        lassign [centre $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+foreach flop $new_flops {
+    set ring [string match u_ring_node.* [$flop getName]]
+    lassign [nearest_chained $flop $ring] next distance
+    set chain [dict get $chain_of [$next getName]]
+    set scan_in [$next findITerm SI]
+    set net [$scan_in getNet]
+    $scan_in disconnect
+    [$flop findITerm SI] connect $net
+    set output [[$flop findITerm QN] getNet]
+    $scan_in connect $output
+    dict set chain_of [$flop getName] $chain
+    puts [format "ECO scan %s into chain %d ahead of %s, %.1f um away, clock %s" [$flop getName] $chain \
+              [$next getName] [microns $distance] [[[$flop findITerm CLK] getNet] getName]]
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set flops [chain_flops $chain]
+    puts [format "SCAN chain %2d: %5d flops, %s to %s" $chain [llength $flops] \
+              [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+# Nets on cells that are new, moved or resized since TABLE lose their wires
+# and are routed again, with those whose pins the netlist update changed
+proc route_changes {table} {
+    set touched [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[is_physical $master]} continue
+        set name [$inst getName]
+        if {[dict exists $table $name] && [dict get $table $name] eq [list [$master getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO [dict size $touched] nets on changed cells routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::build_dir/logs/eco_function_drc.rpt -or_seed $::route_seed \
+        -bottom_routing_layer $::min_route_layer -top_routing_layer $::max_route_layer -verbose 1
+    puts "ECO wiring faults [wiring_faults]"
+}
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    foreach corner {slow fast} { write_spef $::build_dir/logs/$name.$corner.spef }
+    foreach corner {slow fast} { read_spef -corner $corner $::build_dir/logs/$name.$corner.spef }
+}
+
+detailed_placement
+check_placement
+unlock $locked
+route_changes $base_cells
+extract eco_routed
+report_slack routed
+
+# ----------------------------------------------------------------------------
+# Repair of the changed paths
+# ----------------------------------------------------------------------------
+
+# The base met timing, so the ends that miss now are those of the changed
+# logic. Repair mends only ends that miss, with every other cell locked.
+set routed_cells [cell_table]
+global_route -start_incremental
+set locked [lock_placed]
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold_misses $eco_hold_beyond
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+unlock $locked
+route_changes $routed_cells
+
+# ----------------------------------------------------------------------------
+# Counts
+# ----------------------------------------------------------------------------
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_physical $master]} continue
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $base_cells $name] old_master old_location
+    if {$old_location ne [$inst getLocation]} { incr moved }
+    if {$old_master ne [$master getName]} { incr resized }
+}
+set removed 0
+foreach name [dict keys $base_cells] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "ECO cells added $added, moved $moved, resized $resized, removed $removed"
+
+# ----------------------------------------------------------------------------
+# Fill and final layout
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $build_dir/logs/eco_function_final_drc.rpt
+
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+set physical {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {[is_physical $master]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rcx_rules
+foreach corner {slow fast} { write_spef $build_dir/final.$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final.$corner.spef }
+report_slack final
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
