@@ -268,7 +268,10 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 foreach name [dict keys $base_cells] {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        puts "ECO removed $name"
+    }
 }
 puts "ECO cells added $added, moved $moved, resized $resized, removed $removed"
 
