@@ -5,11 +5,13 @@ PAMPAS-MIE functional ECO on the layout
 The ECO revision ``pampas_mie_eco`` changes the ordering rule of the order
 table (a read passes a fill entry of another slot) and adds the CTRL bit
 ``base_rule`` in the ring node and in ``mie_config``. This record covers the
-first run of the ECO layout stage, ``flow/eco_function.tcl``, on a copy of
-the routed database of run 15. The stage runs end to end, keeps the clock
+first run of the ECO layout stage, ``flow/eco_function.tcl`` of commit
+d67cd2f, on a copy of the routed database of run 15. The figures below are
+from that run. The stage runs end to end, keeps the clock
 tree, macros, pins and scan swaps, and extends the scan chains. It does not
-meet the ECO's limits yet: it adds 631 cells against the 300 allowed, and
-setup misses by 144.6 ps at the slow corner.
+meet the ECO's limits yet: it adds 631 cells against the 300 allowed, setup
+misses by 144.6 ps at the slow corner, and the equivalence checker gave no
+verdict.
 
 1. Stage
 ========
@@ -166,5 +168,11 @@ The repair leaves every other cell locked, so it can only buffer and size
 the new cells. Resizing the cells of the S4 hold paths would count against
 the 300-cell limit too.
 
-The patch script's endpoint check is by simulation. Only the equivalence
-checker's verdict on ``final.v`` counts.
+The patch script's endpoint check is by simulation, so only the
+equivalence checker's verdict on ``final.v`` counts, and ``make eco-equiv``
+fails. After 13.5 minutes the checker ended INCONCLUSIVE (exit 2, no-proof):
+it found no relation between the registers, listed 147 registers of the
+reference without a partner, and asked for the reset (``rst_n=0``) to be
+named. The same job proves the base final netlist. Why the registers do not
+pair here has not been found yet, so the ECO's function on the layout is
+unproved. ``make eco-equiv`` has no failing twin yet either.
