@@ -74,8 +74,8 @@ The layout stage then runs these steps:
 
 Given the whole ECO netlist, the netlist update undid the scan swap, so it
 cannot take it as it stands. The following table compares that trial with
-the stage's input, the base netlist with the copied cones (lines ECO-0020
-to ECO-0023 of the layout tool's log).
+the stage's input, the base netlist with the copied cones, as the layout
+tool reported them.
 
 =======================================  ====================  ====================
 netlist given to the update              whole ECO netlist     patched base netlist
@@ -148,7 +148,7 @@ ends after repair are the hold multiplexers of the S4 registers
 (``s4_number``, ``s4_owt_match``, ``s4_tag``), whose enable now comes
 through the copied cones of the ECO netlist. The detailed router left
 0 markers in both routing rounds, the router's check after fill reports
-none, and ``check_wiring`` finds no open or short.
+none, and the wiring check finds no open or short.
 
 5. Open problems
 ================
