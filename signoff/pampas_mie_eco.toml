@@ -16,7 +16,20 @@ gds   = "build/pampas_mie_eco/final.gds"
 # Frozen base layout
 # ----------------------------------------------------------------------------
 
-# The [frozen] table of the layout ECO stands here.
+# The ECO is a script on the routed base. Its start is the base's final DEF,
+# copied by make eco-start. New flops hang on existing clock leaves, so the
+# tree's cells, places and nets stay, and the flops are its only new sinks.
+[frozen]
+start  = "build/pampas_mie_eco/start.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_front.u_order_table.g_entry*.slot*", "u_config.base_rule*", "u_ring_node.ctrl_base_rule_q*"]
+reason = "the 48 slot registers of the ordering table and the two copies of the ring bit base_rule are the ECO's new flops, each on an existing clock leaf of its own domain (specification, section 8.2)"
+
+# At most 300 cells added or moved (requirements, functional ECO)
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 300
 
 # ----------------------------------------------------------------------------
 # Modes
