@@ -21,7 +21,7 @@ include tools/tools.mk
         flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
-        views
+        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run
 
 flow: place image check
 
@@ -115,6 +115,13 @@ VIEWS := $(BUILD)/views
 # GDS, netlist and parasitics are linked, and the constraints copied as they
 # stand.
 views: finish gds
+	@$(MAKE) --no-print-directory views-run
+
+# The same views of the ECO revision, in build/pampas_mie_eco/views
+eco-views: eco-gds
+	@$(MAKE) --no-print-directory views-run BUILD=$(ECO_BUILD)
+
+views-run:
 	$(call stage,views_lef,$(BUILD)/final.odb flow/views.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS),\
 	    $(VIEWS)/$(DESIGN).lef,$(call view_run,lef))
 	$(call stage,views_slow,$(BUILD)/final.odb $(BUILD)/final.slow.spef flow/views.tcl tools/tools.mk tools/hooks.tcl $(SETTINGS) $(FUNC_SDC),\
@@ -165,6 +172,16 @@ check-clock: finish
 # The latest, a mean and the late registers' clock paths, stage by stage
 clock-path: finish
 	@$(call clock_path_run,final); status=$$?; grep '^CLKPATH' $(LOG_DIR)/clock_path.log; exit $$status
+
+# The same checks on the ECO revision's layout, whose tree is the base's
+eco-check-clock: eco-layout
+	@$(MAKE) --no-print-directory check-clock-run BUILD=$(ECO_BUILD)
+
+eco-route-check: eco-layout
+	@$(MAKE) --no-print-directory route-check-run BUILD=$(ECO_BUILD)
+
+check-clock-run:
+	@$(call clock_check_run,final); status=$$?; grep '^CLOCK' $(LOG_DIR)/check_clock.log; exit $$status
 
 # The same check with a skew limit below any tree's, which it must refuse
 check-clock-bad: finish
@@ -298,6 +315,9 @@ slvt-check-bad: flow-check
 
 # The routed stage: nets without wires, router markers and extracted slack
 route-check: finish
+	@$(MAKE) --no-print-directory route-check-run
+
+route-check-run:
 	@mkdir -p $(LOG_DIR)
 	CHECK_STAGE=final $(call layout_run,check)
 	cp $(LOG_DIR)/check.log $(LOG_DIR)/check_final.log
@@ -354,10 +374,10 @@ eco-function: eco-src
 early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# The whole layout to GDS, then the full sign-off run and the project's own
-# checks, each of which runs even when another fails
-signoff: gds views
-	bash scripts/signoff.sh
+# Both revisions to GDS with their views, then each full sign-off run and the
+# project's own checks, each of which runs even when another fails
+signoff: gds views eco-gds eco-views
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
 
 model:
 	$(MAKE) -C model
