@@ -1,0 +1,63 @@
+=====================================================
+Run record: sign-off of run 16 (outline fixed)
+=====================================================
+
+1. Runs
+=======
+
+Run 16 is run 15's layout built again with the outline as settings of the
+flow; its final DEF equals run 15's but for the header lines. Two full runs
+of the sign-off command read it, each from a clean checkout of its commit
+with ``signoff run signoff/pampas_mie.toml -j 8``, the synthesis netlist and
+the final DEF, GDS, database and parasitics copied into the checkout's build
+folder.
+
+* Commit 924988a, the first with the locked outline goals. It ran for 106
+  minutes and then stopped with an error when the machine's disk filled up
+  (``No space left on device``), while the checks of routing, macros, IR,
+  clocks, SDC, constraints and exceptions were running. It has no verdict
+  line.
+* Commit e0d382e, started at once after space was freed, with ``--record``,
+  so that it writes ``runs/signoff.csv``. Without that file the record check
+  fails: a run of ``--only size,record`` at the same layout reported
+  ``runs/signoff.csv has no row for pampas_mie: run once with --record``.
+
+Peak memory of one run, sampled every 20 s on the machine during the run of
+commit 924988a: the sign-off process held 15.6 GB, each timing session up
+to 4 GB, and the machine as a whole reached 38.7 GB with the other work of
+the session beside it. Two full runs side by side would not fit in the
+machine's 47 GB, so the ECO revision's full run waits for the base's.
+
+2. Results at commit 924988a
+============================
+
+Every check that reported before the stop passed:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  design       14 of 14 items passed, 184 s
+    PASS  bench        14 of 14 items passed, 219 s
+    PASS  coverage     3 of 3 items passed, 362 s
+    PASS  equiv        6 of 6 items passed, 417 s
+    PASS  grid         7 of 7 items passed, 1143 s
+    PASS  crossings    7 of 7 items passed, 1384 s
+    PASS  gatesim      20 of 20 items passed, 1788 s
+    PASS  rtl          7 of 7 items passed, 1834 s
+    PASS  mutants      2 of 2 items passed, 2916 s
+    PASS  drc          3 of 3 items passed, 2965 s
+    PASS  lvs          7 of 7 items passed, 4303 s
+    PASS  placement    4 of 4 items passed, 4658 s
+    PASS  power        4 of 4 items passed, 5209 s
+    PASS  electrical   13 of 13 items passed, 6357 s
+    PASS  parasitics   3 of 3 items passed, 6364 s
+    PASS  slack        36 of 36 items passed, 6372 s
+    PASS  corners      11 of 11 items passed, 6372 s
+
+Not reported: routing, macros, IR, clocks, SDC, constrained, exceptions,
+goals, levels and record. The cause of the stop is the project's, not the
+command's: old trial layouts and sign-off folders of earlier sessions filled
+the disk. They were removed, and a sampler now logs the free disk space
+beside the memory during a run.
