@@ -24,7 +24,7 @@ open counter register. Both models carry the ECO rule and the ring bit
 testbench. It uses the crypto functions of the reference model.
 
 The following table gives the result of each model, from one run of
-``make -C model`` at four threads on commit 38953ec. The machine was shared
+``make -C model`` at four threads on commit c3aa739. The machine was shared
 with other jobs during the run (load average about 25 on 15 cores).
 
 ========================  =============  ==========  ========================
@@ -511,7 +511,7 @@ pipeline model with ``RULE_CHANGES`` set, made by ``sed`` in the build folder.
 each of which must fail. They stop at the first error, so their state
 counts vary from run to run with the thread timing, except the replay check,
 whose liveness failure is found only after the whole search (1,373,434 states
-in 146 s with the model files of commit 519871f, where all five variants
+in 146 s with the model files of commit b57174e, where all five variants
 failed as expected). Verifier
 sources, binaries and logs with the traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
 (version 2025.02.02).

@@ -371,7 +371,7 @@ With ``base_rule`` set, the ECO revision must behave as the base revision.
 ``make eco-trace`` runs the patched bench with ``+base_rule=1`` on the base
 RTL and on the ECO RTL and compares every port, cycle for cycle. The base RTL
 ignores CTRL bit 1, so both see the same ring frames. The results of the run
-at commit d07e664 were as follows.
+at commit 4ce539c were as follows.
 
 =========================================  ========================================
 run                                        result
@@ -392,7 +392,7 @@ Without ``+base_rule=1`` the order runs differ from change 18107 on (cycle
 ----------------------------
 
 The function part of the ECO sign-off configuration was run at commit
-d07e664 with ``signoff run signoff/pampas_mie_eco.toml --only
+4ce539c with ``signoff run signoff/pampas_mie_eco.toml --only
 lock,design,bench,coverage,mutants -j 4``. Its results were as follows.
 
 ==========  ======  =================================================================
@@ -409,7 +409,7 @@ The verdict was SIGNOFF PARTIAL, because the other checks were left out. No
 line or branch of the patched code in ``mie_order_table``, ``mie_ring_node``
 or ``mie_config`` is left uncovered. The survivors are those of the base
 revision (10, 90, 92 and 97), which section 6 explains. The first run of the
-same command, with the patches of commit ae4372d, also passed both bars but left the group
+same command, with the patches of commit 0d4c2d3, also passed both bars but left the group
 compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
 catch.
 

@@ -6,7 +6,7 @@ The ECO revision ``pampas_mie_eco`` changes the ordering rule of the order
 table (a read passes a fill entry of another slot) and adds the CTRL bit
 ``base_rule`` in the ring node and in ``mie_config``. This record covers the
 first run of the ECO layout stage, ``flow/eco_function.tcl`` of commit
-d67cd2f, on a copy of the routed database of run 15. The figures below are
+0d28c3b, on a copy of the routed database of run 15. The figures below are
 from that run. The stage runs end to end, keeps the clock
 tree, macros, pins and scan swaps, and extends the scan chains. It does not
 meet the ECO's limits yet: it adds 631 cells against the 300 allowed, setup

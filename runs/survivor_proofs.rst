@@ -11,7 +11,7 @@ verification plan, section 6, argued that 6, 10, 90 and 92 change no output.
 Each of the four was made into a mutated copy of its module by
 ``tests/mutants/survivors.py`` from the committed RTL, synthesized with every
 register kept, and proved against the unchanged RTL by the equivalence
-checker with ``make survivor-proofs`` at commit ea5f044. The checker starts
+checker with ``make survivor-proofs`` at commit 8cdcae9. The checker starts
 both designs from one cycle of ``rst`` and asks that whatever the mutated copy
 does after it, the RTL can do alike at every output, with registers that no
 reset sets free to start anywhere in the RTL. Each job had a wall budget of
