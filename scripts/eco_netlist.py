@@ -9,13 +9,19 @@ BASE_NETLIST is the routed base netlist, ECO_NETLIST the synthesized ECO
 netlist. Both are simulated on the same random values of register outputs,
 ports and macro outputs, and every net is known by its signature.
 
-Every register, macro and output port whose input differs is an endpoint to
-mend. The patch goes in where the change starts rather than at the endpoints:
-a base net whose signature equals that of a new ECO net on every pattern on
-which both rules agree (base_rule set, no replay) is that net's old version,
-so its loads move to a copy of the ECO net's cone. That repeats, upstream
-first, until no endpoint differs. A cone stops at any net whose signature the
-base netlist already has, so only logic that is really new is copied.
+The ordering rule changes at the per-entry terms of the order table. The base
+netlist masks each entry's match with its own-entry decode, query_replay &
+(query_fill_index == i), which reaches the match logic at one or two gate
+pins per entry. Those pins are found by signature against the decode computed
+from the register values, and take the ECO's kill term instead,
+fill_i & (query_replay | read_passes & (slot_i != query_slot)), built from
+registers alone. Entry i then matches as valid_i & (group_i == query_group)
+& !kill_i, which is the ECO rule, and no gate is added between the group
+compare and the stall.
+
+Any register, macro or output port whose input still differs afterwards (the
+new registers and the CTRL read data) takes a copy of its cone from the ECO
+netlist, which stops at any net whose signature the base already has.
 
 Registers that only the ECO netlist has come as scan flops on the clock net
 of a named neighbour, with its scan enable. Their scan inputs are left to the
@@ -45,12 +51,34 @@ ORDER = "u_front.u_order_table."
 PIPE = "u_front.u_request_pipe."
 RING = "u_ring_node."
 
-# Patterns on which both rules agree
-AGREE = ("u_config.base_rule$_DFFE_PP_", PIPE + "s4_replay$_DFF_P_")
+# Registers behind the per-entry terms
+VALID = ORDER + "entry_valid[{entry}]$_DFFE_PP_"
+FILL = ORDER + "g_entry[{entry}].fill$_DFF_P_"
+GROUP = ORDER + "g_entry[{entry}].group[{bit}]$_DFF_P_"
+SLOT = ORDER + "g_entry[{entry}].slot[{bit}]$_DFF_P_"
+NUMBER = PIPE + "s4_number[{bit}]$_DFF_P_"
+WRITE = PIPE + "s4_write$_DFF_P_"
+REPLAY = PIPE + "s4_replay$_DFF_P_"
+FILL_INDEX = PIPE + "s4_fill_index[{bit}]$_DFF_P_"
+BASE_RULE = "u_config.base_rule$_DFFE_PP_"
+GROUP_BITS = 26
+SLOT_BITS = 3
+
+# Cells of the kill terms
+XOR = "XOR2x2_ASAP7_75t_R"
+OR3 = "OR3x1_ASAP7_75t_R"
+AOI21 = "AOI21x1_ASAP7_75t_R"
+NOR2 = "NOR2x1_ASAP7_75t_R"
+OR2 = "OR2x2_ASAP7_75t_R"
+AND2 = "AND2x4_ASAP7_75t_R"
+BUFFER = "BUFx4_ASAP7_75t_R"
+INVERTER = "INVx1_ASAP7_75t_R"
 
 ROUNDS = 4
-TRIES = 12
-FANOUT = 4
+
+# Logic copied at the endpoints that still differ: the new registers' inputs
+# and the CTRL read data need a few gates, more means the entry patch missed
+ENDPOINT_GATES = 40
 
 # ----------------------------------------------------------------------------
 # Liberty
@@ -327,6 +355,15 @@ class Patch:
                 continue
             self.by_signature.setdefault(signal, net)
 
+    def gate(self, cell, inputs, source):
+        """A new gate on INPUTS, by pin; returns its output net."""
+        output = self.new_net()
+        pins = dict(inputs)
+        (pin,) = self.functions[cell]
+        pins[pin] = output
+        self.cells.append((cell, output.replace("eco_net", "eco_cell"), pins, source))
+        return output
+
     def build(self, net, cells):
         """A net with the signature of the ECO net NET, copying gates into CELLS where none exists."""
         signal = self.eco.signature[net]
@@ -356,6 +393,12 @@ class Patch:
         self.by_signature[self.eco.signature[self.eco.instances[name][1]["QN"]]] = output
         self.made[self.eco.instances[name][1]["QN"]] = output
         self.flops.append([name, neighbour, output, None])
+
+    def flop_output(self, name):
+        """Inverted output net of a base or new register."""
+        if name in self.base.instances:
+            return self.base.instances[name][1]["QN"]
+        return next(flop[2] for flop in self.flops if flop[0] == name)
 
     def simulate(self):
         """Signatures of the base netlist with the moves applied and the new cells added."""
@@ -405,91 +448,164 @@ class Patch:
         return result
 
 
-def is_output(patch, instance, pin):
-    if instance in patch.base.instances:
-        cell = patch.base.instances[instance][0]
-    else:
-        cell = next(cell for cell, name, pins, source in patch.cells if name == instance)
-    if cell in patch.functions:
-        return pin in patch.functions[cell]
-    return pin.split("[")[0] in patch.sources.get(cell, [pin.split("[")[0]])
+# ----------------------------------------------------------------------------
+# Per-entry terms
+# ----------------------------------------------------------------------------
 
 
-def try_old_version(patch, old, eco_net, inverted, made, serial, loads, before):
-    """Moves the loads of OLD to the ECO net's copy; kept if fewer endpoints differ."""
-    patch.made = dict(made)
-    patch.serial = serial
-    cells = []
-    new = patch.build(eco_net, cells)
-    if inverted:
-        output = patch.new_net()
-        cells.append(("INVx1_ASAP7_75t_R", output.replace("eco_net", "eco_cell"), {"A": new, "Y": output}, eco_net))
-        new = output
-    moved = [(instance, pin) for instance, pin in loads(old) if not is_output(patch, instance, pin)]
-    saved_moves = dict(patch.moves)
-    saved_cells = list(patch.cells)
-    patch.cells += cells
-    for key in moved:
-        patch.moves[key] = new
-    patch.simulate()
-    after = len(patch.endpoints())
-    print(f"try {old} as the old {'inverse ' if inverted else ''}{eco_net}: {before} -> {after} endpoints")
-    if after < before:
-        patch.notes.append(f"net {old} ({len(moved)} loads) takes its new version {new}, "
-                           f"{len(cells)} gates; {after} endpoints left")
-        return True
-    patch.refused.add((old, eco_net))
-    patch.moves = saved_moves
-    patch.cells = saved_cells
-    patch.simulate()
-    patch.made = dict(made)
-    patch.serial = serial
-    return False
+def register_value(value, base, name):
+    if name not in base.instances:
+        raise SystemExit(f"register {name} is not in the base netlist")
+    return value(f"reg:{name}")
 
 
-def mend(patch, agree, loads):
-    """One round: the most upstream old version of a new net, else every endpoint."""
+def entry_references(base, value):
+    """Match term and own-entry decode of every entry, from register values."""
+    replay = register_value(value, base, REPLAY)
+    fill_index = [register_value(value, base, FILL_INDEX.format(bit=bit)) for bit in range(4)]
+    matches = []
+    owns = []
+    for entry in range(ENTRIES):
+        match = register_value(value, base, VALID.format(entry=entry))
+        for bit in range(GROUP_BITS):
+            group = register_value(value, base, GROUP.format(entry=entry, bit=bit))
+            query = register_value(value, base, NUMBER.format(bit=bit + SLOT_BITS))
+            match &= ~(group ^ query) & MASK
+        own = replay
+        for bit in range(4):
+            own &= fill_index[bit] if entry >> bit & 1 else ~fill_index[bit] & MASK
+        matches.append(match)
+        owns.append(own)
+    return matches, owns
+
+
+def decode_nets(base, functions):
+    """Nets computed from the own-entry decode registers alone."""
+    registers = [REPLAY] + [FILL_INDEX.format(bit=bit) for bit in range(4)]
+    pure = {base.instances[name][1]["QN"] for name in registers}
+    loads = base.loads()
+    pending = list(pure)
+    while pending:
+        net = pending.pop()
+        for instance, pin in loads.get(net, []):
+            cell, pins = base.instances[instance]
+            if cell not in functions or pin in functions[cell]:
+                continue
+            inputs = [pins[name] for name in functions_inputs(functions[cell]) if name in pins]
+            if all(other in pure or base.signature.get(other) in (0, MASK) for other in inputs):
+                for output in functions[cell]:
+                    if pins.get(output) and pins[output] not in pure:
+                        pure.add(pins[output])
+                        pending.append(pins[output])
+    return pure, loads
+
+
+def functions_inputs(outputs):
+    return sorted({pin for inputs, function in outputs.values() for pin in inputs})
+
+
+def evaluate(functions, cell, pins, signature, replaced):
+    result = {}
+    for pin, (inputs, function) in functions[cell].items():
+        if pin in pins:
+            result[pin] = function({name: replaced.get(name, signature.get(pins.get(name), 0)) for name in inputs})
+    return result
+
+
+def own_inputs(base, functions, owns):
+    """Gate pins at which the own-entry decode enters the match logic, by entry.
+
+    A gate whose decode inputs, all set to own_i or to its inverse, leave its
+    output as it was takes own_i there and nothing else of the decode. A gate
+    that keeps its output for more than one entry is not reached by the decode
+    on these patterns and is left out.
+    """
+    pure, loads = decode_nets(base, functions)
+    found = {}
+    gates = {instance for net in pure for instance, pin in loads.get(net, [])}
+    for instance in sorted(gates):
+        cell, pins = base.instances[instance]
+        if cell not in functions:
+            continue
+        outputs = [pins[pin] for pin in functions[cell] if pin in pins]
+        if all(net in pure for net in outputs):
+            continue
+        decode = [pin for pin in functions_inputs(functions[cell]) if pins.get(pin) in pure]
+        if not decode:
+            continue
+        before = evaluate(functions, cell, pins, base.signature, {})
+        hits = []
+        for entry, own in enumerate(owns):
+            for inverted in (False, True):
+                signal = own ^ MASK if inverted else own
+                if evaluate(functions, cell, pins, base.signature, {pin: signal for pin in decode}) == before:
+                    hits.append((entry, inverted))
+        # A gate that no decode value reaches on these patterns says nothing
+        if len(hits) == 1:
+            entry, inverted = hits[0]
+            found.setdefault(entry, []).append((instance, decode, inverted))
+    return found
+
+
+def kill_terms(patch):
+    """Per entry, fill_i & (query_replay | read_passes & (slot_i != query_slot)) and its inverse."""
+    value = patch.value
+    replay = patch.by_signature.get(value(f"reg:{REPLAY}"))
+    if replay is None:
+        replay = patch.gate(INVERTER, {"A": patch.flop_output(REPLAY)}, "query_replay")
+    replay = patch.gate(BUFFER, {"A": replay}, "query_replay")
+    passes = patch.gate(AND2, {"A": patch.flop_output(WRITE), "B": patch.flop_output(BASE_RULE)}, "read_passes")
+    query = [patch.gate(BUFFER, {"A": patch.flop_output(NUMBER.format(bit=bit))}, f"query_slot[{bit}]")
+             for bit in range(SLOT_BITS)]
+    kills = []
+    for entry in range(ENTRIES):
+        source = f"entry {entry}"
+        differs = [patch.gate(XOR, {"A": patch.flop_output(SLOT.format(entry=entry, bit=bit)), "B": query[bit]}, source)
+                   for bit in range(SLOT_BITS)]
+        differs = patch.gate(OR3, dict(zip("ABC", differs)), source)
+        stays = patch.gate(AOI21, {"A1": passes, "A2": differs, "B": replay}, source)
+        fill = patch.flop_output(FILL.format(entry=entry))
+        kills.append((entry, fill, stays))
+    return kills
+
+
+def patch_entries(patch):
+    """Own-entry decode pins take the kill terms."""
+    matches, owns = entry_references(patch.base, patch.value)
+    for entry, (match, own) in enumerate(zip(matches, owns)):
+        named = {"m": match, "m & ~own": match & ~own & MASK, "own": own}
+        seen = []
+        for label, signal in named.items():
+            for inverted in (False, True):
+                net = patch.by_signature.get(signal ^ MASK if inverted else signal)
+                if net:
+                    seen.append(f"{'~' if inverted else ''}({label}) on {net}")
+        patch.notes.append(f"entry {entry} nets: {', '.join(seen) or 'none'}")
+    found = own_inputs(patch.base, patch.functions, owns)
+    missing = [entry for entry in range(ENTRIES) if entry not in found]
+    if missing:
+        raise SystemExit(f"no own-entry decode input found for entries {missing}")
+    for entry, fill, stays in kill_terms(patch):
+        kill = keep = None
+        for instance, pins, inverted in found[entry]:
+            if inverted:
+                keep = keep or patch.gate(OR2, {"A": fill, "B": stays}, f"entry {entry}")
+                net = keep
+            else:
+                kill = kill or patch.gate(NOR2, {"A": fill, "B": stays}, f"entry {entry}")
+                net = kill
+            for pin in pins:
+                patch.moves[(instance, pin)] = net
+            patch.notes.append(f"entry {entry}: {instance} ({patch.base.instances[instance][0]}) "
+                               f"pins {', '.join(pins)} take {'keep' if inverted else 'kill'} {net}")
+
+
+def mend(patch):
+    """Endpoints that still differ take a copy of their ECO cone."""
     mismatched = patch.endpoints()
     print(f"round: {len(mismatched)} endpoints differ, such as {mismatched[:3]}")
     if not mismatched:
         return False
-    trial = []
-    made = dict(patch.made)
-    serial = patch.serial
-    for name, pin, eco_net in mismatched:
-        patch.build(eco_net, trial)
-    old_versions = {}
-    for net, signal in patch.signature.items():
-        if one_sided(signal) or one_sided(signal & agree) or net.startswith("spare_"):
-            continue
-        driver = patch.drivers.get(net)
-        if driver is None or patch.base.instances.get(driver, ("",))[0].startswith(("TIE", "BUF", "HB")):
-            continue
-        old_versions.setdefault(signal & agree, []).append(net)
-    fanout = {}
-    for cell, name, pins, source in trial:
-        for pin, net in pins.items():
-            if pin not in patch.functions[cell]:
-                fanout[net] = fanout.get(net, 0) + 1
-    tries = 0
-    for cell, name, pins, source in trial:
-        for pin in patch.functions[cell]:
-            eco_net = patch.eco.instances[source][1].get(pin)
-            if eco_net is None or fanout.get(pins[pin], 0) < FANOUT:
-                continue
-            signal = patch.eco.signature[eco_net]
-            for inverted in (False, True):
-                wanted = (signal ^ MASK if inverted else signal) & agree
-                for old in old_versions.get(wanted, []):
-                    if old.startswith("eco_net") or (old, eco_net) in patch.refused or tries == TRIES:
-                        continue
-                    if patch.signature[old] in (signal, signal ^ MASK):
-                        continue
-                    tries += 1
-                    if try_old_version(patch, old, eco_net, inverted, made, serial, loads, len(mismatched)):
-                        return True
-    patch.made = made
-    patch.serial = serial
     cells = []
     for name, pin, eco_net in mismatched:
         new = patch.build(eco_net, cells)
@@ -500,8 +616,50 @@ def mend(patch, agree, loads):
             next(flop for flop in patch.flops if flop[0] == name)[3] = new
             patch.notes.append(f"new register {name} takes {new}")
     patch.cells += cells
+    patch.copied = getattr(patch, "copied", 0) + len(cells)
+    if patch.copied > ENDPOINT_GATES:
+        raise SystemExit(f"{patch.copied} gates copied at endpoints, such as {mismatched[:5]}")
     patch.simulate()
     return True
+
+
+def dead_cells(patch):
+    """Base gates left without loads by the moved pins."""
+    loads = {}
+    instances = {name: (cell, dict(pins)) for name, (cell, pins) in patch.base.instances.items()}
+    for (instance, pin), new in patch.moves.items():
+        if instance in instances:
+            instances[instance][1][pin] = new
+    for cell, name, pins, source in patch.cells:
+        instances[name] = (cell, pins)
+    for name, neighbour, output, data in patch.flops:
+        instances[name] = (SCAN_FLOP, {"D": data})
+    for name, (cell, pins) in instances.items():
+        outputs = patch.functions.get(cell, {})
+        for pin, net in pins.items():
+            if pin not in outputs:
+                loads.setdefault(net, set()).add(name)
+    ports = set(patch.base.outputs)
+    dead = set()
+    pending = [patch.base.instances[instance][1][pin] for (instance, pin) in patch.moves
+               if instance in patch.base.instances]
+    while pending:
+        net = pending.pop()
+        if loads.get(net) or net in ports:
+            continue
+        driver = patch.base.drivers.get(net)
+        if driver not in patch.base.instances or driver in dead:
+            continue
+        cell, pins = instances[driver]
+        outputs = patch.functions[cell]
+        if any(loads.get(pins[pin]) or pins[pin] in ports for pin in outputs if pin in pins):
+            continue
+        dead.add(driver)
+        for pin, input_net in pins.items():
+            if pin not in outputs:
+                loads[input_net].discard(driver)
+                pending.append(input_net)
+    return sorted(dead)
 
 
 def main():
@@ -513,11 +671,9 @@ def main():
     value = pattern_source(random.Random(2))
     base.simulate(functions, sources, value)
     eco.simulate(functions, sources, value)
-    agree = value("reg:" + AGREE[0]) & ~value("reg:" + AGREE[1]) & MASK
 
     # New registers first, so that cones can end at their outputs
     patch = Patch(base, eco, functions, sources, value)
-    patch.refused = set()
     registers = {name for name, (cell, pins) in eco.instances.items() if cell in sources and "QN" in pins}
     for name in sorted(registers - set(base.instances)):
         neighbour = None
@@ -529,43 +685,35 @@ def main():
         if neighbour not in base.instances:
             raise SystemExit(f"no clock neighbour in the base netlist for the new register {name}")
         patch.add_flop(name, neighbour)
+
+    patch_entries(patch)
     patch.simulate()
 
-    base_loads = base.loads()
-
-    def loads(net):
-        found = list(base_loads.get(net, []))
-        for (instance, pin), new in patch.moves.items():
-            if new == net:
-                found.append((instance, pin))
-        for cell, name, pins, source in patch.cells:
-            for pin, pin_net in pins.items():
-                if pin_net == net and pin not in functions[cell]:
-                    found.append((name, pin))
-        return [(instance, pin) for instance, pin in found
-                if patch.moves.get((instance, pin), net) == net]
-
     for round_number in range(ROUNDS):
-        if not mend(patch, agree, loads):
+        if not mend(patch):
             break
     else:
         raise SystemExit(f"endpoints still differ after {ROUNDS} rounds")
 
-    write_netlist(base, patch, out_path)
+    dead = dead_cells(patch)
+    write_netlist(base, patch, dead, out_path)
 
-    summary = f"new registers {len(patch.flops)}, new gates {len(patch.cells)}, moved pins {len(patch.moves)}"
+    summary = (f"new registers {len(patch.flops)}, new gates {len(patch.cells)}, moved pins {len(patch.moves)}, "
+               f"removed gates {len(dead)}")
     lines = [summary] + patch.notes
     for cell, name, pins, source in patch.cells:
         lines.append(f"gate {name} {cell} from {source}")
     for name, neighbour, output, data in patch.flops:
         lines.append(f"register {name} beside {neighbour}")
+    for name in dead:
+        lines.append(f"removed {name} {base.instances[name][0]}")
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(summary)
 
 
-def write_netlist(base, patch, out_path):
-    """The base netlist text with the moved pins and the new cells."""
+def write_netlist(base, patch, dead, out_path):
+    """The base netlist text with the moved pins, the new cells and without the dead ones."""
     edits = {}
     cells = {name: pins for cell, name, pins, source in patch.cells}
     for (instance, pin), new in patch.moves.items():
@@ -576,10 +724,12 @@ def write_netlist(base, patch, out_path):
     text = base.text
     pieces = []
     position = 0
+    for instance in dead:
+        edits[instance] = None
     for instance in sorted(edits, key=lambda name: base.spans[name][0]):
         start, end = base.spans[instance]
-        body = text[start:end]
-        for pin, new in edits[instance]:
+        body = "" if edits[instance] is None else text[start:end]
+        for pin, new in edits[instance] or []:
             body, count = re.subn(r"\.%s\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)" % re.escape(pin),
                                   f".{pin}({new})", body)
             if count != 1:
@@ -590,10 +740,14 @@ def write_netlist(base, patch, out_path):
     pieces.append(text[position:])
     text = "".join(pieces)
 
-    lines = ["  // ECO cells, written by scripts/eco_netlist.py"]
+    # New nets are declared ahead of the moved pins that use them
     nets = sorted({net for cell, name, pins, source in patch.cells for net in pins.values() if net.startswith("eco_net")} |
                   {flop[2] for flop in patch.flops})
-    lines += [f"  wire {net};" for net in nets]
+    header_end = text.index(");") + 2
+    text = text[:header_end] + "\n  // ECO nets, written by scripts/eco_netlist.py\n" + \
+        "".join(f"  wire {net};\n" for net in nets) + text[header_end:]
+
+    lines = ["  // ECO cells, written by scripts/eco_netlist.py"]
     for cell, name, pins, source in patch.cells:
         connections = ", ".join(f".{pin}({escape(net)})" for pin, net in sorted(pins.items()))
         lines.append(f"  {cell} {name} ({connections});")
