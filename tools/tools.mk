@@ -43,9 +43,14 @@ EQ_LIBS       = $(call setting,[concat $$lib_files $$macro_lib_files])
 equiv_ref    = gatesyn ref --top $(DESIGN) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
                    --findings $(1).findings -o $(1) $(2)
 
-# equiv_run DIR: the job, its log copied beside the others, and its verdict line
+# equiv_run DIR [LOG]: the job, its log copied beside the others (equiv.log
+# or LOG.log), and its verdict line
 equiv_run    = cd $$(realpath $(1)) && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-               cp run.log $(CURDIR)/$(LOG_DIR)/equiv.log; grep -h 'Verdict' run.log; exit $$status
+               cp run.log $(CURDIR)/$(LOG_DIR)/$(or $(2),equiv).log; grep -h 'Verdict' run.log; exit $$status
+
+# equiv_unproved DIR: the job in DIR searched and ended on a difference or
+# without a proof (exit 1 or 2), not on a refused input (exit 3 to 5)
+equiv_unproved = grep -q 'Verdict: .*(exit [12])' $(1)/run.log
 
 # The four-state simulator, with the kit's cell models for the clock gates
 SIM_TOOL        := poppy sim
