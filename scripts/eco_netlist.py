@@ -64,15 +64,15 @@ BASE_RULE = "u_config.base_rule$_DFFE_PP_"
 GROUP_BITS = 26
 SLOT_BITS = 3
 
-# Cells of the kill terms
-XOR = "XOR2x2_ASAP7_75t_R"
-OR3 = "OR3x1_ASAP7_75t_R"
-AOI21 = "AOI21x1_ASAP7_75t_R"
-NOR2 = "NOR2x1_ASAP7_75t_R"
-OR2 = "OR2x2_ASAP7_75t_R"
-AND2 = "AND2x4_ASAP7_75t_R"
-BUFFER = "BUFx4_ASAP7_75t_R"
-INVERTER = "INVx1_ASAP7_75t_R"
+# Cells of the kill terms, which end on the S4 stall loop
+XOR = "XOR2x2_ASAP7_75t_SL"
+OR3 = "OR3x1_ASAP7_75t_SL"
+AOI21 = "AOI21x1_ASAP7_75t_SL"
+NOR2 = "NOR2x1_ASAP7_75t_SL"
+OR2 = "OR2x2_ASAP7_75t_SL"
+AND2 = "AND2x4_ASAP7_75t_SL"
+BUFFER = "BUFx4_ASAP7_75t_SL"
+INVERTER = "INVx1_ASAP7_75t_SL"
 
 ROUNDS = 4
 
@@ -355,13 +355,13 @@ class Patch:
                 continue
             self.by_signature.setdefault(signal, net)
 
-    def gate(self, cell, inputs, source):
-        """A new gate on INPUTS, by pin; returns its output net."""
-        output = self.new_net()
+    def gate(self, cell, inputs, name):
+        """A new gate NAME on INPUTS, by pin; returns its output net."""
+        output = f"eco_net_{name}"
         pins = dict(inputs)
         (pin,) = self.functions[cell]
         pins[pin] = output
-        self.cells.append((cell, output.replace("eco_net", "eco_cell"), pins, source))
+        self.cells.append((cell, f"eco_{name}", pins, name))
         return output
 
     def build(self, net, cells):
@@ -392,7 +392,7 @@ class Patch:
         output = self.new_net()
         self.by_signature[self.eco.signature[self.eco.instances[name][1]["QN"]]] = output
         self.made[self.eco.instances[name][1]["QN"]] = output
-        self.flops.append([name, neighbour, output, None])
+        self.flops.append([name, neighbour, output, None, SCAN_FLOP])
 
     def flop_output(self, name):
         """Inverted output net of a base or new register."""
@@ -408,8 +408,8 @@ class Patch:
             instances[instance][1][pin] = new
         for cell, name, pins, source in self.cells:
             instances[name] = (cell, pins)
-        for name, neighbour, output, data in self.flops:
-            instances[name] = (SCAN_FLOP, {"QN": output, "D": data} if data else {"QN": output})
+        for name, neighbour, output, data, master in self.flops:
+            instances[name] = (master, {"QN": output, "D": data} if data else {"QN": output})
         self.base.instances = instances
         try:
             self.signature = self.base.simulate(self.functions, self.sources, self.value)
@@ -552,18 +552,19 @@ def kill_terms(patch):
     value = patch.value
     replay = patch.by_signature.get(value(f"reg:{REPLAY}"))
     if replay is None:
-        replay = patch.gate(INVERTER, {"A": patch.flop_output(REPLAY)}, "query_replay")
+        replay = patch.gate(INVERTER, {"A": patch.flop_output(REPLAY)}, "query_replay_true")
     replay = patch.gate(BUFFER, {"A": replay}, "query_replay")
     passes = patch.gate(AND2, {"A": patch.flop_output(WRITE), "B": patch.flop_output(BASE_RULE)}, "read_passes")
-    query = [patch.gate(BUFFER, {"A": patch.flop_output(NUMBER.format(bit=bit))}, f"query_slot[{bit}]")
-             for bit in range(SLOT_BITS)]
+    # The XORs sit on the S4 slot flops' own outputs, ahead of the base's
+    # buffer chains of s4_number, which the layout tool would otherwise pick
+    query = [patch.flop_output(NUMBER.format(bit=bit)) for bit in range(SLOT_BITS)]
     kills = []
     for entry in range(ENTRIES):
-        source = f"entry {entry}"
-        differs = [patch.gate(XOR, {"A": patch.flop_output(SLOT.format(entry=entry, bit=bit)), "B": query[bit]}, source)
+        differs = [patch.gate(XOR, {"A": patch.flop_output(SLOT.format(entry=entry, bit=bit)), "B": query[bit]},
+                              f"entry{entry}_differs{bit}")
                    for bit in range(SLOT_BITS)]
-        differs = patch.gate(OR3, dict(zip("ABC", differs)), source)
-        stays = patch.gate(AOI21, {"A1": passes, "A2": differs, "B": replay}, source)
+        differs = patch.gate(OR3, dict(zip("ABC", differs)), f"entry{entry}_differs")
+        stays = patch.gate(AOI21, {"A1": passes, "A2": differs, "B": replay}, f"entry{entry}_stays")
         fill = patch.flop_output(FILL.format(entry=entry))
         kills.append((entry, fill, stays))
     return kills
@@ -589,10 +590,10 @@ def patch_entries(patch):
         kill = keep = None
         for instance, pins, inverted in found[entry]:
             if inverted:
-                keep = keep or patch.gate(OR2, {"A": fill, "B": stays}, f"entry {entry}")
+                keep = keep or patch.gate(OR2, {"A": fill, "B": stays}, f"entry{entry}_keep")
                 net = keep
             else:
-                kill = kill or patch.gate(NOR2, {"A": fill, "B": stays}, f"entry {entry}")
+                kill = kill or patch.gate(NOR2, {"A": fill, "B": stays}, f"entry{entry}_kill")
                 net = kill
             for pin in pins:
                 patch.moves[(instance, pin)] = net
@@ -632,8 +633,8 @@ def dead_cells(patch):
             instances[instance][1][pin] = new
     for cell, name, pins, source in patch.cells:
         instances[name] = (cell, pins)
-    for name, neighbour, output, data in patch.flops:
-        instances[name] = (SCAN_FLOP, {"D": data})
+    for name, neighbour, output, data, master in patch.flops:
+        instances[name] = (master, {"D": data})
     for name, (cell, pins) in instances.items():
         outputs = patch.functions.get(cell, {})
         for pin, net in pins.items():
@@ -703,7 +704,7 @@ def main():
     lines = [summary] + patch.notes
     for cell, name, pins, source in patch.cells:
         lines.append(f"gate {name} {cell} from {source}")
-    for name, neighbour, output, data in patch.flops:
+    for name, neighbour, output, data, master in patch.flops:
         lines.append(f"register {name} beside {neighbour}")
     for name in dead:
         lines.append(f"removed {name} {base.instances[name][0]}")
@@ -751,9 +752,9 @@ def write_netlist(base, patch, dead, out_path):
     for cell, name, pins, source in patch.cells:
         connections = ", ".join(f".{pin}({escape(net)})" for pin, net in sorted(pins.items()))
         lines.append(f"  {cell} {name} ({connections});")
-    for name, neighbour, output, data in patch.flops:
+    for name, neighbour, output, data, master in patch.flops:
         pins = base.instances[neighbour][1]
-        lines.append(f"  {SCAN_FLOP} {escape_instance(name)} (.CLK({escape(pins['CLK'])}), .D({escape(data)}), "
+        lines.append(f"  {master} {escape_instance(name)} (.CLK({escape(pins['CLK'])}), .D({escape(data)}), "
                      f".QN({output}), .SE({escape(pins['SE'])}));")
     index = text.rindex("endmodule")
     text = text[:index] + "\n".join(lines) + "\n" + text[index:]
