@@ -619,7 +619,8 @@ ECO_THREADS := 4
 
 .PHONY: eco-synth
 
-.PHONY: eco-start eco-patch eco-layout eco-gds eco-stages eco-equiv eco-equiv-run eco-scan-chains eco-scan-sim eco-scan-sim-bad
+.PHONY: eco-start eco-patch eco-layout eco-gds eco-stages eco-equiv eco-equiv-run eco-equiv-bad eco-equiv-bad-run \
+        eco-scan-chains eco-scan-sim eco-scan-sim-bad
 
 # The patched RTL through the base revision's own synthesis, into
 # build/pampas_mie_eco/synth with its stages, stamp and log
@@ -684,6 +685,30 @@ eco-equiv: eco-layout
 
 eco-equiv-run:
 	@$(call equiv_run,$(ECO_EQ_DIR))
+
+# The same proof of a copy of final.v in which entry 5 compares its slot bit 0
+# with query slot bit 1 and bit 1 with bit 0. It must end unproved.
+ECO_EQ_BAD_DIR := $(ECO_BUILD)/equiv_bad
+
+eco-equiv-bad: eco-layout
+	rm -rf $(ECO_EQ_BAD_DIR)
+	mkdir -p $(ECO_EQ_BAD_DIR)/in $(ECO_BUILD)/logs
+	$(call equiv_ref,$(ECO_EQ_BAD_DIR)/in/ref.v,$(ECO_RTL_FILES)) > $(ECO_BUILD)/logs/equiv_bad_ref.log 2>&1
+	python3 scripts/drop_ports.py $(ECO_BUILD)/final.v $(ECO_BUILD)/final_bad.v scan_out
+	python3 scripts/swap_pins.py $(ECO_BUILD)/final_bad.v $(ECO_EQ_BAD_DIR)/in/net.v B \
+	    eco_entry5_differs0 eco_entry5_differs1
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQ_BAD_DIR)/in/stages
+	sed 's|LIB_DIR|$(call setting,$$lib_dir)|g' $(EQ_JOB) > $(ECO_EQ_BAD_DIR)/job.yaml
+	@if $(MAKE) --no-print-directory eco-equiv-bad-run BUILD=$(ECO_BUILD); then \
+	    echo "eco-equiv-bad: the damaged netlist was proved equal"; exit 1; \
+	elif $(call equiv_unproved,$(ECO_EQ_BAD_DIR)); then \
+	    echo "eco-equiv-bad: the damaged netlist was not proved, as it must not be"; \
+	else \
+	    echo "eco-equiv-bad: the job did not search"; exit 1; \
+	fi
+
+eco-equiv-bad-run:
+	@$(call equiv_run,$(ECO_EQ_BAD_DIR),equiv_bad)
 
 # Scan shift through every chain of the ECO's final netlist, with the chain
 # lengths that the ECO stage logs
