@@ -162,8 +162,8 @@ at 0). The same job on the pre-layout patched netlist also passed.
 ``make eco-equiv-bad`` crosses the slot compare bits 0 and 1 of entry 5 in a
 copy of ``final.v``. On the pre-layout netlist that copy ended INCONCLUSIVE
 (exit 2) after 14 minutes, with the same diagnosis as the first run's
-netlist. The target accepts exit 1 or 2 only. Its run on this layout's
-``final.v`` had not ended when this record was written.
+netlist. The target accepts exit 1 or 2 only. On this layout's ``final.v``
+it ended INCONCLUSIVE (exit 2) as well, so the target passed.
 
 ``make eco-scan-sim`` shifts every chain of ``final.v``: 16 passed, 0 failed.
 
