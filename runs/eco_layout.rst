@@ -6,7 +6,7 @@ The ECO revision ``pampas_mie_eco`` changes the ordering rule of the order
 table (a read passes a fill entry of another slot, and a replay passes every
 fill entry) and adds the CTRL bit ``base_rule`` in the ring node and in
 ``mie_config``. This record covers the ECO layout stage on a copy of the
-routed database of run 16, with the netlist patch of commit 317ec6e
+routed database of run 16, with the netlist patch of commit 33e0204
 (``scripts/eco_netlist.py``). The figures below are from that run unless a
 section names an earlier one. The patch now changes the base netlist at the
 per-entry match terms alone, and the ECO final netlist is proved equal to the
