@@ -22,8 +22,12 @@ gds   = "build/pampas_mie_eco/final.gds"
 [frozen]
 start  = "build/pampas_mie_eco/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_front.u_order_table.g_entry*.slot*", "u_config.base_rule*", "u_ring_node.ctrl_base_rule_q*"]
-reason = "the 48 slot registers of the ordering table and the two copies of the ring bit base_rule are the ECO's new flops, each on an existing clock leaf of its own domain (specification, section 8.2)"
+except = ["u_front.u_order_table.g_entry*.slot*", "u_config.base_rule*", "u_ring_node.ctrl_base_rule_q*",
+          "_148967_", "_149157_", "_159046_", "_159070_", "_176218_", "_176219_", "_176221_",
+          "_176222_", "_176224_", "_176225_", "_176226_", "_176227_", "_176228_", "_176229_",
+          "_176230_", "_176232_", "_176234_", "_176235_", "_176236_", "_199469_", "_211488_",
+          "rebuffer7334", "rebuffer8014", "rebuffer22586", "rebuffer22588"]
+reason = "the 48 slot registers of the ordering table and the two copies of the ring bit base_rule are the ECO's new flops, each on an existing clock leaf of its own domain (specification, section 8.2); the 25 removed cells are the base's own-entry decode of the ordering table and its buffers, which the ECO's kill terms replace (ECO layout record, section 1)"
 
 # At most 300 cells added or moved (requirements, functional ECO)
 [[goal]]
