@@ -11,53 +11,71 @@ with 512-bit data), with a register ring on its own clock.
 
 ![Routed layout](doc/images/pampas_mie_final.png)
 
-*Routed layout of run 15 (commit 37ee546), drawn by `make image-final`:
-line buffers in two columns west, cache data, tags and root store in a comb
-of short columns along the north and south edges east, pad queue in the
-middle; 339 x 271 um die. `doc/images/pampas_mie_placed.png` shows the
-placement of run 12 without wires.*
+*Routed layout of run 15 (commit 37ee546), drawn by `make image-final`;
+run 16 is the same layout. Line buffers in two columns west, cache data, tags
+and root store in a comb of short columns along the north and south edges
+east, pad queue in the middle; 339 x 271 um die.
+`doc/images/pampas_mie_placed.png` shows the placement of run 12 without
+wires.*
 
-## Targets and results
+## Status
 
-Figures are from the runs named; `runs/runs.rst` lists every run. Timing is
-at SS for setup and FF for hold, on extracted wires after the ECO stage.
+**Neither revision is signed off.** The items below are open.
 
-| target | specification | measured | run |
+* Base revision `pampas_mie`: the layout of run 16 (commit 327ec0d) is
+  routed with no marker. The clock insertion delay misses its limit (390.7
+  against 380 ps, `signoff/pending`, four attempts in
+  `runs/clock_insertion.rst`). The full sign-off run of commit 924988a passed
+  the 20 checks that reported, slack 36 of 36 among them, and then stopped
+  when the disk filled; the run of commit e0d382e, which also writes
+  `runs/signoff.csv`, had no verdict when this was written
+  (`runs/third_signoff.rst`).
+* ECO revision `pampas_mie_eco`: the RTL and testbench patches pass the
+  function checks of its sign-off configuration, and the ECO layout stage on
+  the routed base database is proved equal to the patched RTL and shifts all
+  16 scan chains. Its setup misses by 76.6 ps at SS and it adds 357 cells
+  against the 300 allowed (`signoff/pending`, `runs/eco_layout.rst`). It has
+  had no full sign-off run.
+
+## Targets and results of the base revision
+
+Figures are from the runs and commits named; `runs/runs.rst` lists every
+run. Timing is at SS for setup and FF for hold, on extracted wires.
+
+| target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off timing, both modes at SS, TT and FF: setup +63.3 ps at SS, hold +1.3 ps at FF | run 15 (`runs/second_signoff.rst`) |
-| placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 15 |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 15 |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +63.3 ps at SS, hold +1.3 ps at FF (`runs/timing_excerpts.rst`) | run 16, sign-off run of commit 924988a |
+| placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 16 (flow of 669488f, run at 327ec0d) |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 16; sign-off run of 924988a |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
-| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), 92 as read from its note is caught by the bench, and 97 changes only timing the specification leaves free | sign-off mutant check, bench of commit ec989a4; `make survivor-proofs` (`runs/survivor_proofs.rst`) |
-| coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, commit ec989a4 |
-| cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 15 (`make size`) |
-| outline | 1.25:1, 56% starting utilization | 1.250:1, 55.29% after global placement | runs 13 and 15 |
-| SLVT share | at most 25% | 8.5% | run 15 |
-| clock insertion / skew / port registers | 380 / 60 / 30 ps | 390.7 / 45.4 / 14.5 ps | run 15 |
-| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, sign-off IR check (`runs/power_grid.rst`) |
-| sign-off | SIGNOFF PASS | no verdict yet: the full run of commit c25ffa8 on run 15 passes every one of the 20 checks that had reported (slack 36 of 36, power 4 of 4); IR and the four audits of the constraints, about two hours a mode, had not reported; IR passes on run 14, which has the same grid | run 15 (`runs/second_signoff.rst`) |
+| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 17 of 20 (85%); survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), 92 as read from its note is caught by the bench, and 97 changes only timing the specification leaves free | sign-off mutant check of 924988a; `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
+| coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, bench of commit ec989a4 |
+| cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 16 (`make size`) |
+| outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
+| SLVT share | at most 25% | 8.5% | run 16 |
+| clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
+| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, same grid as run 16 (`runs/power_grid.rst`) |
+| sign-off | SIGNOFF PASS | no verdict: 20 checks passed before the disk filled; the run of e0d382e was still running | `runs/third_signoff.rst` |
 
-The design is **not signed off**. What is open stands in `signoff/pending`.
+## Targets and results of the ECO revision
 
-**RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 15 and of
-the sign-off runs is that commit's, and the outline is fixed at a core of
-336.474 x 269.190 um in a die of 339.174 x 271.350 um (92,035 um2), 55.29%
-utilization after global placement (runs 10 to 13).
+The ECO revision has the same limits and targets. Its own figures:
 
-Closed so far: the specification, reference model and protocol models; the
-full RTL with the system testbench (all ten runs pass, coverage and mutants
-meet their bars); constraints by mode; scan stitched and shifted through all
-16 chains; the four-state reset check; the layout to GDS at full size, routed
-with no marker; the hand-off views; the static IR drop, under 2% on both
-rails since the power grid of run 14; and in the sign-off run of run 15, DRC,
-LVS, equivalence, crossings, setup and hold in both modes at SS, TT and FF,
-electrical, the gate-level runs and the function checks. Open
-(`signoff/pending`, `runs/second_signoff.rst`): the clock insertion delay
-(390.7 ps against 380) and the verdict of that sign-off run, whose audits of
-the constraints and IR check had not reported. The cell count, 1.7 times the
-first estimate, is explained unit by unit in the specification, section 4.2,
-which now plans the block at the synthesized count.
+| target | specification | measured | run and commit |
+|---|---|---|---|
+| function | bench, coverage and mutant bars of the base | 16 of 16 bench runs, 97.66% of lines and 98.00% of branches, mutants 29 of 30 and 17 of 20 | ECO function sign-off at 4ce539c (verification plan, section 7.3) |
+| trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs | `make eco-trace` at 0d4c2d3 |
+| cells added or moved | at most 300 | **357** added (164 from the netlist patch with its 50 flops, 203 buffers of the timing repair), 0 moved, 25 removed | ECO stage of commit 33e0204 on run 16 (`runs/eco_layout.rst`) |
+| timing | setup and hold met | setup **-76.6 ps** at SS, hold +19.8 ps at SS and +1.6 ps at FF, on the stage's own extraction; not yet timed by the sign-off command | ECO stage of commit 33e0204 |
+| equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit 33e0204 |
+| scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage of commit 33e0204 |
+| sign-off | SIGNOFF PASS | not run: a full run takes about five and a half hours and does not fit in memory beside the base's | |
+
+**RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
+the sign-off runs is that commit's. The outline is fixed at a core of
+336.474 x 269.190 um in a die of 339.174 x 271.350 um, which the flow takes
+from its settings since commit 669488f.
 
 ## Layout of the repository
 
@@ -67,10 +85,11 @@ which now plans the block at the synthesized count.
 | `tb/` | system testbench and simulation models of the SRAM macros |
 | `model/` | Python reference model and vector generator, Murphi models of the ordering protocol |
 | `tests/` | unit benches, vectors (`cases/`) and published known answers (`fixtures/`) |
+| `eco/` | the ECO revision's RTL and testbench patches, applied by make to a copy |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | one Tcl script per layout stage, settings by stage |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits, pending misses |
+| `signoff/` | sign-off configurations of both revisions, locked limits, pending misses |
 | `doc/` | specification, interface, floorplan and clocking, integration notes, design review, models, verification plan |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks (placement, flow structure, port trace comparison) and the cell count by unit |
@@ -85,11 +104,15 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command, the flow through detailed routing and the ECO, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` calls it) |
+| `make ci` | the test command: function checks of both sign-off configurations, the ECO patches and the port trace with `base_rule` set, the flow through detailed routing and the timing repair on extracted wires, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` installs its Debian packages and calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
-| `make signoff` | everything to GDS and the hand-off views, the full sign-off run and the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | both revisions to GDS with their hand-off views, each full sign-off run, and the project's own checks of each (`scripts/signoff.sh`); exits non-zero unless every step passes |
 | `make views` | hand-off views in `build/pampas_mie/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC (integration notes, section 3) |
+| `make eco-src`, `make eco-bench`, `make eco-function`, `make eco-trace` | the ECO revision's RTL and testbench from `eco/` applied to a copy in `build/pampas_mie_eco/src`, its bench, its function sign-off, and its port trace with `base_rule` set against the base |
+| `make eco-synth`, `make eco-layout`, `make eco-gds`, `make eco-views` | the ECO revision on the routed base database: synthesis of the patched RTL, the netlist patch and its incremental place and route (`flow/eco_function.tcl`), GDS and views in `build/pampas_mie_eco` |
+| `make eco-equiv`, `make eco-scan-sim`, `make eco-check-clock`, `make eco-route-check` | the ECO layout's equivalence with the patched RTL, scan shift through all 16 chains, clock check, and routed-layout check |
+| `make clock-path` | stage-by-stage clock paths of the latest, a mean and the late registers (`runs/clock_insertion.rst`) |
 | `make size` | cells of each unit in the synthesized netlist against the first estimate, and the cells that layout adds (specification, section 4.2) |
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
