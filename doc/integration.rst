@@ -82,7 +82,9 @@ scan                            ``scan_en`` is 0 in functional mode; chains shif
 ========
 
 ``make views`` builds the hand-off views from the routed database and places
-them in ``build/pampas_mie/views``. The abstract is 339.174 um by 271.35 um,
+them in ``build/pampas_mie/views``; ``make eco-views`` builds the same views
+of the ECO revision in ``build/pampas_mie_eco/views``. Both revisions have
+the same abstract, pins and clock tree, and the module name ``pampas_mie``. The abstract is 339.174 um by 271.35 um,
 with the signal pins on M4 and M5 at the block's edges and the supply pins on
 the M9 straps of the grid. The block uses every layer from M1 to M9, so each
 is obstructed over the whole block.
