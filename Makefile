@@ -177,8 +177,11 @@ clock-path: finish
 eco-check-clock: eco-layout
 	@$(MAKE) --no-print-directory check-clock-run BUILD=$(ECO_BUILD)
 
+# The ECO stage's final router check stands where the check reads it, and its
+# misses are listed under keys of their own
 eco-route-check: eco-layout
-	@$(MAKE) --no-print-directory route-check-run BUILD=$(ECO_BUILD)
+	cp $(ECO_BUILD)/logs/eco_function_final_drc.rpt $(ECO_BUILD)/logs/final_drc.rpt
+	@$(MAKE) --no-print-directory route-check-run BUILD=$(ECO_BUILD) FLOW_KEY_PREFIX=eco_flow_
 
 check-clock-run:
 	@$(call clock_check_run,final); status=$$?; grep '^CLOCK' $(LOG_DIR)/check_clock.log; exit $$status
@@ -321,7 +324,7 @@ route-check-run:
 	@mkdir -p $(LOG_DIR)
 	CHECK_STAGE=final $(call layout_run,check)
 	cp $(LOG_DIR)/check.log $(LOG_DIR)/check_final.log
-	python3 scripts/check_flow.py $(LOG_DIR)/check_final.log signoff/pending
+	python3 scripts/check_flow.py $(LOG_DIR)/check_final.log signoff/pending $(FLOW_KEY_PREFIX)
 
 # The same verdict on a log with an unrouted net, which it must refuse
 route-check-bad: route-check
@@ -367,6 +370,7 @@ function:
 	signoff run $(SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/function
 
 ECO_SIGNOFF_CFG := signoff/pampas_mie_eco.toml
+FLOW_KEY_PREFIX ?= flow_
 
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF_CFG) --only $(FUNCTION_ONLY) -j $(SIGNOFF_CORES) --out build/signoff/eco_function

@@ -8,9 +8,11 @@ other check_setup finding, an illegal macro, a placement violation, an SLVT
 share above the setting slvt_max_share, an unconnected supply pin, a power-grid fault, or negative setup slack that
 signoff/pending does not list under flow_setup_slack. On the routed stage it
 also fails on a signal net without wires, and on router markers that
-signoff/pending does not list under flow_router_violations.
+signoff/pending does not list under flow_router_violations. A revision other
+than the base gives its own prefix for these keys (eco_flow_ for the ECO
+revision's layout).
 
-    scripts/check_flow.py CHECK_LOG [PENDING]
+    scripts/check_flow.py CHECK_LOG [PENDING [KEY_PREFIX]]
 """
 
 import re
@@ -40,11 +42,12 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        print("usage: check_flow.py CHECK_LOG [PENDING]")
+    if len(sys.argv) not in (2, 3, 4):
+        print("usage: check_flow.py CHECK_LOG [PENDING [KEY_PREFIX]]")
         return 2
     text = open(sys.argv[1]).read()
-    pending = pending_keys(sys.argv[2] if len(sys.argv) == 3 else "signoff/pending")
+    pending = pending_keys(sys.argv[2] if len(sys.argv) >= 3 else "signoff/pending")
+    prefix = sys.argv[3] if len(sys.argv) == 4 else "flow_"
     results = []
 
     def judge(name, ok, detail):
@@ -93,7 +96,7 @@ def main():
         elif markers == 0:
             judge("router markers", True, "none")
         else:
-            listed = "flow_router_violations" in pending
+            listed = prefix + "router_violations" in pending
             judge("router markers", listed,
                   f"{int(markers)}, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
 
@@ -103,7 +106,7 @@ def main():
     elif wns >= 0:
         judge("setup slack", True, f"WNS {wns:.1f} ps")
     else:
-        listed = "flow_setup_slack" in pending
+        listed = prefix + "setup_slack" in pending
         judge("setup slack", listed, f"WNS {wns:.1f} ps, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
 
     passed = sum(results)
