@@ -31,3 +31,13 @@ run    commit      stage       WNS        TNS       hold    overfl.   DRC       
 15     37ee546     final       +10.3      0         +1.6    none      0         26,932      power_grid.rst
 16     327ec0d     final       +10.3      0         +1.6    none      0         26,932      clock_insertion.rst
 =====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
+
+The following table lists the runs of the ECO revision's layout stage on the
+routed database of run 16. Added cells count against the limit of 300.
+
+=====  ==========  =========  =========  ======  ========  =====  ======================
+run    commit      WNS        TNS        hold    markers   added  record
+=====  ==========  =========  =========  ======  ========  =====  ======================
+E1     0d28c3b     -144.6     -7,484.0   +1.6    0         631    eco_layout.rst
+E2     33e0204     -76.6      -5,306.7   +1.6    0         357    eco_layout.rst
+=====  ==========  =========  =========  ======  ========  =====  ======================
