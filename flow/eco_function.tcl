@@ -106,6 +106,95 @@ foreach inst [$block getInsts] {
 puts "ECO [llength $new_flops] new scan flops"
 
 # ----------------------------------------------------------------------------
+# Query slot drivers
+# ----------------------------------------------------------------------------
+
+# The netlist update hangs the kill terms' slot XORs on the base's long buffer
+# chains of s4_number, which then set the worst paths. Each slot bit drives
+# its 16 XORs through buffers of its own, one for each half of them, and a bit
+# whose flop lies far away gets a third at the flop, with the wire between on
+# the upper layers. They are kept out of repair, which would fold them back
+# into the chains, and the flops take the fast threshold in the same
+# footprint.
+set slot_buffer_cell     BUFx12f_ASAP7_75t_SL
+set slot_flop_cell       SDFHx1_ASAP7_75t_SL
+set slot_far             20.0
+set slot_layers          M4-M7
+set slot_drivers {}
+
+# A slot buffer at LOCATION (um) that drives LOADS alone
+proc slot_buffer {loads location name} {
+    insert_buffer -buffer_cell $::slot_buffer_cell -load_pins [get_pins $loads] -location $location \
+        -buffer_name $name -net_name $name
+    set net [[$::block findITerm [lindex $loads 0]] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lappend ::slot_drivers [$driver getName] [$net getName]
+    return $driver
+}
+
+proc pin_centre {pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [centre [[$::block findITerm $pin] getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+# XORs in two halves along their longer spread
+for {set bit 0} {$bit < 3} {incr bit} {
+    set flop [$block findInst [format {u_front.u_request_pipe.s4_number[%d]$_DFF_P_} $bit]]
+    $flop swapMaster [$db findMaster $slot_flop_cell]
+    set output [[$flop findITerm QN] getNet]
+    set places {}
+    for {set entry 0} {$entry < 16} {incr entry} {
+        set xor [$block findInst eco_entry${entry}_differs$bit]
+        set pin [$xor findITerm B]
+        $pin disconnect
+        $pin connect $output
+        lappend places [concat eco_entry${entry}_differs$bit/B [centre $xor]]
+    }
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set places [lsort -integer -index [expr {$spread_x > $spread_y ? 1 : 2}] $places]
+    set buffers {}
+    foreach half [list [lrange $places 0 7] [lrange $places 8 end]] suffix {a b} {
+        set loads [lmap place $half { lindex $place 0 }]
+        lassign [pin_centre $loads] x y
+        lappend buffers [[slot_buffer $loads [list [microns $x] [microns $y]] eco_query_slot$bit$suffix] getName]/A
+    }
+    lassign [pin_centre $buffers] centre_x centre_y
+    lassign [centre $flop] flop_x flop_y
+    set distance [microns [expr {abs($centre_x - $flop_x) + abs($centre_y - $flop_y)}]]
+    if {$distance > $slot_far} {
+        set trunk [slot_buffer $buffers [list [microns $flop_x] [microns $flop_y]] eco_query_slot${bit}_trunk]
+        keep_net_on_layers $slot_layers [[[$trunk findITerm Y] getNet] getName]
+    }
+    puts [format "ECO slot drivers of s4_number\[%d\]: XOR centre %.1f %.1f um, flop %.1f %.1f um, %.1f um apart" \
+              $bit [microns $centre_x] [microns $centre_y] [microns $flop_x] [microns $flop_y] $distance]
+}
+
+# read_passes sits at the centre of its 16 loads, with a buffer of its own at
+# s4_write, and base_rule takes the fast threshold as well
+set passes [$block findInst eco_read_passes]
+set loads {}
+foreach iterm [[[$passes findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+$passes setLocation {*}[pin_centre $loads]
+foreach name {u_front.u_request_pipe.s4_write$_DFF_P_ u_config.base_rule$_DFFE_PP_} {
+    [$block findInst $name] swapMaster [$db findMaster $slot_flop_cell]
+}
+set write_flop [$block findInst {u_front.u_request_pipe.s4_write$_DFF_P_}]
+lassign [centre $write_flop] x y
+slot_buffer [list eco_read_passes/A] [list [microns $x] [microns $y]] eco_read_passes_write
+foreach name $slot_drivers { set_dont_touch $name }
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -242,6 +331,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold_misses $eco_hold_beyond
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
+foreach name $slot_drivers { unset_dont_touch $name }
 detailed_placement
 check_placement
 unlock $locked
