@@ -192,6 +192,13 @@ foreach name {u_front.u_request_pipe.s4_write$_DFF_P_ u_config.base_rule$_DFFE_P
 set write_flop [$block findInst {u_front.u_request_pipe.s4_write$_DFF_P_}]
 lassign [centre $write_flop] x y
 slot_buffer [list eco_read_passes/A] [list [microns $x] [microns $y]] eco_read_passes_write
+
+# The update also drops the patch's buffer of query_replay, which leaves a
+# base inverter with the 16 AOI21s
+set loads {}
+for {set entry 0} {$entry < 16} {incr entry} { lappend loads eco_entry${entry}_stays/B }
+lassign [pin_centre $loads] x y
+slot_buffer $loads [list [microns $x] [microns $y]] eco_query_replay
 foreach name $slot_drivers { set_dont_touch $name }
 
 # ----------------------------------------------------------------------------
