@@ -118,7 +118,7 @@ puts "ECO [llength $new_flops] new scan flops"
 # footprint.
 set slot_buffer_cell     BUFx12f_ASAP7_75t_SL
 set slot_flop_cell       SDFHx1_ASAP7_75t_SL
-set slot_far             20.0
+set slot_far             10.0
 set slot_layers          M6-M7
 set slot_drivers {}
 
