@@ -7,11 +7,12 @@ table (a read passes a fill entry of another slot, and a replay passes every
 fill entry) and adds the CTRL bit ``base_rule`` in the ring node and in
 ``mie_config``. This record covers the ECO layout stage on a copy of the
 routed database of run 16, with the netlist patch of commit 33e0204
-(``scripts/eco_netlist.py``). The figures below are from that run unless a
-section names an earlier one. The patch now changes the base netlist at the
+(``scripts/eco_netlist.py``) and the layout stage of commit 40b03b3
+(``flow/eco_function.tcl``). The figures below are from that run unless a
+section names an earlier one. The patch changes the base netlist at the
 per-entry match terms alone, and the ECO final netlist is proved equal to the
-patched RTL. Setup still misses by 76.6 ps at the slow corner, and the repair
-takes the count of added cells to 357 against the 300 allowed.
+patched RTL. Setup is met at both corners (+8.9 ps at the slow one) with no
+setup repair, and 174 cells are added against the 300 allowed.
 
 1. Stage
 ========
@@ -80,15 +81,16 @@ The layout stage then runs these steps:
 1. Fillers are removed and every placed cell is locked.
 2. The layout tool's netlist update takes in the patched netlist; it keeps
    every cell that still serves and sweeps the dead ones.
-3. Each new flop is stitched into the chain of the nearest chained flop of
+3. The kill terms get drivers of their own (section 3).
+4. Each new flop is stitched into the chain of the nearest chained flop of
    its own domain, just ahead of it: it takes that flop's scan input net and
    drives its scan input.
-4. Detailed placement places the new cells, the locked cells are set
+5. Detailed placement places the new cells, the locked cells are set
    PLACED again, the nets on changed cells lose their wires, and the
    incremental global route and the detailed router wire them.
-5. After extraction the ends that miss are repaired with every other cell
+6. After extraction the ends that miss are repaired with every other cell
    locked, placed and routed again the same way.
-6. Fill, ``global_connect``, the final database and netlist, and extraction
+7. Fill, ``global_connect``, the final database and netlist, and extraction
    at both corners.
 
 2. Netlist update
@@ -101,12 +103,63 @@ name. Of the 114 new gates it kept the kill terms as written and matched
 three of the copied CTRL read-data gates to base gates, which therefore stay
 (``_229387_`` to ``_229389_``).
 
-3. New flops
+3. Drivers of the kill terms
+============================
+
+The netlist update hangs each kill-term XOR on whichever net of the base
+carries the same S4 slot bit, and those are the long buffer chains of
+``s4_number[2:0]`` that feed the write table. The slot bit then reached the
+XORs at about 620 ps, and the flop of bit 1 lies 67 um from them, next to
+the queue's number registers. It likewise drops the patch's buffer of
+``query_replay``, which leaves a base INVx1 with 17 loads, and places
+``read_passes`` 40 um from ``s4_write``.
+
+After the update the stage therefore moves the XORs' slot inputs back onto
+the flops' own outputs and gives these nets drivers of their own, all
+``BUFx12f_ASAP7_75t_SL``. The following table lists them.
+
+==================================  =============================================================
+driver                              place and loads
+==================================  =============================================================
+``eco_query_slot<b>a``, ``<b>b``    centre of each half of the 16 XORs of slot bit b, the halves
+                                    split along their longer spread (8 XORs each)
+``eco_query_slot<b>_trunk``         at the ``s4_number[b]`` flop, driving the two buffers above,
+                                    for every bit whose XORs lie over 10 um away (all three)
+``eco_read_passes_write``           at the ``s4_write`` flop, driving ``read_passes``, which
+                                    moves to the centre of its 16 loads
+``eco_query_replay``                centre of the 16 AOI21s, on the base inverter's output
+==================================  =============================================================
+
+The trunk nets are routed on M6 and M7. The new buffers and their nets are
+set dont-touch during repair, which would otherwise fold them back into the
+chains. The flops ``s4_number[2:0]`` and ``s4_write`` change to
+``SDFHx1_ASAP7_75t_SL`` in the same footprint and place, and so does the new
+flop ``u_config.base_rule``.
+
+With these drivers the worst path at the slow corner still runs from the
+far slot flop through entry 10's kill term to a clock gate enable of the
+write table. The slot bit now reaches the XOR at 528 ps, against 624 ps at
+commit 33e0204 (arrival times in ps, from the final layout):
+
+::
+
+    392.6  u_front.u_request_pipe.s4_number[1]/CLK
+    459.5  s4_number[1]/QN                (SDFHx1_ASAP7_75t_SL)
+    487.8  eco_query_slot1_trunk/Y        (60 um on M6 and M7)
+    528.3  eco_query_slot1a/Y             (8 XORs)
+    631.1  eco_entry10_keep/Y
+    1024.2 u_front.u_write_table.g_entry[22].u_gate.u_icg/ENA
+    1033.1 required, slack +8.9
+
+The next end is a base path with +10.3 ps, as in the base layout.
+
+4. New flops
 ============
 
-Every new flop is an ``SDFHx1_ASAP7_75t_R`` placed by the netlist update
-next to its loads and hung on the clock leaf net of a register of its own
-gate or domain. The following table gives their clocks and chains.
+Every new flop is an ``SDFHx1_ASAP7_75t_R`` (``u_config.base_rule`` then
+takes the SLVT one, section 3), placed by the netlist update next to its
+loads and hung on the clock leaf net of a register of its own gate or
+domain. The following table gives their clocks and chains.
 
 ====================================  ==========================================  ==============
 flops                                 clock net (same as)                         chain
@@ -122,22 +175,23 @@ flops                                 clock net (same as)                       
 Chains 2, 3, 4 and 15 grow from 2,351, 2,350, 2,351 and 830 flops to 2,352,
 2,364, 2,385 and 831.
 
-4. Results
+5. Results
 ==========
 
 The stage counts the cells against the base's own (fillers and taps left
-out). The following table gives the counts of this run and of the first run
-of the stage.
+out). The following table gives the counts of this run, of the stage at
+commit 33e0204 and of its first run.
 
-================  ===========  =========  ===================================================
-cells             first run    this run   source (this run)
-================  ===========  =========  ===================================================
-added             631          357        154 from the patch (50 flops), 9 hold buffers,
-                                          194 setup buffers
-moved             0            0
-resized           0            0          the repair resized 77 cells, all of them new
-removed           9            25         the own-entry decode and its buffers
-================  ===========  =========  ===================================================
+================  ===========  ===========  =========  ===========================================
+cells             first run    33e0204      this run   source (this run)
+================  ===========  ===========  =========  ===========================================
+added             631          357          174        154 from the patch (50 flops), 11 drivers
+                                                       of the kill terms, 9 hold buffers
+moved             0            0            0
+resized           0            0            4          ``s4_number[2:0]`` and ``s4_write``, to the
+                                                       SLVT flop of the same footprint
+removed           9            25           25         the own-entry decode and its buffers
+================  ===========  ===========  =========  ===========================================
 
 The following table gives the slack in ps, from the stage's own report on
 extracted wires (``ECO base``, ``ECO routed`` before repair and ``ECO
@@ -147,11 +201,17 @@ final``).
 corner             setup WNS       setup TNS       hold WNS      hold TNS
 =================  ==============  ==============  ============  ============
 slow, base         +10.3           0               +19.8         0
-slow, routed       -418.9          -211,106.6      -67.8         -67.8
-slow, final        -76.6           -5,306.7        +19.8         0
+slow, routed       +8.9            0               -83.4         -83.4
+slow, final        +8.9            0               +19.8         0
 fast, base         +187.0          0               +1.6          0
+fast, routed       +187.0          0               -111.9        -111.9
 fast, final        +187.0          0               +1.6          0
 =================  ==============  ==============  ============  ============
+
+The one hold miss before repair is the new path from
+``u_ring_node.ctrl_base_rule_q`` to ``u_config.base_rule``, which takes the
+9 hold buffers. Setup repair found no end to mend (``RSZ-0098 No setup
+violations found``).
 
 The detailed router left 0 markers in both routing rounds, its check after
 fill reports none, and the wiring check finds no open or short.
@@ -162,12 +222,14 @@ at 0). The same job on the pre-layout patched netlist also passed.
 ``make eco-equiv-bad`` crosses the slot compare bits 0 and 1 of entry 5 in a
 copy of ``final.v``. On the pre-layout netlist that copy ended INCONCLUSIVE
 (exit 2) after 14 minutes, with the same diagnosis as the first run's
-netlist. The target accepts exit 1 or 2 only. On this layout's ``final.v``
-it ended INCONCLUSIVE (exit 2) as well, so the target passed.
+netlist. The target accepts exit 1 or 2 only. On the final netlist of the
+stage at commit 33e0204 it ended INCONCLUSIVE (exit 2) as well, so the target
+passed. It was not run again on this layout.
 
 ``make eco-scan-sim`` shifts every chain of ``final.v``: 16 passed, 0 failed.
+``make eco-scan-sim-bad`` was not run again on this layout.
 
-5. What failed on the way
+6. What failed on the way
 =========================
 
 The first run mended the change at the 149 endpoints that it reaches (clock
@@ -185,24 +247,59 @@ table, and the slot reached the XORs at 617 ps after 145 ps of buffers:
 three S4 slot flops met timing (+12.4 ps) but the repair still added 339
 buffers, and the copies power up apart from ``s4_number``, so the checker
 ended undecided on that netlist and the copies were dropped. With the XORs on
-the flops' own outputs the repair again moves them behind the chains (623 ps
-at the XOR), which leaves this run's -76.6 ps.
+the flops' own outputs the update again moves them behind the chains (623 ps
+at the XOR), which left -76.6 ps and 357 cells at commit 33e0204.
 
-6. Open problems
+The drivers of section 3 were then built up in steps. The following table
+gives each trial of the stage on run 16, with the slack in ps at the slow
+corner on the stage's own extraction, before and after repair. Hold after
+repair was +19.8 ps at the slow corner and +1.6 ps at the fast one in every
+trial, and the equivalence checker was run on the kept steps only.
+
+====  ======================================================  =====  ===============  ============  ===========
+step  change                                                  added  routed WNS/TNS   final WNS     equivalence
+====  ======================================================  =====  ===============  ============  ===========
+0     XORs on the flops' outputs (commit 33e0204)             357    -418.9/-211,107  -76.6         EQUIVALENT
+A     one buffer per slot bit, a quarter of the way from      416    -56.3/-651.5     +5.7          not run
+      the flop to its XORs
+B     buffer at the XORs' centre, a second at the far flop    339    -28.8/-40.7      +14.3         not run
+      of bit 1 on M4 to M7, ``s4_number[2:0]`` to SLVT
+C     B with the repair cut to steps of a few cells           167    -28.8/-40.7      -28.8         not run
+D     B with ``read_passes`` at its loads, its own buffer     270    -2.4/-2.4        +21.2         not run
+      at ``s4_write``, ``s4_write`` and ``base_rule`` SLVT
+E     D, sizing alone before the buffering repair             270    -2.4/-2.4        +21.2         not run
+F     E with the new cells free to be sized                   273    -2.4/-2.4        +22.6         not run
+G     D with a setup margin of -1 ps                          254    -2.4/-2.4        +16.6         not run
+H     D with each bit's XORs in two halves, one buffer each   171    +3.0/0           +3.0          EQUIVALENT
+I     H with ``BUFx16f`` drivers                              280    -3.3/-3.3        +22.6         not run
+J     H with the trunk of bit 1 on M6 and M7 (commit 8fca87f) 171    +4.2/0           +4.2          EQUIVALENT
+K     J with the buffer of ``query_replay`` (commit 404a591)  172    +6.7/0           +6.7          EQUIVALENT
+L     K with a trunk buffer at every slot flop (40b03b3)      174    +8.9/0           +8.9          EQUIVALENT
+M     L without the SLVT swaps of the base flops              398    -42.1/-195.5     +4.9          not run
+====  ======================================================  =====  ===============  ============  ===========
+
+Where an end still misses after routing, setup repair buffers on the
+extracted wires until every path has 15 to 23 ps in hand, base paths
+included: 102 buffers for one end at -2.4 ps in D, and 86 with a margin of
+-1 ps in G. Sizing alone found no move in E and F, and the few-cell steps of
+C none either. The layout therefore has to meet setup before repair, which H
+and the later steps do. The SLVT swaps of step B and D are worth about 50 ps
+(step M).
+
+7. Open problems
 ================
 
-Setup misses at the slow corner on the write table's clock gate enables,
-through entry 1's kill term and the stall logic, and the repair's 194
-buffers take the count over the limit. The slot bits of S4 must reach the
-XORs without the base's buffer chains, for example by resizing the three
-``s4_number[2:0]`` flops or by a buffer tree of their own that the update
-cannot merge. The sign-off was not run on this layout.
+The slack at the slow corner is +8.9 ps on the stage's own extraction, with
+the worst end still the clock gate enable of write table entry 22. The
+sign-off was not run on this layout.
 
 The frozen check of the sign-off configuration must let the following
 differ: the 50 new flops (``u_front.u_order_table.g_entry[*].slot[*]``,
 ``u_config.base_rule``, ``u_ring_node.ctrl_base_rule_q``), the new cells
-(``eco_*`` and the repair's buffers), the 20 pins moved to kill terms and
-copied cones, and the 25 removed cells ``_148967_``, ``_149157_``,
+(``eco_*`` and the repair's hold buffers), the 20 pins moved to kill terms
+and copied cones, the four flops that change threshold in place
+(``u_front.u_request_pipe.s4_number[2:0]`` and ``s4_write``), and the 25
+removed cells ``_148967_``, ``_149157_``,
 ``_159046_``, ``_159070_``, ``_176218_``, ``_176219_``, ``_176221_``,
 ``_176222_``, ``_176224_`` to ``_176230_``, ``_176232_``, ``_176234_`` to
 ``_176236_``, ``_199469_``, ``_211488_``, ``rebuffer7334``,
