@@ -210,8 +210,7 @@ fast, final        +187.0          0               +1.6          0
 
 The one hold miss before repair is the new path from
 ``u_ring_node.ctrl_base_rule_q`` to ``u_config.base_rule``, which takes the
-9 hold buffers. Setup repair found no end to mend (``RSZ-0098 No setup
-violations found``).
+9 hold buffers. Setup repair found no end to mend and changed nothing.
 
 The detailed router left 0 markers in both routing rounds, its check after
 fill reports none, and the wiring check finds no open or short.
