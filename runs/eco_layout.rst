@@ -7,7 +7,7 @@ table (a read passes a fill entry of another slot, and a replay passes every
 fill entry) and adds the CTRL bit ``base_rule`` in the ring node and in
 ``mie_config``. This record covers the ECO layout stage on a copy of the
 routed database of run 16, with the netlist patch of commit 33e0204
-(``scripts/eco_netlist.py``) and the layout stage of commit 40b03b3
+(``scripts/eco_netlist.py``) and the layout stage of commit ee49341
 (``flow/eco_function.tcl``). The figures below are from that run unless a
 section names an earlier one. The patch changes the base netlist at the
 per-entry match terms alone, and the ECO final netlist is proved equal to the
@@ -211,6 +211,11 @@ fast, final        +187.0          0               +1.6          0
 The one hold miss before repair is the new path from
 ``u_ring_node.ctrl_base_rule_q`` to ``u_config.base_rule``, which takes the
 9 hold buffers. Setup repair found no end to mend and changed nothing.
+The constraints exempt that crossing from hold (the held configuration of
+``u_config``), but the stage reads them before the netlist update, when the
+register does not exist yet, so the exemption misses it. Reading the
+constraints again after the update would save the 9 buffers; this was not
+run.
 
 The detailed router left 0 markers in both routing rounds, its check after
 fill reports none, and the wiring check finds no open or short.
@@ -271,9 +276,9 @@ F     E with the new cells free to be sized                   273    -2.4/-2.4  
 G     D with a setup margin of -1 ps                          254    -2.4/-2.4        +16.6         not run
 H     D with each bit's XORs in two halves, one buffer each   171    +3.0/0           +3.0          EQUIVALENT
 I     H with ``BUFx16f`` drivers                              280    -3.3/-3.3        +22.6         not run
-J     H with the trunk of bit 1 on M6 and M7 (commit 8fca87f) 171    +4.2/0           +4.2          EQUIVALENT
-K     J with the buffer of ``query_replay`` (commit 404a591)  172    +6.7/0           +6.7          EQUIVALENT
-L     K with a trunk buffer at every slot flop (40b03b3)      174    +8.9/0           +8.9          EQUIVALENT
+J     H with the trunk of bit 1 on M6 and M7 (commit 8948959) 171    +4.2/0           +4.2          EQUIVALENT
+K     J with the buffer of ``query_replay`` (commit 7caed41)  172    +6.7/0           +6.7          EQUIVALENT
+L     K with a trunk buffer at every slot flop (ee49341)      174    +8.9/0           +8.9          EQUIVALENT
 M     L without the SLVT swaps of the base flops              398    -42.1/-195.5     +4.9          not run
 ====  ======================================================  =====  ===============  ============  ===========
 
