@@ -276,7 +276,7 @@ F     E with the new cells free to be sized                   273    -2.4/-2.4  
 G     D with a setup margin of -1 ps                          254    -2.4/-2.4        +16.6         not run
 H     D with each bit's XORs in two halves, one buffer each   171    +3.0/0           +3.0          EQUIVALENT
 I     H with ``BUFx16f`` drivers                              280    -3.3/-3.3        +22.6         not run
-J     H with the trunk of bit 1 on M6 and M7 (commit 8948959) 171    +4.2/0           +4.2          EQUIVALENT
+J     H with the trunk of bit 1 on M6 and M7 (8948959)        171    +4.2/0           +4.2          EQUIVALENT
 K     J with the buffer of ``query_replay`` (commit 7caed41)  172    +6.7/0           +6.7          EQUIVALENT
 L     K with a trunk buffer at every slot flop (ee49341)      174    +8.9/0           +8.9          EQUIVALENT
 M     L without the SLVT swaps of the base flops              398    -42.1/-195.5     +4.9          not run
