@@ -227,11 +227,12 @@ at 0). The same job on the pre-layout patched netlist also passed.
 copy of ``final.v``. On the pre-layout netlist that copy ended INCONCLUSIVE
 (exit 2) after 14 minutes, with the same diagnosis as the first run's
 netlist. The target accepts exit 1 or 2 only. On the final netlist of the
-stage at commit 33e0204 it ended INCONCLUSIVE (exit 2) as well, so the target
-passed. It was not run again on this layout.
+stage at commit 33e0204 and again on this layout's it ended INCONCLUSIVE
+(exit 2), so the target passed.
 
 ``make eco-scan-sim`` shifts every chain of ``final.v``: 16 passed, 0 failed.
-``make eco-scan-sim-bad`` was not run again on this layout.
+``make eco-scan-sim-bad`` ties ``scan_in[15]`` low in a copy and was
+refused in chain 15 alone (15 passed, 1 failed, 800 of 1,587 bits wrong).
 
 6. What failed on the way
 =========================

@@ -68,7 +68,7 @@ The ECO revision has the same limits and targets. Its own figures:
 | trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs | `make eco-trace` at 0d4c2d3 |
 | cells added or moved | at most 300 | 174 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 9 hold buffers), 0 moved, 4 resized in place, 25 removed | ECO stage of commit ee49341 on run 16 (`runs/eco_layout.rst`) |
 | timing | setup and hold met | setup +8.9 ps at SS and +187.0 ps at FF, hold +19.8 ps at SS and +1.6 ps at FF, on the stage's own extraction; not yet timed by the sign-off command | ECO stage of commit ee49341 |
-| equivalence with the patched RTL | proved | equivalent (`make eco-equiv`, commit ee49341); `make eco-equiv-bad` ended unproved on a copy with two pins crossed (commit 33e0204) | ECO stage of commits ee49341 and 33e0204 |
+| equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit ee49341 |
 | scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage of commit ee49341 |
 | sign-off | SIGNOFF PASS | not run: a full run takes about five and a half hours and does not fit in memory beside the base's | |
 
