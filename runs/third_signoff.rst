@@ -61,3 +61,28 @@ goals, levels and record. The cause of the stop is the project's, not the
 command's: old trial layouts and sign-off folders of earlier sessions filled
 the disk. They were removed, and a sampler now logs the free disk space
 beside the memory during a run.
+
+3. The project's own checks
+===========================
+
+Run 17 builds the flow of the current commits again; its final DEF equals
+run 16's but for the header lines. The own checks of ``make signoff`` were
+run on it, one make target each. The following table gives their results.
+
+==============================================  ===============================  ======
+check                                           target                           result
+==============================================  ===============================  ======
+floorplan, scan targets, utilization, outline   ``make check``                   pass
+the same check on a damaged placement           ``make check-bad``               refused
+routed layout and SLVT share (8.5%)             ``make route-check``             pass
+clock insertion, skew and port registers        ``make check-clock``             fail
+supply feed points                              ``make power-sources-check``     pass
+four-state reset check                          ``make xcheck``                  pass
+scan shift through all 16 chains                ``make scan-sim``                pass
+equivalence of the routed netlist               ``make equiv``                   pass
+ring reset run on the routed netlist            ``make gatesim-final``           pass
+==============================================  ===============================  ======
+
+The clock check fails on the insertion delay alone (390.7 ps against 380 ps),
+which ``signoff/pending`` lists. ``make signoff`` therefore exits non-zero
+until that is mended, even where the sign-off command ends OPEN.
