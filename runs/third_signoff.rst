@@ -86,3 +86,28 @@ ring reset run on the routed netlist            ``make gatesim-final``          
 The clock check fails on the insertion delay alone (390.7 ps against 380 ps),
 which ``signoff/pending`` lists. ``make signoff`` therefore exits non-zero
 until that is mended, even where the sign-off command ends OPEN.
+
+4. Recorded figures
+===================
+
+``runs/signoff.csv`` is written by the sign-off command, not by hand. It
+comes from ``signoff run signoff/pampas_mie.toml --only size,placement,power,
+ir,slack,electrical,parasitics,corners --record -j 4`` at commit cbaa44b on
+the same layout, which passed all eight checks and wrote eight figures. The
+record check of later runs holds their main figures to these within 2%.
+
+::
+
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  placement    4 of 4 items passed, 242 s
+    PASS  electrical   13 of 13 items passed, 4479 s
+    PASS  parasitics   3 of 3 items passed, 4488 s
+    PASS  slack        36 of 36 items passed, 4495 s
+    PASS  corners      11 of 11 items passed, 4495 s
+    PASS  power        4 of 4 items passed, 5325 s
+    PASS  ir           2 of 2 items passed, 6055 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+
+The IR check read 1.28% on VDD and 1.14% on VSS, as on run 14, and the power
+check 175.1 mW. The recorded setup slack, 24.8 ps, is the worst over every
+path group, mode and corner, and the hold slack 1.3 ps.
