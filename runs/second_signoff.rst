@@ -45,14 +45,18 @@ ring reset race of run 12 is gone. The IR check had not reported; it passed
 on run 14, whose grid and feed points run 15 shares (``runs/power_grid.rst``).
 
 The following table gives the worst slack of each session, in ps, from its
-reports.
+reports. The setup figures of mode func were first read from the first path
+of each report, which is the path group of the reset port's bound; the worst
+over every path of the same layout, read again in the sign-off record of
+run 16, section 4, is +24.8 ps at SS (pad cipher round 14 to 15), +135.6 ps
+at TT and +186.2 ps at FF. The table gives the corrected figures.
 
 ==========  ==========  =======
 session     setup       hold
 ==========  ==========  =======
-func SS     +63.3       +19.8
-func TT     +169.1      +11.3
-func FF     +224.5      +1.3
+func SS     +24.8       +19.8
+func TT     +135.6      +11.3
+func FF     +186.2      +1.3
 shift SS    +320.0      +19.8
 shift TT    +477.9      +11.3
 shift FF    +560.6      +1.3

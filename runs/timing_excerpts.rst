@@ -5,38 +5,42 @@ Sign-off timing excerpts
 1. Base revision
 ================
 
-The sign-off command's timing reports of its run of commit 924988a on run 16
-(sign-off record of run 16, section 2) give these worst paths, read from the
-first path of each report (``timing/MODE/CORNER/setup.rpt`` and
-``hold.rpt`` in the run's folder). Slacks are in ps, with the parasitics
+The sign-off command's timing reports of its run of commit cbaa44b on run 16
+(sign-off record of run 16, section 4) give these worst paths, the path of
+least slack over every path group of each report
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the run's folder). The
+run of commit 924988a reported the same paths. Slacks are in ps, with the parasitics
 extracted from the final layout, 5% OCV and the specification's clock
 uncertainty. The slack check passed 36 of 36 items in that run.
 
-=====  ======  =====  ======  ==============================================  ==============================================
+=====  ======  =====  ======  ==============================================  ===============================================================
 mode   corner  check  slack   start                                           end
-=====  ======  =====  ======  ==============================================  ==============================================
-func   SS      setup  +63.3   ``rst_n`` (input, max delay 833 ps)             ``u_core_reset.reset_stage1_q``
+=====  ======  =====  ======  ==============================================  ===============================================================
+func   SS      setup  +24.8   ``u_pad_cipher.round[14].right_q[19]``          ``u_pad_cipher.round[15].right_q[16]``
 func   SS      hold   +19.8   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
-func   TT      setup  +169.1  ``rst_n``                                       ``u_core_reset.reset_stage1_q``
+func   TT      setup  +135.6  ``m_axi_wready`` (input)                        ``u_back.u_axi_master.u_write_skid.u_spare_gate`` (gate enable)
 func   TT      hold   +11.3   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
-func   FF      setup  +224.5  ``rst_n``                                       ``u_core_reset.reset_stage1_q``
+func   FF      setup  +186.2  ``m_axi_wready`` (input)                        ``u_back.u_axi_master.u_write_skid.u_spare_gate`` (gate enable)
 func   FF      hold   +1.3    ``u_front.u_write_table.g_entry[29].line[16]``  ``u_front.u_write_table.g_entry[63].line[29]``
 shift  SS      setup  +320.0  ``u_ring_node.xfer_kind``                       ``u_config.key_loaded``
 shift  SS      hold   +19.8   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
 shift  FF      hold   +1.3    ``u_front.u_write_table.g_entry[29].line[16]``  ``u_front.u_write_table.g_entry[63].line[29]``
-=====  ======  =====  ======  ==============================================  ==============================================
+=====  ======  =====  ======  ==============================================  ===============================================================
 
 The hold paths at FF are scan links (``QN`` to the next flop's ``SI``), which
 the functional mode times too because ``scan_en`` is free there. The
-following lines are the end of the worst setup report at SS:
+following lines are the end of the worst setup path at SS, a pad cipher
+round into the next:
 
 ::
 
-    0.7359   data arrival time
-    0.8330    0.8330   max_delay
-   -0.0339    0.7991   library setup time
-              0.7991   data required time
-              0.0633   slack (MET)
+    0.0004    1.1811 ^ u_pad_cipher.round[15].right_q[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -0.0250    1.1561   clock uncertainty
+    0.0258    1.1819   clock reconvergence pessimism
+   -0.0196    1.1623   library setup time
+              1.1623   data required time
+             -1.1375   data arrival time
+              0.0248   slack (MET)
 
 2. ECO revision
 ===============

@@ -27,8 +27,10 @@ wires.*
   against 380 ps, `signoff/pending`, four attempts in
   `runs/clock_insertion.rst`). The full sign-off run of commit 924988a passed
   the 20 checks that reported, slack 36 of 36 among them, and then stopped
-  when the disk filled; the run of commit e0d382e, which also writes
-  `runs/signoff.csv`, had no verdict when this was written
+  when the disk filled. A run of size, placement, power, IR and timing at
+  commit cbaa44b passed all eight checks and wrote `runs/signoff.csv`. The
+  full run of commit e0d382e had passed 20 checks with no failure and was
+  still in the audits of the constraints when this was written
   (`runs/third_signoff.rst`).
 * ECO revision `pampas_mie_eco`: the RTL and testbench patches pass the
   function checks of its sign-off configuration, and the ECO layout stage on
@@ -44,7 +46,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +63.3 ps at SS, hold +1.3 ps at FF (`runs/timing_excerpts.rst`) | run 16, sign-off run of commit 924988a |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +24.8 ps at SS, hold +1.3 ps at FF (`runs/timing_excerpts.rst`) | run 16, sign-off runs of commits 924988a and cbaa44b |
 | placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 16 (flow of 669488f, run at 327ec0d) |
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 16; sign-off run of 924988a |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
@@ -55,8 +57,8 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.5% | run 16 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
-| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 14, same grid as run 16 (`runs/power_grid.rst`) |
-| sign-off | SIGNOFF PASS | no verdict: 20 checks passed before the disk filled; the run of e0d382e was still running | `runs/third_signoff.rst` |
+| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check at cbaa44b (`runs/third_signoff.rst`); run 14 read the same |
+| sign-off | SIGNOFF PASS | no verdict: every check that reported passed (24 of the 31 that apply, IR among them); routing, macros and the audits of the constraints had not reported | runs of 924988a, cbaa44b and e0d382e (`runs/third_signoff.rst`) |
 
 ## Targets and results of the ECO revision
 
