@@ -58,7 +58,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | SLVT share | at most 25% | 8.5% | run 16 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check at cbaa44b (`runs/third_signoff.rst`); run 14 read the same |
-| sign-off | SIGNOFF PASS | no verdict: every check that reported passed (24 of the 31 that apply, IR among them); routing, macros and the audits of the constraints had not reported | runs of 924988a, cbaa44b and e0d382e (`runs/third_signoff.rst`) |
+| sign-off | SIGNOFF PASS | no verdict: the 21 checks that reported all passed, IR among them; routing, macros, clocks, SDC, constrained, exceptions, goals, levels and faults had not reported | runs of 924988a, cbaa44b and e0d382e (`runs/third_signoff.rst`) |
 
 ## Targets and results of the ECO revision
 
