@@ -38,6 +38,38 @@ netlist of the patched RTL, with ``scan_en`` held at 0. The crossings check
 passes with the new ring register ``u_ring_node.ctrl_base_rule_q`` listed
 in the held crossing that the configuration declares for the CTRL transfer.
 
+The second run, still running when this was written (routing and goals had
+not reported), gave these lines:
+
+::
+
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  bench        16 of 16 items passed, 235 s
+    PASS  placement    4 of 4 items passed, 240 s
+    PASS  frozen       7 of 7 items passed, 516 s
+    PASS  grid         7 of 7 items passed, 1348 s
+    PASS  drc          3 of 3 items passed, 2974 s
+    FAIL  electrical   11 of 13 items passed, 4309 s
+            fail slew/func/SS: 44 pins over; worst u_front.u_order_table.g_entry[15].slot[2]$_DFF_P_/D 0.3678 ns (at most 0.32), ...
+            fail slew/shift/SS: 44 pins over; ...
+    PASS  parasitics   3 of 3 items passed, 4317 s
+    PASS  slack        36 of 36 items passed, 4340 s
+    PASS  corners      11 of 11 items passed, 4344 s
+    PASS  lvs          7 of 7 items passed, 4460 s
+    PASS  macros       23 of 23 items passed, 4805 s
+
+The frozen check allows the 50 new flops in the clock tree and the 25
+removed cells in the placement, and finds nothing else changed. Setup and
+hold are met in both modes at every corner.
+
+The electrical check fails on the slew at 44 data pins of the new slot
+registers, 0.368 ns against the limit of 0.32 ns at SS. Each S4 slot bit
+drives the slot registers of all 16 entries, and the ECO stage repairs
+timing but not the slew of the new nets. The cause is in the stage: a slew
+repair of the new nets alone (buffers on the three slot nets, with the old
+cells locked) should mend it, and it was not run at this revision. The miss
+stands in ``signoff/pending``.
+
 Not run at this revision: IR, power, gate simulation, the RTL check, the
 mutant and coverage checks on the layout's configuration, and the audits of
 the constraints (clocks, SDC, constrained, exceptions).

@@ -35,9 +35,11 @@ wires.*
 * ECO revision `pampas_mie_eco`: the RTL and testbench patches pass the
   function checks of its sign-off configuration, and the ECO layout stage on
   the routed base database is proved equal to the patched RTL and shifts all
-  16 scan chains. On the stage's own extraction it meets setup (+8.9 ps at
-  SS) and hold, and it adds 174 cells against the 300 allowed
-  (`runs/eco_layout.rst`). It has had no full sign-off run.
+  16 scan chains. It adds 174 cells against the 300 allowed and meets setup
+  and hold in the sign-off command's slack check, but fails its electrical
+  check on the slew at the new slot registers' inputs (`signoff/pending`,
+  `runs/eco_layout.rst`, `runs/eco_signoff.rst`). It has had no full
+  sign-off run.
 
 ## Targets and results of the base revision
 
@@ -69,10 +71,11 @@ The ECO revision has the same limits and targets. Its own figures:
 | function | bench, coverage and mutant bars of the base | 16 of 16 bench runs, 97.66% of lines and 98.00% of branches, mutants 29 of 30 and 17 of 20 | ECO function sign-off at 4ce539c (verification plan, section 7.3) |
 | trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs | `make eco-trace` at 0d4c2d3 |
 | cells added or moved | at most 300 | 174 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 9 hold buffers), 0 moved, 4 resized in place, 25 removed | ECO stage of commit ee49341 on run 16 (`runs/eco_layout.rst`) |
-| timing | setup and hold met | setup +8.9 ps at SS and +187.0 ps at FF, hold +19.8 ps at SS and +1.6 ps at FF, on the stage's own extraction; not yet timed by the sign-off command | ECO stage of commit ee49341 |
+| timing | setup and hold met | sign-off slack check 36 of 36 in both modes at SS, TT and FF; the stage's own extraction reads setup +8.9 ps at SS and hold +1.6 ps at FF | ECO stage of commit ee49341; sign-off group run at d9cdefd (`runs/eco_signoff.rst`) |
 | equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit ee49341 |
 | scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage of commit ee49341 |
-| sign-off | SIGNOFF PASS | not run: a full run takes about five and a half hours and does not fit in memory beside the base's | |
+| electrical | Liberty's and the SDC's slew, capacitance and fanout limits | **fails**: slew 0.368 ns against 0.32 ns at 44 D pins of the new slot registers (`signoff/pending`) | sign-off group run at d9cdefd |
+| sign-off | SIGNOFF PASS | no full run; in groups of checks, lock, design, bench, structure, equivalence, crossings, frozen, placement, macros, grid, DRC, LVS, parasitics, slack and corners pass, electrical fails | runs at d9cdefd (`runs/eco_signoff.rst`) |
 
 **RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
 the sign-off runs is that commit's. The outline is fixed at a core of
