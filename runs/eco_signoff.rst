@@ -38,8 +38,7 @@ netlist of the patched RTL, with ``scan_en`` held at 0. The crossings check
 passes with the new ring register ``u_ring_node.ctrl_base_rule_q`` listed
 in the held crossing that the configuration declares for the CTRL transfer.
 
-The second run, still running when this was written (routing and goals had
-not reported), gave these lines:
+The second run ended with these lines:
 
 ::
 
@@ -57,9 +56,13 @@ not reported), gave these lines:
     PASS  corners      11 of 11 items passed, 4344 s
     PASS  lvs          7 of 7 items passed, 4460 s
     PASS  macros       23 of 23 items passed, 4805 s
+    PASS  routing      6 of 6 items passed, 5478 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL pampas_mie_eco (not signed off): 13 passed; failed: electrical
 
 The frozen check allows the 50 new flops in the clock tree and the 25
-removed cells in the placement, and finds nothing else changed. Setup and
+removed cells in the placement, and finds nothing else changed. The goals
+include the bound of 300 cells added or moved and the locked outline. Setup and
 hold are met in both modes at every corner.
 
 The electrical check fails on the slew at 44 data pins of the new slot

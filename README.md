@@ -75,7 +75,7 @@ The ECO revision has the same limits and targets. Its own figures:
 | equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit ee49341 |
 | scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage of commit ee49341 |
 | electrical | Liberty's and the SDC's slew, capacitance and fanout limits | **fails**: slew 0.368 ns against 0.32 ns at 44 D pins of the new slot registers (`signoff/pending`) | sign-off group run at d9cdefd |
-| sign-off | SIGNOFF PASS | no full run; in groups of checks, lock, design, bench, structure, equivalence, crossings, frozen, placement, macros, grid, DRC, LVS, parasitics, slack and corners pass, electrical fails | runs at d9cdefd (`runs/eco_signoff.rst`) |
+| sign-off | SIGNOFF PASS | no full run; in groups of checks, lock, design, bench, structure, equivalence, crossings, frozen, placement, macros, grid, routing, DRC, LVS, parasitics, slack, corners and goals (the 300-cell bound among them) pass, electrical fails | runs at d9cdefd (`runs/eco_signoff.rst`) |
 
 **RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
 the sign-off runs is that commit's. The outline is fixed at a core of
