@@ -97,6 +97,12 @@ set locked [lock_placed]
 
 take_netlist $patch_netlist
 
+# The constraints name cells by pattern, and were read before the update: read
+# again, they take in the new registers, such as the core's copy of base_rule
+# among the held configuration of u_config, whose crossing has no hold check.
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
 set new_flops {}
 foreach inst [$block getInsts] {
     if {![dict exists $base_cells [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -199,6 +205,36 @@ set loads {}
 for {set entry 0} {$entry < 16} {incr entry} { lappend loads eco_entry${entry}_stays/B }
 lassign [pin_centre $loads] x y
 slot_buffer $loads [list [microns $x] [microns $y]] eco_query_replay
+
+# ----------------------------------------------------------------------------
+# Data inputs of the new registers
+# ----------------------------------------------------------------------------
+
+# The update hangs the new registers' D pins on base nets that were sized for
+# their old loads: the slot bits of the 16 ordering table entries share one
+# write net each with the queue's numbers, driven by a small inverter, and
+# their slew then broke the sign-off limit at the slow corner. A base net that
+# feeds several new D pins drives them through a buffer of its own at their
+# centre.
+set data_buffer_cell BUFx6f_ASAP7_75t_R
+set data_buffer_min  4
+set data_groups [dict create]
+foreach flop $new_flops {
+    dict lappend data_groups [[[$flop findITerm D] getNet] getName] [$flop getName]/D
+}
+set data_index 0
+dict for {net_name loads} $data_groups {
+    if {[llength $loads] < $data_buffer_min} continue
+    lassign [pin_centre $loads] x y
+    set name eco_register_data$data_index
+    insert_buffer -buffer_cell $data_buffer_cell -load_pins [lmap load $loads { sta::find_pin $load }] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+    set driver [[[$block findITerm [lindex $loads 0]] getNet] getFirstOutput]
+    lappend slot_drivers [[$driver getInst] getName] [[$driver getNet] getName]
+    puts [format "ECO data buffer %s on %s: %d new D pins, centre %.1f %.1f um" [[$driver getInst] getName] \
+              $net_name [llength $loads] [microns $x] [microns $y]]
+    incr data_index
+}
 foreach name $slot_drivers { set_dont_touch $name }
 
 # ----------------------------------------------------------------------------
