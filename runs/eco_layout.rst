@@ -7,12 +7,12 @@ table (a read passes a fill entry of another slot, and a replay passes every
 fill entry) and adds the CTRL bit ``base_rule`` in the ring node and in
 ``mie_config``. This record covers the ECO layout stage on a copy of the
 routed database of run 16, with the netlist patch of commit 33e0204
-(``scripts/eco_netlist.py``) and the layout stage of commit ee49341
-(``flow/eco_function.tcl``). The figures below are from that run unless a
-section names an earlier one. The patch changes the base netlist at the
-per-entry match terms alone, and the ECO final netlist is proved equal to the
-patched RTL. Setup is met at both corners (+8.9 ps at the slow one) with no
-setup repair, and 174 cells are added against the 300 allowed.
+(``scripts/eco_netlist.py``) and the layout stage of commit a9fe8ca
+(``flow/eco_function.tcl``), run E4. The figures below are from that run
+unless a section names an earlier one. The patch changes the base netlist at
+the per-entry match terms alone, and the ECO final netlist is proved equal to
+the patched RTL. Setup is met at both corners (+10.3 ps at the slow one) with
+no repair, and 169 cells are added against the 300 allowed.
 
 1. Stage
 ========
@@ -80,8 +80,11 @@ The layout stage then runs these steps:
 
 1. Fillers are removed and every placed cell is locked.
 2. The layout tool's netlist update takes in the patched netlist; it keeps
-   every cell that still serves and sweeps the dead ones.
-3. The kill terms get drivers of their own (section 3).
+   every cell that still serves and sweeps the dead ones. The constraints
+   are then read again, so that their cell patterns take in the new
+   registers.
+3. The kill terms and the new registers' data inputs get drivers of their
+   own (section 3).
 4. Each new flop is stitched into the chain of the nearest chained flop of
    its own domain, just ahead of it: it takes that flop's scan input net and
    drives its scan input.
@@ -128,6 +131,8 @@ driver                              place and loads
 ``eco_read_passes_write``           at the ``s4_write`` flop, driving ``read_passes``, which
                                     moves to the centre of its 16 loads
 ``eco_query_replay``                centre of the 16 AOI21s, on the base inverter's output
+``eco_register_data<n>``            centre of the new registers' D pins on one base net, for each
+                                    base net with four or more of them (``BUFx6f_ASAP7_75t_R``)
 ==================================  =============================================================
 
 The trunk nets are routed on M6 and M7. The new buffers and their nets are
@@ -152,6 +157,17 @@ commit 33e0204 (arrival times in ps, from the final layout):
     1033.1 required, slack +8.9
 
 The next end is a base path with +10.3 ps, as in the base layout.
+
+The update also hangs the D pins of the new slot registers on the base nets
+that already carry the same write data to the queue's number registers,
+four nets driven by INVx1 to INVx3 cells. At stage E3 the sign-off's
+electrical check found 44 of these D pins at 0.368 ns of slew against the
+limit of 0.32 ns at SS (ECO sign-off record). From run E4 each of the four
+nets drives its new D pins (16, 7, 16 and 9) through a buffer at their
+centre, and the base loads stay on the old driver. At E4 the worst end at
+the slow corner is a base path of the pad cipher round 15 (+10.3 ps), the
+same as in the base, and the write table's clock gate enable of entry 22
+follows with +10.5 ps.
 
 4. New flops
 ============
@@ -179,43 +195,42 @@ Chains 2, 3, 4 and 15 grow from 2,351, 2,350, 2,351 and 830 flops to 2,352,
 ==========
 
 The stage counts the cells against the base's own (fillers and taps left
-out). The following table gives the counts of this run, of the stage at
-commit 33e0204 and of its first run.
+out). The following table gives the counts of run E4, of E3 (commit
+ee49341), of the stage at commit 33e0204 and of its first run.
 
-================  ===========  ===========  =========  ===========================================
-cells             first run    33e0204      this run   source (this run)
-================  ===========  ===========  =========  ===========================================
-added             631          357          174        154 from the patch (50 flops), 11 drivers
-                                                       of the kill terms, 9 hold buffers
-moved             0            0            0
-resized           0            0            4          ``s4_number[2:0]`` and ``s4_write``, to the
-                                                       SLVT flop of the same footprint
-removed           9            25           25         the own-entry decode and its buffers
-================  ===========  ===========  =========  ===========================================
+================  =========  =========  =====  =====  ===========================================
+cells             first run  33e0204    E3     E4     source (E4)
+================  =========  =========  =====  =====  ===========================================
+added             631        357        174    169    154 from the patch (50 flops), 11 drivers
+                                                      of the kill terms, 4 data buffers
+moved             0          0          0      0
+resized           0          0          4      4      ``s4_number[2:0]`` and ``s4_write``, to the
+                                                      SLVT flop of the same footprint
+removed           9          25         25     25     the own-entry decode and its buffers
+================  =========  =========  =====  =====  ===========================================
 
 The following table gives the slack in ps, from the stage's own report on
 extracted wires (``ECO base``, ``ECO routed`` before repair and ``ECO
 final``).
 
-=================  ==============  ==============  ============  ============
-corner             setup WNS       setup TNS       hold WNS      hold TNS
-=================  ==============  ==============  ============  ============
-slow, base         +10.3           0               +19.8         0
-slow, routed       +8.9            0               -83.4         -83.4
-slow, final        +8.9            0               +19.8         0
-fast, base         +187.0          0               +1.6          0
-fast, routed       +187.0          0               -111.9        -111.9
-fast, final        +187.0          0               +1.6          0
-=================  ==============  ==============  ============  ============
+=================  =============  =============  =============  =============
+corner             setup WNS E3   hold WNS E3    setup WNS E4   hold WNS E4
+=================  =============  =============  =============  =============
+slow, base         +10.3          +19.8          +10.3          +19.8
+slow, routed       +8.9           -83.4          +10.3          +19.8
+slow, final        +8.9           +19.8          +10.3          +19.8
+fast, base         +187.0         +1.6           +187.0         +1.6
+fast, routed       +187.0         -111.9         +186.5         +1.6
+fast, final        +187.0         +1.6           +186.5         +1.6
+=================  =============  =============  =============  =============
 
-The one hold miss before repair is the new path from
-``u_ring_node.ctrl_base_rule_q`` to ``u_config.base_rule``, which takes the
-9 hold buffers. Setup repair found no end to mend and changed nothing.
-The constraints exempt that crossing from hold (the held configuration of
-``u_config``), but the stage reads them before the netlist update, when the
-register does not exist yet, so the exemption misses it. Reading the
-constraints again after the update would save the 9 buffers; this was not
-run.
+Setup TNS is 0 in every row. At E3 the one hold miss before repair was the
+new path from ``u_ring_node.ctrl_base_rule_q`` to ``u_config.base_rule``,
+which took 9 hold buffers. The constraints exempt that crossing from hold
+(the held configuration of ``u_config``), but E3 read them before the netlist
+update, when the register did not exist yet. E4 reads them again after the
+update, finds no end to repair, and adds no buffer. The stage's report of
+slew, capacitance and fanout violators is empty at E4.
 
 The detailed router left 0 markers in both routing rounds, its check after
 fill reports none, and the wiring check finds no open or short.
@@ -227,11 +242,15 @@ at 0). The same job on the pre-layout patched netlist also passed.
 copy of ``final.v``. On the pre-layout netlist that copy ended INCONCLUSIVE
 (exit 2) after 14 minutes, with the same diagnosis as the first run's
 netlist. The target accepts exit 1 or 2 only. On the final netlist of the
-stage at commit 33e0204 and again on this layout's it ended INCONCLUSIVE
-(exit 2), so the target passed.
+stage at commit 33e0204 and again on the layout of E3 it ended INCONCLUSIVE
+(exit 2), so the target passed. It was not run on E4.
 
-``make eco-scan-sim`` shifts every chain of ``final.v``: 16 passed, 0 failed.
-``make eco-scan-sim-bad`` ties ``scan_in[15]`` low in a copy and was
+At E4 ``make eco-equiv`` again ended EQUIVALENT (exit 0), ``make
+eco-scan-sim`` shifted all 16 chains and ``make eco-route-check`` passed its
+10 checks.
+
+At E3 ``make eco-scan-sim`` shifted every chain of ``final.v``: 16 passed,
+0 failed. ``make eco-scan-sim-bad`` ties ``scan_in[15]`` low in a copy and was
 refused in chain 15 alone (15 passed, 1 failed, 800 of 1,587 bits wrong).
 
 6. What failed on the way
@@ -294,14 +313,15 @@ and the later steps do. The SLVT swaps of step B and D are worth about 50 ps
 7. Open problems
 ================
 
-The slack at the slow corner is +8.9 ps on the stage's own extraction, with
-the worst end still the clock gate enable of write table entry 22. The
-sign-off was not run on this layout.
+The slack at the slow corner is +10.3 ps on the stage's own extraction, on
+a base path, and the ECO's own worst end (the clock gate enable of write
+table entry 22) has +10.5 ps. The sign-off results of E3 and E4 are in the
+ECO sign-off record.
 
 The frozen check of the sign-off configuration must let the following
 differ: the 50 new flops (``u_front.u_order_table.g_entry[*].slot[*]``,
 ``u_config.base_rule``, ``u_ring_node.ctrl_base_rule_q``), the new cells
-(``eco_*`` and the repair's hold buffers), the 20 pins moved to kill terms
+(``eco_*``), the 20 pins moved to kill terms
 and copied cones, the four flops that change threshold in place
 (``u_front.u_request_pipe.s4_number[2:0]`` and ``s4_write``), and the 25
 removed cells ``_148967_``, ``_149157_``,

@@ -41,4 +41,5 @@ run    commit      WNS        TNS        hold    markers   added  record
 E1     0d28c3b     -144.6     -7,484.0   +1.6    0         631    eco_layout.rst
 E2     33e0204     -76.6      -5,306.7   +1.6    0         357    eco_layout.rst
 E3     ee49341     +8.9       0          +1.6    0         174    eco_layout.rst
+E4     a9fe8ca     +10.3      0          +1.6    0         169    eco_layout.rst
 =====  ==========  =========  =========  ======  ========  =====  ======================
