@@ -76,3 +76,36 @@ stands in ``signoff/pending``.
 Not run at this revision: IR, power, gate simulation, the RTL check, the
 mutant and coverage checks on the layout's configuration, and the audits of
 the constraints (clocks, SDC, constrained, exceptions).
+
+3. Stage E4
+===========
+
+Stage E4 (commit a9fe8ca, ECO layout record) buffers the new registers'
+data inputs and reads the constraints again after the netlist update. A run
+of ``--only electrical,frozen,goals -j 4`` on that layout, from the main
+checkout at the same commit, ended with these lines:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 506 s
+    FAIL  electrical   13 of 14 items passed, 4375 s
+            fail pending/*: nothing fails under the pending row pampas_mie_eco:electrical: remove the row
+    ERROR goals        1 of 5 items passed, 0 s
+    figures: eco_cells_added_or_moved=169
+
+Every slew, capacitance and fanout item of both modes passes. The worst slew
+at SS in mode shift is now a base hold buffer (``hold33168/A``, 0.285 ns
+against 0.32 ns), and the new D pins no longer appear. The one failing item
+is the pending row of the old miss, which the configuration must drop once
+nothing fails under it, so the row is removed. The goals other than the
+300-cell bound need figures of checks that this run left out (bench, size,
+outline) and end in error for that reason alone. The bound itself reads 169
+cells.
+
+A full run of the ECO configuration was started beside the base's full run
+at commit a9fe8ca with ``-j 4``. With the group run above also running, the
+machine's memory reached 48.2 GB of 48.3 GB within 25 minutes, and the ECO
+run was stopped to keep the base's run alive. With the base's full run and
+smaller jobs alone, the machine held 26 to 35 GB in the run's first hours,
+so two full runs do not fit side by side. The ECO's checks were therefore
+run in groups, one group at a time, beside the base's run.
