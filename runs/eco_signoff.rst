@@ -83,7 +83,7 @@ the constraints (clocks, SDC, constrained, exceptions).
 Stage E4 (commit a9fe8ca, ECO layout record) buffers the new registers'
 data inputs and reads the constraints again after the netlist update. A run
 of ``--only electrical,frozen,goals -j 4`` on that layout, from the main
-checkout at the same commit, ended with these lines:
+checkout with the files of that commit, ended with these lines:
 
 ::
 

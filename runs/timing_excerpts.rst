@@ -45,4 +45,38 @@ round into the next:
 2. ECO revision
 ===============
 
-The ECO revision has no sign-off timing run yet (ECO layout record).
+The sign-off command's timing reports of its group run on ECO stage E4
+(``--only electrical,frozen,goals`` at commit a9fe8ca, ECO sign-off record,
+section 3) give these worst paths, read the same way over every path of
+each report. The slack check itself was not in that run. Slacks are in ps.
+
+=====  ======  =====  ======  ==============================================  ===============================================================
+mode   corner  check  slack   start                                           end
+=====  ======  =====  ======  ==============================================  ===============================================================
+func   SS      setup  +24.8   ``u_pad_cipher.round[14].right_q[19]``          ``u_pad_cipher.round[15].right_q[16]``
+func   SS      hold   +19.8   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
+func   TT      setup  +134.6  ``m_axi_wready`` (input)                        ``u_back.u_axi_master.u_write_skid.u_spare_gate`` (gate enable)
+func   TT      hold   +11.3   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
+func   FF      setup  +185.9  ``m_axi_wready`` (input)                        ``u_back.u_axi_master.u_write_skid.u_spare_gate`` (gate enable)
+func   FF      hold   +1.3    ``u_front.u_write_table.g_entry[29].line[16]``  ``u_front.u_write_table.g_entry[63].line[29]``
+shift  SS      setup  +319.9  ``u_ring_node.xfer_kind``                       ``u_config.key_loaded``
+shift  SS      hold   +19.8   ``u_config.cfg_hpow[299]``                      ``u_config.cfg_hpow[2]``
+shift  FF      hold   +1.3    ``u_front.u_write_table.g_entry[29].line[16]``  ``u_front.u_write_table.g_entry[63].line[29]``
+=====  ======  =====  ======  ==============================================  ===============================================================
+
+The worst paths are the base's. The ECO's own worst path follows at SS with
++28.9 ps, from the slot register of S4 through the kill term of entry 10 to
+a clock gate enable of the write table:
+
+::
+
+    0.3941 ^ u_front.u_request_pipe.s4_number[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+    0.4604 v u_front.u_request_pipe.s4_number[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+    0.4881 v eco_query_slot1_trunk48361/Y (BUFx12f_ASAP7_75t_SL)
+    0.5280 v eco_query_slot1a48359/Y (BUFx12f_ASAP7_75t_SL)
+    0.5558 v eco_entry10_differs1/Y (XOR2x2_ASAP7_75t_SL)
+    0.5873 v eco_entry10_differs/Y (OR3x1_ASAP7_75t_SL)
+    0.6040 ^ eco_entry10_stays/Y (AOI21x1_ASAP7_75t_SL)
+    0.6278 ^ eco_entry10_keep/Y (OR2x2_ASAP7_75t_SL)
+    1.0073 v u_front.u_write_table.g_entry[22].u_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
+    0.0289   slack (MET)
