@@ -104,8 +104,10 @@ cells.
 
 A full run of the ECO configuration was started beside the base's full run
 at commit a9fe8ca with ``-j 4``. With the group run above also running, the
-machine's memory reached 48.2 GB of 48.3 GB within 25 minutes, and the ECO
-run was stopped to keep the base's run alive. With the base's full run and
+machine's memory reached 48.2 GB of 48.3 GB within 25 minutes. The ECO
+run had been started with the highest out-of-memory score, so the kernel's
+out-of-memory killer ended its sign-off process (13.5 GB) and the base's
+run went on. Its remaining tool processes were then stopped by hand. With the base's full run and
 smaller jobs alone, the machine held 26 to 35 GB in the run's first hours,
 so two full runs do not fit side by side. The ECO's checks were therefore
 run in groups, one group at a time, beside the base's run.
