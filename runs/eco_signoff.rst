@@ -111,3 +111,33 @@ run went on. Its remaining tool processes were then stopped by hand. With the ba
 smaller jobs alone, the machine held 26 to 35 GB in the run's first hours,
 so two full runs do not fit side by side. The ECO's checks were therefore
 run in groups, one group at a time, beside the base's run.
+
+The first group at commit 59b8f01 (``--only lock,design,bench,size,
+structure,equiv,crossings,placement,macros,grid,routing,parasitics,slack,
+corners,drc,lvs,electrical,frozen,goals -j 4``, from a clean checkout with
+the ECO build of stage E4 copied in) reported these lines:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 129 s
+    PASS  bench        16 of 16 items passed, 233 s
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  frozen       7 of 7 items passed, 477 s
+    PASS  lvs          7 of 7 items passed, 1915 s
+    PASS  placement    4 of 4 items passed, 1949 s
+    PASS  crossings    7 of 7 items passed, 2678 s
+    PASS  grid         7 of 7 items passed, 3368 s
+    PASS  drc          3 of 3 items passed, 3834 s
+    PASS  electrical   13 of 13 items passed, 4552 s
+    PASS  parasitics   3 of 3 items passed, 4555 s
+    PASS  slack        36 of 36 items passed, 4575 s
+    PASS  corners      11 of 11 items passed, 4579 s
+
+While its routing and macro checks were running, 77 minutes in, the
+machine's memory reached 46.4 GB (a mutant run of the bench was going on as
+well), and the kernel's out-of-memory killer ended this run's sign-off
+process (13.5 GB resident). Routing, macros and goals therefore have no
+result from it, and were run again in a group of their own.

@@ -21,6 +21,16 @@ folder.
   so that it writes ``runs/signoff.csv``. Without that file the record check
   fails: a run of ``--only size,record`` at the same layout reported
   ``runs/signoff.csv has no row for pampas_mie: run once with --record``.
+  It passed 20 checks (the same as above, with the same results) and was in
+  the audits of the constraints when, after 133 minutes, the kernel's
+  out-of-memory killer ended its sign-off process (15.0 GB resident). The
+  machine's memory had reached 48.1 GB of 48.3 GB, with a group run of the
+  ECO revision's sign-off started beside it minutes before. It has no
+  verdict line.
+* Commit 146bf1b, with ``--record``, started at the beginning of a session
+  (section 5). The ECO revision's group runs went beside it, one at a time,
+  each started with the highest out-of-memory score so that the kernel
+  would end them first.
 
 Peak memory of one run, sampled every 20 s on the machine during the run of
 commit 924988a: the sign-off process held 15.6 GB, each timing session up
