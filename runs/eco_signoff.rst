@@ -141,3 +141,21 @@ machine's memory reached 46.4 GB (a mutant run of the bench was going on as
 well), and the kernel's out-of-memory killer ended this run's sign-off
 process (13.5 GB resident). Routing, macros and goals therefore have no
 result from it, and were run again in a group of their own.
+
+The second group at the same commit (``--only routing,macros,goals,bench,
+size,placement,frozen -j 4``) reported these lines:
+
+::
+
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  bench        16 of 16 items passed, 214 s
+    PASS  placement    4 of 4 items passed, 219 s
+    PASS  frozen       7 of 7 items passed, 464 s
+    PASS  macros       23 of 23 items passed, 1447 s
+    PASS  routing      6 of 6 items passed, 1807 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... die_area_um2=92035 ... die_aspect_ratio=1.25 eco_cells_added_or_moved=169
+    SIGNOFF PARTIAL pampas_mie_eco (not signed off): 7 passed
+
+The goals hold the locked outline and the bound of 300 cells added or moved
+(169).
