@@ -261,6 +261,14 @@ line, and which ways a victim choice finds pinned. The specification gives no
 cycle count for S5 and does not say which requests load the register, so both
 behaviours meet it and the bench has no check for it.
 
+The full sign-off run of commit 146bf1b drew a sixth survivor, 19, over all
+modules: bit 4 of the root store's SRAM address inverted. The root store
+reaches its SRAM only through that one address, for the sweep that clears it
+and for every read and write of the walker, so the mutant stores each root in
+another word of the same macro and reads it back from there. The 256 roots
+are only permuted, which no port can see. No proof was run, because the
+checker compares the SRAM at its pins, where the address does differ.
+
 7. ECO revision
 ===============
 
