@@ -504,6 +504,33 @@ ci:
 	bash scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+# Port signatures
+# ----------------------------------------------------------------------------
+
+# The bench signs every handshake on the ports and compares the signature with
+# the one that tb/mie_port_signatures.svh gives its run. The sign-off command
+# runs the bench in Verilator, whose random numbers differ from the four-state
+# simulator's, so each run is made in both and the file has a column for each.
+SIGNATURE_FILE := tb/mie_port_signatures.svh
+VL_BENCH       := build/bench_vl
+
+# The test tasks verilate into one C++ file of over 30 MB, which the compiler
+# took more than half an hour to optimize, so nothing is optimized
+VL_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+              --x-initial unique --x-assign unique -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# vl_build DIR, FILES, INCLUDE_DIR: the bench as one program, with its log
+vl_build = rm -rf $(1) && verilator $(VL_OPTIONS) --Mdir $(1) --top-module $(SIM_TOP) -o bench -I$(3) \
+               $(2) -v $(KIT_CELL_MODELS) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+
+.PHONY: trace-signatures
+
+trace-signatures:
+	$(call vl_build,$(VL_BENCH),$(SIM_FILES),tb)
+	python3 scripts/port_signatures.py --design design.json --sim-target sim --verilated $(VL_BENCH)/bench \
+	    --target trace-signatures --logs build/signatures $(SIGNATURE_FILE)
+
+# ----------------------------------------------------------------------------
 # ECO revision
 # ----------------------------------------------------------------------------
 

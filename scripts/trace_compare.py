@@ -11,8 +11,9 @@ pampas_mie, cycle for cycle.
 OLD and NEW are git revisions or folders that hold rtl/; NEW defaults to the
 working tree. The bench is taken from ROOT/tb (default: the working tree) for
 both, so only the RTL differs. The run is the sustained workload unless
---run names other plusargs. Exits 0 when the traces are identical, 1 when
-they differ, 2 when a run cannot be made.
+--run names other plusargs. The bench's port signature is printed and not
+compared, since the expected signatures belong to one revision. Exits 0 when
+the traces are identical, 1 when they differ, 2 when a run cannot be made.
 """
 
 import argparse
@@ -88,7 +89,7 @@ def run(name, rtl_root):
              if line.strip() and not line.startswith("//")]
     files = " ".join([*rtl, *macros, *bench, os.path.join(folder, "port_trace.sv")])
     command = ["make", "-s", "-C", ROOT, "sim", "SIM_TOP=port_trace", f"SIM_FILES={files}",
-               "SIM_ARGS=" + " ".join(PLUSARGS)]
+               "SIM_ARGS=" + " ".join([*PLUSARGS, "+port_signature=print"])]
     done = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=1800)
     open(os.path.join(folder, "sim.log"), "w").write(done.stdout + done.stderr)
     trace = [line for line in done.stdout.splitlines() if line.startswith("TRACE ")]

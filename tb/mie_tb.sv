@@ -2184,6 +2184,98 @@ module mie_tb;
   endtask
 
   // ==========================================================================
+  // Port signature
+  // ==========================================================================
+
+  localparam bit [7:0] BEAT_REQUEST  = 8'h01;
+  localparam bit [7:0] BEAT_RESPONSE = 8'h02;
+  localparam bit [7:0] BEAT_AW       = 8'h03;
+  localparam bit [7:0] BEAT_W        = 8'h04;
+  localparam bit [7:0] BEAT_B        = 8'h05;
+  localparam bit [7:0] BEAT_AR       = 8'h06;
+  localparam bit [7:0] BEAT_R        = 8'h07;
+
+  bit [31:0]   crc_table [256];
+  bit [31:0]   port_crc       = 32'hFFFF_FFFF;
+  int unsigned signed_beats   = 0;
+  bit          signing        = 1'b0;
+  string       signature_mode = "check";
+
+  `include "mie_port_signatures.svh"
+
+  initial begin
+    void'($value$plusargs("port_signature=%s", signature_mode));
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] value;
+      value = 32'(i);
+      repeat (8)
+        value = value[0] ? (value >> 1) ^ 32'hEDB8_8320 : value >> 1;
+      crc_table[i] = value;
+    end
+  end
+
+  // CRC-32 over the beat's channel, core cycle and payload, lowest byte first
+  function automatic void sign_beat(bit [7:0] channel, bit [583:0] payload);
+    bit [623:0] record;
+    record = {payload, 32'(core_cycle), channel};
+    for (int i = 0; i < 78; i++)
+      port_crc = crc_table[port_crc[7:0] ^ record[8 * i +: 8]] ^ (port_crc >> 8);
+    signed_beats++;
+    if (signature_mode == "trace")
+      $display("PORT BEAT %0d %0d %h", core_cycle, channel, payload);
+  endfunction
+
+  // Beats count from the first release of the core reset, so that the state
+  // of a gate netlist before reset is never signed
+  always @(posedge clk) begin
+    if (rst_n)
+      signing <= 1'b1;
+    if (signing && rst_n) begin
+      if (w_req_valid && w_req_ready)
+        sign_beat(BEAT_REQUEST, 584'({w_req_write, w_req_tag, w_req_addr, w_req_data}));
+      if (w_rsp_valid)
+        sign_beat(BEAT_RESPONSE, 584'({w_rsp_fail, w_rsp_tag, w_rsp_data}));
+      if (m_axi_awvalid && m_axi_awready)
+        sign_beat(BEAT_AW, 584'({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst,
+                                 m_axi_awlock, m_axi_awcache, m_axi_awprot, m_axi_awqos}));
+      if (m_axi_wvalid && m_axi_wready)
+        sign_beat(BEAT_W, 584'({m_axi_wlast, m_axi_wstrb, m_axi_wdata}));
+      if (m_axi_bvalid && m_axi_bready)
+        sign_beat(BEAT_B, 584'({m_axi_bid, m_axi_bresp}));
+      if (m_axi_arvalid && m_axi_arready)
+        sign_beat(BEAT_AR, 584'({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst,
+                                 m_axi_arlock, m_axi_arcache, m_axi_arprot, m_axi_arqos}));
+      if (m_axi_rvalid && m_axi_rready)
+        sign_beat(BEAT_R, 584'({m_axi_rlast, m_axi_rresp, m_axi_rid, m_axi_rdata}));
+    end
+  end
+
+  function automatic string run_key();
+    return $sformatf("test=%s seed=%0d depth=%0d requests=%0d period_ps=%0d", test_name, seed,
+                     depth_option, request_count, int'(period_ns * 1000.0));
+  endfunction
+
+  // +port_signature=print or =trace compares nothing, for the generator of
+  // the expected signatures and for comparisons between revisions
+  task automatic check_port_signature();
+    string     key;
+    bit [31:0] expected;
+    bit [31:0] signature;
+    key       = run_key();
+    signature = ~port_crc;
+    $display("PORT SIGNATURE %s %08h %0d", key, signature, signed_beats);
+    if (signature_mode == "print" || signature_mode == "trace")
+      return;
+    if (signature_mode != "check")
+      report_error("signature", $sformatf("unknown mode +port_signature=%s", signature_mode));
+    else if (!expected_port_signature(key, expected))
+      report_error("signature", $sformatf("no expected port signature for run '%s'", key));
+    else if (signature != expected)
+      report_error("signature", $sformatf("port signature %08h over %0d beats, expected %08h",
+                                          signature, signed_beats, expected));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2225,6 +2317,7 @@ module mie_tb;
     end
     if (u_scoreboard.verify_count > 0)
       $display("FIGURE read_verify_cycles %0d", u_scoreboard.verify_max);
+    check_port_signature();
     $display("%0d reads, %0d writes, %0d responses (%0d failed), %0d cycles",
              u_scoreboard.accepted_reads, u_scoreboard.accepted_writes, u_scoreboard.responses,
              u_scoreboard.failed_responses, core_cycle);
