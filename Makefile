@@ -512,6 +512,7 @@ ci:
 # runs the bench in Verilator, whose random numbers differ from the four-state
 # simulator's, so each run is made in both and the file has a column for each.
 SIGNATURE_FILE := tb/mie_port_signatures.svh
+SIGNATURE_BAD  := build/signatures_bad
 VL_BENCH       := build/bench_vl
 
 # The test tasks verilate into one C++ file of over 30 MB, which the compiler
@@ -523,12 +524,32 @@ VL_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-st
 vl_build = rm -rf $(1) && verilator $(VL_OPTIONS) --Mdir $(1) --top-module $(SIM_TOP) -o bench -I$(3) \
                $(2) -v $(KIT_CELL_MODELS) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
 
-.PHONY: trace-signatures
+.PHONY: trace-signatures trace-signatures-bad
 
 trace-signatures:
 	$(call vl_build,$(VL_BENCH),$(SIM_FILES),tb)
 	python3 scripts/port_signatures.py --design design.json --sim-target sim --verilated $(VL_BENCH)/bench \
 	    --target trace-signatures --logs build/signatures $(SIGNATURE_FILE)
+
+# A copy of the bench whose workload signatures are one bit off, which the
+# workload run must refuse
+trace-signatures-bad:
+	rm -rf $(SIGNATURE_BAD) && mkdir -p $(SIGNATURE_BAD)/tb
+	cp $(BENCH_FILES) $(SIGNATURE_FILE) $(SIGNATURE_BAD)/tb/
+	sed -i "/\"test=workload /s/\(32'h[0-9a-f]*\)/\1 ^ 32'd1/" $(SIGNATURE_BAD)/$(SIGNATURE_FILE)
+	@if cmp -s $(SIGNATURE_FILE) $(SIGNATURE_BAD)/$(SIGNATURE_FILE); then \
+	    echo "trace-signatures-bad: no workload signature to change"; exit 1; \
+	fi
+	@$(MAKE) -s sim SIM_FILES="$(RTL_FILES) $(wildcard tb/macros/*.v) $(addprefix $(SIGNATURE_BAD)/,$(BENCH_FILES))" \
+	    SIM_ARGS="+test=workload +period_ns=0.833" > $(SIGNATURE_BAD)/workload.log 2>&1; \
+	if grep -q "^BENCH PASS" $(SIGNATURE_BAD)/workload.log; then \
+	    echo "trace-signatures-bad: the wrong signature passed"; exit 1; \
+	elif grep -q "^ERROR signature .*, expected " $(SIGNATURE_BAD)/workload.log; then \
+	    grep "^ERROR signature" $(SIGNATURE_BAD)/workload.log; \
+	    echo "trace-signatures-bad: the wrong signature was refused, as it must be"; \
+	else \
+	    tail -n 20 $(SIGNATURE_BAD)/workload.log; echo "trace-signatures-bad: the run failed otherwise"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # ECO revision

@@ -12,6 +12,7 @@ step "function checks"   verdict build/ci/function.log make function
 step "ECO revision: function checks" verdict build/ci/eco_function.log make eco-function
 step "ECO revision: patches refuse a changed context" make eco-src-bad
 step "ECO revision: port trace with base_rule set equals the base's" make eco-trace
+step "port signature check refuses a wrong signature" make trace-signatures-bad
 step "four-state reset check" make xcheck
 step "four-state check refuses a run without reset" make xcheck-bad
 step "flow to placement" make flow
