@@ -565,10 +565,11 @@ ECO_BUILD    := build/$(ECO_DESIGN)
 ECO_SRC      := $(ECO_BUILD)/src
 ECO_STAMP    := $(ECO_SRC)/.applied
 ECO_PATCHES  := eco/rtl.patch eco/tb.patch
-ECO_BASE     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/macros/*.v) $(shell find tests -type f 2>/dev/null)
+ECO_BASE     := $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/*.f tb/macros/*.v) $(shell find tests -type f 2>/dev/null)
 ECO_PATCH    = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(1)
 
-.PHONY: eco-src eco-src-bad eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-tests-bad eco-trace eco-trace-bad
+.PHONY: eco-src eco-src-bad eco-patches eco-sim eco-xcheck eco-xcheck-bad eco-bench eco-tests-bad eco-trace eco-trace-bad \
+        eco-trace-signatures
 
 eco-src: $(ECO_STAMP)
 
@@ -600,11 +601,13 @@ eco-src-bad:
 	    echo "eco-src-bad: the damaged patch was refused, as it must be"; \
 	fi
 
+ECO_TB_PATCH = python3 scripts/eco_patch.py $(ECO_SRC) eco/tb.patch \
+                   "ECO revision $(ECO_DESIGN): testbench patch against the base revision $(DESIGN)." tb tests
+
 eco-patches:
 	python3 scripts/eco_patch.py $(ECO_SRC) eco/rtl.patch \
 	    "ECO revision $(ECO_DESIGN): RTL patch against the base revision $(DESIGN)." rtl
-	python3 scripts/eco_patch.py $(ECO_SRC) eco/tb.patch \
-	    "ECO revision $(ECO_DESIGN): testbench patch against the base revision $(DESIGN)." tb tests
+	$(ECO_TB_PATCH)
 
 # Recursive, so that the copy's files are listed after eco-src has made it
 ECO_RTL_FILES   = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
@@ -652,6 +655,20 @@ eco-trace: eco-src
 	    python3 scripts/trace_compare.py --bench $(ECO_SRC) --out $(ECO_BUILD)/trace/$$name \
 	        --run "$$args +base_rule=1 +period_ns=0.833" $(CURDIR) $(ECO_SRC) || exit 1; \
 	done
+
+# The ECO bench's own port signatures, written into the patched copy and
+# carried by eco/tb.patch. The base rule runs of eco-trace are added, and each
+# must give the base signature of its run.
+ECO_SIGNATURE_FILE := $(ECO_SRC)/tb/mie_port_signatures_eco.svh
+ECO_VL_BENCH       := $(ECO_BUILD)/bench_vl
+
+eco-trace-signatures: eco-src
+	$(call vl_build,$(ECO_VL_BENCH),$(ECO_SIM_FILES),$(ECO_SRC)/tb)
+	python3 scripts/port_signatures.py --design design_eco.json --sim-target eco-sim \
+	    --verilated $(ECO_VL_BENCH)/bench --target eco-trace-signatures --logs $(ECO_BUILD)/signatures \
+	    $(foreach name,workload random_1 random_2,--run "$(ECO_TRACE_ARGS_$(name)) +base_rule=1") \
+	    --base $(SIGNATURE_FILE) $(ECO_SIGNATURE_FILE)
+	$(ECO_TB_PATCH)
 
 # The same comparison of the order run without base_rule, which must differ
 eco-trace-bad: eco-src
