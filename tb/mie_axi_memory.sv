@@ -74,6 +74,9 @@ module mie_axi_memory
   // 0 random, 1 at AR, 2 at R
   int  sample_mode      = 0;
 
+  // Random stream, seeded by the bench
+  bit [31:0] stream_state = 32'h1;
+
   // One-shot faults keyed by line address
   bit [1:0] rresp_fault [bit [33:0]];
   bit       rlast_fault [bit [33:0]];
@@ -188,7 +191,7 @@ module mie_axi_memory
   function automatic int random_range(int low, int high);
     if (high <= low)
       return low;
-    return low + int'($urandom_range(high - low));
+    return low + int'(stream_range(stream_state, high - low));
   endfunction
 
   function automatic void error(string message);
@@ -326,7 +329,7 @@ module mie_axi_memory
       return -1;
     if (!reorder)
       return candidates[0];
-    return candidates[$urandom_range(candidates.size() - 1)];
+    return candidates[stream_range(stream_state, candidates.size() - 1)];
   endfunction
 
   bit b_busy;
@@ -385,7 +388,7 @@ module mie_axi_memory
           rlast_fault.delete(entry.line);
         end
         entry.ready_at = cycle + longint'(latency);
-        if (sample_mode == 1 || (sample_mode == 0 && $urandom_range(1) == 0)) begin
+        if (sample_mode == 1 || (sample_mode == 0 && stream_range(stream_state, 1) == 0)) begin
           entry.data    = peek(entry.line);
           entry.sampled = 1'b1;
         end
@@ -414,7 +417,7 @@ module mie_axi_memory
         case (commit_mode)
           1:       commit_at = cycle;
           2:       commit_at = entry.b_at;
-          default: commit_at = cycle + longint'($urandom_range(int'(entry.b_at - cycle)));
+          default: commit_at = cycle + longint'(stream_range(stream_state, int'(entry.b_at - cycle)));
         endcase
         entry.commit_at = commit_at;
         entry.committed = 1'b0;
@@ -471,9 +474,9 @@ module mie_axi_memory
         end
       end
 
-      awready <= ($urandom_range(99) < ready_percent);
-      wready  <= ($urandom_range(99) < ready_percent);
-      arready <= ($urandom_range(99) < ready_percent);
+      awready <= (stream_range(stream_state, 99) < ready_percent);
+      wready  <= (stream_range(stream_state, 99) < ready_percent);
+      arready <= (stream_range(stream_state, 99) < ready_percent);
     end
   end
 

@@ -10,30 +10,30 @@
     signature = '0;
 `ifdef VERILATOR
     case (run)
-      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h260101f4;  // 5120 beats
-      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h2deff80c;  // 5647 beats
-      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'hbab53727;  // 5446 beats
-      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h2bef2c27;  // 1371 beats
-      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h73518cdb;  // 8105 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h24ebec5e;  // 6284 beats
-      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h8e0720af;  // 3672 beats
-      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'h9391328f;  // 2070 beats
-      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'hff960d9e;  // 4889 beats
-      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'hbf3df7d7;  // 5307 beats
+      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h4721134e;  // 5120 beats
+      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h1e4379ee;  // 5961 beats
+      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h95861a0a;  // 5365 beats
+      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
+      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h9ea8cb29;  // 7960 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hb632fcb7;  // 6284 beats
+      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hf88d2572;  // 3873 beats
+      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hbe62a3f6;  // 2151 beats
+      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'hf6b3c57c;  // 4939 beats
+      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'hc2dcd411;  // 5177 beats
       default:                                                   return 1'b0;
     endcase
 `else
     case (run)
-      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h7f79205a;  // 5120 beats
-      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h3084990e;  // 5793 beats
-      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h064702ed;  // 5335 beats
-      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'hcc546f39;  // 1496 beats
-      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'hc2ca3ca9;  // 8149 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hee0b8477;  // 6284 beats
-      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h14aea60c;  // 3565 beats
-      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'h5e8cc69e;  // 2020 beats
-      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h082c7fda;  // 4850 beats
-      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'hf29fca5e;  // 5004 beats
+      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h4721134e;  // 5120 beats
+      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h1da6e71a;  // 5915 beats
+      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h3729ff57;  // 5331 beats
+      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
+      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h64ebff28;  // 7890 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hb632fcb7;  // 6284 beats
+      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h21ed238d;  // 3855 beats
+      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hc71bff10;  // 2032 beats
+      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h33a4f2d7;  // 4919 beats
+      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'h2916a460;  // 5063 beats
       default:                                                   return 1'b0;
     endcase
 `endif

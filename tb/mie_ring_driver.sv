@@ -56,6 +56,7 @@ module mie_ring_driver
   bit              checking        = 1'b0;
   int              frames_out      = 0;
   int              frames_dropped  = 0;
+  bit [31:0]       stream_state    = 32'h1;
 
   initial begin
     ring_rst_n    = 1'b0;
@@ -89,7 +90,7 @@ module mie_ring_driver
         in_flight.push_back(item.serial);
       end else begin
         ring_in_valid <= 1'b0;
-        ring_in_data  <= 48'({$urandom(), $urandom()});
+        ring_in_data  <= 48'(stream_wide(stream_state));
       end
     end
   end

@@ -337,8 +337,9 @@ module mie_tb;
   } request_t;
 
   request_t requests [$];
-  bit       driver_flush = 1'b0;
-  int       next_tag     = 0;
+  bit        driver_flush  = 1'b0;
+  int        next_tag      = 0;
+  bit [31:0] driver_stream = 32'h1;
 
   function automatic int free_tag(bit [7:0] taken, bit taken_valid);
     for (int k = 0; k < 256; k++) begin
@@ -371,7 +372,7 @@ module mie_tb;
           requests[0].gap--;
         end else begin
           int tag;
-          tag = requests[0].write ? int'($urandom_range(255)) : free_tag(w_req_tag, accepted && !w_req_write);
+          tag = requests[0].write ? int'(stream_range(driver_stream, 255)) : free_tag(w_req_tag, accepted && !w_req_write);
           if (tag >= 0) begin
             request_t item;
             item = requests.pop_front();
@@ -386,10 +387,10 @@ module mie_tb;
       end
       if (!presented) begin
         w_req_valid <= 1'b0;
-        w_req_write <= 1'($urandom_range(1));
-        w_req_addr  <= 40'({$urandom(), $urandom()});
-        w_req_tag   <= 8'($urandom());
-        w_req_data  <= random_data();
+        w_req_write <= 1'(stream_range(driver_stream, 1));
+        w_req_addr  <= 40'(stream_wide(driver_stream));
+        w_req_tag   <= 8'(stream_next(driver_stream));
+        w_req_data  <= stream_line(driver_stream);
       end
     end
   end
@@ -459,17 +460,29 @@ module mie_tb;
   bit [33:0]  region_lines   = 34'd2048;
   bit [31:0]  sticky_expected = '0;
 
+  // The test thread's stream
+  bit [31:0] test_stream = 32'h1;
+
+  function automatic bit [31:0] random_word();
+    return stream_next(test_stream);
+  endfunction
+
+  function automatic int unsigned random_upto(int unsigned high);
+    return stream_range(test_stream, high);
+  endfunction
+
+  function automatic bit [63:0] random_wide();
+    return stream_wide(test_stream);
+  endfunction
+
   function automatic line_t random_data();
-    line_t data;
-    for (int i = 0; i < 16; i++)
-      data[32 * i +: 32] = $urandom();
-    return data;
+    return stream_line(test_stream);
   endfunction
 
   function automatic bit [39:0] line_address(bit [33:0] line);
     bit [33:0] absolute;
     absolute = region_base + line;
-    return {absolute, 6'($urandom())};
+    return {absolute, 6'(random_word())};
   endfunction
 
   function automatic bit [33:0] meta_address(int level, bit [33:0] index);
@@ -624,12 +637,13 @@ module mie_tb;
   endtask
 
   function automatic void pick_config(int depth, int lmin);
-    session_key   = {$urandom(), $urandom(), $urandom(), $urandom()};
-    session_hash  = {$urandom(), $urandom()};
-    region_base   = {2'($urandom()), $urandom()};
-    meta_base     = region_base + (34'd1 << 29) + 34'($urandom_range(1 << 20));
-    session_depth = depth;
-    session_lmin  = lmin;
+    session_key[127:64] = random_wide();
+    session_key[63:0]   = random_wide();
+    session_hash        = random_wide();
+    region_base         = 34'(random_wide());
+    meta_base           = region_base + (34'd1 << 29) + 34'(random_upto(1 << 20));
+    session_depth       = depth;
+    session_lmin        = lmin;
   endfunction
 
   // The scoreboard opens its session when the load is sent
@@ -710,11 +724,13 @@ module mie_tb;
   // Resets
   // ==========================================================================
 
+  // Ready is forbidden by a nonblocking write, as rst_n falls. A blocking one
+  // let the scoreboard see the running engine's ready at the reset's own edge.
   task automatic core_reset(int cycles);
     @(posedge clk);
     rst_n <= 1'b0;
     driver_flush = 1'b1;
-    u_scoreboard.ready_forbidden = 1'b1;
+    u_scoreboard.ready_forbidden <= 1'b1;
     u_scoreboard.bready_required = 1'b0;
     repeat (cycles) @(posedge clk);
     rst_n <= 1'b1;
@@ -752,7 +768,7 @@ module mie_tb;
         return;
       end
       for (int k = 0; k < 2 && index < touch.size(); k++) begin
-        write_random(group_line(touch[index], $urandom_range(7)));
+        write_random(group_line(touch[index], random_upto(7)));
         index++;
       end
     end
@@ -797,9 +813,9 @@ module mie_tb;
     for (int i = 0; i < count; i++) begin
       bit [33:0] line;
       int        gap;
-      line = lines[$urandom_range(lines.size() - 1)];
-      gap  = ($urandom_range(99) < 70) ? 0 : int'($urandom_range(max_gap));
-      if ($urandom_range(99) < write_percent)
+      line = lines[random_upto(lines.size() - 1)];
+      gap  = (random_upto(99) < 70) ? 0 : int'(random_upto(max_gap));
+      if (random_upto(99) < write_percent)
         write_random(line, gap);
       else
         read_line(line, gap);
@@ -869,7 +885,7 @@ module mie_tb;
     passes = 2;
     configure_memory(30, 30, 40, 40, 100, 1'b1);
     start_session(3, 0);
-    base = 34'($urandom_range(1000)) * 8;
+    base = 34'(random_upto(1000)) * 8;
 
     // warm-up pass fills the metadata
     for (int i = 0; i < lines; i++)
@@ -910,22 +926,22 @@ module mie_tb;
     depth = (depth_option > 0) ? depth_option : 4;
     count = (request_count > 0) ? request_count : 1000;
     configure_memory(1, 90, 1, 80, 75, 1'b1);
-    start_session(depth, int'($urandom_range(16)));
+    start_session(depth, int'(random_upto(16)));
     u_memory.read_latency_max = u_memory.lmin + 90;
 
     // hot groups, one crowded set, lines anywhere, and a few out of range
-    hot = 34'($urandom_range(int'((region_lines >> 3) - 64)));
+    hot = 34'(random_upto(int'((region_lines >> 3) - 64)));
     for (int g = 0; g < 12; g++)
       for (int i = 0; i < 8; i++)
         pool.push_back(group_line(hot + 34'(g * 5), i));
-    set_base = 34'($urandom_range(127));
+    set_base = 34'(random_upto(127));
     for (int j = 0; j < 12; j++)
       for (int i = 0; i < 3; i++)
-        pool.push_back(group_line(wrap_group(longint'(set_base) + 128 * j), $urandom_range(7)));
+        pool.push_back(group_line(wrap_group(longint'(set_base) + 128 * j), random_upto(7)));
     for (int k = 0; k < 60; k++)
-      pool.push_back(34'($urandom_range(int'(region_lines - 1))));
+      pool.push_back(34'(random_upto(int'(region_lines - 1))));
     for (int k = 0; k < 4; k++)
-      pool.push_back(region_lines + 34'($urandom_range(5000)));
+      pool.push_back(region_lines + 34'(random_upto(5000)));
 
     random_traffic(count / 2, pool, 55, 6);
     wait_cycles(200);
@@ -933,7 +949,7 @@ module mie_tb;
     // same-line bursts
     for (int k = 0; k < 20; k++) begin
       bit [33:0] line;
-      line = pool[$urandom_range(pool.size() - 1)];
+      line = pool[random_upto(pool.size() - 1)];
       write_random(line);
       read_line(line);
       write_random(line);
@@ -977,15 +993,15 @@ module mie_tb;
     start_session(3, 0);
 
     // One level-1 node per case keeps their subtrees apart
-    level1_base = 34'($urandom_range(100));
+    level1_base = 34'(random_upto(100));
     for (int k = 0; k < 8; k++)
-      group[k] = (level1_base + 34'(k)) * 8 + 34'($urandom_range(7));
+      group[k] = (level1_base + 34'(k)) * 8 + 34'(random_upto(7));
 
     // data line bit flip, then a sibling write
     write_group(group[0]);
     wait_quiet();
     line = group_line(group[0], 2);
-    u_memory.flip_bit(data_address(line), $urandom_range(511));
+    u_memory.flip_bit(data_address(line), random_upto(511));
     set_mode(line, MODE_FAIL);
     read_group(group[0]);
     wait_reads();
@@ -1002,9 +1018,9 @@ module mie_tb;
     // MAC slot flip in an evicted MAC line, then a sibling write
     write_group(group[1]);
     evict_group(group[1]);
-    slot = $urandom_range(7);
+    slot = random_upto(7);
     line = group_line(group[1], slot);
-    u_memory.flip_bit(meta_address(7, group[1]), 64 * slot + $urandom_range(55));
+    u_memory.flip_bit(meta_address(7, group[1]), 64 * slot + random_upto(55));
     u_scoreboard.slot_unchecked[line] = 1'b1;
     set_mode(line, MODE_FAIL);
     read_group(group[1]);
@@ -1023,7 +1039,8 @@ module mie_tb;
     // leaf counter flip, then the whole group fails and its writes drop
     write_group(group[2]);
     evict_group(group[2]);
-    u_memory.flip_bit(meta_address(0, group[2]), 56 * $urandom_range(7) + $urandom_range(55));
+    slot = random_upto(7);
+    u_memory.flip_bit(meta_address(0, group[2]), 56 * slot + random_upto(55));
     set_group_mode(group[2], MODE_FAIL);
     read_line(group_line(group[2], 0));
     read_line(group_line(group[2], 5));
@@ -1038,7 +1055,7 @@ module mie_tb;
     // leaf MAC flip
     write_group(group[3]);
     evict_group(group[3]);
-    u_memory.flip_bit(meta_address(0, group[3]), 448 + $urandom_range(55));
+    u_memory.flip_bit(meta_address(0, group[3]), 448 + random_upto(55));
     set_group_mode(group[3], MODE_FAIL);
     read_group(group[3]);
     wait_quiet();
@@ -1050,7 +1067,7 @@ module mie_tb;
       parent = group[4] >> 3;
       write_group(group[4]);
       evict_parent(group[4]);
-      u_memory.flip_bit(meta_address(1, parent), 56 * int'(group[4] & 7) + int'($urandom_range(55)));
+      u_memory.flip_bit(meta_address(1, parent), 56 * int'(group[4] & 7) + int'(random_upto(55)));
       for (int g = 0; g < 8; g++)
         set_group_mode(parent * 8 + 34'(g), MODE_FAIL);
       read_group(group[4]);
@@ -1186,7 +1203,7 @@ module mie_tb;
     first   = failing + 34'd128;
     second  = failing + 34'd256;
     do
-      other = 34'($urandom_range(2047));
+      other = 34'(random_upto(2047));
     while (other[6:0] == set || cache_set(1, other >> 3) == int'(set));
     since = core_cycle;
     write_random(group_line(failing, 0));
@@ -1213,11 +1230,11 @@ module mie_tb;
     settle();
 
     // memory copies of the set's four lines and of the missing leaf
-    u_memory.flip_bit(meta_address(0, failing), $urandom_range(447));
-    u_memory.flip_bit(meta_address(0, first), $urandom_range(447));
-    u_memory.flip_bit(meta_address(0, second), $urandom_range(447));
-    u_memory.flip_bit(meta_address(7, first), $urandom_range(55));
-    u_memory.flip_bit(meta_address(7, second), $urandom_range(55));
+    u_memory.flip_bit(meta_address(0, failing), random_upto(447));
+    u_memory.flip_bit(meta_address(0, first), random_upto(447));
+    u_memory.flip_bit(meta_address(0, second), random_upto(447));
+    u_memory.flip_bit(meta_address(7, first), random_upto(55));
+    u_memory.flip_bit(meta_address(7, second), random_upto(55));
     u_scoreboard.slot_unchecked[group_line(first, 0)]  = 1'b1;
     u_scoreboard.slot_unchecked[group_line(second, 0)] = 1'b1;
     set_group_mode(failing, MODE_FAIL);
@@ -1248,11 +1265,11 @@ module mie_tb;
     bit [33:0] group;
     configure_memory(2, 70, 5, 60, 80, 1'b1);
     start_session(7, 0);
-    base = 34'($urandom_range(1 << 20)) * 64;
+    base = 34'(random_upto(1 << 20)) * 64;
 
     // same-line pairs
     for (int k = 0; k < 12; k++) begin
-      line = base + 34'($urandom_range(4095));
+      line = base + 34'(random_upto(4095));
       u_memory.commit_mode = k % 3;
       write_random(line);
       write_random(line);
@@ -1317,9 +1334,9 @@ module mie_tb;
       write_group(group);
       wait_quiet(40);
       for (int j = 1; j <= 8; j++) begin
-        write_random(group_line(group + 34'(128 * j), $urandom_range(7)));
+        write_random(group_line(group + 34'(128 * j), random_upto(7)));
         if (j >= 2 + round)
-          read_line(group_line(group, $urandom_range(7)));
+          read_line(group_line(group, random_upto(7)));
       end
       write_random(group_line(group, round));
       read_group(group);
@@ -1524,7 +1541,7 @@ module mie_tb;
   function automatic bit [6:0] lonely_set();
     bit [6:0] set;
     do
-      set = 7'($urandom());
+      set = 7'(random_word());
     while (set[3:0] == set[6:3]);
     return set;
   endfunction
@@ -1583,7 +1600,7 @@ module mie_tb;
 
     // a set apart from the parents of its groups, and two walk groups in free sets
     do begin
-      set         = 7'($urandom());
+      set         = 7'(random_word());
       walker_node = 34'(set ^ 7'h10);
     end while (set == 7'd0 || walker_node == 34'(set >> 3) || walker_node == 34'(set >> 3) + 34'd16
                || cache_set(1, 34'(set >> 3)) == int'(set));
@@ -1661,7 +1678,7 @@ module mie_tb;
     bit [33:0] base;
     configure_memory(latency, latency, 5, 20, 100, 1'b0);
     start_session(2, lmin);
-    base = 34'($urandom_range(1000)) * 8;
+    base = 34'(random_upto(1000)) * 8;
     for (int i = 0; i < 96; i++)
       write_random(base + 34'(i));
     wait_quiet();
@@ -1711,7 +1728,7 @@ module mie_tb;
   // with reads that are back long before.
   task automatic pad_queue_round(int count, int first_write);
     bit [33:0] base;
-    base = ((34'd0 - region_base) & 34'hFFF) + 34'($urandom_range(2)) * 4096;
+    base = ((34'd0 - region_base) & 34'hFFF) + 34'(random_upto(2)) * 4096;
     for (int i = 0; i < count; i++)
       write_random(base + 34'(i));
     wait_quiet();
@@ -1773,7 +1790,7 @@ module mie_tb;
     for (int a = 'h08; a <= 'h25; a++) begin
       if (a >= 'h0C && a < 'h10)
         continue;
-      values[8'(a)] = $urandom();
+      values[8'(a)] = random_word();
       reg_write(8'(a), values[8'(a)]);
     end
     for (int a = 'h08; a <= 'h25; a++) begin
@@ -1797,14 +1814,15 @@ module mie_tb;
     for (int k = 0; k < 24; k++) begin
       bit [47:0] frame;
       bit [5:0]  destination;
-      destination = 6'($urandom());
+      destination = 6'(random_word());
       if (destination == node_id)
         destination = ~node_id;
-      frame = {destination, 1'($urandom()), 1'($urandom()), 8'($urandom()), $urandom()};
+      frame[47:32] = {destination, 10'(random_word())};
+      frame[31:0]  = random_word();
       if (k % 4 == 3)
         frame = {node_id, 1'b1, 1'b1, REG_REGION, 32'hA5A5_0000 | 32'(k)};
       if (k % 6 == 5)
-        frame = {node_id, 1'b0, 1'b0, REG_VERSION, $urandom()};
+        frame = {node_id, 1'b0, 1'b0, REG_VERSION, random_word()};
       serials.push_back(u_ring.queue_frame(frame));
     end
     foreach (serials[i]) begin
@@ -1839,7 +1857,7 @@ module mie_tb;
     expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL reads the enable alone");
 
     for (int k = 0; k < 64; k++)
-      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+      lines.push_back(34'(random_upto(int'(region_lines - 1))));
     random_traffic(300, lines, 50, 3);
 
     // load while enabled is rejected and traffic goes on under the old keys
@@ -1857,7 +1875,7 @@ module mie_tb;
     random_traffic(200, lines, 50, 3);
     wait_quiet();
     for (int k = 0; k < 24; k++)
-      write_random(34'($urandom_range(int'(region_lines - 1))));
+      write_random(34'(random_upto(int'(region_lines - 1))));
     read_back_all();
     check_sticky(expected_sticky(), "after a load while enabled");
 
@@ -1942,7 +1960,7 @@ module mie_tb;
     start_session(3, 0);
 
     // pre-reset copy of an evicted group
-    replay_group = 34'($urandom_range(1000));
+    replay_group = 34'(random_upto(1000));
     replay_line  = group_line(replay_group, 2);
     write_group(replay_group);
     evict_group(replay_group);
@@ -1951,7 +1969,7 @@ module mie_tb;
     saved_leaf = u_memory.peek(meta_address(0, replay_group));
 
     for (int k = 0; k < 48; k++)
-      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+      lines.push_back(34'(random_upto(int'(region_lines - 1))));
     random_traffic(200, lines, 60, 1);
     wait_quiet();
     foreach (u_scoreboard.shadow[line])
@@ -1996,7 +2014,7 @@ module mie_tb;
     enable_engine();
 
     // first access under the last root right after the sweep
-    last_root_line = (34'd255 << 9) + 34'($urandom_range(511));
+    last_root_line = (34'd255 << 9) + 34'(random_upto(511));
     read_line(last_root_line);
     write_random(last_root_line);
     read_line(last_root_line);
@@ -2043,11 +2061,11 @@ module mie_tb;
     configure_memory(2, 50, 5, 40, 85, 1'b1);
     start_session(2, 0);
     for (int k = 0; k < 48; k++)
-      lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+      lines.push_back(34'(random_upto(int'(region_lines - 1))));
 
     // other values in the ring registers catch a spurious load
     for (int i = 0; i < 4; i++) begin
-      kept[i] = $urandom() & kept_mask(i);
+      kept[i] = random_word() & kept_mask(i);
       reg_write(kept_register(i), kept[i]);
     end
 
@@ -2089,8 +2107,9 @@ module mie_tb;
       wait_quiet();
       disable_engine();
 
-      next_key  = {$urandom(), $urandom(), $urandom(), $urandom()};
-      next_hash = {$urandom(), $urandom()};
+      next_key[127:64] = random_wide();
+      next_key[63:0]   = random_wide();
+      next_hash        = random_wide();
       write_config(next_key, next_hash, region_base, meta_base, session_depth, session_lmin);
       u_scoreboard.bready_required = 1'b0;
       u_ring.frame_then_reset({node_id, 1'b0, 1'b1, REG_LOAD, 32'h1}, offset, 4, first);
@@ -2140,7 +2159,7 @@ module mie_tb;
       start_session(2 + round, 0);
       lines.delete();
       for (int k = 0; k < 48; k++)
-        lines.push_back(34'($urandom_range(int'(region_lines - 1))));
+        lines.push_back(34'(random_upto(int'(region_lines - 1))));
       random_traffic(200, lines, 60, 1);
       wait_quiet();
       old_lines.delete();
@@ -2284,7 +2303,10 @@ module mie_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("depth=%d", depth_option));
     void'($value$plusargs("requests=%d", request_count));
-    void'($urandom(seed));
+    test_stream           = stream_start(seed, 0);
+    driver_stream         = stream_start(seed, 1);
+    u_memory.stream_state = stream_start(seed, 2);
+    u_ring.stream_state   = stream_start(seed, 3);
     node_id = 6'(1 + (seed * 7) % 62);
     $display("test %s seed %0d node %0d ring phase %0d ps", test_name, seed, node_id, ring_phase_ps);
 

@@ -40,6 +40,52 @@ package mie_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Random streams
+  // ==========================================================================
+
+  // Each process of the bench draws from a stream of its own, so that the
+  // traffic of a run does not depend on the order in which the simulator
+  // wakes the processes of one edge. With one shared $urandom stream, the
+  // sign-off command's Verilator model of the RTL as Yosys reads it gave
+  // other write tags and timing than its model of the RTL.
+  function automatic bit [31:0] stream_next(inout bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic bit [31:0] stream_start(int seed, int stream);
+    bit [31:0] state;
+    state = (32'(seed) * 32'h9E37_79B9) ^ (32'(stream + 1) * 32'h85EB_CA6B);
+    if (state == '0)
+      state = 32'h1;
+    repeat (4)
+      void'(stream_next(state));
+    return state;
+  endfunction
+
+  // From 0 to high, as $urandom_range(high)
+  function automatic int unsigned stream_range(inout bit [31:0] state, input int unsigned high);
+    bit [31:0] value;
+    value = stream_next(state);
+    return (high == 32'hFFFF_FFFF) ? value : value % (high + 1);
+  endfunction
+
+  function automatic bit [63:0] stream_wide(inout bit [31:0] state);
+    bit [31:0] high;
+    high = stream_next(state);
+    return {high, stream_next(state)};
+  endfunction
+
+  function automatic line_t stream_line(inout bit [31:0] state);
+    line_t data;
+    for (int i = 0; i < 16; i++)
+      data[32 * i +: 32] = stream_next(state);
+    return data;
+  endfunction
+
+  // ==========================================================================
   // DES tables, bit 1 is the most significant bit
   // ==========================================================================
 
