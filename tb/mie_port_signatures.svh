@@ -15,7 +15,7 @@
       "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h95861a0a;  // 5365 beats
       "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
       "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h9ea8cb29;  // 7960 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hb632fcb7;  // 6284 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h7f9475ba;  // 7042 beats
       "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hf88d2572;  // 3873 beats
       "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hbe62a3f6;  // 2151 beats
       "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'hf6b3c57c;  // 4939 beats
@@ -29,7 +29,7 @@
       "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h3729ff57;  // 5331 beats
       "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
       "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h64ebff28;  // 7890 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hb632fcb7;  // 6284 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h7f9475ba;  // 7042 beats
       "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h21ed238d;  // 3855 beats
       "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hc71bff10;  // 2032 beats
       "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h33a4f2d7;  // 4919 beats

@@ -1716,8 +1716,28 @@ module mie_tb;
     set_mode(line, MODE_PASS);
     read_line(line);
     wait_quiet();
+    response_queue_case();
     pad_queue_order();
     check_sticky(expected_sticky(), "after the L_min cases");
+  endtask
+
+  // Reads of slots never written are answered without data through the
+  // response queue, which pops only in cycles without a verified answer. Reads
+  // of the written slot 0 of 32 groups, then of their 224 empty slots, back to
+  // back, make the empty answers queue behind the verified ones, two and more
+  // deep.
+  task automatic response_queue_case();
+    bit [33:0] first;
+    first = 34'(random_upto(int'((region_lines >> 3) - 33)));
+    for (int g = 0; g < 32; g++)
+      write_random(group_line(first + 34'(g), 0));
+    wait_quiet();
+    for (int g = 0; g < 32; g++)
+      read_line(group_line(first + 34'(g), 0));
+    for (int g = 0; g < 32; g++)
+      for (int slot = 1; slot < 8; slot++)
+        read_line(group_line(first + 34'(g), slot));
+    wait_quiet();
   endtask
 
   // Reads into an idle pad queue take entries 0, 1, 2 and so on, and their
