@@ -30,6 +30,48 @@ that were written in the session. A MAC slot that a tamper case has changed is
 skipped until it holds a valid MAC again, because the engine fills MAC lines
 without a check and may write the changed slot back.
 
+The test thread, the request driver, the memory model and the ring driver
+each draw their random numbers from an xorshift stream of their own, seeded
+from ``+seed``. The traffic of a run therefore does not depend on the order in
+which a simulator wakes the processes of one edge, nor on the simulator's own
+``$urandom``.
+
+The testbench also keeps a signature of the design's ports. At every rising
+edge of ``clk`` after the first release of ``rst_n``, and while ``rst_n`` is
+high, each handshake of the following table adds its channel code, the core
+cycle and its payload to a CRC-32 (polynomial 0xEDB88320, reflected, 78 bytes
+a beat).
+
+====  ===================================  ======================================
+code  handshake                            payload
+====  ===================================  ======================================
+1     ``w_req_valid`` and ``w_req_ready``  write flag, tag, address, data
+2     ``w_rsp_valid``                      fail flag, tag, data
+3     AW valid and ready                   every AW field
+4     W valid and ready                    last, strobes, data
+5     B valid and ready                    ID, response
+6     AR valid and ready                   every AR field
+7     R valid and ready                    last, response, ID, data
+====  ===================================  ======================================
+
+At the end of a run the signature is compared with the run's expected value.
+A difference, or a run that has no expected value, fails the run with
+``ERROR signature``. A run is known by its test, seed, depth, request count
+and clock period, and in the ECO revision by ``base_rule`` as well. With
+``+port_signature=print`` the signature is printed and not compared, and
+``+port_signature=trace`` also prints every beat, so that two runs can be
+compared beat by beat.
+
+The expected values are generated from the frozen RTL by ``make
+trace-signatures`` into ``tb/mie_port_signatures.svh``, which is committed.
+The sign-off command runs the testbench in Verilator. Seven of the ten runs
+differ in their traffic between Verilator and the project's simulator (the
+workload, tamper and lmin runs agree), so the file holds a column for each and
+the generator makes every run of ``design.json`` in both. The cause of the
+differences was not traced. A change of the RTL or of the testbench that
+moves one beat by one cycle fails the check, and the signatures must then be
+regenerated once the cause of the change is known.
+
 2. Runs
 =======
 
@@ -57,8 +99,9 @@ run                                 what it checks
                                     entry, merge-buffer entry reuse, a read behind a MAC-line
                                     eviction whose B is held
 ``+test=lmin``                      memory latency equal to L_min at 0 and 30, back-to-back R
-                                    beats, read_verify_cycles at most 7, pad-queue rounds with
-                                    reads 20 cycles apart
+                                    beats, read_verify_cycles at most 7, answers without data
+                                    queued behind verified answers, pad-queue rounds with reads
+                                    20 cycles apart
 ``+test=ring``                      register access, foreign and answered frames, write-only keys,
                                     loads accepted, rejected while enabled or not drained, and
                                     refused without four new key words, sticky bits and their
@@ -107,7 +150,13 @@ protocol models                 ``make model``: two Murphi models (``doc/models.
 reset check                     ``make xcheck``: no handshake or valid output unknown after reset,
                                 in four states
 port trace comparison           ``scripts/trace_compare.py REV``: every port of the workload run,
-                                cycle for cycle, against revision REV
+                                cycle for cycle, against revision REV; the bench's signature is
+                                printed, not compared
+port signatures                 ``make trace-signatures``: every run of ``design.json`` in the
+                                simulator and in Verilator, written to
+                                ``tb/mie_port_signatures.svh``; ``make trace-signatures-bad``
+                                runs the workload against a copy whose workload signatures are
+                                one bit off, and must see it fail
 routed netlist                  ``make gatesim-final``: the ring reset run on the final netlist
                                 with the kit's cell models, in four states
 ==============================  ==================================================================
@@ -151,8 +200,17 @@ specification does not fix, and fails when the eviction does not come.
 Two mutant survivors (6 and 10) rest on argument alone, since the
 equivalence checker gave no answer for them (section 6). The proof of
 survivor 90 assumes that no pin names an invalid way, which is not proved.
-The sign-off command's mutant 92 survives a bench that catches the mutated
-copy made from its note, and the difference is not explained.
+Survivor 92 is argued to change no output, and no proof of it was run.
+
+The port signature covers the AXI and west ports, not the ring port, whose
+frames the ring tasks check by value. It holds the cycles that the
+specification leaves free, so it fails on any change of timing, intended or
+not, and names no cause. Its Verilator column was confirmed by the sign-off
+command's bench and mutant checks, the second on the RTL as Yosys reads it.
+The sign-off command's gate simulation was not run with it, because no
+netlist was built, so a gate-level model that orders the bench's events
+otherwise is not excluded. Beats before the first release of ``rst_n`` are
+left out, so that the random start state of a netlist is not signed.
 
 The ring tasks of the bench change their inputs 1 ns after the ``ring_clk``
 edge. Driven at the edge itself, the sign-off command's gate simulation of the
@@ -168,6 +226,22 @@ caught 28 of 30 mutants over all modules (93.3%, against a bar of 85%), with 2
 proved equivalent and 1 set aside, and 17 of 20 in the control logic (85%,
 against a bar of 70%), with 2 proved equivalent. The bench of commit 05c32d4
 caught 26 of 30 and 14 of 20.
+
+With the port signature check, the same check was run at commit b377cfc with
+``signoff run signoff/pampas_mie.toml --only bench,mutants -j 2``. Its
+results are given in the following table.
+
+==============  ========================  ====================  =================
+draw            caught                    proved equivalent     survivors
+==============  ========================  ====================  =================
+all modules     28 of 30 (93.3%, bar 85)  2, and 1 set aside    6, 10
+control logic   18 of 20 (90%, bar 70)    2                     90, 92
+==============  ========================  ====================  =================
+
+Survivor 97 of the earlier runs is caught. A run at commit 2097ee1, before
+the response-queue case of the lmin run was added, left mutant 27 as a new
+survivor (27 of 30 and 18 of 20), because the earlier traffic had caught it
+only by chance in Verilator.
 
 The following table lists the cases that catch the mutants which the bench of
 commit 05c32d4 reached only through the timing of its random runs, or not at
@@ -244,22 +318,69 @@ equal to the RTL, and without the mask the checker finds the difference at
 ``victim_way``. The assumption itself is not proved. Way validity is held in
 the tag SRAMs, which the checker compares at their pins alone.
 
-Survivor 92 is read from the check's note as a walker that does not set
-``memory_node`` in the fill step that fetches a node under a nonzero parent
-counter. So read, the node fill that follows a MAC-line read or a MAC-line
-eviction goes to a MAC-line address. The checker finds the difference at the
-walker's ``ar_line``, and the mutated copy fails ``+test=order`` in its
-evict-and-refill case in the four-state simulator, which the RTL passes. The
-sign-off command's mutant check reports its mutant 92 as surviving the same
-bench, so either its mutant is not this copy or its run differs from this
-one. That is not resolved. The earlier statement that the term has no effect
-does not hold for this reading.
+Survivor 92 was first read from the check's note as a walker that does not
+set ``memory_node`` in the fill step that fetches a node under a nonzero parent
+counter. That copy (``make survivor-proofs``) is not equivalent, and it still
+fails ``+test=order`` with the bench of commit b377cfc (an AR for a MAC line
+never written). The sign-off command's mutated netlist of the run at b377cfc
+shows another change. It ORs the mutant's select into the walker's match of
+state ``W_FILL_FETCH`` (state 9) where that match selects the next value of
+``memory_node``, and the note names the ``if`` inside that case item. In every
+state without an assignment of its own to ``memory_node``, the register then
+takes the value of the ``W_FILL_FETCH`` item, so it is set whenever
+``parent_counter`` is not zero. ``memory_node`` is read only through
+``memory_offset`` in ``P_READ_ADDRESS`` and ``P_WRITE_ADDRESS``, and the
+mutant only ever sets it. A state that enters these with ``memory_node`` low
+clears it itself (``W_MAC_ZERO``, ``E_CAPTURE``), and the set that follows in
+the address cycle lands after ``memory_offset`` has been used, so it never
+reaches an address. A hand copy of this change passed all ten runs in the
+four-state simulator with the signatures of the RTL, and the sign-off
+command's run of the mutant printed the RTL's signature for the order run.
+Mutant 92 is therefore argued to change no output, and no proof was run.
 
-With the third survivor in the control logic (97) a write also loads the open
-MAC register. That changes only when a later read of the group finds its MAC
-line, and which ways a victim choice finds pinned. The specification gives no
-cycle count for S5 and does not say which requests load the register, so both
-behaviours meet it and the bench has no check for it.
+Mutant 97 lets a write also load the open MAC register. That changes only
+when a later read of the group finds its MAC line, and which ways a victim
+choice finds pinned, and the specification gives no cycle count for S5 and
+does not say which requests load the register. No check on values can fail
+on it, and only the port signature, which holds the timing of the frozen RTL,
+catches it. With the bench of commit 146bf1b a hand copy passed all ten runs
+in the four-state simulator. With the bench of commit b377cfc it fails seven
+of them on the signature, and the sign-off command's check caught it in
+``+test=reset_core``:
+
+::
+
+    ERROR signature cycle 17042: port signature 1aba318e over 2151 beats, expected be62a3f6
+
+The following table gives the first cycle in which the port trace of the hand
+copy differs from the RTL's (``scripts/trace_compare.py``), for the bench
+before the check (commit 146bf1b) and for the bench of commit b377cfc.
+
+==================================  ==============================  ====================
+run                                 146bf1b                         b377cfc
+==================================  ==============================  ====================
+``+test=workload``                  identical                       identical
+``+test=random +seed=1 +depth=7``   17126                           21267
+``+test=random +seed=2 +depth=2``   31490                           8576
+``+test=tamper``                    identical                       identical
+``+test=order``                     6674 (an AR three cycles        6936
+                                    early)
+``+test=lmin``                      identical                       identical
+``+test=ring``                      6577                            13418
+``+test=reset_core``                4478                            5851
+``+test=reset_ring``                4603                            5004
+``+test=reset_both``                1988 (a request taken a cycle   3288
+                                    early)
+==================================  ==============================  ====================
+
+Mutant 27 holds bit 1 of the response queue's count at 0, so a queue of two
+answers reads as empty and both are lost. The queue pops in every cycle
+without a verified answer, so it holds two only when answers without data
+meet verified ones. No run of the four-state simulator reached that, with the
+bench of commit 146bf1b or of 2097ee1. The lmin run now reads slot 0 of 32
+written groups and then their 224 empty slots back to back. The hand copy
+then ends in the watchdog with 12 reads outstanding in both simulators, and
+the sign-off command's check caught the mutant in ``+test=lmin``.
 
 The full sign-off run of commit 146bf1b drew a sixth survivor, 19, over all
 modules: bit 4 of the root store's SRAM address inverted. The root store
@@ -288,23 +409,26 @@ to 0). Each passed on the patched copy when run by hand in the simulator.
 
 The following targets run the ECO revision.
 
-=========================  ==========================================================
-target                     what it runs
-=========================  ==========================================================
-``make eco-src``           the patched copy, which fails when a patch needs fuzz or an
-                           offset (``eco-src-bad`` with one context line changed must
-                           fail)
-``make eco-bench``         every run of ``design_eco.json`` on the patched copy
-``make eco-xcheck``        the reset check of section 4 on the ECO RTL
-                           (``eco-xcheck-bad`` without a reset must fail)
-``make eco-trace``         the port trace comparison with ``+base_rule=1``
-                           (section 7.2)
-``make eco-trace-bad``     the order run without ``+base_rule=1``, whose traces
-                           must differ
-``make eco-tests-bad``     ``+test=eco`` on the base RTL and on damaged copies of the
-                           ECO RTL (``scripts/eco_tests_bad.sh``), each of which must
-                           fail with its own message
-=========================  ==========================================================
+===============================  ==========================================================
+target                           what it runs
+===============================  ==========================================================
+``make eco-src``                 the patched copy, which fails when a patch needs fuzz or an
+                                 offset (``eco-src-bad`` with one context line changed must
+                                 fail)
+``make eco-bench``               every run of ``design_eco.json`` on the patched copy
+``make eco-xcheck``              the reset check of section 4 on the ECO RTL
+                                 (``eco-xcheck-bad`` without a reset must fail)
+``make eco-trace``               the port trace comparison with ``+base_rule=1``
+                                 (section 7.2)
+``make eco-trace-bad``           the order run without ``+base_rule=1``, whose traces
+                                 must differ
+``make eco-trace-signatures``    the port signatures of the copy (section 7.2), written
+                                 into its ``tb/mie_port_signatures_eco.svh`` and carried
+                                 into ``eco/tb.patch``
+``make eco-tests-bad``           ``+test=eco`` on the base RTL and on damaged copies of the
+                                 ECO RTL (``scripts/eco_tests_bad.sh``), each of which must
+                                 fail with its own message
+===============================  ==========================================================
 
 7.1 The eco run
 ---------------
@@ -328,7 +452,7 @@ seen to fail (``make eco-tests-bad``).
 ======================================  ===============================  ===========================================
 case                                    expected                         seen to fail on
 ======================================  ===============================  ===========================================
-read of slot 5 behind a fill of         the read passes, its data is     base RTL (the hot read's AR 466 cycles
+read of slot 5 behind a fill of         the read passes, its data is     base RTL (the hot read's AR 461 cycles
 slot 2                                  correct                          after the leaf's AR)
 read of slot 6, its data bit flipped    the read passes and is           base RTL
 in memory, behind a fill of slot 1      answered with the fail flag
@@ -379,22 +503,43 @@ With ``base_rule`` set, the ECO revision must behave as the base revision.
 ``make eco-trace`` runs the patched bench with ``+base_rule=1`` on the base
 RTL and on the ECO RTL and compares every port, cycle for cycle. The base RTL
 ignores CTRL bit 1, so both see the same ring frames. The results of the run
-at commit 4ce539c were as follows.
+at commit b377cfc were as follows.
 
 =========================================  ========================================
 run                                        result
 =========================================  ========================================
-``+test=workload``                         identical, 5230 changes over 5230 cycles
-``+test=order``                            identical, 121869 changes over 121874
+``+test=workload``                         identical, 5254 changes over 5254 cycles
+``+test=order``                            identical, 116269 changes over 116274
                                            cycles
-``+test=random +seed=1 +depth=7``          identical, 72706 changes over 72715
+``+test=random +seed=1 +depth=7``          identical, 77330 changes over 77342
                                            cycles
-``+test=random +seed=2 +depth=2``          identical, 49955 changes over 49968
+``+test=random +seed=2 +depth=2``          identical, 47400 changes over 47417
                                            cycles
 =========================================  ========================================
 
-Without ``+base_rule=1`` the order runs differ from change 18107 on (cycle
-18112), which ``make eco-trace-bad`` requires.
+Without ``+base_rule=1`` the order runs differ from change 18542 on (cycle
+18548), which ``make eco-trace-bad`` requires.
+
+The patched bench keys its port signatures by ``base_rule`` too, and takes
+them from ``tb/mie_port_signatures_eco.svh``, which ``eco/tb.patch`` adds.
+``make eco-trace-signatures`` makes the twelve runs of ``design_eco.json``
+and the workload and both random runs with ``+base_rule=1`` on the patched
+copy, in both simulators. Each run with ``+base_rule=1`` must give the base
+signature of the same run, and the target fails otherwise. At commit b377cfc
+all four did, as the following table shows.
+
+=================================  ==========  ==========  ====================
+run with ``+base_rule=1``          Verilator   simulator   base signature
+=================================  ==========  ==========  ====================
+``+test=workload``                 4721134e    4721134e    equal in both
+``+test=order``                    9ea8cb29    64ebff28    equal in both
+``+test=random +seed=1 +depth=7``  1e4379ee    1da6e71a    equal in both
+``+test=random +seed=2 +depth=2``  95861a0a    3729ff57    equal in both
+=================================  ==========  ==========  ====================
+
+Under the ECO rule the workload, lmin, ring, reset_ring and reset_both runs
+keep the base signatures in both simulators, and both random runs and the
+tamper, order and reset_core runs differ from them.
 
 7.3 Sign-off of the function
 ----------------------------
@@ -420,6 +565,10 @@ revision (10, 90, 92 and 97), which section 6 explains. The first run of the
 same command, with the patches of commit 0d4c2d3, also passed both bars but left the group
 compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
 catch.
+
+With the port signature check, the bench check of the ECO configuration was
+run again at commit b377cfc (``--only bench``) and passed 16 of 16 items. Its
+coverage and mutant checks were not run again.
 
 7.4 Not covered
 ---------------
