@@ -227,7 +227,7 @@ proved equivalent and 1 set aside, and 17 of 20 in the control logic (85%,
 against a bar of 70%), with 2 proved equivalent. The bench of commit 05c32d4
 caught 26 of 30 and 14 of 20.
 
-With the port signature check, the same check was run at commit b377cfc with
+With the port signature check, the same check was run at commit 483de74 with
 ``signoff run signoff/pampas_mie.toml --only bench,mutants -j 2``. Its
 results are given in the following table.
 
@@ -238,7 +238,7 @@ all modules     28 of 30 (93.3%, bar 85)  2, and 1 set aside    6, 10
 control logic   18 of 20 (90%, bar 70)    2                     90, 92
 ==============  ========================  ====================  =================
 
-Survivor 97 of the earlier runs is caught. A run at commit 2097ee1, before
+Survivor 97 of the earlier runs is caught. A run at commit 7e1ed3b, before
 the response-queue case of the lmin run was added, left mutant 27 as a new
 survivor (27 of 30 and 18 of 20), because the earlier traffic had caught it
 only by chance in Verilator.
@@ -321,8 +321,8 @@ the tag SRAMs, which the checker compares at their pins alone.
 Survivor 92 was first read from the check's note as a walker that does not
 set ``memory_node`` in the fill step that fetches a node under a nonzero parent
 counter. That copy (``make survivor-proofs``) is not equivalent, and it still
-fails ``+test=order`` with the bench of commit b377cfc (an AR for a MAC line
-never written). The sign-off command's mutated netlist of the run at b377cfc
+fails ``+test=order`` with the bench of commit 483de74 (an AR for a MAC line
+never written). The sign-off command's mutated netlist of the run at 483de74
 shows another change. It ORs the mutant's select into the walker's match of
 state ``W_FILL_FETCH`` (state 9) where that match selects the next value of
 ``memory_node``, and the note names the ``if`` inside that case item. In every
@@ -344,7 +344,7 @@ choice finds pinned, and the specification gives no cycle count for S5 and
 does not say which requests load the register. No check on values can fail
 on it, and only the port signature, which holds the timing of the frozen RTL,
 catches it. With the bench of commit 146bf1b a hand copy passed all ten runs
-in the four-state simulator. With the bench of commit b377cfc it fails seven
+in the four-state simulator. With the bench of commit 483de74 it fails seven
 of them on the signature, and the sign-off command's check caught it in
 ``+test=reset_core``:
 
@@ -354,10 +354,10 @@ of them on the signature, and the sign-off command's check caught it in
 
 The following table gives the first cycle in which the port trace of the hand
 copy differs from the RTL's (``scripts/trace_compare.py``), for the bench
-before the check (commit 146bf1b) and for the bench of commit b377cfc.
+before the check (commit 146bf1b) and for the bench of commit 483de74.
 
 ==================================  ==============================  ====================
-run                                 146bf1b                         b377cfc
+run                                 146bf1b                         483de74
 ==================================  ==============================  ====================
 ``+test=workload``                  identical                       identical
 ``+test=random +seed=1 +depth=7``   17126                           21267
@@ -377,7 +377,7 @@ Mutant 27 holds bit 1 of the response queue's count at 0, so a queue of two
 answers reads as empty and both are lost. The queue pops in every cycle
 without a verified answer, so it holds two only when answers without data
 meet verified ones. No run of the four-state simulator reached that, with the
-bench of commit 146bf1b or of 2097ee1. The lmin run now reads slot 0 of 32
+bench of commit 146bf1b or of 7e1ed3b. The lmin run now reads slot 0 of 32
 written groups and then their 224 empty slots back to back. The hand copy
 then ends in the watchdog with 12 reads outstanding in both simulators, and
 the sign-off command's check caught the mutant in ``+test=lmin``.
@@ -503,7 +503,7 @@ With ``base_rule`` set, the ECO revision must behave as the base revision.
 ``make eco-trace`` runs the patched bench with ``+base_rule=1`` on the base
 RTL and on the ECO RTL and compares every port, cycle for cycle. The base RTL
 ignores CTRL bit 1, so both see the same ring frames. The results of the run
-at commit b377cfc were as follows.
+at commit 483de74 were as follows.
 
 =========================================  ========================================
 run                                        result
@@ -525,7 +525,7 @@ them from ``tb/mie_port_signatures_eco.svh``, which ``eco/tb.patch`` adds.
 ``make eco-trace-signatures`` makes the twelve runs of ``design_eco.json``
 and the workload and both random runs with ``+base_rule=1`` on the patched
 copy, in both simulators. Each run with ``+base_rule=1`` must give the base
-signature of the same run, and the target fails otherwise. At commit b377cfc
+signature of the same run, and the target fails otherwise. At commit 483de74
 all four did, as the following table shows.
 
 =================================  ==========  ==========  ====================
@@ -567,7 +567,7 @@ compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
 catch.
 
 With the port signature check, the bench check of the ECO configuration was
-run again at commit b377cfc (``--only bench``) and passed 16 of 16 items. Its
+run again at commit 483de74 (``--only bench``) and passed 16 of 16 items. Its
 coverage and mutant checks were not run again.
 
 7.4 Not covered

@@ -53,7 +53,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 16; sign-off run of 924988a |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
-| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at b377cfc (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
+| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at 483de74 (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
 | coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, bench of commit ec989a4 |
 | cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 16 (`make size`) |
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
@@ -69,7 +69,7 @@ The ECO revision has the same limits and targets. Its own figures:
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | function | bench, coverage and mutant bars of the base | 16 of 16 bench runs, 97.66% of lines and 98.00% of branches, mutants 29 of 30 and 17 of 20 | ECO function sign-off at 4ce539c (verification plan, section 7.3) |
-| trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs, and their port signatures equal the base's in both simulators | `make eco-trace` and `make eco-trace-signatures` at b377cfc |
+| trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs, and their port signatures equal the base's in both simulators | `make eco-trace` and `make eco-trace-signatures` at 483de74 |
 | cells added or moved | at most 300 | 174 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 9 hold buffers), 0 moved, 4 resized in place, 25 removed | ECO stage of commit ee49341 on run 16 (`runs/eco_layout.rst`) |
 | timing | setup and hold met | sign-off slack check 36 of 36 in both modes at SS, TT and FF; the stage's own extraction reads setup +8.9 ps at SS and hold +1.6 ps at FF | ECO stage of commit ee49341; sign-off group run at d9cdefd (`runs/eco_signoff.rst`) |
 | equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit ee49341 |
