@@ -20,26 +20,25 @@ wires.*
 
 ## Status
 
-**Neither revision is signed off.** The items below are open.
+**Neither revision is signed off yet.** What stands and what is open:
 
-* Base revision `pampas_mie`: the layout of run 16 (commit 327ec0d) is
-  routed with no marker. The clock insertion delay misses its limit (390.7
-  against 380 ps, `signoff/pending`, four attempts in
-  `runs/clock_insertion.rst`). The full sign-off run of commit 924988a passed
-  the 20 checks that reported, slack 36 of 36 among them, and then stopped
-  when the disk filled. A run of size, placement, power, IR and timing at
-  commit cbaa44b passed all eight checks and wrote `runs/signoff.csv`. The
-  full run of commit e0d382e had passed 20 checks with no failure and was
-  still in the audits of the constraints when this was written
-  (`runs/third_signoff.rst`).
-* ECO revision `pampas_mie_eco`: the RTL and testbench patches pass the
-  function checks of its sign-off configuration, and the ECO layout stage on
-  the routed base database is proved equal to the patched RTL and shifts all
-  16 scan chains. It adds 174 cells against the 300 allowed and meets setup
-  and hold in the sign-off command's slack check, but fails its electrical
-  check on the slew at the new slot registers' inputs (`signoff/pending`,
-  `runs/eco_layout.rst`, `runs/eco_signoff.rst`). It has had no full
-  sign-off run.
+* Base revision `pampas_mie`: the layout of run 16 is routed with no marker
+  (run 17 rebuilt it identically at 146bf1b). A full sign-off run of commit
+  146bf1b, with `--record`, had passed 20 checks with no failure (slack 36
+  of 36, electrical, DRC, LVS, power, mutants among them) when this was
+  written, and was in the audits of the constraints (`runs/third_signoff.rst`).
+  The clock insertion delay misses its limit (390.7 against 380 ps,
+  `signoff/pending`, four attempts in `runs/clock_insertion.rst`).
+* ECO revision `pampas_mie_eco`: stage E4 on the routed base database adds
+  169 cells against the 300 allowed, is proved equal to the patched RTL and
+  shifts all 16 scan chains. In groups of sign-off checks at commit 59b8f01
+  every check that ran passed, electrical included, whose slew miss at stage
+  E3 is mended (`runs/eco_signoff.rst`). No complete run: two full runs do
+  not fit in the machine's memory side by side, and the audits of the
+  constraints (clocks, SDC, constrained, exceptions) have not run on it.
+* Mutant survivors 6, 10, 19, 90, 92 and 97 and the review's cases ER-1,
+  ER-2, ER-4, ER-6 and ER-7 are open weaknesses (verification plan, section
+  6; design review, section 4).
 
 ## Targets and results of the base revision
 
@@ -70,11 +69,11 @@ The ECO revision has the same limits and targets. Its own figures:
 |---|---|---|---|
 | function | bench, coverage and mutant bars of the base | 16 of 16 bench runs, 97.66% of lines and 98.00% of branches, mutants 29 of 30 and 17 of 20 | ECO function sign-off at 4ce539c (verification plan, section 7.3) |
 | trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs, and their port signatures equal the base's in both simulators | `make eco-trace` and `make eco-trace-signatures` at 483de74 |
-| cells added or moved | at most 300 | 174 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 9 hold buffers), 0 moved, 4 resized in place, 25 removed | ECO stage of commit ee49341 on run 16 (`runs/eco_layout.rst`) |
-| timing | setup and hold met | sign-off slack check 36 of 36 in both modes at SS, TT and FF; the stage's own extraction reads setup +8.9 ps at SS and hold +1.6 ps at FF | ECO stage of commit ee49341; sign-off group run at d9cdefd (`runs/eco_signoff.rst`) |
-| equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed | ECO stage of commit ee49341 |
-| scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage of commit ee49341 |
-| electrical | Liberty's and the SDC's slew, capacitance and fanout limits | **fails**: slew 0.368 ns against 0.32 ns at 44 D pins of the new slot registers (`signoff/pending`) | sign-off group run at d9cdefd |
+| cells added or moved | at most 300 | 169 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 4 buffers of the new registers' data), 0 moved, 4 resized in place, 25 removed | ECO stage E4, commit a9fe8ca, on run 16 (`runs/eco_layout.rst`) |
+| timing | setup and hold met | sign-off slack check 36 of 36 in both modes at SS, TT and FF: setup +24.8 ps at SS and hold +1.3 ps at FF (base paths), the ECO's own worst path +28.9 ps at SS (`runs/timing_excerpts.rst`) | ECO stage E4; sign-off group runs at a9fe8ca and 59b8f01 (`runs/eco_signoff.rst`) |
+| equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed (stage E3) | ECO stage E4, commit a9fe8ca |
+| scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage E4 |
+| electrical | Liberty's and the SDC's slew, capacitance and fanout limits | 13 of 13 items pass; the slew miss of stage E3 (0.368 ns against 0.32 ns at 44 D pins of the new slot registers) is mended by four data buffers | ECO stage E4; sign-off group run at 59b8f01 |
 | sign-off | SIGNOFF PASS | no full run; in groups of checks, lock, design, bench, structure, equivalence, crossings, frozen, placement, macros, grid, routing, DRC, LVS, parasitics, slack, corners and goals (the 300-cell bound among them) pass, electrical fails | runs at d9cdefd (`runs/eco_signoff.rst`) |
 
 **RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
