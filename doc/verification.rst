@@ -206,10 +206,11 @@ The port signature covers the AXI and west ports, not the ring port, whose
 frames the ring tasks check by value. It holds the cycles that the
 specification leaves free, so it fails on any change of timing, intended or
 not, and names no cause. Its Verilator column was confirmed by the sign-off
-command's bench and mutant checks, the second on the RTL as Yosys reads it.
-The sign-off command's gate simulation was not run with it, because no
-netlist was built, so a gate-level model that orders the bench's events
-otherwise is not excluded. Beats before the first release of ``rst_n`` are
+command's bench and mutant checks, the second on the RTL as Yosys reads it,
+and by its gate simulation: ``signoff run signoff/pampas_mie.toml --only
+design,bench,coverage,gatesim -j 3`` at commit 42899bb, with the netlists of
+run 16, passed all four checks (gate simulation 20 of 20 items, coverage
+97.42% of lines and 97.75% of branches). Beats before the first release of ``rst_n`` are
 left out, so that the random start state of a netlist is not signed.
 
 The ring tasks of the bench change their inputs 1 ns after the ``ring_clk``
