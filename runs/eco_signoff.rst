@@ -159,3 +159,61 @@ size,placement,frozen -j 4``) reported these lines:
 
 The goals hold the locked outline and the bound of 300 cells added or moved
 (169).
+
+The third group ran at commit 42899bb, which adds the testbench's port
+signature check (verification plan, section 1), with the same ECO build
+(``--only design,bench,coverage,gatesim,mutants,rtl,power,ir -j 3``):
+
+::
+
+    PASS  design       14 of 14 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 1992 s
+    PASS  bench        16 of 16 items passed, 2106 s
+    PASS  rtl          7 of 7 items passed, 2571 s
+    PASS  power        4 of 4 items passed, 3676 s
+    PASS  gatesim      24 of 24 items passed, 3722 s
+    PASS  mutants      2 of 2 items passed, 4764 s
+    PASS  ir           2 of 2 items passed, 4803 s
+    figures: ... power_mw=175.08
+    SIGNOFF PARTIAL pampas_mie_eco (not signed off): 8 passed
+
+The following table gives the figures of that run.
+
+===========  ==================================================================
+check        figure
+===========  ==================================================================
+coverage     97.62% of lines, 97.92% of branches
+mutants      27 of 30 over all modules (90%), 18 of 20 in the control logic
+             (90%); survivors 6, 10, 14, 90 and 92 (verification plan,
+             section 6)
+power        175.1 mW on the workload at SS
+IR drop      1.28% on VDD, 1.14% on VSS
+===========  ==================================================================
+
+Across the three groups every check of the configuration has passed on
+stage E4 except the audits of the constraints (clocks, SDC, constrained,
+exceptions), levels, faults and record, which were not run. The audits take
+about two hours a mode, one mode after the other, and did not fit beside the
+base's full run in this session. The record check would compare with
+``runs/signoff.csv``, which holds the base's figures only. No complete run
+of the configuration has been made, so it has no verdict line.
+
+4. The project's own checks on stage E4
+=======================================
+
+The ECO revision's own checks of ``make signoff`` were run on stage E4, one
+make target each. The following table gives their results.
+
+==============================================  ===============================  ======
+check                                           target                           result
+==============================================  ===============================  ======
+routed layout and SLVT share                    ``make eco-route-check``         pass
+clock insertion, skew and port registers        ``make eco-check-clock``         fail
+four-state reset check                          ``make eco-xcheck``              pass
+scan shift through all 16 chains                ``make eco-scan-sim``            pass
+equivalence with the patched RTL                ``make eco-equiv``               pass
+==============================================  ===============================  ======
+
+The clock check reads the base's tree unchanged (latest register 390.7 ps
+against 380 ps, skew 45.4 ps, port registers 14.5 ps), which
+``signoff/pending`` lists as ``eco_clock_insertion``.

@@ -36,7 +36,7 @@ wires.*
   E3 is mended (`runs/eco_signoff.rst`). No complete run: two full runs do
   not fit in the machine's memory side by side, and the audits of the
   constraints (clocks, SDC, constrained, exceptions) have not run on it.
-* Mutant survivors 6, 10, 19, 90, 92 and 97 and the review's cases ER-1,
+* Mutant survivors 6, 10, 19, 90 and 92 and the review's cases ER-1,
   ER-2, ER-4, ER-6 and ER-7 are open weaknesses (verification plan, section
   6; design review, section 4).
 
@@ -53,7 +53,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at 483de74 (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
-| coverage | 90% of lines and branches | 97.56% of lines, 97.83% of branches | sign-off coverage check, bench of commit ec989a4 |
+| coverage | 90% of lines and branches | 97.42% of lines, 97.75% of branches | sign-off coverage check at 42899bb (bench with the port signature check) |
 | cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 16 (`make size`) |
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.5% | run 16 |
@@ -67,14 +67,14 @@ The ECO revision has the same limits and targets. Its own figures:
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| function | bench, coverage and mutant bars of the base | 16 of 16 bench runs, 97.66% of lines and 98.00% of branches, mutants 29 of 30 and 17 of 20 | ECO function sign-off at 4ce539c (verification plan, section 7.3) |
+| function | bench, coverage and mutant bars of the base | 16 of 16 bench items, 97.62% of lines and 97.92% of branches, mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | sign-off group run at 42899bb on stage E4 (`runs/eco_signoff.rst`) |
 | trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs, and their port signatures equal the base's in both simulators | `make eco-trace` and `make eco-trace-signatures` at 483de74 |
 | cells added or moved | at most 300 | 169 added (154 from the netlist patch with its 50 flops, 11 drivers of the kill terms, 4 buffers of the new registers' data), 0 moved, 4 resized in place, 25 removed | ECO stage E4, commit a9fe8ca, on run 16 (`runs/eco_layout.rst`) |
 | timing | setup and hold met | sign-off slack check 36 of 36 in both modes at SS, TT and FF: setup +24.8 ps at SS and hold +1.3 ps at FF (base paths), the ECO's own worst path +28.9 ps at SS (`runs/timing_excerpts.rst`) | ECO stage E4; sign-off group runs at a9fe8ca and 59b8f01 (`runs/eco_signoff.rst`) |
 | equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed (stage E3) | ECO stage E4, commit a9fe8ca |
 | scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage E4 |
 | electrical | Liberty's and the SDC's slew, capacitance and fanout limits | 13 of 13 items pass; the slew miss of stage E3 (0.368 ns against 0.32 ns at 44 D pins of the new slot registers) is mended by four data buffers | ECO stage E4; sign-off group run at 59b8f01 |
-| sign-off | SIGNOFF PASS | no full run; in groups of checks, lock, design, bench, structure, equivalence, crossings, frozen, placement, macros, grid, routing, DRC, LVS, parasitics, slack, corners and goals (the 300-cell bound among them) pass, electrical fails | runs at d9cdefd (`runs/eco_signoff.rst`) |
+| sign-off | SIGNOFF PASS | no complete run, so no verdict; in three groups of checks on stage E4 every check that ran passed (lock, design, bench, coverage, mutants, gate simulation, RTL, size, structure, equivalence, crossings, frozen, placement, macros, grid, routing, DRC, LVS, parasitics, slack, corners, electrical, power, IR, goals); the audits of the constraints, levels, faults and record were not run | group runs at 59b8f01 and 42899bb (`runs/eco_signoff.rst`) |
 
 **RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
 the sign-off runs is that commit's. The outline is fixed at a core of
