@@ -121,3 +121,44 @@ record check of later runs holds their main figures to these within 2%.
 The IR check read 1.28% on VDD and 1.14% on VSS, as on run 14, and the power
 check 175.1 mW. The recorded setup slack, 24.8 ps, is the worst over every
 path group, mode and corner, and the hold slack 1.3 ps.
+
+5. Run of commit 146bf1b
+========================
+
+The run of commit 146bf1b (``signoff run signoff/pampas_mie.toml -j 8
+--record``, from a clean checkout with the build files of run 17) reported
+these lines in its first 107 minutes:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 69 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 150 s
+    PASS  design       14 of 14 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 267 s
+    PASS  bench        14 of 14 items passed, 326 s
+    PASS  coverage     3 of 3 items passed, 543 s
+    PASS  grid         7 of 7 items passed, 1175 s
+    PASS  gatesim      20 of 20 items passed, 1257 s
+    PASS  rtl          7 of 7 items passed, 1485 s
+    PASS  mutants      2 of 2 items passed, 3087 s
+    PASS  drc          3 of 3 items passed, 3126 s
+    PASS  placement    4 of 4 items passed, 4958 s
+    PASS  crossings    7 of 7 items passed, 5203 s
+    PASS  power        4 of 4 items passed, 5666 s
+    PASS  lvs          7 of 7 items passed, 5787 s
+    PASS  electrical   13 of 13 items passed, 6376 s
+    PASS  parasitics   3 of 3 items passed, 6380 s
+    PASS  slack        36 of 36 items passed, 6392 s
+    PASS  corners      11 of 11 items passed, 6394 s
+
+The mutant check's survivors were 6, 10, 19, 90, 92 and 97 (verification
+plan, section 6). After these lines the command ran the audit of the
+constraints of mode func for 110 minutes and then that of mode shift, one
+session at a time. The checks of routing, macros and IR had started their
+first jobs by then and waited behind the audits. This record was written
+with the audit of mode shift still running, nearly six hours into the
+run, so the run has no verdict line here.

@@ -24,21 +24,31 @@ wires.*
 
 * Base revision `pampas_mie`: the layout of run 16 is routed with no marker
   (run 17 rebuilt it identically at 146bf1b). A full sign-off run of commit
-  146bf1b, with `--record`, had passed 20 checks with no failure (slack 36
-  of 36, electrical, DRC, LVS, power, mutants among them) when this was
-  written, and was in the audits of the constraints (`runs/third_signoff.rst`).
-  The clock insertion delay misses its limit (390.7 against 380 ps,
-  `signoff/pending`, four attempts in `runs/clock_insertion.rst`).
+  146bf1b, with `--record`, passed 20 checks with no failure (slack 36 of
+  36, electrical, DRC, LVS, power and mutants among them), then spent nearly
+  four hours in the audits of the constraints, one mode after the other,
+  with routing, macros and IR waiting behind them. It had no verdict when
+  this was written (`runs/third_signoff.rst`, section 5). Its bench,
+  coverage and gate simulation were run again with the port signature
+  check at 42899bb and pass. The clock insertion delay misses its limit
+  (390.7 against 380 ps, `signoff/pending`, four attempts in
+  `runs/clock_insertion.rst`).
 * ECO revision `pampas_mie_eco`: stage E4 on the routed base database adds
   169 cells against the 300 allowed, is proved equal to the patched RTL and
-  shifts all 16 scan chains. In groups of sign-off checks at commit 59b8f01
-  every check that ran passed, electrical included, whose slew miss at stage
-  E3 is mended (`runs/eco_signoff.rst`). No complete run: two full runs do
+  shifts all 16 scan chains. In three groups of sign-off checks at commits
+  59b8f01 and 42899bb every check that ran passed, electrical included,
+  whose slew miss at stage E3 is mended (`runs/eco_signoff.rst`). No complete run: two full runs do
   not fit in the machine's memory side by side, and the audits of the
   constraints (clocks, SDC, constrained, exceptions) have not run on it.
-* Mutant survivors 6, 10, 19, 90 and 92 and the review's cases ER-1,
+* Mutant survivors 6, 10, 19, 90 and 92 (and 14 in the ECO revision's
+  draw) and the review's cases ER-1,
   ER-2, ER-4, ER-6 and ER-7 are open weaknesses (verification plan, section
   6; design review, section 4).
+
+Release 1.0 is not named yet, because neither revision has a complete
+sign-off verdict. `make signoff` builds both revisions to GDS with their
+views and runs both full sign-off runs and the own checks; it exits non-zero
+while the clock check misses.
 
 ## Targets and results of the base revision
 
@@ -59,7 +69,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | SLVT share | at most 25% | 8.5% | run 16 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check at cbaa44b (`runs/third_signoff.rst`); run 14 read the same |
-| sign-off | SIGNOFF PASS | no verdict: the 21 checks that reported all passed, IR among them; routing, macros, clocks, SDC, constrained, exceptions, goals, levels and faults had not reported | runs of 924988a, cbaa44b and e0d382e (`runs/third_signoff.rst`) |
+| sign-off | SIGNOFF PASS | no verdict yet: in the full run of 146bf1b the 20 checks that reported all passed; IR passed in the group run of cbaa44b; routing, macros, IR, clocks, SDC, constrained, exceptions, goals, levels, faults and record had not reported when this was written | full run of 146bf1b (`runs/third_signoff.rst`) |
 
 ## Targets and results of the ECO revision
 
