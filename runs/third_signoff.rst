@@ -155,10 +155,42 @@ these lines in its first 107 minutes:
     PASS  slack        36 of 36 items passed, 6392 s
     PASS  corners      11 of 11 items passed, 6394 s
 
-The mutant check's survivors were 6, 10, 19, 90, 92 and 97 (verification
-plan, section 6). After these lines the command ran the audit of the
-constraints of mode func for 110 minutes and then that of mode shift, one
-session at a time. The checks of routing, macros and IR had started their
-first jobs by then and waited behind the audits. This record was written
-with the audit of mode shift still running, nearly six hours into the
-run, so the run has no verdict line here.
+The mutant check caught 27 of 30 over all modules (90%) and 17 of 20 in the
+control logic (85%), with survivors 6, 10, 19, 90, 92 and 97 (verification
+plan, section 6). Coverage read 97.56% of lines and 97.83% of branches, and
+IR drop 1.28% on VDD and 1.14% on VSS. After these lines the command ran the audit of the
+constraints of mode func for 110 minutes and then that of mode shift for
+another 130, one session at a time. The checks of routing, macros and IR
+had started their first jobs by then and finished after the audits. The run
+ended after 6 hours and 20 minutes with these lines:
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 20850 s
+    PASS  clocks       16 of 16 items passed, 20852 s
+    PASS  constrained  19 of 19 items passed, 20853 s
+    PASS  sdc          21 of 21 items passed, 20856 s
+    PASS  ir           2 of 2 items passed, 21590 s
+    PASS  macros       23 of 23 items passed, 21793 s
+    PASS  routing      6 of 6 items passed, 22759 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=1.3856e+05 die_area_um2=92035 ... power_mw=175.12
+             period_ns=0.833 setup_slack_ns=0.024805 hold_slack_ns=0.001321 ...
+    SIGNOFF PASS pampas_mie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` now holds the 18 figures of this run, which replace the
+8 of the group run of commit cbaa44b (section 4). The sign-off command has no
+limit on the clock insertion delay, so the project's own clock check still
+fails on it (390.7 ps against 380 ps, section 3), as ``signoff/pending``
+lists.
+
+Later commits changed the testbench (the port signature check and the
+bench's own random streams), the pending list and the ECO stage, and left
+the RTL, the constraints, the base flow and the layout as they were. The
+bench, coverage and gate simulation checks passed again with the new bench
+at commit 42899bb (verification plan, section 5), and its mutant check at
+commit 483de74 (section 6). The complete run was not repeated on those
+commits.

@@ -20,19 +20,20 @@ wires.*
 
 ## Status
 
-**Neither revision is signed off yet.** What stands and what is open:
+**The base revision is signed off by the sign-off command at commit
+146bf1b (SIGNOFF PASS). The ECO revision is not signed off.** What stands
+and what is open:
 
-* Base revision `pampas_mie`: the layout of run 16 is routed with no marker
-  (run 17 rebuilt it identically at 146bf1b). A full sign-off run of commit
-  146bf1b, with `--record`, passed 20 checks with no failure (slack 36 of
-  36, electrical, DRC, LVS, power and mutants among them), then spent nearly
-  four hours in the audits of the constraints, one mode after the other,
-  with routing, macros and IR waiting behind them. It had no verdict when
-  this was written (`runs/third_signoff.rst`, section 5). Its bench,
-  coverage and gate simulation were run again with the port signature
-  check at 42899bb and pass. The clock insertion delay misses its limit
-  (390.7 against 380 ps, `signoff/pending`, four attempts in
-  `runs/clock_insertion.rst`).
+* Base revision `pampas_mie`: the full sign-off run of commit 146bf1b,
+  from a clean checkout with the layout of run 16 (rebuilt identically as
+  run 17), ended in `SIGNOFF PASS pampas_mie: 28 passed` and wrote
+  `runs/signoff.csv` (`runs/third_signoff.rst`, section 5). Later commits
+  changed the testbench (port signature check), not the RTL, constraints or
+  layout; the bench, coverage, gate simulation and mutant checks passed
+  again with it, and the complete run was not repeated. The project's own
+  clock check still misses the insertion delay (390.7 against 380 ps, for
+  which the sign-off command has no limit; `signoff/pending`, four attempts
+  in `runs/clock_insertion.rst`). Every other own check passes.
 * ECO revision `pampas_mie_eco`: stage E4 on the routed base database adds
   169 cells against the 300 allowed, is proved equal to the patched RTL and
   shifts all 16 scan chains. In three groups of sign-off checks at commits
@@ -45,7 +46,7 @@ wires.*
   ER-2, ER-4, ER-6 and ER-7 are open weaknesses (verification plan, section
   6; design review, section 4).
 
-Release 1.0 is not named yet, because neither revision has a complete
+Release 1.0 is not named yet, because the ECO revision has no complete
 sign-off verdict. `make signoff` builds both revisions to GDS with their
 views and runs both full sign-off runs and the own checks; it exits non-zero
 while the clock check misses.
@@ -57,9 +58,9 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +24.8 ps at SS, hold +1.3 ps at FF (`runs/timing_excerpts.rst`) | run 16, sign-off runs of commits 924988a and cbaa44b |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +24.8 ps at SS, hold +1.3 ps at FF (`runs/timing_excerpts.rst`) | run 16, sign-off runs of 924988a, cbaa44b and 146bf1b |
 | placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 16 (flow of 669488f, run at 327ec0d) |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS pass | run 16; sign-off run of 924988a |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's routing, DRC and LVS checks pass | run 16; sign-off run of 146bf1b |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at 483de74 (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
@@ -68,8 +69,8 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.5% | run 16 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
-| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check at cbaa44b (`runs/third_signoff.rst`); run 14 read the same |
-| sign-off | SIGNOFF PASS | no verdict yet: in the full run of 146bf1b the 20 checks that reported all passed; IR passed in the group run of cbaa44b; routing, macros, IR, clocks, SDC, constrained, exceptions, goals, levels, faults and record had not reported when this was written | full run of 146bf1b (`runs/third_signoff.rst`) |
+| IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check of 146bf1b (`runs/third_signoff.rst`); cbaa44b and run 14 read the same |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | full run of 146bf1b (`runs/third_signoff.rst`, section 5) |
 
 ## Targets and results of the ECO revision
 
