@@ -345,8 +345,20 @@ plan's weaknesses too.
        pending fill of its group, up to 4 walks; a write initiator has no
        response.
      - low
-     - Not yet reworded; open.
-     - none
+     - The specification now states all three. A failed walk retires its
+       entries and replays nothing, so a read held on its entry then misses
+       and queues a walk of its own (sections 8.1 and 8.3, outcome table of
+       section 8.2). A write waits until every fill entry of its group has
+       retired, up to 4 walks (section 8.2). A write initiator has no
+       response, whether it is replayed or dropped (sections 8.2 and 8.3).
+       The row of a failing group no longer gives ``tree_error`` for a read,
+       because the RTL sets it only for a dropped write and a failed direct
+       update. The interface specification's outcome for a write and a
+       pending fill (section 5) says the same.
+     - bench ``tamper`` runs failed walks of reads and of a write and checks
+       the fail answers and the sticky bits. Bench ``eco`` holds a write
+       behind one fill entry of its group. No case makes a write wait for
+       more than one fill entry of its group (open).
    * - ER-7
      - Statements missing for verification: whether a request that queues a
        walk frees its skid-queue entry, the meaning of an S3 hit, flush and
@@ -354,7 +366,17 @@ plan's weaknesses too.
        rate of sibling reads under the ECO rule, and the crossing register
        of bit 1.
      - low
-     - Open, except the crossing: bit 1 is the ring node's
-       ``ctrl_base_rule_q``, carried by the CTRL transfer and declared as a
-       held crossing in the ECO configuration.
-     - sign-off crossings check on the ECO configuration (not yet run)
+     - The specification now states that a request that queues a walk
+       leaves the skid queue and returns its credit, what an S3 hit means,
+       and that S4 decides nothing in a flush cycle or while the walker
+       chooses a victim (section 6.1). It states how the sweep, the walker
+       and S2 share the tag macros (section 7), and the rule that limits
+       reads of other slots while a fill of their group is pending (section
+       8.2). No rate is given for those reads, because none has been
+       measured. Bit 1 is the ring node's ``ctrl_base_rule_q``, carried by
+       the CTRL transfer and declared as a held crossing in the ECO
+       configuration (section 11.3).
+     - text only for the new statements. Bench ``eco`` runs reads of another
+       slot that miss and queue walks of their own, but no run measures
+       their rate (open). The sign-off crossings check passed on the ECO
+       configuration at commit 59b8f01 (7 of 7 items).

@@ -271,8 +271,9 @@ line of its group                      own line accepted before it; ECO rule:
                                        the initiator's; base rule: its AR is
                                        issued after the initiator is replayed
                                        (block specification, section 8.2)
-a write and a pending fill of its      the write waits for the fill's initiator
-group                                  (both rules)
+a write and a pending fill of its      the write waits until every pending fill
+group                                  of its group has ended or failed (both
+                                       rules), up to 4 walks under the ECO rule
 a request and a pending eviction of    the request waits until the walk ends
 its group                              (both rules)
 lines of one cache set                 any number of groups may share a set; the

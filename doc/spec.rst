@@ -299,11 +299,12 @@ S1        West registers. A write's data is written into the write
           buffer at the entry allocated to it.
 T1, T2    Transport registers from the west edge to the tag area.
 SQ        Skid queue, 8 entries. An entry is kept until its request
-          passes S4, so a flush can refill S2 to S4 from it.
+          leaves S4 (to S5, to the walk queue, or answered or dropped
+          out of range), so a flush can refill S2 to S4 from it.
 S2        Tag read of set(g) in the four tag macros.
-S3        Tag compare for leaf node (0, g) and MAC line g, compare
-          with the open-line registers, range check, and the compare
-          of a read's line with the outstanding-write table.
+S3        Tag compare for leaf node (0, g) and MAC line g, range
+          check, and the compare of a read's line with the
+          outstanding-write table.
 S4        Ordering check (section 8) and the decision: stall, pass
           to S5, queue a walk, or answer/drop out of range.
 S5        Counter from the open counter register (loaded from the
@@ -321,6 +322,33 @@ A flush empties S2 to S4 and refills them from the oldest request in the skid
 queue that has not passed S4. S2 to S4 are flushed whenever the walker writes a
 tag, and when a walk's initiator is replayed. A request replayed from the walk
 queue enters S2 ahead of the skid queue.
+
+S4 takes no decision in a flush cycle. In that cycle no request passes to S5,
+queues a walk, retires a fill entry or leaves the skid queue, and no
+out-of-range request is answered or dropped. S5 is not flushed and goes on. The
+request that was at S4 is sent again from the skid queue and is decided after
+the flush. S4 is also held, without a flush, for two cycles each time the
+walker reads the pins of a set and chooses a victim, so that no request can
+enter S5 and pin a way after the pins were read. When a victim is found, its
+tag is cleared in the second of these cycles, which is then a flush cycle too.
+Its eviction entry, if it takes one (section 8.1), is written in the same
+cycle, so the next decision is compared with the entry.
+
+A request that queues a walk leaves the skid queue at S4 and returns its
+credit, as a request that passes to S5 does. From then on only the walk queue
+holds it, with its line, tag and write-buffer entry. A write's write-buffer
+entry stays allocated until its W handshake, or until its walk fails (section
+8.3). A flush therefore never sends such a request again. It comes back only as
+the walk's replay, which takes no skid-queue entry and returns no credit.
+
+An S3 hit means that the tag words read in S2 hold both leaf node (0, g) and
+MAC line g as valid lines of set g[6:0]. The open-line registers take no part
+in it. S5 takes the lines from them or loads them from the cache (section 6.3).
+Tag data are present only in the first S3 cycle, so S3 keeps the result and the
+two ways for a request that waits at S4. The result cannot go stale while the
+request waits, because a tag write flushes S2 to S4 and S4 is held while the
+walker chooses a victim. From S5 on, the request's two ways are pinned (section
+7).
 
 6.2 Outstanding-write table
 ---------------------------
@@ -374,6 +402,15 @@ both. A tag word (one 128x64 macro per way, row = set) holds a valid bit, a
 index. Dirty flags are registers. The line of (set s, way w) lies in data macros
 4w[1] to 4w[1]+3 at row {s, w[0]}; macro j holds bits [128j+127:128j].
 
+The four tag macros have one port, shared by the sweep, the walker and S2, in
+that order of priority. A read enables all four macros at one set, and a walker
+write enables only the macro of its way. The walker reads the set of its group,
+the sets of ancestors of its group or of a victim, and the set in which it needs
+a victim. It writes a tag when it clears a chosen victim and when it installs a
+node or a MAC line. S2 waits in every cycle in which the walker uses the port
+and while the sweep runs. Read data appear in the next cycle on one bus, which
+S3 and the walker both see, and belong to whichever had the port.
+
 A victim is the first invalid way of the set, or else the next way in
 round-robin order that is not pinned. A way is pinned while it is held by the
 open counter or MAC register, by a request in S5, by a merge-buffer entry, by
@@ -395,7 +432,8 @@ address (level and index), a counter slot, and its kind:
 - A fill entry is written when a request misses at S4 and its walk is queued.
   It names the leaf node (0, g) of the request's group, which also stands for
   MAC line g, and the slot A[2:0]. The walk queue keeps the entry's index, and
-  the entry is retired when the walk's initiator, replayed, passes S4.
+  the entry is retired when the walk's initiator, replayed, passes S4, or by
+  the walker when the walk fails, which replays nothing (section 8.3).
 - An eviction entry is written when the walker chooses a leaf node or a MAC
   line as a victim, clean or dirty. It names the evicted line. Every eviction
   entry of a walk is retired when the walk ends or fails, which comes after
@@ -415,14 +453,17 @@ lost.
 
 A replayed initiator is compared with eviction entries only, never with fill
 entries: its own entry is the one it retires, and any other fill entry of its
-group can only belong to a read of another slot (section 8.2). The replayed
-request stays in the walk queue until it passes S4, so a flush sends it again.
-The next walk starts only after the replay has passed S4.
+group can only belong to a read of another slot (section 8.2). The walker
+sends the replay once and then waits, writing no tag, until the replay has
+passed S4, so no flush can occur in that time. The walk stays at the head of
+the walk queue until then, and the next walk starts only after the replay has
+passed S4.
 
-The walk queue holds 4 walks. A miss with a full walk queue stalls at S4.
-Fill entries are at most 4 and the active walk writes at most T + 1 eviction
-entries, so the table never overflows and a walk is always admitted with its
-whole path held.
+The walk queue holds 4 walks. A miss with a full walk queue stalls at S4. A
+walk keeps its place and its fill entry until its replay passes S4, or until it
+fails and its initiator has been answered or dropped. Fill entries are at most
+4 and the active walk writes at most T + 1 eviction entries, so the table never
+overflows and a walk is always admitted with its whole path held.
 
 8.2 ECO rule
 ------------
@@ -442,27 +483,44 @@ same set. A request that meets several entries takes the strictest outcome.
 request and entry           ECO revision, ``base_rule`` = 0      ``base_rule`` = 1, and the
                                                                  base revision
 ==========================  ===================================  ==========================
-read, fill entry of the     stalls until the entry retires (the  same
-same slot                   initiator's replay passes S4), then
-                            looks up again after the flush
+read, fill entry of the     stalls until the entry retires,      same
+same slot                   when the initiator's replay passes
+                            S4 or when the walk fails. After a
+                            replay it looks up again behind
+                            the replay. A failed walk neither
+                            replays nor flushes, and the read
+                            then misses and queues a walk of
+                            its own
 read, fill entry of         passes to S5 and is answered         stalls as above
 another slot, S3 hit        without waiting for the initiator
 read, fill entry of         queues a walk with a fill entry of   stalls as above
 another slot, S3 miss       its own (or stalls while the walk
                             queue is full)
-read of another slot,       passes as above; the walk it         stalls until the failed
+read of another slot,       passes as above. The walk it         stalls until the failed
 its group's fill fails      queues reads the nodes again and     walk retires its entry,
-its node check              fails the same way while memory is   then misses and walks
-                            unchanged (fail flag, zeros,         again with the same
-                            ``tree_error``)                      outcome
-write, fill entry of any    stalls                               stalls
-slot
+its node check              fails the same way while memory is   then misses and walks again
+                            unchanged. The read is answered      with the same outcome
+                            with the fail flag and zeros, and
+                            ``tree_error`` is not set
+write, fill entry of any    stalls until every fill entry of     stalls until every fill
+slot                        its group has retired, up to 4       entry of its group has
+                            walks (the initiator's and those     retired, normally one walk
+                            of reads of other slots that
+                            passed it)
 any request, eviction       stalls until the walk that made the  same
-entry                       entry ends
+entry                       entry ends or fails
 replayed initiator          compared with eviction entries       same
-                            only, never with fill entries; a
+                            only, never with fill entries. A
                             replayed read also waits for the
-                            outstanding-write table
+                            outstanding-write table. A
+                            replayed write goes on as any
+                            write and has no response
+initiator of a failed walk  not replayed. The walker retires     same
+                            its fill entry, answers a read
+                            with the fail flag and zeros, and
+                            drops a write, which sets
+                            ``write_dropped`` and
+                            ``tree_error`` and has no response
 ==========================  ===================================  ==========================
 
 A read that passes returns the data and fail flag of the last write to its
@@ -489,9 +547,25 @@ which waits in the walk queue behind it. A write initiator compared with such
 an entry, or any initiator once ``base_rule`` is set, would wait for ever
 (PAMPAS-MIE design review, SP-2).
 
+Reads of other slots of a group whose fill is pending are decided at S4 one at
+a time and in arrival order, like any request, and at most one request passes
+S4 in a cycle. A read that hits passes to S5 without waiting for the group's
+walks. A read that misses takes a place in the walk queue and a fill entry, and
+is answered only after its own walk, which starts after the walks ahead of it
+and replays that one read. Because the walk queue holds 4 walks of all groups,
+at most three reads of other slots can be queued behind the initiator of their
+group. A read that misses while the walk queue is full stalls at S4, and the
+requests behind it wait too. A read of a slot that already has a fill entry
+stalls until that entry retires. Each replay flushes S2 to S4, so the requests
+behind it are looked up again. No rate is given for such reads, because it
+depends on the length of each walk and on the flushes, and it has not been
+measured.
+
 Writes never pass. The ECO change is limited to reads, and writes keep the
 one-cycle loop of section 8.1 as in the base revision, so a write never queues
-a walk while a fill entry of its group is pending.
+a walk while a fill entry of its group is pending. A write that meets fill
+entries of its group waits for all of them, and no new one can be added while
+it waits, because S4 decides requests in arrival order and a replay adds none.
 
 ``base_rule`` crosses from the ring with the control transfer (section 11.3).
 The request at S4 in the cycle after the core's copy of the bit changes is the
@@ -530,12 +604,20 @@ The walker runs one walk at a time, in queue order. A walk of group g:
    older. The walk's leaf node and MAC line stay pinned until the replay has
    passed S4.
 5. Replays the initiator, which passes S4 as a hit and retires the fill entry.
+   A replayed write goes on as any write. The memory's B of its data write
+   frees its outstanding-write entry (section 6.2), and writes are posted, so
+   nothing is returned on the west port (section 10).
 
-If a node fails its check, the walk ends with the fail: a read initiator is
-answered with the fail flag and zeros, a write initiator is dropped and sets
-the sticky bits ``write_dropped`` and ``tree_error``, and its fill entry is
-retired. Nothing is installed, so a later request of that group walks and fails
-again.
+If a node fails its check, or the memory answers a metadata read of the walk
+with an error, the walk fails. The failing line is not installed, while the
+lines of the path installed before it stay in the cache. The walker retires the
+walk's fill entry and eviction entries and does not replay the initiator, so
+the failure itself flushes nothing. A read initiator is answered with the fail
+flag and zeros, and its failure does not set ``tree_error``. A write initiator
+is dropped, its write-buffer entry is freed and the sticky bits
+``write_dropped`` and ``tree_error`` are set. A dropped write has no response,
+as no write has. A later request of that group walks again and fails the same
+way while memory is unchanged.
 
 8.4 Eviction
 ------------

@@ -599,6 +599,8 @@ every fill entry in both rules.
 The review of the ECO revision (design review, section 4) left these open.
 No case checks what a failed first pass of a direct update does to the
 victim, which the RTL drops (ER-2). No case makes a walk evict its own group's MAC line
-(ER-1). The rule in force has no read-back in the core (ER-4). Some outcome
-rows and statements that verification needs are still to be written
-(ER-6, ER-7).
+(ER-1). The rule in force has no read-back in the core (ER-4). The outcome
+rows and statements asked for in ER-6 and ER-7 are now in the block
+specification, but no case makes a write wait for more than one fill entry of
+its group (ER-6), and no rate is given or measured for reads of other slots
+while a fill of their group is pending (ER-7).
