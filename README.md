@@ -42,9 +42,11 @@ and what is open:
   not fit in the machine's memory side by side, and the audits of the
   constraints (clocks, SDC, constrained, exceptions) have not run on it.
 * Mutant survivors 6, 10, 19, 90 and 92 (and 14 in the ECO revision's
-  draw) and the review's cases ER-1,
-  ER-2, ER-4, ER-6 and ER-7 are open weaknesses (verification plan, section
-  6; design review, section 4).
+  draw) and the review's cases ER-1, ER-2 and ER-4 are open weaknesses, as
+  are the untested parts of ER-6 (a write behind more than one fill entry)
+  and ER-7 (no rate for reads of other slots under a pending fill), whose
+  text is now in the specification (verification plan, section 6; design
+  review, section 4).
 
 Release 1.0 is not named yet, because the ECO revision has no complete
 sign-off verdict. `make signoff` builds both revisions to GDS with their
