@@ -217,3 +217,48 @@ equivalence with the patched RTL                ``make eco-equiv``              
 The clock check reads the base's tree unchanged (latest register 390.7 ps
 against 380 ps, skew 45.4 ps, port registers 14.5 ps), which
 ``signoff/pending`` lists as ``eco_clock_insertion``.
+
+5. Complete run of commit 144ddd2
+=================================
+
+A complete run of the ECO configuration was made from a clean checkout of
+commit 144ddd2, alone on the machine:
+``signoff run signoff/pampas_mie_eco.toml -j 8 --record``. The ECO build of
+stage E4 was copied in, and make found every stage of it unchanged against
+that commit's files (synthesis, netlist update, layout stage and GDS each
+reported unchanged inputs). The patched copy of the sources was made again by
+``make eco-src``, so the bench is the one with the port signature check.
+
+These checks had reported when this record was written, 5 h 30 min into
+the run, with the constraint audit of mode shift still running:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 208 s
+    PASS  design       14 of 14 items passed, 387 s
+    PASS  bench        16 of 16 items passed, 561 s
+    PASS  equiv        6 of 6 items passed, 605 s
+    PASS  coverage     3 of 3 items passed, 898 s
+    PASS  frozen       7 of 7 items passed, 1073 s
+    PASS  gatesim      24 of 24 items passed, 2131 s
+    PASS  placement    4 of 4 items passed, 2236 s
+    PASS  crossings    7 of 7 items passed, 2416 s
+    PASS  rtl          7 of 7 items passed, 2441 s
+    PASS  lvs          7 of 7 items passed, 3283 s
+    PASS  drc          3 of 3 items passed, 3436 s
+    PASS  mutants      2 of 2 items passed, 3448 s
+    PASS  power        4 of 4 items passed, 5689 s
+    PASS  electrical   13 of 13 items passed, 7288 s
+    PASS  parasitics   3 of 3 items passed, 7294 s
+    PASS  slack        36 of 36 items passed, 7308 s
+    PASS  corners      11 of 11 items passed, 7311 s
+    PASS  grid         7 of 7 items passed, 7428 s
+
+The mutant check caught 28 of 30 over all modules and 18 of 20 in the control
+logic. It set aside mutants 6 and 19 by its own rule, without proof, and
+drew two others in their place (note: "Each changes only a RAM's idle pins,
+unused reads or order of words, or scan mode"). The survivors are 10 and 14
+over all modules and 90 and 92 in the control logic (verification plan,
+section 6). The constraint audit of mode func took 2 h 16 min.
