@@ -196,7 +196,7 @@ exceptions), levels, faults and record, which were not run. The audits take
 about two hours a mode, one mode after the other, and did not fit beside the
 base's full run in this session. The record check would compare with
 ``runs/signoff.csv``, which holds the base's figures only. No complete run
-of the configuration has been made, so it has no verdict line.
+of the configuration had been made at that point. Section 5 gives the first.
 
 4. The project's own checks on stage E4
 =======================================
@@ -227,10 +227,10 @@ commit 144ddd2, alone on the machine:
 stage E4 was copied in, and make found every stage of it unchanged against
 that commit's files (synthesis, netlist update, layout stage and GDS each
 reported unchanged inputs). The patched copy of the sources was made again by
-``make eco-src``, so the bench is the one with the port signature check.
+``make eco-src``, so the bench is the one with the port signature check. The
+run took 6 h 44 min, and the machine's memory peaked at 32.9 GB.
 
-These checks had reported when this record was written, 5 h 30 min into
-the run, with the constraint audit of mode shift still running:
+The run ended in ``SIGNOFF PASS``:
 
 ::
 
@@ -255,10 +255,44 @@ the run, with the constraint audit of mode shift still running:
     PASS  slack        36 of 36 items passed, 7308 s
     PASS  corners      11 of 11 items passed, 7311 s
     PASS  grid         7 of 7 items passed, 7428 s
+    PASS  exceptions   3 of 3 items passed, 22677 s
+    PASS  clocks       16 of 16 items passed, 22679 s
+    PASS  constrained  19 of 19 items passed, 22679 s
+    PASS  sdc          21 of 21 items passed, 22683 s
+    PASS  ir           2 of 2 items passed, 22976 s
+    PASS  macros       23 of 23 items passed, 23197 s
+    PASS  routing      6 of 6 items passed, 24236 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pampas_mie_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The mutant check caught 28 of 30 over all modules and 18 of 20 in the control
-logic. It set aside mutants 6 and 19 by its own rule, without proof, and
-drew two others in their place (note: "Each changes only a RAM's idle pins,
-unused reads or order of words, or scan mode"). The survivors are 10 and 14
-over all modules and 90 and 92 in the control logic (verification plan,
-section 6). The constraint audit of mode func took 2 h 16 min.
+The following table gives its figures. The 19 figures of the run stand in
+``runs/signoff.csv`` under the name ``pampas_mie_eco``, beside the base's.
+
+===========  ==================================================================
+check        figure
+===========  ==================================================================
+slack        setup +24.8 ps at SS, hold +1.3 ps at FF (base paths, 36 of 36
+             items in both modes at SS, TT and FF)
+coverage     97.62% of lines (2129 of 2181), 97.92% of branches (1225 of 1251)
+mutants      28 of 30 over all modules (93.3%), 1 proved equivalent and 2 set
+             aside; 18 of 20 in the control logic (90%), 2 proved equivalent
+power        175.1 mW on the workload at SS
+IR drop      1.28% on VDD, 1.14% on VSS
+goals        169 cells added or moved (at most 300), locked outline, line rate
+             and read latency
+===========  ==================================================================
+
+The mutant check set aside mutants 6 and 19 by its own rule, without proof,
+and drew two others in their place (note: "Each changes only a RAM's idle
+pins, unused reads or order of words, or scan mode"). The survivors are 10
+and 14 over all modules and 90 and 92 in the control logic (verification
+plan, section 6). The constraint audits took 2 h 16 min for mode func and
+1 h 58 min for mode shift, one after the other. IR drop, macros and routing
+ran after them.
+
+The project's own checks on stage E4 are those of section 4, with the clock
+check's miss in ``signoff/pending``. They were not run again, since the
+layout is unchanged.
