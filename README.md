@@ -20,38 +20,41 @@ wires.*
 
 ## Status
 
-**The base revision is signed off by the sign-off command at commit
-146bf1b (SIGNOFF PASS). The ECO revision is not signed off.** What stands
-and what is open:
+**Both revisions are signed off by the sign-off command: the base revision
+at commit 146bf1b and the ECO revision at commit 144ddd2, each in a complete
+run that ended in SIGNOFF PASS.** What stands and what is open:
 
 * Base revision `pampas_mie`: the full sign-off run of commit 146bf1b,
   from a clean checkout with the layout of run 16 (rebuilt identically as
-  run 17), ended in `SIGNOFF PASS pampas_mie: 28 passed` and wrote
-  `runs/signoff.csv` (`runs/third_signoff.rst`, section 5). Later commits
-  changed the testbench (port signature check), not the RTL, constraints or
-  layout; the bench, coverage, gate simulation and mutant checks passed
-  again with it, and the complete run was not repeated. The project's own
-  clock check still misses the insertion delay (390.7 against 380 ps, for
-  which the sign-off command has no limit; `signoff/pending`, four attempts
-  in `runs/clock_insertion.rst`). Every other own check passes.
+  run 17), ended in `SIGNOFF PASS pampas_mie: 28 passed`
+  (`runs/third_signoff.rst`, section 5). Later commits changed the
+  testbench (port signature check), documents and records, not the RTL,
+  constraints or layout. The bench, coverage, gate simulation and mutant
+  checks passed again with the new bench in group runs, and the complete
+  base run has not been repeated at a later commit.
 * ECO revision `pampas_mie_eco`: stage E4 on the routed base database adds
   169 cells against the 300 allowed, is proved equal to the patched RTL and
-  shifts all 16 scan chains. In three groups of sign-off checks at commits
-  59b8f01 and 42899bb every check that ran passed, electrical included,
-  whose slew miss at stage E3 is mended (`runs/eco_signoff.rst`). No complete run: two full runs do
-  not fit in the machine's memory side by side, and the audits of the
-  constraints (clocks, SDC, constrained, exceptions) have not run on it.
-* Mutant survivors 6, 10, 19, 90 and 92 (and 14 in the ECO revision's
-  draw) and the review's cases ER-1, ER-2 and ER-4 are open weaknesses, as
-  are the untested parts of ER-6 (a write behind more than one fill entry)
-  and ER-7 (no rate for reads of other slots under a pending fill), whose
-  text is now in the specification (verification plan, section 6; design
-  review, section 4).
+  shifts all 16 scan chains. The complete run of commit 144ddd2, from a
+  clean checkout with the ECO build of stage E4, ended in
+  `SIGNOFF PASS pampas_mie_eco: 29 passed` after 6 h 44 min
+  (`runs/eco_signoff.rst`, section 5). Both revisions' figures stand in
+  `runs/signoff.csv`.
+* The project's own clock check misses the insertion delay in both
+  revisions (390.7 against 380 ps, for which the sign-off command has no
+  limit; `signoff/pending`, four attempts in `runs/clock_insertion.rst`),
+  so `make signoff` exits non-zero. Every other own check passes.
+* Mutant survivors 6, 10, 19, 90 and 92 (the ECO run set 6 and 19 aside and
+  left 10, 14, 90 and 92) and the review's cases ER-1, ER-2 and ER-4 are
+  open weaknesses, as are the untested parts of ER-6 (a write behind more
+  than one fill entry) and ER-7 (no rate for reads of other slots under a
+  pending fill), whose text is now in the specification (verification
+  plan, section 6; design review, section 4).
 
-Release 1.0 is not named yet, because the ECO revision has no complete
-sign-off verdict. `make signoff` builds both revisions to GDS with their
-views and runs both full sign-off runs and the own checks; it exits non-zero
-while the clock check misses.
+Two complete runs do not fit in the machine's memory side by side, and each
+takes over six hours, so the two verdicts come from two commits. Commits
+after 144ddd2 change only documents and records. `make signoff` builds both
+revisions to GDS with their views and runs both full sign-off runs and the
+own checks.
 
 ## Targets and results of the base revision
 
@@ -87,7 +90,7 @@ The ECO revision has the same limits and targets. Its own figures:
 | equivalence with the patched RTL | proved | equivalent (`make eco-equiv`); `make eco-equiv-bad` ends unproved on a copy with two pins crossed (stage E3) | ECO stage E4, commit a9fe8ca |
 | scan | every chain shifts | 16 of 16 chains, the 50 new flops stitched into chains 2, 3, 4 and 15 | `make eco-scan-sim`, ECO stage E4 |
 | electrical | Liberty's and the SDC's slew, capacitance and fanout limits | 13 of 13 items pass; the slew miss of stage E3 (0.368 ns against 0.32 ns at 44 D pins of the new slot registers) is mended by four data buffers | ECO stage E4; sign-off group run at 59b8f01 |
-| sign-off | SIGNOFF PASS | no complete run, so no verdict; in three groups of checks on stage E4 every check that ran passed (lock, design, bench, coverage, mutants, gate simulation, RTL, size, structure, equivalence, crossings, frozen, placement, macros, grid, routing, DRC, LVS, parasitics, slack, corners, electrical, power, IR, goals); the audits of the constraints, levels, faults and record were not run | group runs at 59b8f01 and 42899bb (`runs/eco_signoff.rst`) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed, 5 not applicable (antenna, rebuilt, levels, faults, record); coverage 97.62% of lines and 97.92% of branches, mutants 28 of 30 and 18 of 20, power 175.1 mW, IR drop 1.28% and 1.14% | full run of 144ddd2 on stage E4 (`runs/eco_signoff.rst`, section 5) |
 
 **RTL freeze** is declared at commit c4d9342: the RTL of runs 10 to 16 and of
 the sign-off runs is that commit's. The outline is fixed at a core of
