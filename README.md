@@ -56,6 +56,16 @@ after 144ddd2 change only documents and records. `make signoff` builds both
 revisions to GDS with their views and runs both full sign-off runs and the
 own checks.
 
+## Release 1.0
+
+Release 1.0 is commit 2cbedd9 (tag `v1.0`). Its RTL, testbench, constraints,
+layout scripts, ECO patches and sign-off configurations are those of the two
+complete runs above: the ECO revision's run of 144ddd2, and for the base the
+run of 146bf1b with the bench, coverage, gate simulation and mutant checks
+repeated on the later testbench. What the release does not have yet is a
+complete base run from a checkout of 2cbedd9 itself. The clock insertion miss of
+both revisions and the weaknesses above are open in it.
+
 ## Targets and results of the base revision
 
 Figures are from the runs and commits named; `runs/runs.rst` lists every
