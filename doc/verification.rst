@@ -568,8 +568,14 @@ compare of entry 2 as a survivor, which the rounds in entries 1 to 3 now
 catch.
 
 With the port signature check, the bench check of the ECO configuration was
-run again at commit 483de74 (``--only bench``) and passed 16 of 16 items. Its
-coverage and mutant checks were not run again.
+run again at commit 483de74 (``--only bench``) and passed 16 of 16 items.
+The complete sign-off run of the ECO configuration at commit 144ddd2 ran
+every function check with that bench. Coverage was 97.62% of lines and
+97.92% of branches, and the mutant check caught 28 of 30 over all modules
+and 18 of 20 in the control logic. That run set mutants 6 and 19 aside by
+the check's own rule, without proof, and drew two others, which were caught.
+Its survivors are 10, 14, 90 and 92, which section 6 explains (run record of
+the ECO sign-off, section 5).
 
 7.4 Not covered
 ---------------
