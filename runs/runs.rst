@@ -43,3 +43,14 @@ E2     33e0204     -76.6      -5,306.7   +1.6    0         357    eco_layout.rst
 E3     ee49341     +8.9       0          +1.6    0         174    eco_layout.rst
 E4     a9fe8ca     +10.3      0          +1.6    0         169    eco_layout.rst
 =====  ==========  =========  =========  ======  ========  =====  ======================
+
+The following table lists the complete sign-off runs, each of the whole
+configuration from a clean checkout of its commit. Runs stopped before their
+verdict are in their records.
+
+==============  ==========  ======  ============  ========  =====================
+configuration   commit      layout  verdict       duration  record
+==============  ==========  ======  ============  ========  =====================
+pampas_mie      146bf1b     16      PASS, 28      6 h 20    third_signoff.rst
+pampas_mie_eco  144ddd2     E4      PASS, 29      6 h 44    eco_signoff.rst
+==============  ==========  ======  ============  ========  =====================
