@@ -63,7 +63,9 @@ layout scripts, ECO patches and sign-off configurations are those of the two
 complete runs above: the ECO revision's run of 144ddd2, and for the base the
 run of 146bf1b with the bench, coverage, gate simulation and mutant checks
 repeated on the later testbench. What the release does not have yet is a
-complete base run from a checkout of 2cbedd9 itself. The clock insertion miss of
+complete run of either configuration from a checkout of 2cbedd9 itself. For
+the ECO revision, 2cbedd9 differs from 144ddd2 only in documents and
+records. The clock insertion miss of
 both revisions and the weaknesses above are open in it.
 
 ## Targets and results of the base revision
