@@ -4,12 +4,11 @@
 # ECO bench run on the base RTL and on damaged copies
 # ============================================================================
 # Usage: scripts/eco_tests_bad.sh, after make eco-src. Each case runs
-# +test=eco on its RTL and must fail with its own message.
+# +test=eco or +test=eco_wait on its RTL and must fail with its own message.
 
 cd "$(dirname "$0")/.."
 src=build/pampas_mie_eco/src
 out=build/pampas_mie_eco/bad
-run="+test=eco +period_ns=0.833"
 [ -f "$src/.applied" ] || { echo "eco_tests_bad: no patched copy, run make eco-src"; exit 2; }
 rm -rf "$out"
 mkdir -p "$out"
@@ -26,10 +25,12 @@ damage() {
     fi
 }
 
-# expect NAME RTL_DIR TEXT: the run fails and its log holds TEXT
+# expect NAME RTL_DIR TEXT [TEST]: the run of TEST (eco) fails and its log
+# holds TEXT
 expect() {
     local log="$out/$1.log"
-    make -s eco-sim ECO_RTL_FILES="$(ls "$2"/*.v | tr '\n' ' ')" SIM_ARGS="$run" > "$log" 2>&1
+    make -s eco-sim ECO_RTL_FILES="$(ls "$2"/*.v | tr '\n' ' ')" SIM_ARGS="+test=${4:-eco} +period_ns=0.833" \
+        > "$log" 2>&1
     if grep -q "^BENCH PASS" "$log"; then
         echo "MISSED  $1: the run passed"
         missed=$((missed + 1))
@@ -41,8 +42,20 @@ expect() {
     fi
 }
 
+# also NAME TEXT: the log of the last run of NAME holds TEXT too
+also() {
+    local log="$out/$1.log"
+    if grep -q "$2" "$log"; then
+        echo "failed  $1: $(grep -m1 "$2" "$log" | cut -c1-150)"
+    else
+        echo "MISSED  $1: no '$2' in its log"
+        missed=$((missed + 1))
+    fi
+}
+
 # Base RTL: reads never pass a fill entry
 expect base rtl "slot 5 behind a fill of slot 2.*should have passed"
+expect base_wait rtl "write behind 2 fill entries.*reads of other slots held S4 but should have passed" eco_wait
 
 # Reads pass a fill entry of their own slot too
 damage same_slot mie_order_table.v "(entry_slot != request_slot)" "1'b1"
@@ -80,6 +93,19 @@ done
 terms=$(for i in $(seq 15 -1 0); do printf 'entry_slot[%d] == query_slot, ' "$i"; done)
 damage replay_own_fill mie_order_table.v "query_replay ? entry_fill : 16'd0" "query_replay ? (entry_fill \\& {${terms%, }}) : 16'd0"
 expect replay_own_fill "$out/replay_own_fill/rtl" "watchdog"
+
+# Writes wait for fill entry 0 alone, or ignore fill entry 3, which only a
+# fourth walk takes
+match="match_vector\[match_index\] = entry_match("
+damage write_entry_0_only mie_order_table.v "$match" \
+    "match_vector[match_index] = (query_is_read || match_index == 0 || !entry_fill[match_index]) \\&\\& entry_match("
+expect write_entry_0_only "$out/write_entry_0_only/rtl" \
+    "write behind 2 fill entries.*passed S4 before that read's fill entry retired" eco_wait
+also write_entry_0_only "write behind 4 fill entries.*passed S4 before that read's fill entry retired"
+damage write_ignores_entry_3 mie_order_table.v "$match" \
+    "match_vector[match_index] = (query_is_read || match_index != 3 || !entry_fill[match_index]) \\&\\& entry_match("
+expect write_ignores_entry_3 "$out/write_ignores_entry_3/rtl" \
+    "write behind 4 fill entries.*passed S4 before that read's fill entry retired" eco_wait
 
 echo "$missed missed"
 [ "$missed" -eq 0 ]
