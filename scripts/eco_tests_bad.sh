@@ -56,6 +56,7 @@ also() {
 # Base RTL: reads never pass a fill entry
 expect base rtl "slot 5 behind a fill of slot 2.*should have passed"
 expect base_wait rtl "write behind 2 fill entries.*reads of other slots held S4 but should have passed" eco_wait
+also base_wait "read of slot 3 held S4 behind the fill of slot 1 but should have passed"
 
 # Reads pass a fill entry of their own slot too
 damage same_slot mie_order_table.v "(entry_slot != request_slot)" "1'b1"
@@ -106,6 +107,14 @@ damage write_ignores_entry_3 mie_order_table.v "$match" \
     "match_vector[match_index] = (query_is_read || match_index != 3 || !entry_fill[match_index]) \\&\\& entry_match("
 expect write_ignores_entry_3 "$out/write_ignores_entry_3/rtl" \
     "write behind 4 fill entries.*passed S4 before that read's fill entry retired" eco_wait
+
+# Eviction entries retire when the write back starts, before its B, or only
+# once the replay has passed S4
+retire="(state == W_FAIL) | (state == W_DONE);"
+damage eviction_retired_early mie_walker.v "$retire" "(state == W_FAIL) | (state == W_DONE) | (state == E_START);"
+expect eviction_retired_early "$out/eviction_retired_early/rtl" "walk 2 retired its eviction entry too early" eco_wait
+damage eviction_retired_late mie_walker.v "$retire" "(state == W_FAIL) | (state == W_IDLE);"
+expect eviction_retired_late "$out/eviction_retired_late/rtl" "so its replay never passed S4" eco_wait
 
 echo "$missed missed"
 [ "$missed" -eq 0 ]
