@@ -57,6 +57,7 @@ also() {
 expect base rtl "slot 5 behind a fill of slot 2.*should have passed"
 expect base_wait rtl "write behind 2 fill entries.*reads of other slots held S4 but should have passed" eco_wait
 also base_wait "read of slot 3 held S4 behind the fill of slot 1 but should have passed"
+also base_wait "CTRL written after the ring reset.*should have passed"
 
 # Reads pass a fill entry of their own slot too
 damage same_slot mie_order_table.v "(entry_slot != request_slot)" "1'b1"
@@ -115,6 +116,14 @@ damage eviction_retired_early mie_walker.v "$retire" "(state == W_FAIL) | (state
 expect eviction_retired_early "$out/eviction_retired_early/rtl" "walk 2 retired its eviction entry too early" eco_wait
 damage eviction_retired_late mie_walker.v "$retire" "(state == W_FAIL) | (state == W_IDLE);"
 expect eviction_retired_late "$out/eviction_retired_late/rtl" "so its replay never passed S4" eco_wait
+
+# The core follows the ring node's bit in every cycle, or a ring reset keeps
+# the ring node's bit
+damage core_follows_ring mie_config.v "base_rule <= xfer_ctrl\[1\];" \
+    "base_rule <= xfer_ctrl[1]; else base_rule <= xfer_ctrl[1];"
+expect core_follows_ring "$out/core_follows_ring/rtl" "ring reset alone.*passed but should have waited" eco_wait
+damage ring_reset_keeps_bit mie_ring_node.v "ctrl_base_rule_q <= 1'b0;" "ctrl_base_rule_q <= ctrl_base_rule_q;"
+expect ring_reset_keeps_bit "$out/ring_reset_keeps_bit/rtl" "CTRL bit 1 after a ring reset" eco_wait
 
 echo "$missed missed"
 [ "$missed" -eq 0 ]
