@@ -297,9 +297,14 @@ plan's weaknesses too.
      - No fault in the RTL: the walker retires every eviction entry of a walk
        when the walk ends or fails, after its write backs' B and before the
        replay. Section 8.1 now says so.
-     - bench ``eco`` and ``order`` (eviction cases); no case that makes a
-       walk evict its own group's MAC line was written, so that exact
-       sequence is not run
+     - bench ``eco`` and ``order`` (eviction cases). Bench ``eco_wait``,
+       added after release 1.0, runs walk 2 of a group, queued by a read
+       that passed, and evicts the group's MAC line to make room for the
+       leaf. A read of the group and a hot read behind it issue their ARs
+       after the write back's B, and the replay returns the line. It fails
+       when eviction entries retire as the write back starts, or only after
+       the replay. The same eviction for a parent that walk 2 fills in the
+       MAC line's set is not run (verification plan, section 7.5)
    * - ER-2
      - A direct update whose first pass fails: the text has the victim's tag
        cleared when it is chosen and also has the victim stay in the cache.
@@ -332,7 +337,12 @@ plan's weaknesses too.
        STATUS read-back would add cells beyond the change. The integration
        notes ask the ring master to carry the bit in every CTRL write and to
        write it again after every core reset.
-     - listed weakness; no test
+     - listed weakness. Bench ``eco_wait``, added after release 1.0,
+       writes CTRL with bit 1 set, resets the ring alone and checks that
+       CTRL bit 1 then reads 0, that a read of another slot behind a fill
+       still waits, and that it passes after the next CTRL write. It fails
+       when a ring reset keeps the ring node's bit, or when the core takes
+       the bit in every cycle (verification plan, section 7.5)
    * - ER-5
      - A CTRL write refused as busy leaves the old rule, yet the next
        ``status_fresh`` was promised to show the new one.
@@ -357,8 +367,11 @@ plan's weaknesses too.
        pending fill (section 5) says the same.
      - bench ``tamper`` runs failed walks of reads and of a write and checks
        the fail answers and the sticky bits. Bench ``eco`` holds a write
-       behind one fill entry of its group. No case makes a write wait for
-       more than one fill entry of its group (open).
+       behind one fill entry of its group. Bench ``eco_wait``, added after
+       release 1.0, holds a write behind two and behind four fill entries
+       of its group and checks that it is decided after the last one has
+       retired. It fails when writes stall on fill entry 0 alone or ignore
+       fill entry 3 (verification plan, section 7.5).
    * - ER-7
      - Statements missing for verification: whether a request that queues a
        walk frees its skid-queue entry, the meaning of an S3 hit, flush and
@@ -377,6 +390,8 @@ plan's weaknesses too.
        the CTRL transfer and declared as a held crossing in the ECO
        configuration (section 11.3).
      - text only for the new statements. Bench ``eco`` runs reads of another
-       slot that miss and queue walks of their own, but no run measures
-       their rate (open). The sign-off crossings check passed on the ECO
-       configuration at commit 59b8f01 (7 of 7 items).
+       slot that miss and queue walks of their own. Bench ``eco_wait``,
+       added after release 1.0, measures their rate in one case, which is
+       printed and not checked; the specification still gives no rate
+       (verification plan, section 7.5). The sign-off crossings check passed
+       on the ECO configuration at commit 59b8f01 (7 of 7 items).

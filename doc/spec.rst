@@ -558,8 +558,8 @@ group. A read that misses while the walk queue is full stalls at S4, and the
 requests behind it wait too. A read of a slot that already has a fill entry
 stalls until that entry retires. Each replay flushes S2 to S4, so the requests
 behind it are looked up again. No rate is given for such reads, because it
-depends on the length of each walk and on the flushes, and it has not been
-measured.
+depends on the length of each walk and on the flushes. One case has been
+measured (PAMPAS-MIE verification plan, section 7.5).
 
 Writes never pass. The ECO change is limited to reads, and writes keep the
 one-cycle loop of section 8.1 as in the base revision, so a write never queues
