@@ -625,7 +625,8 @@ does not reach (ER-1, ER-4, ER-6 and ER-7). It was added to
 part of the sign-off runs of that release, and the sign-off command has not
 run it. The run works at depth 2 with every memory read answered after 150
 cycles, as the eco run does, and checks every response with the scoreboard.
-It runs 32,745 cycles, in about 3 s in the simulator and 12 s in Verilator.
+It runs 32,745 cycles, in about 3 s in the simulator and 12 to 14 s in
+Verilator.
 
 The first session builds the case of ER-1. Set s holds the leaf and MAC line
 of groups g = s and s + 128. A walk that installs node (1, s ^ 0x10) there
@@ -691,7 +692,8 @@ With the bench of commit 96caeb4, ``make eco-bench`` passed all thirteen runs,
 ``make eco-tests-bad`` saw every copy fail with its message, and
 ``make eco-trace`` found the four traces identical. The port signature of the
 run is 5c26e9c4 in both simulators, and the fifteen other signatures did not
-change.
+change. A Verilator build of that bench passed the run with its signature
+checked.
 
 The run also measures the service of reads of other slots while a fill of
 their group is pending (ER-7), once under each rule, and prints the figures
