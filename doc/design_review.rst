@@ -297,8 +297,8 @@ plan's weaknesses too.
      - No fault in the RTL: the walker retires every eviction entry of a walk
        when the walk ends or fails, after its write backs' B and before the
        replay. Section 8.1 now says so.
-     - bench ``eco`` and ``order`` (eviction cases). Bench ``eco_wait``,
-       added after release 1.0, runs walk 2 of a group, queued by a read
+     - bench ``eco`` and ``order`` (eviction cases). The second part of bench
+       ``eco``, added after release 1.0, runs walk 2 of a group, queued by a read
        that passed, and evicts the group's MAC line to make room for the
        leaf. A read of the group and a hot read behind it issue their ARs
        after the write back's B, and the replay returns the line. It fails
@@ -337,8 +337,8 @@ plan's weaknesses too.
        STATUS read-back would add cells beyond the change. The integration
        notes ask the ring master to carry the bit in every CTRL write and to
        write it again after every core reset.
-     - listed weakness. Bench ``eco_wait``, added after release 1.0,
-       writes CTRL with bit 1 set, resets the ring alone and checks that
+     - listed weakness. The second part of bench ``eco``, added after
+       release 1.0, writes CTRL with bit 1 set, resets the ring alone and checks that
        CTRL bit 1 then reads 0, that a read of another slot behind a fill
        still waits, and that it passes after the next CTRL write. It fails
        when a ring reset keeps the ring node's bit, or when the core takes
@@ -367,8 +367,8 @@ plan's weaknesses too.
        pending fill (section 5) says the same.
      - bench ``tamper`` runs failed walks of reads and of a write and checks
        the fail answers and the sticky bits. Bench ``eco`` holds a write
-       behind one fill entry of its group. Bench ``eco_wait``, added after
-       release 1.0, holds a write behind two and behind four fill entries
+       behind one fill entry of its group. The second part of bench ``eco``,
+       added after release 1.0, holds a write behind two and behind four fill entries
        of its group and checks that it is decided after the last one has
        retired. It fails when writes stall on fill entry 0 alone or ignore
        fill entry 3 (verification plan, section 7.5).
@@ -390,8 +390,8 @@ plan's weaknesses too.
        the CTRL transfer and declared as a held crossing in the ECO
        configuration (section 11.3).
      - text only for the new statements. Bench ``eco`` runs reads of another
-       slot that miss and queue walks of their own. Bench ``eco_wait``,
-       added after release 1.0, measures their rate in one case, which is
+       slot that miss and queue walks of their own. The second part of bench
+       ``eco``, added after release 1.0, measures their rate in one case, which is
        printed and not checked; the specification still gives no rate
        (verification plan, section 7.5). The sign-off crossings check passed
        on the ECO configuration at commit 59b8f01 (7 of 7 items).

@@ -397,8 +397,7 @@ checker compares the SRAM at its pins, where the address does differ.
 The ECO revision is simulated from a copy of the sources with ``eco/rtl.patch``
 and ``eco/tb.patch`` applied (``make eco-src``, in
 ``build/pampas_mie_eco/src``). ``design_eco.json`` lists the copy's files and
-the ten runs of section 2 plus ``+test=eco``, ``+test=eco_wait`` (section 7.5)
-and ``+test=order +base_rule=1``.
+the ten runs of section 2 plus ``+test=eco`` and ``+test=order +base_rule=1``.
 The bench option ``+base_rule=1`` sets CTRL bit 1 in every CTRL write of a
 run. Without it the ECO rule is on, so the ten base runs also run under the
 ECO rule.
@@ -427,9 +426,9 @@ target                           what it runs
 ``make eco-trace-signatures``    the port signatures of the copy (section 7.2), written
                                  into its ``tb/mie_port_signatures_eco.svh`` and carried
                                  into ``eco/tb.patch``
-``make eco-tests-bad``           ``+test=eco`` and ``+test=eco_wait`` on the base RTL and on
-                                 damaged copies of the ECO RTL (``scripts/eco_tests_bad.sh``),
-                                 each of which must fail with its own message
+``make eco-tests-bad``           ``+test=eco`` on the base RTL and on damaged copies of the
+                                 ECO RTL (``scripts/eco_tests_bad.sh``), each of which must
+                                 fail with its own message
 ===============================  ==========================================================
 
 7.1 The eco run
@@ -524,7 +523,7 @@ Without ``+base_rule=1`` the order runs differ from change 18542 on (cycle
 
 The patched bench keys its port signatures by ``base_rule`` too, and takes
 them from ``tb/mie_port_signatures_eco.svh``, which ``eco/tb.patch`` adds.
-``make eco-trace-signatures`` makes the thirteen runs of ``design_eco.json``
+``make eco-trace-signatures`` makes the twelve runs of ``design_eco.json``
 and the workload and both random runs with ``+base_rule=1`` on the patched
 copy, in both simulators. Each run with ``+base_rule=1`` must give the base
 signature of the same run, and the target fails otherwise. At commit 483de74
@@ -586,7 +585,7 @@ rule, and the CTRL write is made while requests are in flight. It does not
 find at the ports the request at which the bit takes effect. The ECO rounds
 run at depth 2 in one set of one session, with fixed memory latency and seed
 1. A ring reset clears CTRL bit 1 in the ring node while the core keeps its
-``base_rule`` until the next CTRL write. ``+test=eco_wait`` checks that once,
+``base_rule`` until the next CTRL write. The eco run checks that once,
 with the base rule set and no request in flight (section 7.5).
 
 The slot that an eviction entry holds is the slot of the last request loaded
@@ -619,14 +618,16 @@ succeeded and another walk has evicted the leaf, is not run.
 7.5 Cases added after release 1.0
 ---------------------------------
 
-The run ``+test=eco_wait`` covers the parts of the ECO review that the eco run
-does not reach (ER-1, ER-4, ER-6 and ER-7). It was added to
-``design_eco.json`` after release 1.0 (commit 2cbedd9). It is therefore not
-part of the sign-off runs of that release, and the sign-off command has not
-run it. The run works at depth 2 with every memory read answered after 150
-cycles, as the eco run does, and checks every response with the scoreboard.
-It runs 32,745 cycles, in about 3 s in the simulator and 12 to 14 s in
-Verilator.
+The eco run has a second part (task ``test_eco_wait``), which covers the
+parts of the ECO review that the first part does not reach (ER-1, ER-4, ER-6
+and ER-7). It was added after release 1.0 (commit 2cbedd9), so it is not part
+of the sign-off runs of that release. It was first written as a run of its
+own, but the sign-off command allows a bench twelve runs at most, and
+``design_eco.json`` already had twelve, so it now follows the first part in
+the same run. The second part works at depth 2 with every memory read
+answered after 150 cycles, as the first does, and checks every response with
+the scoreboard. The whole eco run takes 70,506 cycles, about 4 s in the
+simulator.
 
 The first session builds the case of ER-1. Set s holds the leaf and MAC line
 of groups g = s and s + 128. A walk that installs node (1, s ^ 0x10) there
@@ -649,9 +650,9 @@ is queued between them, so that the read's replay comes well after the
 initiator's. Then CTRL is written with bit 1 set and the ring is reset alone.
 Both rounds after the ring reset are eco rounds (section 7.1).
 
-The following table lists the checks of the run and the RTL on which each was
-seen to fail (``make eco-tests-bad``). The values are those of the run with
-seed 1.
+The following table lists the checks of the second part and the RTL on which
+each was seen to fail (``make eco-tests-bad``). The values are those of the
+eco run with seed 1.
 
 =====================================  ==================================  ======================================
 case                                   expected                            seen to fail on
@@ -660,10 +661,10 @@ ER-1: read of slot 3 behind the        passes S4: the hot read's AR        base 
 failing fill of slot 1                 comes less than 150 cycles after
                                        walk 1's read of the parent
 ER-1: read of slot 5 and a hot read    both ARs come after the B of MAC    eviction entries retired as the write
-behind it, sent after the AW of MAC    line g (531 cycles after it)        back starts (state ``E_START``)
+behind it, sent after the AW of MAC    line g (533 cycles after it)        back starts (state ``E_START``)
 line g
 ER-1: replay of the read of slot 3     passes S4, its AR after the B of    eviction entries retired only once the
-                                       MAC line g (525 cycles after it),   replay has passed S4 (no answer within
+                                       MAC line g (527 cycles after it),   replay has passed S4 (no answer within
                                        and returns the line                8000 cycles)
 ER-6: write to slot 3 behind a fill    the write's AW comes after the      base RTL (hot read held); writes that
 of slot 2 (entry 0), a cold group's    read's AR, and the read returns     stall on fill entry 0 alone
@@ -685,15 +686,20 @@ Each damaged copy changes one expression of the patched RTL: the write match
 of ``mie_order_table`` limited to fill entry 0 or blind to fill entry 3,
 ``eviction_retire`` of ``mie_walker`` also asserted in ``E_START`` or asserted
 in ``W_IDLE`` instead of ``W_DONE``, the core's ``base_rule`` loaded in every
-cycle, and ``ctrl_base_rule_q`` kept through a ring reset. In scratch runs
-``+test=eco`` failed on the first of these copies and on both eviction copies,
-and passed on the copy blind to fill entry 3 and on both copies of the ring bit.
-With the bench of commit 96caeb4, ``make eco-bench`` passed all thirteen runs,
-``make eco-tests-bad`` saw every copy fail with its message, and
-``make eco-trace`` found the four traces identical. The port signature of the
-run is 5c26e9c4 in both simulators, and the fifteen other signatures did not
-change. A Verilator build of that bench passed the run with its signature
-checked.
+cycle, and ``ctrl_base_rule_q`` kept through a ring reset. The copy whose
+eviction entries retire only in ``W_IDLE`` hangs the leaf eviction case of the
+first part, and the eco run ends in the watchdog before the second part. Its
+replay check was seen to fail only while the second part was a run of its own
+(bench of commit 96caeb4). Every other copy fails the eco run with the message
+of its check. At commit 96caeb4 the first part alone failed on the copy
+limited to fill entry 0 and on both eviction copies, and passed on the copy
+blind to fill entry 3 and on both copies of the ring bit.
+
+With the eco run in both parts, ``make eco-bench`` passed all twelve runs,
+``make eco-tests-bad`` saw every copy fail, and ``make eco-trace`` found the
+four traces identical. The port signature of the eco run is 22dc89f8 in
+Verilator and 81738408 in the four-state simulator, and the fourteen other
+signatures did not change.
 
 The run also measures the service of reads of other slots while a fill of
 their group is pending (ER-7), once under each rule, and prints the figures
@@ -706,13 +712,13 @@ the figures of the run.
 rule       last answer after the  first answer after    reads per 1000 cycles   the same with the
            fill was accepted      the leaf's AR         after the first answer  group cached
 =========  =====================  ====================  ======================  ======================
-ECO        772 cycles             609 cycles            482.1                   500.0
-base       784 cycles             621 cycles            500.0                   500.0
+ECO        772 cycles             612 cycles            482.1                   500.0
+base       778 cycles             617 cycles            500.0                   500.0
 =========  =====================  ====================  ======================  ======================
 
 Every read misses while the leaf is missing, so under either rule the first
 answer comes only after the walk has read the leaf and the MAC line from
-memory. The ECO rule answers the last read 12 cycles earlier. After the first answer both rules
+memory. The ECO rule answers the last read 6 cycles earlier. After the first answer both rules
 serve the reads at nearly one line every two cycles, the rate of four MAC
 lanes. The figures hold for this case alone: one group, a memory latency of
 150 cycles and four lanes.

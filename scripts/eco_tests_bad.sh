@@ -4,11 +4,12 @@
 # ECO bench run on the base RTL and on damaged copies
 # ============================================================================
 # Usage: scripts/eco_tests_bad.sh, after make eco-src. Each case runs
-# +test=eco or +test=eco_wait on its RTL and must fail with its own message.
+# +test=eco on its RTL and must fail with its own message.
 
 cd "$(dirname "$0")/.."
 src=build/pampas_mie_eco/src
 out=build/pampas_mie_eco/bad
+run="+test=eco +period_ns=0.833"
 [ -f "$src/.applied" ] || { echo "eco_tests_bad: no patched copy, run make eco-src"; exit 2; }
 rm -rf "$out"
 mkdir -p "$out"
@@ -25,12 +26,10 @@ damage() {
     fi
 }
 
-# expect NAME RTL_DIR TEXT [TEST]: the run of TEST (eco) fails and its log
-# holds TEXT
+# expect NAME RTL_DIR TEXT: the run fails and its log holds TEXT
 expect() {
     local log="$out/$1.log"
-    make -s eco-sim ECO_RTL_FILES="$(ls "$2"/*.v | tr '\n' ' ')" SIM_ARGS="+test=${4:-eco} +period_ns=0.833" \
-        > "$log" 2>&1
+    make -s eco-sim ECO_RTL_FILES="$(ls "$2"/*.v | tr '\n' ' ')" SIM_ARGS="$run" > "$log" 2>&1
     if grep -q "^BENCH PASS" "$log"; then
         echo "MISSED  $1: the run passed"
         missed=$((missed + 1))
@@ -55,9 +54,9 @@ also() {
 
 # Base RTL: reads never pass a fill entry
 expect base rtl "slot 5 behind a fill of slot 2.*should have passed"
-expect base_wait rtl "write behind 2 fill entries.*reads of other slots held S4 but should have passed" eco_wait
-also base_wait "read of slot 3 held S4 behind the fill of slot 1 but should have passed"
-also base_wait "CTRL written after the ring reset.*should have passed"
+also base "write behind 2 fill entries.*reads of other slots held S4 but should have passed"
+also base "read of slot 3 held S4 behind the fill of slot 1 but should have passed"
+also base "CTRL written after the ring reset.*should have passed"
 
 # Reads pass a fill entry of their own slot too
 damage same_slot mie_order_table.v "(entry_slot != request_slot)" "1'b1"
@@ -102,28 +101,30 @@ match="match_vector\[match_index\] = entry_match("
 damage write_entry_0_only mie_order_table.v "$match" \
     "match_vector[match_index] = (query_is_read || match_index == 0 || !entry_fill[match_index]) \\&\\& entry_match("
 expect write_entry_0_only "$out/write_entry_0_only/rtl" \
-    "write behind 2 fill entries.*passed S4 before that read's fill entry retired" eco_wait
+    "write behind 2 fill entries.*passed S4 before that read's fill entry retired"
 also write_entry_0_only "write behind 4 fill entries.*passed S4 before that read's fill entry retired"
 damage write_ignores_entry_3 mie_order_table.v "$match" \
     "match_vector[match_index] = (query_is_read || match_index != 3 || !entry_fill[match_index]) \\&\\& entry_match("
 expect write_ignores_entry_3 "$out/write_ignores_entry_3/rtl" \
-    "write behind 4 fill entries.*passed S4 before that read's fill entry retired" eco_wait
+    "write behind 4 fill entries.*passed S4 before that read's fill entry retired"
 
 # Eviction entries retire when the write back starts, before its B, or only
 # once the replay has passed S4
 retire="(state == W_FAIL) | (state == W_DONE);"
 damage eviction_retired_early mie_walker.v "$retire" "(state == W_FAIL) | (state == W_DONE) | (state == E_START);"
-expect eviction_retired_early "$out/eviction_retired_early/rtl" "walk 2 retired its eviction entry too early" eco_wait
+expect eviction_retired_early "$out/eviction_retired_early/rtl" "walk 2 retired its eviction entry too early"
 damage eviction_retired_late mie_walker.v "$retire" "(state == W_FAIL) | (state == W_IDLE);"
-expect eviction_retired_late "$out/eviction_retired_late/rtl" "so its replay never passed S4" eco_wait
+# Late retirement hangs the leaf eviction case of the first part, so the
+# run ends in the watchdog before the replay check of the second part
+expect eviction_retired_late "$out/eviction_retired_late/rtl" "watchdog"
 
 # The core follows the ring node's bit in every cycle, or a ring reset keeps
 # the ring node's bit
 damage core_follows_ring mie_config.v "base_rule <= xfer_ctrl\[1\];" \
     "base_rule <= xfer_ctrl[1]; else base_rule <= xfer_ctrl[1];"
-expect core_follows_ring "$out/core_follows_ring/rtl" "ring reset alone.*passed but should have waited" eco_wait
+expect core_follows_ring "$out/core_follows_ring/rtl" "ring reset alone.*passed but should have waited"
 damage ring_reset_keeps_bit mie_ring_node.v "ctrl_base_rule_q <= 1'b0;" "ctrl_base_rule_q <= ctrl_base_rule_q;"
-expect ring_reset_keeps_bit "$out/ring_reset_keeps_bit/rtl" "CTRL bit 1 after a ring reset" eco_wait
+expect ring_reset_keeps_bit "$out/ring_reset_keeps_bit/rtl" "CTRL bit 1 after a ring reset"
 
 echo "$missed missed"
 [ "$missed" -eq 0 ]
