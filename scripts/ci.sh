@@ -11,6 +11,7 @@ mkdir -p build/ci
 step "function checks"   verdict build/ci/function.log make function
 step "ECO revision: function checks" verdict build/ci/eco_function.log make eco-function
 step "ECO revision: patches refuse a changed context" make eco-src-bad
+step "ECO revision: bench cases fail on the base RTL and damaged copies" make eco-tests-bad
 step "ECO revision: port trace with base_rule set equals the base's" make eco-trace
 step "port signature check refuses a wrong signature" make trace-signatures-bad
 step "four-state reset check" make xcheck
