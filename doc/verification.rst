@@ -701,6 +701,15 @@ four traces identical. The port signature of the eco run is 22dc89f8 in
 Verilator and 81738408 in the four-state simulator, and the fourteen other
 signatures did not change.
 
+The sign-off command's function checks of the ECO configuration
+(``make eco-function``, ``--only lock,design,bench,coverage,mutants -j 3``)
+passed at commit 9166104. Coverage rose to 97.71% of lines and 98.00% of
+branches, from 97.62% and 97.92% in the complete run of commit 144ddd2. The
+mutant draw caught 28 of 30 over all modules and 18 of 20 in the control
+logic, with the same survivors as that run (10, 14, 90 and 92). The bench runs
+took 46 s in all in Verilator, over the 40 s at which the command notes that
+gate simulation and mutants slow down.
+
 The run also measures the service of reads of other slots while a fill of
 their group is pending (ER-7), once under each rule, and prints the figures
 without checking them. A write to an evicted group starts the fill, and 28
