@@ -44,11 +44,20 @@ run that ended in SIGNOFF PASS.** What stands and what is open:
   limit; `signoff/pending`, four attempts in `runs/clock_insertion.rst`),
   so `make signoff` exits non-zero. Every other own check passes.
 * Mutant survivors 6, 10, 19, 90 and 92 (the ECO run set 6 and 19 aside and
-  left 10, 14, 90 and 92) and the review's cases ER-1, ER-2 and ER-4 are
-  open weaknesses, as are the untested parts of ER-6 (a write behind more
-  than one fill entry) and ER-7 (no rate for reads of other slots under a
-  pending fill), whose text is now in the specification (verification
-  plan, section 6; design review, section 4).
+  left 10, 14, 90 and 92) and the review's case ER-2 (a victim dropped after
+  a failed first pass, which no case checks) are open weaknesses
+  (verification plan, section 6; design review, section 4).
+* After release 1.0 the ECO bench's eco run gained a second part that
+  covers the review's cases ER-1 (a walk evicting its own group's MAC
+  line), ER-4 (a ring reset alone under the base rule) and ER-6 (a write
+  behind two and four fill entries of its group), and measures ER-7 (reads
+  of other slots under a pending fill, for which the specification gives no
+  rate). Each new check fails on the base RTL or on a damaged copy of the ECO
+  RTL (`make eco-tests-bad`, now in CI), and the ECO function checks pass
+  with it (coverage 97.71% of lines and 98.00% of branches). Each case runs
+  in one geometry, so other orders of the same events stay untested
+  (verification plan, section 7.5). These cases are not part of the release
+  1.0 runs.
 
 Two complete runs do not fit in the machine's memory side by side, and each
 takes over six hours, so the two verdicts come from two commits. Commits
@@ -136,7 +145,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both sign-off configurations, the ECO patches and the port trace with `base_rule` set, the flow through detailed routing and the timing repair on extracted wires, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` installs its Debian packages and calls it) |
+| `make ci` | the test command: function checks of both sign-off configurations, the ECO patches, the ECO bench cases on the base RTL and on damaged copies, and the port trace with `base_rule` set, the flow through detailed routing and the timing repair on extracted wires, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` installs its Debian packages and calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
 | `make signoff` | both revisions to GDS with their hand-off views, each full sign-off run, and the project's own checks of each (`scripts/signoff.sh`); exits non-zero unless every step passes |
