@@ -1180,6 +1180,7 @@ module mie_tb;
     check_sticky(32'h0, "after clearing");
 
     failed_walk_victim();
+    dropped_victim_case();
   endtask
 
   // A walk that fails its node check has still chosen and dropped a victim.
@@ -1253,6 +1254,216 @@ module mie_tb;
                                       set));
     check_sticky(expected_sticky(), "after a failed walk");
     $display("tamper: victim of a failed walk done");
+  endtask
+
+  // Groups whose leaves lie in a set and whose paths stay off the path of a
+  // group and out of its leaf's set, from group set + 128 * first on
+  function automatic void crowd_groups(int set, int first, int count, bit [33:0] group,
+                                       ref bit [33:0] found [$]);
+    int taken;
+    taken = 0;
+    for (int j = first; j < 128 && taken < count; j++) begin
+      bit [33:0] other;
+      other = 34'(set) + 34'(128 * j);
+      if ((other >> 3) == (group >> 3) || (other >> 6) == (group >> 6)
+          || cache_set(1, other >> 3) == int'(group[6:0]) || cache_set(2, other >> 6) == int'(group[6:0]))
+        continue;
+      found.push_back(other);
+      taken++;
+    end
+  endfunction
+
+  // A dirty leaf whose parent and grandparent are missing is evicted while
+  // the parent is changed in memory, at depth 3. The direct update's first
+  // pass fails, so the leaf is dropped and memory keeps its older copy. The
+  // parent is then set right again, as after a transient fault, and the lines
+  // below the leaf read what that older copy allows.
+  task automatic dropped_victim_case();
+    bit [33:0]       group;
+    bit [33:0]       parent;
+    bit [33:0]       grandparent;
+    bit [6:0]        leaf_set;
+    int              parent_set;
+    int              grandparent_set;
+    bit [33:0]       kept_line;
+    bit [33:0]       stale_line;
+    bit [33:0]       late_line;
+    bit [33:0]       triggers [$];
+    bit [33:0]       crowd_first [$];
+    bit [33:0]       crowd_second [$];
+    bit [33:0]       crowd_leaf_set [$];
+    bit [33:0]       targets [$];
+    bit [33:0]       path [3];
+    string           path_names [3];
+    bit [33:0]       trigger_line;
+    line_t           older_data;
+    bit [63:0]       older_slot;
+    line_t           mac_line;
+    int              flipped;
+    int              failed;
+    longint unsigned phase_start;
+    longint unsigned since;
+    longint unsigned answered;
+
+    disable_engine();
+    configure_memory(4, 40, 10, 40, 85, 1'b1);
+    start_session(3, 0);
+
+    // leaf, parent and grandparent in three sets
+    do begin
+      group           = 34'(random_upto(8191));
+      leaf_set        = group[6:0];
+      parent          = group >> 3;
+      grandparent     = group >> 6;
+      parent_set      = cache_set(1, parent);
+      grandparent_set = cache_set(2, grandparent);
+    end while (parent_set == int'(leaf_set) || grandparent_set == int'(leaf_set)
+               || parent_set == grandparent_set);
+    kept_line  = group_line(group, 0);
+    stale_line = group_line(group, 1);
+    late_line  = group_line(group, 5);
+    path[0] = meta_address(0, group);
+    path[1] = meta_address(1, parent);
+    path[2] = meta_address(2, grandparent);
+    path_names[0] = $sformatf("leaf (0, %0d)", group);
+    path_names[1] = $sformatf("node (1, %0d)", parent);
+    path_names[2] = $sformatf("node (2, %0d)", grandparent);
+
+    // groups of the leaf's set for the trigger reads and the last eviction
+    for (int k = 0; k < 4; k++)
+      triggers.push_back(group + 34'(128 * (25 + k)));
+    for (int k = 0; k < 4; k++)
+      crowd_leaf_set.push_back(group + 34'(128 * (29 + k)));
+
+    // groups of the parent's and grandparent's sets, ten of each to write
+    // back and five of each to crowd
+    crowd_groups(parent_set, 1, 10, group, crowd_first);
+    crowd_groups(grandparent_set, 1, 10, group, crowd_first);
+    crowd_groups(parent_set, 64, 5, group, crowd_second);
+    crowd_groups(grandparent_set, 64, 5, group, crowd_second);
+    if (crowd_first.size() < 20 || crowd_second.size() < 10) begin
+      report_error("bench", $sformatf("group %0d: too few groups to crowd the sets of its parent and grandparent", group));
+      return;
+    end
+
+    // older copies of the leaf, its MAC line and its path in memory
+    phase_start = core_cycle;
+    write_random(kept_line);
+    write_random(stale_line);
+    foreach (triggers[k])
+      write_random(group_line(triggers[k], 0));
+    settle();
+    targets.push_back(path[0]);
+    targets.push_back(meta_address(7, group));
+    foreach (triggers[k]) begin
+      targets.push_back(meta_address(0, triggers[k]));
+      targets.push_back(meta_address(7, triggers[k]));
+    end
+    begin
+      bit [33:0] touch [$];
+      same_set_groups(group, 24, 128, touch);
+      evict(targets, touch, phase_start, $sformatf("group %0d and its trigger groups", group));
+    end
+    targets.delete();
+    targets.push_back(path[1]);
+    targets.push_back(path[2]);
+    evict(targets, crowd_first, phase_start, $sformatf("the parent and grandparent of group %0d", group));
+    older_data = u_memory.peek(data_address(stale_line));
+    mac_line   = u_memory.peek(meta_address(7, group));
+    older_slot = mac_line[64 * 1 +: 64];
+
+    // newer counters in the cached leaf alone
+    write_random(stale_line);
+    write_random(late_line);
+    settle();
+
+    // parent and grandparent out of the cache, clean, with the leaf kept
+    foreach (crowd_second[k])
+      write_random(group_line(crowd_second[k], 2));
+    settle();
+
+    // the parent changed in memory, then reads that take ways of the leaf's set
+    flipped = random_upto(503);
+    u_memory.flip_bit(path[1], flipped);
+    since        = core_cycle;
+    failed       = u_scoreboard.failed_responses;
+    trigger_line = '0;
+    foreach (triggers[k]) begin
+      read_line(group_line(triggers[k], 0));
+      wait_quiet();
+      if (u_memory.count_ar(path[1], since) > 0) begin
+        trigger_line = group_line(triggers[k], 0);
+        break;
+      end
+    end
+    if (u_memory.count_ar(path[1], since) == 0) begin
+      report_error("bench", $sformatf("group %0d: no read of set %h evicted its leaf through a direct update",
+                                      group, leaf_set));
+      return;
+    end
+    if (u_memory.count_ar(path[2], since) == 0)
+      report_error("bench", $sformatf("direct update of %s did not read %s in its first pass", path_names[0],
+                                      path_names[2]));
+    foreach (path[i])
+      if (u_memory.count_aw(path[i], since) > 0)
+        report_error("bench", $sformatf("%s was written to memory after the direct update through %s failed",
+                                        path_names[i], path_names[1]));
+    if (u_scoreboard.failed_responses != failed)
+      report_error("bench", $sformatf("the walk of line %0d failed with the direct update of %s",
+                                      trigger_line, path_names[0]));
+
+    // the walk went on and installed the lines of its group
+    answered = core_cycle;
+    read_line(trigger_line);
+    wait_quiet();
+    if (u_memory.count_ar(meta_address(0, trigger_line >> 3), answered) > 0
+        || u_memory.count_ar(meta_address(7, trigger_line >> 3), answered) > 0)
+      report_error("bench", $sformatf("the walk of line %0d did not install its leaf and MAC line", trigger_line));
+    sticky_expected |= 32'h1 << ST_TREE_ERROR;
+    check_sticky(expected_sticky(), "after the failed direct update");
+
+    // fault gone: the older leaf verifies, the newer counters are lost
+    u_memory.flip_bit(path[1], flipped);
+    set_mode(stale_line, MODE_FAIL);
+    read_line(kept_line);
+    read_line(stale_line);
+    wait_reads();
+    u_scoreboard.probe_active      = 1'b1;
+    u_scoreboard.probe_line        = late_line;
+    u_scoreboard.probe_alternative = '0;
+    u_scoreboard.probe_result      = -1;
+    read_line(late_line);
+    wait_reads();
+    u_scoreboard.probe_active = 1'b0;
+    if (u_scoreboard.probe_result == 0)
+      report_error("bench", $sformatf("line %0d read back its newest data after its leaf was dropped",
+                                      late_line));
+    else if (u_scoreboard.probe_result != 1)
+      report_error("bench", $sformatf("line %0d, written only after the last write back of its leaf, did not read as never written",
+                                      late_line));
+
+    // older copy of the stale line replayed, with its MAC line out of the cache
+    foreach (crowd_leaf_set[k])
+      write_random(group_line(crowd_leaf_set[k], 3));
+    settle();
+    u_memory.poke(data_address(stale_line), older_data);
+    mac_line = u_memory.peek(meta_address(7, group));
+    mac_line[64 * 1 +: 64] = older_slot;
+    u_memory.poke(meta_address(7, group), mac_line);
+    u_scoreboard.slot_unchecked[stale_line] = 1'b1;
+    u_scoreboard.probe_active      = 1'b1;
+    u_scoreboard.probe_line        = stale_line;
+    u_scoreboard.probe_alternative = older_data;
+    u_scoreboard.probe_result      = -1;
+    read_line(stale_line);
+    wait_reads();
+    u_scoreboard.probe_active = 1'b0;
+    if (u_scoreboard.probe_result != 1)
+      report_error("bench", $sformatf("older copy of line %0d did not verify under its dropped leaf's older counter",
+                                      stale_line));
+    wait_quiet();
+    check_sticky(expected_sticky(), "after the reads below the dropped leaf");
+    $display("tamper: victim of a failed direct update done");
   endtask
 
   // ==========================================================================
