@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: flow synth floorplan pdn scan place image check check-bad size size-bad clean \
         flow-check flow-check-bad function eco-function early model ci \
-        cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick \
+        cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick tests-bad \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
         views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run
 
@@ -499,6 +499,11 @@ gatesim-final-bad: finish $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 # Every bench run in the four-state simulator
 bench-quick:
 	bash scripts/run_bench.sh
+
+# The tamper run on damaged copies of the walker, each of which must fail
+# with a message of its own
+tests-bad:
+	bash scripts/tests_bad.sh
 
 ci:
 	bash scripts/ci.sh

@@ -9,6 +9,7 @@ source scripts/steps.sh
 mkdir -p build/ci
 
 step "function checks"   verdict build/ci/function.log make function
+step "tamper cases fail on damaged copies of the walker" make tests-bad
 step "ECO revision: function checks" verdict build/ci/eco_function.log make eco-function
 step "ECO revision: patches refuse a changed context" make eco-src-bad
 step "ECO revision: bench cases fail on the base RTL and damaged copies" make eco-tests-bad
