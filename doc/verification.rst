@@ -89,7 +89,9 @@ run                                 what it checks
 ``+test=random +seed=2 +depth=2``   the same at depth 2
 ``+test=tamper``                    flipped data, MAC and node bits, replayed data, MAC line and
                                     leaf, tampering followed by a sibling write, two swapped lines
-                                    with equal counters; each affected read fails, others pass
+                                    with equal counters; each affected read fails, others pass;
+                                    a dirty leaf dropped by a direct update whose first pass
+                                    fails, and the lines below it after the fault (section 7.5)
 ``+test=order``                     same-line pairs with a reordering memory (a read one cycle
                                     after a write of its line included), sibling writes on a
                                     missing leaf, three streams on one cache set, cold strided
@@ -157,6 +159,10 @@ port signatures                 ``make trace-signatures``: every run of ``design
                                 ``tb/mie_port_signatures.svh``; ``make trace-signatures-bad``
                                 runs the workload against a copy whose workload signatures are
                                 one bit off, and must see it fail
+damaged walkers                 ``make tests-bad``: the tamper run on the base RTL and on damaged
+                                copies of ``mie_walker`` (``scripts/tests_bad.sh``), each of
+                                which must fail with a message that the base RTL's run does not
+                                print (section 7.5)
 routed netlist                  ``make gatesim-final``: the ring reset run on the final netlist
                                 with the kit's cell models, in four states
 ==============================  ==================================================================
@@ -604,16 +610,22 @@ ECO rule are pending is checked by the eco run, in which the replays ignore
 every fill entry in both rules.
 
 The review of the ECO revision (design review, section 4) left these open.
-No case checks what a failed first pass of a direct update does to the
-victim, which the RTL drops (ER-2). The rule in force has no read-back in the
-core (ER-4). No rate is given for reads of other slots while a fill of their
-group is pending (ER-7), and one case of it is measured (section 7.5). The
-cases of section 7.5 cover a walk that evicts its own group's MAC line (ER-1)
-and a write that waits for more than one fill entry of its group (ER-6), each
-in one geometry. Walk 2 there evicts the MAC line for the leaf, and finds the
-leaf missing because walk 1 failed on a memory error. A walk 2 that evicts
-the MAC line for a parent in the same set, or that starts after walk 1 has
-succeeded and another walk has evicted the leaf, is not run.
+The case of a direct update whose first pass fails (ER-2, section 7.5) fails
+on the RTL of both revisions, which increments the ancestor and writes the
+path before every node of it has been checked. The case runs in one geometry:
+a dirty leaf at depth 3 with the root as its nearest ancestor and the lower
+of two missing nodes changed. A change in the top node of the path, a cached
+ancestor, a victim of level 1 or above, a memory error in place of a MAC
+failure, and a failure in the second pass are not run. The rule in force has
+no read-back in the core (ER-4). No rate is given for reads of other slots
+while a fill of their group is pending (ER-7), and one case of it is measured
+(section 7.5). The cases of section 7.5 cover a walk that evicts its own
+group's MAC line (ER-1) and a write that waits for more than one fill entry
+of its group (ER-6), each in one geometry. Walk 2 there evicts the MAC line
+for the leaf, and finds the leaf missing because walk 1 failed on a memory
+error. A walk 2 that evicts the MAC line for a parent in the same set, or
+that starts after walk 1 has succeeded and another walk has evicted the leaf,
+is not run.
 
 7.5 Cases added after release 1.0
 ---------------------------------
@@ -731,3 +743,100 @@ memory. The ECO rule answers the last read 6 cycles earlier. After the first ans
 serve the reads at nearly one line every two cycles, the rate of four MAC
 lanes. The figures hold for this case alone: one group, a memory latency of
 150 cycles and four lanes.
+
+The tamper run ends with a case for ER-2 (task ``dropped_victim_case``). It
+was added after release 1.0 (commit 2cbedd9), so it is not part of the
+sign-off runs of that release. It is part of the tamper run rather than a run
+of its own, because ``design_eco.json`` already has the twelve runs that the
+sign-off command allows.
+
+The case starts a session at depth 3 with memory latencies of 4 to 40 cycles
+and picks a group g whose leaf, parent (1, g >> 3) and grandparent
+(2, g >> 6) lie in three different sets. Slots 0 and 1 of g and one line of
+each of four trigger groups in the leaf's set are written. Their leaves and
+MAC lines are pushed out of the cache, and then the parent and the
+grandparent, so memory holds a valid copy of each. Slot 1 is then written
+again and slot 5 for the first time, which changes the cached leaf alone.
+Writes to ten new groups of the parent's and the grandparent's sets, whose
+paths stay out of the leaf's set, push both nodes out again, clean. One bit
+of the parent is flipped in memory, and the trigger lines are read one at a
+time until a walk takes the leaf's way. The direct update reads the
+grandparent, which passes, and the parent, which fails. The bit is then
+flipped back, as after a transient fault, and the lines below the leaf are
+read. The MAC line of g is pushed out last, and the older data and MAC slot
+of slot 1 are written back into memory by the testbench before slot 1 is
+read once more.
+
+The following table lists the checks of the case, the outcome that the
+specification (section 8.4) gives, and the result on the base RTL with
+seed 1, where g is group 3209, the parent node (1, 401) and the grandparent
+node (2, 50).
+
+======================================  ====================================  ==================================
+check                                   expected                              base RTL
+======================================  ====================================  ==================================
+the read whose walk evicts the leaf,    answered with its data, and a second  passes
+and a second read of its line           read issues no metadata AR
+sticky bits after the update            ``tree_error`` alone                  passes
+AW of the leaf, the parent or the       none                                  fails: node (2, 50) is written
+grandparent after the update starts                                           back (cycle 33817)
+slot 0, written before the leaf's last  passes with its data                  fails
+write back
+slot 1, written again after it          fails                                 fails
+slot 5, written only after it           zeros with the fail flag clear, as a  fails
+                                        line never written
+slot 1 with its older data and MAC      passes with the older data            fails
+slot in memory
+======================================  ====================================  ==================================
+
+The RTL has no first pass. Once it has found the nearest cached ancestor, the
+walker increments that counter (here root 50), and then takes the missing
+nodes from the top one at a time: it reads a node, checks it under the old
+counter, increments its slot and writes it back under the new counter, before
+it reads the next (states ``E_ANC_INCREMENT`` to ``E_DIRECT_NEXT`` of
+``mie_walker``). When the parent fails, the root and node (2, 50) have
+already changed, which the fix of SP-7 in the design review rules out. With
+the fault gone, the parent's MAC no longer matches its counter in node
+(2, 50), so every line below node (1, 401) fails, not only those that the
+dropped leaf held. A hand copy of the walker that checks the whole path
+before it changes anything, run for this comparison only and not committed,
+passed every check of the case with seeds 1 to 7. The expectations therefore
+follow the specification, and the RTL disagrees with it. The RTL is frozen
+and was not changed, so the tamper run fails on the base RTL and on the ECO
+RTL, whose walker is the same, until one of the two is changed.
+
+The following table lists the damaged copies of ``mie_walker`` that ``make
+tests-bad`` runs. Each fails the tamper run with a message that the run on
+the base RTL does not print.
+
+===================  ==================================================  ========================================
+copy                 change                                              check that fails
+===================  ==================================================  ========================================
+``no_tree_error``    ``set_tree_error`` without the ``E_FAIL`` term      sticky bits after the update
+``path_written``     the MAC compare of ``E_DIRECT_VERIFY`` ignored, so  AW of the leaf after the update
+                     the changed parent and the victim are written back
+``walk_fails``       ``E_FAIL`` goes on to ``W_FAIL``                    the read whose walk evicts the leaf
+                                                                         fails
+``victim_kept``      ``E_FAIL`` writes the victim's tag back and         the watchdog: the same walk chooses
+                     chooses another way, with the kept way pinned       the kept leaf again and never ends
+``tag_left``         the tag of a chosen victim is never cleared         the case of a failed walk's victim
+                                                                         (section 5), not this case
+===================  ==================================================  ========================================
+
+With the case in, the tamper run takes 36,034 cycles, against 22,739 before,
+which is 2.7 s in the four-state simulator and 13 s in Verilator. ``make
+bench-quick`` passed nine of the ten runs and ``make eco-bench`` eleven of
+twelve, the tamper run failing in each on the four checks of the table that
+the base RTL fails. ``make tests-bad`` saw every copy fail in 14 s, ``make
+eco-tests-bad`` saw every copy fail, ``make eco-trace`` found the four traces
+identical, and ``make eco-src-bad`` and ``make trace-signatures-bad`` refused
+their damaged inputs. ``eco/tb.patch`` was regenerated for the new offsets, and ``make
+eco-src`` applied both patches cleanly.
+
+``make trace-signatures`` and ``make eco-trace-signatures`` refuse a run
+that does not pass, so neither signature file was regenerated, and both still
+hold the tamper run's signature from before the case. The tamper run now
+gives f706ea50 over 1911 beats on the base RTL and 5d2b6de6 on the ECO RTL,
+the same in Verilator as in the four-state simulator, and also fails its
+signature check. Every other run of both configurations passed with its
+committed signature in both simulators.
