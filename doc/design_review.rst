@@ -318,8 +318,14 @@ plan's weaknesses too.
        its cost: after a detected fault the victim's increments are lost and
        its older copy verifies. The frozen RTL is not changed; the weakness
        stays open for the security review that the ECO awaits.
-     - bench ``tamper`` runs failing paths; no case checks the dropped
-       victim (open)
+     - bench ``tamper`` runs failing paths. A case added to it after
+       release 1.0 evicts a dirty leaf at depth 3 whose direct update fails
+       its first pass on the parent, and reads the lines below the leaf once
+       the fault is gone. The RTL fails the case: it increments the root and
+       writes the grandparent before it checks the parent, so afterwards
+       every line below the parent fails, also those that the older leaf
+       should verify. The weakness stays open (verification plan, section
+       7.5)
    * - ER-3
      - The outcome table said a second walk of a group whose fill failed
        fails the same way, but a walk that failed on a victim's path leaves
