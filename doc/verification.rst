@@ -827,7 +827,7 @@ With the case in, the tamper run takes 36,034 cycles, against 22,739 before,
 which is 2.7 s in the four-state simulator and 13 s in Verilator. ``make
 bench-quick`` passed nine of the ten runs and ``make eco-bench`` eleven of
 twelve, the tamper run failing in each on the four checks of the table that
-the base RTL fails. ``make tests-bad`` saw every copy fail in 14 s, ``make
+the base RTL fails. ``make tests-bad`` saw every copy fail in 14 to 20 s, ``make
 eco-tests-bad`` saw every copy fail, ``make eco-trace`` found the four traces
 identical, and ``make eco-src-bad`` and ``make trace-signatures-bad`` refused
 their damaged inputs. ``eco/tb.patch`` was regenerated for the new offsets, and ``make
