@@ -237,7 +237,11 @@ nothing was simulated.
      - medium
      - A first pass checks the whole path; nothing changes unless every node
        passes.
-     - bench ``tamper``
+     - the fix is in the specification (section 8.4) but not in the RTL of
+       either revision, which still increments the ancestor and writes each
+       node before it checks the next one down. The ER-2 case of bench
+       ``tamper``, added after release 1.0, fails on it. Open defect
+       (verification plan, section 7.5)
    * - SP-8
      - Full pad queue, outstanding-write table or response queue had no stall
        rule; a read without an AR was counted in a bucket for ever.
@@ -311,13 +315,15 @@ plan's weaknesses too.
        If the tag is cleared, a dirty leaf is dropped and its old copy in
        memory still verifies.
      - high
-     - Read against the RTL: on a failed first pass the walker sets
-       ``tree_error``, drops the victim, whose tag it cleared at the choice,
-       and goes on with the walk, so nothing hangs and the walk does not
-       fail. The specification (section 8.4) now states that behaviour and
-       its cost: after a detected fault the victim's increments are lost and
-       its older copy verifies. The frozen RTL is not changed; the weakness
-       stays open for the security review that the ECO awaits.
+     - The specification (section 8.4) states the intended behaviour and its
+       cost: on a failed first pass the walker sets ``tree_error``, drops the
+       victim, whose tag it cleared at the choice, changes nothing in memory
+       and goes on with the walk. The victim's increments are then lost and
+       its older copy verifies. The RTL of both revisions sets
+       ``tree_error``, drops the victim and goes on, but it has no first
+       pass (SP-7), so the ancestor and the nodes above the failing one have
+       already changed, and every line below the failing node fails
+       afterwards. The frozen RTL is not changed; the defect stays open.
      - bench ``tamper`` runs failing paths. A case added to it after
        release 1.0 evicts a dirty leaf at depth 3 whose direct update fails
        its first pass on the parent, and reads the lines below the leaf once
