@@ -840,3 +840,13 @@ gives f706ea50 over 1911 beats on the base RTL and 5d2b6de6 on the ECO RTL,
 the same in Verilator as in the four-state simulator, and also fails its
 signature check. Every other run of both configurations passed with its
 committed signature in both simulators.
+
+The sign-off command's function checks (``make function``, ``--only
+lock,design,bench,coverage,mutants -j 3``) were run at commit 5f58159. The
+bench check failed on the tamper run alone (13 of 14 items), and the coverage
+and mutant checks ended in an error, because each requires every run to pass
+on the RTL first. From this commit on, the function checks of both
+configurations therefore fail, and neither coverage nor mutants is measured,
+until the walker or the specification changes. The last figures measured are
+those of the complete runs of commits 146bf1b and 144ddd2 and of the ECO
+function checks at commit 9166104 above, whose benches do not have the case.
