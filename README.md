@@ -43,6 +43,19 @@ run that ended in SIGNOFF PASS.** What stands and what is open:
   revisions (390.7 against 380 ps, for which the sign-off command has no
   limit; `signoff/pending`, four attempts in `runs/clock_insertion.rst`),
   so `make signoff` exits non-zero. Every other own check passes.
+* **Open defect in both revisions.** The walker's direct update of a path
+  in memory has no first pass: it increments the ancestor and rewrites each
+  node before it checks the next one down. A node that fails on that path
+  leaves every line below it failing for the rest of the session, where the
+  specification (section 8.4) drops only the victim's increments. No line
+  verifies wrongly (design review, SP-7 and ER-2; integration notes,
+  section 5). The tamper run's case for it, added after release 1.0, fails
+  on the RTL of both revisions. From commit 5f58159 on, the sign-off bench
+  check therefore fails on the tamper run, coverage and mutants can't run,
+  and `make ci` fails its two function-check steps (verification plan,
+  section 7.5). Release 1.0 has the defect but not the case. Mending it
+  changes the frozen base RTL, and so the layout, the ECO and both complete
+  runs.
 * Mutant survivors 6, 10, 19, 90 and 92 (the ECO run set 6 and 19 aside and
   left 10, 14, 90 and 92) and the review's case ER-2 (a victim dropped after
   a failed first pass, which no case checks) are open weaknesses
