@@ -57,9 +57,8 @@ run that ended in SIGNOFF PASS.** What stands and what is open:
   changes the frozen base RTL, and so the layout, the ECO and both complete
   runs.
 * Mutant survivors 6, 10, 19, 90 and 92 (the ECO run set 6 and 19 aside and
-  left 10, 14, 90 and 92) and the review's case ER-2 (a victim dropped after
-  a failed first pass, which no case checks) are open weaknesses
-  (verification plan, section 6; design review, section 4).
+  left 10, 14, 90 and 92) are open weaknesses (verification plan,
+  section 6).
 * After release 1.0 the ECO bench's eco run gained a second part that
   covers the review's cases ER-1 (a walk evicting its own group's MAC
   line), ER-4 (a ring reset alone under the base rule) and ER-6 (a write
