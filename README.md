@@ -157,7 +157,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of both sign-off configurations, the ECO patches, the ECO bench cases on the base RTL and on damaged copies, and the port trace with `base_rule` set, the flow through detailed routing and the timing repair on extracted wires, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` installs its Debian packages and calls it) |
+| `make ci` | the test command: function checks of both sign-off configurations, the ECO patches, the bench cases on damaged copies of the RTL (both revisions), and the port trace with `base_rule` set, the flow through detailed routing and the timing repair on extracted wires, the cell count by unit, the structural, routed-layout and scan checks, the early sign-off and the equivalence of the final netlist (`.ci/run` installs its Debian packages and calls it) |
 | `make flow` | synthesis, floorplan, power grid, scan swap, placement, picture and placement check |
 | `make layout` | clock tree, routing, the ECO on extracted wires, finishing and GDS, then the clock check |
 | `make signoff` | both revisions to GDS with their hand-off views, each full sign-off run, and the project's own checks of each (`scripts/signoff.sh`); exits non-zero unless every step passes |
@@ -170,6 +170,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
+| `make tests-bad`, `make eco-tests-bad` | the tamper run on damaged copies of the walker, and the ECO revision's eco run on the base RTL and on damaged copies of the ECO RTL; each copy must fail with its own message (verification plan, section 7.5) |
 | `make trace-signatures`, `make trace-signatures-bad` | the expected port signature of every bench run, in the simulator and in Verilator, written to `tb/mie_port_signatures.svh` (verification plan, section 1); the workload run against a copy whose signature is one bit off, which must fail |
 | `make eco-trace-signatures` | the ECO bench's own port signatures, carried by `eco/tb.patch`; fails when a run with `base_rule` set does not give the base signature |
 | `make survivor-proofs` | equivalence of mutated copies of four mutant survivors with the RTL, each at its own level; fails unless every proof passes (verification plan, section 6) |
