@@ -20,18 +20,19 @@ wires.*
 
 ## Status
 
-**Both revisions are signed off by the sign-off command: the base revision
-at commit 146bf1b and the ECO revision at commit 144ddd2, each in a complete
-run that ended in SIGNOFF PASS.** What stands and what is open:
+**Release 1.0 (commit 2cbedd9) is signed off by the sign-off command in both
+revisions: the base in a complete run from a checkout of 2cbedd9, the ECO
+revision in a complete run of commit 144ddd2, which differs from 2cbedd9
+only in documents and records. Commits after the release add a bench case
+that fails on an open defect of the RTL (below).** What stands and what is
+open:
 
-* Base revision `pampas_mie`: the full sign-off run of commit 146bf1b,
-  from a clean checkout with the layout of run 16 (rebuilt identically as
-  run 17), ended in `SIGNOFF PASS pampas_mie: 28 passed`
-  (`runs/third_signoff.rst`, section 5). Later commits changed the
-  testbench (port signature check), documents and records, not the RTL,
-  constraints or layout. The bench, coverage, gate simulation and mutant
-  checks passed again with the new bench in group runs, and the complete
-  base run has not been repeated at a later commit.
+* Base revision `pampas_mie`: the complete run from a clean checkout of
+  2cbedd9, with the layout of run 16 (rebuilt identically as run 17), ended
+  in `SIGNOFF PASS pampas_mie: 29 passed` after 6 h 13 min, its record check
+  passing against the figures recorded at commit 146bf1b
+  (`runs/release_signoff.rst`, section 3). The earlier complete run of
+  146bf1b also passed (`runs/third_signoff.rst`, section 5).
 * ECO revision `pampas_mie_eco`: stage E4 on the routed base database adds
   169 cells against the 300 allowed, is proved equal to the patched RTL and
   shifts all 16 scan chains. The complete run of commit 144ddd2, from a
@@ -72,22 +73,19 @@ run that ended in SIGNOFF PASS.** What stands and what is open:
   1.0 runs.
 
 Two complete runs do not fit in the machine's memory side by side, and each
-takes over six hours, so the two verdicts come from two commits. Commits
-after 144ddd2 change only documents and records. `make signoff` builds both
-revisions to GDS with their views and runs both full sign-off runs and the
-own checks.
+takes over six hours. `make signoff` builds both revisions to GDS with their
+views and runs both full sign-off runs and the own checks.
 
 ## Release 1.0
 
-Release 1.0 is commit 2cbedd9 (tag `v1.0`). Its RTL, testbench, constraints,
-layout scripts, ECO patches and sign-off configurations are those of the two
-complete runs above: the ECO revision's run of 144ddd2, and for the base the
-run of 146bf1b with the bench, coverage, gate simulation and mutant checks
-repeated on the later testbench. What the release does not have yet is a
-complete run of either configuration from a checkout of 2cbedd9 itself. For
-the ECO revision, 2cbedd9 differs from 144ddd2 only in documents and
-records. The clock insertion miss of
-both revisions and the weaknesses above are open in it.
+Release 1.0 is commit 2cbedd9 (tag `v1.0`). The base configuration's
+complete run from a checkout of 2cbedd9 ended in SIGNOFF PASS, and the own
+checks of both revisions at that commit pass but for the clock insertion
+(`runs/release_signoff.rst`). The ECO configuration's complete run from a
+checkout of 2cbedd9 has not been made yet; its complete run of 144ddd2
+passed, and 2cbedd9 differs from 144ddd2 only in documents and records. The
+clock insertion miss and the open defect of the direct update are in the
+release, as are the weaknesses above.
 
 ## Targets and results of the base revision
 
@@ -102,13 +100,13 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at 483de74 (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
-| coverage | 90% of lines and branches | 97.42% of lines, 97.75% of branches | sign-off coverage check at 42899bb (bench with the port signature check) |
+| coverage | 90% of lines and branches | 97.42% of lines, 97.75% of branches | sign-off coverage check at 42899bb and in the complete run of 2cbedd9 (bench with the port signature check) |
 | cells | 138,580 after synthesis, by unit in the specification, section 4.2 (first estimate about 82,000) | 138,580 after synthesis, 174,573 routed (no fill or taps) | run 16 (`make size`) |
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.29% after global placement | run 16, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.5% | run 16 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **390.7** / 45.4 / 14.5 ps | run 16 (`make check-clock`) |
 | IR drop | 2% per rail | 1.28% VDD, 1.14% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads) | run 16, sign-off IR check of 146bf1b (`runs/third_signoff.rst`); cbaa44b and run 14 read the same |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record) | full run of 146bf1b (`runs/third_signoff.rst`, section 5) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (record check 20 of 20), 5 not applicable (frozen, antenna, rebuilt, levels, faults) | complete run of release 1.0, commit 2cbedd9 (`runs/release_signoff.rst`, section 3); the run of 146bf1b passed too (`runs/third_signoff.rst`, section 5) |
 
 ## Targets and results of the ECO revision
 
