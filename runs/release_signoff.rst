@@ -71,8 +71,8 @@ EQUIVALENT.
 =====================
 
 The base run took 6 h 13 min (22,362 s), and the machine's memory, sampled
-every minute, peaked at 32.0 GB with the own checks and the helper
-simulations of the session beside it. It ended in ``SIGNOFF PASS``, with the
+every minute, peaked at 32.0 GB with the own checks and other simulations beside
+it. It ended in ``SIGNOFF PASS``, with the
 record check passing on all 20 items:
 
 ::
