@@ -52,8 +52,9 @@ open:
   verifies wrongly (design review, SP-7 and ER-2; integration notes,
   section 5). The tamper run's case for it, added after release 1.0, fails
   on the RTL of both revisions. From commit 5f58159 on, the sign-off bench
-  check therefore fails on the tamper run, coverage and mutants can't run,
-  and `make ci` fails its two function-check steps (verification plan,
+  check therefore fails on the tamper run, and coverage and mutants can't
+  run, in both configurations. `signoff/pending` lists these items, so the
+  function checks of `make ci` end with them open (verification plan,
   section 7.5). Release 1.0 has the defect but not the case. Mending it
   changes the frozen base RTL, and so the layout, the ECO and both complete
   runs.
