@@ -95,14 +95,16 @@ was placed so, left about 400 of 503 router markers at its pin edge.
 3. Pins
 =======
 
+The following table gives the pins of each edge.
+
 =====================  ========================================================
 edge                   ports
 =====================  ========================================================
-west                   ``w_req_*``, ``w_rsp_*`` (1,085 bits, on M4 and M6)
-east                   ``m_axi_*`` (1,266 bits, on M4 and M6)
-north                  ``ring_*``
+west                   ``w_req_*``, ``w_rsp_*`` (1,085 bits, on M4)
+east                   ``m_axi_*`` (1,266 bits, on M4)
+north                  ``ring_*`` (on M5)
 south                  ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, and
-                       ``clk`` at the southwest corner
+                       ``clk`` at the southwest corner (on M5)
 =====================  ========================================================
 
 4. Power grid

@@ -60,15 +60,18 @@ minimum read latency            The controller returns read data no earlier than
                                 cycles after the AR handshake, with L_min written to LMIN.
 keys                            A new pad key and hash key are loaded after every core
                                 reset and for every load; a key is never reused across
-                                sessions. A core reset clears the key, so the engine
-                                stays disabled until the next load.
+                                sessions. A core reset clears the key-loaded state, so
+                                the engine stays disabled until the next load. The key
+                                registers keep the last session's keys through a core
+                                reset and lie on the scan chains, so the SoC must keep
+                                scan access locked in the field.
 regions                         The protected region and the metadata region do not
                                 overlap, and the metadata region covers the layout of the
                                 block specification, section 2.3.
 reset lengths                   ``rst_n`` low for at least 16 ``clk`` cycles;
                                 ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, and
-                                no ring frame until the third ``ring_clk`` edge after it
-                                rises.
+                                no ring frame from its fall until the fourth ``ring_clk``
+                                edge after it rises.
 supply feed                     The SoC feeds each rail through bumps on a 50 um pitch,
                                 the VSS bumps 25 um above the VDD bumps. Each bump lands
                                 on a 16 um pad that contacts every M9 strap of its rail

@@ -86,7 +86,9 @@ fields
 ``m_axi_arvalid``, ``arready``      out/in  1     handshake
 ``m_axi_rid``                       in      8     the AR's ID
 ``m_axi_rdata``                     in      512   line
-``m_axi_rresp``                     in      2     not OKAY fails the read
+``m_axi_rresp``                     in      2     not OKAY fails the read; it does
+                                                  not set ``axi_error``, which
+                                                  only BRESP sets
 ``m_axi_rlast``                     in      1     must be 1
 ``m_axi_rvalid``, ``rready``        in/out  1     handshake
 ==================================  ======  ====  ====================================
@@ -146,17 +148,26 @@ A frame whose destination is ``ring_node_id`` and whose response flag is clear
 is executed and sent on with the response flag set: a write takes the data
 into the register and returns the frame with its data unchanged, and a read
 returns the register's value in the data field. Every other frame is forwarded
-unchanged. A frame leaves two ``ring_clk`` cycles after it enters. One frame is
-taken per cycle.
+unchanged. A frame sampled at a ``ring_clk`` edge is driven on
+``ring_out_valid`` and ``ring_out_data`` after the next edge, so the next node
+samples it two edges later. One frame is taken per cycle.
 
 3. Ring registers
 =================
 
 The following table gives the registers. Configuration registers have no reset.
-KEY and HPOW are write-only and read as 0; the other configuration registers
-read back what was written. Unlisted addresses read 0 and ignore writes.
-While a transfer is busy, writes to CTRL, LOAD and addresses 0x08 to 0x25 are
-ignored.
+A ring reset leaves CTRL bit 0 and the configuration registers as written, and
+clears CTRL bit 1, ``ring_refused`` and the record of KEY words written, so all
+four KEY words must be written again before the next LOAD.
+KEY and HPOW are write-only and read as 0, and LOAD reads 0. The other
+configuration registers read back the bits of their fields (bits 1:0 of the
+REGION_BASE and META_BASE high words, DEPTH bits 2:0, LMIN bits 5:0) and 0 in
+the other bits. REGION_BASE, META_BASE, DEPTH and LMIN take effect at the next
+load that the core takes, not when written. Unlisted addresses read 0 and
+ignore writes. While a transfer is busy, writes to CTRL, LOAD and every address
+from 0x08 to 0x25, listed or not, are ignored and set ``ring_refused``. A CTRL
+write with bit 13 set clears ``ring_refused`` at once, also while a transfer
+is busy, and is then otherwise ignored without setting ``ring_refused``.
 
 =========  ================  ======  ==========================================
 address    name              access  content
@@ -172,7 +183,8 @@ address    name              access  content
                                      return [0] and [1]
 0x02       LOAD              W       writing 1 in [0] starts a load transfer,
                                      refused unless KEY0 to KEY3 have all been
-                                     written since the last load
+                                     written since the last load, whether the
+                                     core took that load or rejected it
 0x03       STATUS            RO      [0] enabled, [1] key_loaded, [2] drained,
                                      [3] sweep_busy, [4] transfer_busy,
                                      [5] status_fresh, [6] ring_refused,
@@ -190,13 +202,15 @@ address    name              access  content
 =========  ================  ======  ==========================================
 
 STATUS bits 0 to 3 and 8 to 12 are a copy of the core's status, refreshed
-continuously; a change in the core shows within about 10 ``ring_clk`` cycles.
+continuously; a change in the core shows within 12 ``ring_clk`` cycles at the
+rated clocks.
 ``status_fresh`` clears when a transfer starts and sets once the copy has been
 refreshed twice after the transfer ended, so the copy then shows the transfer's
 effect. Bits 8 to 12 are sticky until cleared through CTRL. ``ring_refused`` is
 a sticky bit of the ring node, set when a write is ignored because a transfer is
 busy or when a LOAD is refused. ``drained`` is high when the
-engine holds no request, no outstanding transfer and no pending merge.
+engine holds no request, no outstanding AXI transfer (a ring transfer does not
+count) and no pending merge.
 
 CTRL bit 1 is reserved in the base revision: it is ignored on a write and
 reads 0. In the ECO revision it is ``base_rule``, which selects the ordering

@@ -82,7 +82,7 @@ the life of a part.
 -------------------
 
 Metadata lines lie at ``META_BASE`` plus the line offsets in the following
-table. The layout is fixed for the largest tree (T = 7) so that it does not
+table, modulo 2^34. The layout is fixed for the largest tree (T = 7) so that it does not
 depend on the depth.
 
 =========================  ======================================
@@ -780,18 +780,26 @@ running or not. The memory controller's AXI port must be reset by the same
 enable, the key-loaded state, the sticky bits and every queue, and after it
 the sweep clears the tags and the roots. Requests are accepted again only after
 a fresh key load and an enable through the ring, and the SoC must load new keys
-after every core reset. During a core reset ``w_req_ready``, ``m_axi_bready``,
-``m_axi_rready`` and the engine's valid outputs are low, and ``w_req_ready``
-stays low during the sweep. A core reset drops a ring transfer in progress:
-the core acknowledges it without acting on it.
+after every core reset. ``m_axi_bready`` is low from the second ``clk`` edge
+after ``rst_n`` falls to the second edge after it rises. ``w_req_ready``,
+``m_axi_rready`` and the engine's valid outputs are low from the third ``clk``
+edge after ``rst_n`` falls, and ``w_req_ready`` stays low during the sweep. A
+core reset drops a ring transfer in progress: the core acknowledges it without
+acting on it. The outcome is free for a CTRL or LOAD frame that reaches the
+node within two ``ring_clk`` cycles before ``rst_n`` rises.
 
 ``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. A ring reset
-alone leaves the core running with the keys and configuration it holds. The
-ring drops frames from the assertion of ``ring_rst_n`` until the third
-``ring_clk`` edge after it rises; the ring master must wait that long. A ring
-reset drops a transfer that the core has not acted on, and the core ignores
-the ring while it is in reset, so a ring reset never loads values into the
-core.
+alone leaves the core running with the keys and configuration it holds.
+Because the reset is synchronized, a frame sampled at the first or second
+``ring_clk`` edge after ``ring_rst_n`` falls may still be executed, and the
+core may still act on a transfer that such a frame starts. The ring drops
+frames from then on. The ring master must send no frame from the fall of
+``ring_rst_n`` until the fourth ``ring_clk`` edge after it rises, because a
+frame at the third edge is dropped when ``ring_rst_n`` rises inside the setup
+or hold window of the first edge. A ring reset
+drops a transfer that the core has not acted on, and the core ignores the ring
+while it is in reset, so a ring reset never loads values into the core, except
+by a transfer that a frame of the first two edges started.
 
 Both resets may be asserted together, in any order.
 
@@ -805,8 +813,8 @@ otherwise. A load starts a new session: it runs the sweep. Because the sweep
 restarts every counter at zero, a session must never reuse a key: the ring
 node refuses a load unless all four KEY words have been written since the last
 load, and KEY and HPOW are write-only. Enable and the
-clearing of sticky bits cross the same way at any time; enable takes effect
-only once a key is loaded. Status crosses back by a second handshake that runs
+clearing of sticky bits cross the same way at any time. An enable written
+while no key is loaded is ignored, so CTRL is written again after the load. Status crosses back by a second handshake that runs
 continuously.
 
 In the ECO revision the control transfer also carries ``base_rule``. The ring
