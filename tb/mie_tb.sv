@@ -881,6 +881,7 @@ module mie_tb;
     int        base_count;
     real       write_rate;
     real       read_rate;
+    real       mixed_rate;
     lines  = 256;
     passes = 2;
     configure_memory(30, 30, 40, 40, 100, 1'b1);
@@ -906,11 +907,56 @@ module mie_tb;
     wait_quiet();
     read_rate = window_rate(u_scoreboard.response_times, base_count, 64, lines * passes - 64);
 
-    $display("write pass %0.1f lines per 1000 cycles, read pass %0.1f", write_rate, read_rate);
-    lines_per_kcycle = (write_rate < read_rate) ? write_rate : read_rate;
-    workload_figures = 1'b1;
     check_memory_image();
     check_sticky(expected_sticky(), "after the workload");
+
+    mixed_pass(mixed_rate);
+    $display("write pass %0.1f lines per 1000 cycles, read pass %0.1f, mixed pass %0.1f", write_rate,
+             read_rate, mixed_rate);
+    lines_per_kcycle = (write_rate < read_rate) ? write_rate : read_rate;
+    lines_per_kcycle = (mixed_rate < lines_per_kcycle) ? mixed_rate : lines_per_kcycle;
+    workload_figures = 1'b1;
+    if (mixed_rate < 490.0)
+      report_error("bench", $sformatf("mixed pass %0.1f lines per 1000 cycles, the goal is 490 or more",
+                                      mixed_rate));
+  endtask
+
+  // Reads of the even and writes of the odd lines of one sequence, after a
+  // warm-up pass, with L_min 44 kept exactly and the memory always ready.
+  // The lines start at block 62 of bits 11:6, so the sequence crosses 63 to
+  // 0. Requests are counted for 4000 cycles from the 1500th, and the rest
+  // are dropped.
+  task automatic mixed_pass(output real rate);
+    bit [33:0] base;
+    int        lines;
+    int        counted;
+    lines = 256;
+    disable_engine();
+    configure_memory(44, 44, 1, 1, 100, 1'b0);
+    start_session(3, 44);
+    base = ((34'd3968 - region_base) & 34'hFFF) + 34'd16384;
+
+    for (int i = 0; i < lines; i++)
+      write_random(base + 34'(i));
+    wait_quiet();
+
+    for (int i = 0; i < 6000; i++) begin
+      if (i % 2 == 0)
+        read_line(base + 34'(i % lines));
+      else
+        write_random(base + 34'(i % lines));
+    end
+    wait_cycles(1500);
+    counted = u_scoreboard.accepted_reads + u_scoreboard.accepted_writes;
+    wait_cycles(4000);
+    counted = u_scoreboard.accepted_reads + u_scoreboard.accepted_writes - counted;
+    if (requests.size() == 0)
+      report_error("bench", "the mixed pass ran out of requests before the end of its count");
+    rate = real'(counted) * 1000.0 / 4000.0;
+    driver_flush = 1'b1;
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the mixed pass");
   endtask
 
   // ==========================================================================
