@@ -111,7 +111,9 @@ module mie_back (
     output wire         m_axi_rready
 );
 
-  wire [5:0] rd_issue_bucket = rd_issue_line[5:0] ^ rd_issue_line[11:6];
+  // Bucket of a line: its address bits 11:0. Lines less than 4096 apart never
+  // share one, so a sequential mix of reads and writes never waits falsely.
+  wire [11:0] rd_issue_bucket = rd_issue_line[11:0];
 
   // Pad queue
   wire        ar_sent;
@@ -138,7 +140,7 @@ module mie_back (
   wire         wb_rd_en;
   wire [5:0]   wb_rd_index;
   wire [511:0] wb_rd_data;
-  wire [5:0]   write_bucket;
+  wire [11:0]  write_bucket;
   wire         write_room;
   wire         data_push;
   wire [33:0]  data_push_line;

@@ -14,7 +14,7 @@ module mie_pad_queue (
     input  wire        alloc,
     input  wire        rd_issue,
     input  wire [6:0]  rd_issue_index,
-    input  wire [5:0]  rd_issue_bucket,
+    input  wire [11:0] rd_issue_bucket,
 
     // Cipher exit
     input  wire        pad_valid,
@@ -32,7 +32,7 @@ module mie_pad_queue (
     output wire        check_stray,
 
     // Outstanding reads in the bucket of the staged write
-    input  wire [5:0]  write_bucket,
+    input  wire [11:0] write_bucket,
     output wire        bucket_busy,
 
     // Read port, data the cycle after the read
@@ -243,8 +243,8 @@ module mie_pad_queue (
 
   generate
     for (g = 0; g < 128; g = g + 1) begin : entry
-      reg  [5:0] bucket_q;
-      wire       bucket_clk;
+      reg  [11:0] bucket_q;
+      wire        bucket_clk;
 
       mie_clock_gate u_bucket_gate (
           .clk        (clk),

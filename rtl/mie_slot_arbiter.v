@@ -30,7 +30,7 @@ module mie_slot_arbiter (
     input  wire [511:0] wb_rd_data,
 
     // Write issue
-    output wire [5:0]   write_bucket,
+    output wire [11:0]  write_bucket,
     input  wire         bucket_busy,
     input  wire         write_room,
     input  wire         wk_aw_valid,
@@ -119,15 +119,14 @@ module mie_slot_arbiter (
   reg [55:0]  staged_pad_q;
   reg [33:0]  staged_line_q;
   reg [5:0]   staged_wb_index_q;
-  reg [5:0]   staged_bucket_q;
   reg [511:0] staged_data_q;
 
   wire consume = slot_first & (owner_q == OWNER_WRITE);
   wire stage_issue = lookup_valid_q & (~staged_valid_q | consume);
-  wire [5:0] lookup_bucket = lookup_line_q[5:0] ^ lookup_line_q[11:6];
+  wire [11:0] lookup_bucket = lookup_line_q[11:0];
 
   // The pad queue answers for the bucket of the next cycle's staged write
-  assign write_bucket = stage_issue ? lookup_bucket : staged_bucket_q;
+  assign write_bucket = stage_issue ? lookup_bucket : staged_line_q[11:0];
   wire pad_advance = pad_valid_q & (~lookup_valid_q | stage_issue);
 
   assign write_take = (~pad_valid_q | pad_advance) & ~pad_pending_q;
@@ -203,7 +202,6 @@ module mie_slot_arbiter (
     staged_pad_q <= lookup_pad_q;
     staged_line_q <= lookup_line_q;
     staged_wb_index_q <= lookup_wb_index_q;
-    staged_bucket_q <= lookup_bucket;
   end
 
   // The line lands the cycle after the read. A slot reads it in both of

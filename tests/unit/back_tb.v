@@ -587,12 +587,12 @@ module back_tb;
   end
 
   // Read buckets: a data write must not be issued while a read of its
-  // bucket, counted from rd_issue, has not had its R. The count shows two
+  // bucket (line bits 11:0), counted from rd_issue, has not had its R. The count shows two
   // cycles after rd_issue and the write leaves a cycle after its slot is
   // given, so reads issued less than three cycles before are ignored.
   reg          read_open [0:127];
-  reg  [5:0]   read_bucket [0:127];
-  reg  [5:0]   push_bucket;
+  reg  [11:0]  read_bucket [0:127];
+  reg  [11:0]  push_bucket;
 
   initial begin
     for (i = 0; i < 128; i = i + 1) begin
@@ -602,7 +602,7 @@ module back_tb;
 
   always @(posedge clk) begin
     if (dut.data_push) begin
-      push_bucket = dut.data_push_line[5:0] ^ dut.data_push_line[11:6];
+      push_bucket = dut.data_push_line[11:0];
       for (i = 0; i < 128; i = i + 1) begin
         if (read_open[i] && read_bucket[i] == push_bucket && cycle - issue_cycle[i] >= 3) begin
           check(1'b0, "data write issued past a read of its bucket");
@@ -614,7 +614,7 @@ module back_tb;
     end
     if (rd_issue) begin
       read_open[rd_issue_index] = 1'b1;
-      read_bucket[rd_issue_index] = rd_issue_line[5:0] ^ rd_issue_line[11:6];
+      read_bucket[rd_issue_index] = rd_issue_line[11:0];
     end
   end
 
@@ -968,8 +968,9 @@ module back_tb;
     slave_latency_min = 20;
     slave_latency_span = 30;
 
-    // Bucket aliasing. Lines 3 and 66 share bucket 6'h1B and line 65 does
-    // not, so only the write of line 66 waits for the slow read of line 3.
+    // Same-line order under a slow read of line 3. The writes of lines 65
+    // and 66 pass it, 66 although its bits 5:0 XOR 11:6 equal those of line
+    // 3, and the write of line 3 waits for the R.
     slave_latency_min = 150;
     slave_latency_span = 0;
     alias_tag = tag_next % 256;
@@ -977,9 +978,11 @@ module back_tb;
     issue(1'b1, 65);
     repeat (80) @(posedge clk);
     issue(1'b1, 66);
+    issue(1'b1, 3);
     wait_idle(2000);
     check(aw_cycle[(LINE_BASE[7:0] + 65) % 256] < tag_r_cycle[alias_tag], "write of another bucket passes the read");
-    check(aw_cycle[(LINE_BASE[7:0] + 66) % 256] > tag_r_cycle[alias_tag], "write of the same bucket waits for R");
+    check(aw_cycle[(LINE_BASE[7:0] + 66) % 256] < tag_r_cycle[alias_tag], "write of line 66 passes the read of line 3");
+    check(aw_cycle[(LINE_BASE[7:0] + 3) % 256] > tag_r_cycle[alias_tag], "write of the same line waits for R");
     slave_latency_min = 20;
     slave_latency_span = 30;
 
