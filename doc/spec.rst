@@ -734,11 +734,19 @@ same-line order itself:
 - A data read waits at S4 while a write of its line is outstanding
   (section 6.2).
 - A data write waits at the head of the write channel while a read of its line
-  is outstanding. Reads that issue an AR are counted from S5 to R in 64
-  buckets hashed from the line address (line bits 5:0 XOR 11:6); a false match only delays the write. Writes
-  behind it wait too, so writes keep their order.
+  is outstanding. The pad-queue entry of each read that issues an AR holds the
+  read's line bits 11:0 from S5 to R, and the staged write's bits 11:0 are
+  compared with all such entries. Writes behind it wait too, so writes keep
+  their order.
 - The walker reads and writes metadata lines one at a time and waits for each
   write back's B, so its own transfers are ordered.
+
+The compare never misses a read of the write's own line. It also matches a
+read of a line that lies a multiple of 4096 lines away, which only delays the
+write. In a stream of sequential lines such a line comes at least 4096
+requests later, so a mix of reads and writes of sequential lines never waits
+for another line at any base address, unless a read stays outstanding for
+about 4000 cycles.
 
 The walker has priority over data transfers on AR and on AW/W.
 

@@ -82,8 +82,9 @@ The following table lists the runs of ``design.json``. Each prints
 run                                 what it checks
 ==================================  ==============================================================
 ``+test=workload``                  sustained sequential writes, then reads, of 256 lines whose
-                                    metadata is cached after a warm-up pass; B latency 40; prints
-                                    the figures of section 3
+                                    metadata is cached after a warm-up pass; B latency 40; then
+                                    the mixed pass of section 3, at least 490 lines per 1000
+                                    cycles; prints the figures of section 3
 ``+test=random +seed=1 +depth=7``   mixed random traffic with misses, walks, evictions and direct
                                     updates, random latencies and reordering, at tree depth 7
 ``+test=random +seed=2 +depth=2``   the same at depth 2
@@ -127,14 +128,25 @@ The workload run prints the following figures.
 =========================  ==================================================================
 figure                     definition
 =========================  ==================================================================
-``lines_per_kcycle``       the lower of the write pass and the read pass, each the number of
-                           lines completed per 1000 cycles between the 64th and the 448th of
-                           its 512 lines (W handshakes for writes, responses for reads)
+``lines_per_kcycle``       the lowest of the write pass, the read pass and the mixed pass; the
+                           first two are the lines completed per 1000 cycles between the 64th
+                           and the 448th of 512 lines (W handshakes for writes, responses for
+                           reads), the mixed pass the requests accepted per 1000 cycles in
+                           the 4000 cycles from its 1500th
 ``mac_lanes``              8 if ``m_axi_rready`` is ever high in two cycles in a row, else 4
 ``read_verify_cycles``     the most cycles from a read's R handshake to its ``w_rsp_valid``,
                            printed by every run with reads; a read is paired with the first
                            R handshake of its line after the read was accepted
 =========================  ==================================================================
+
+The mixed pass runs in a session of its own at tree depth 3, with L_min 44,
+every read answered exactly 44 cycles after its AR, every B one cycle after
+its W and the memory always ready. Its 256 sequential lines are written once
+and drained first. They start at block 62 of line bits 11:6, so the sequence
+crosses from 63 to 0 of the next 4096-line page. Request i of 6000, sent
+without gaps, reads line i mod 256 for even i and writes it for odd i, so no
+line is both read and written. The requests left after the count are
+dropped. A rate below 490 is an error.
 
 4. Other checks
 ===============
@@ -202,6 +214,13 @@ short of their corner without a failure. The read behind seven writes is held to
 bound on its AR, not to an exact cycle. The MAC-line eviction case finds its
 victims through the round-robin order of a fresh session, which the
 specification does not fix, and fails when the eviction does not come.
+
+The mixed pass runs at one base address, across the carry of bits 11:6 from
+63 to 0, with four lanes. The carry from 31 to 32, five other bases and eight
+lanes were measured once on a scratch copy of the bench (499.0 to 500.0
+lines per 1000 cycles). No run mixes reads and writes of lines 4096 apart,
+which share a bucket (specification, section 9.4), or answers the mixed
+pass's reads later than L_min.
 
 Two mutant survivors (6 and 10) rest on argument alone, since the
 equivalence checker gave no answer for them (section 6). The proof of

@@ -2001,8 +2001,8 @@ module mie_tb;
   // data returns in entry order, at least 20 cycles apart. Writes of the
   // lines from first_write on follow, in order, and each must wait for the
   // read of its line, which is still out when the write before it leaves.
-  // From a line address aligned to 4096 a write shares its hash bucket only
-  // with reads that are back long before.
+  // A write shares its bucket, line bits 11:0, only with the read of its
+  // own line.
   task automatic pad_queue_round(int count, int first_write);
     bit [33:0] base;
     base = ((34'd0 - region_base) & 34'hFFF) + 34'(random_upto(2)) * 4096;
