@@ -237,11 +237,11 @@ nothing was simulated.
      - medium
      - A first pass checks the whole path; nothing changes unless every node
        passes.
-     - the fix is in the specification (section 8.4) but not in the RTL of
-       either revision, which still increments the ancestor and writes each
-       node before it checks the next one down. The ER-2 case of bench
-       ``tamper``, added after release 1.0, fails on it. Open defect
-       (verification plan, section 7.5)
+     - bench ``tamper`` (verification plan, section 7.5): the case of ER-2,
+       a first pass that fails on a level-1 node below the root store and
+       below a cached ancestor, after which the node is set right and the
+       lines below it verify, and a direct update without a fault, which
+       reads the node in both passes
    * - SP-8
      - Full pad queue, outstanding-write table or response queue had no stall
        rule; a read without an AR was counted in a bucket for ever.
@@ -315,23 +315,17 @@ plan's weaknesses too.
        If the tag is cleared, a dirty leaf is dropped and its old copy in
        memory still verifies.
      - high
-     - The specification (section 8.4) states the intended behaviour and its
-       cost: on a failed first pass the walker sets ``tree_error``, drops the
+     - The specification (section 8.4) states the behaviour and its cost:
+       on a failed first pass the walker sets ``tree_error``, drops the
        victim, whose tag it cleared at the choice, changes nothing in memory
        and goes on with the walk. The victim's increments are then lost and
-       its older copy verifies. The RTL of both revisions sets
-       ``tree_error``, drops the victim and goes on, but it has no first
-       pass (SP-7), so the ancestor and the nodes above the failing one have
-       already changed, and every line below the failing node fails
-       afterwards. The frozen RTL is not changed; the defect stays open.
-     - bench ``tamper`` runs failing paths. A case added to it after
-       release 1.0 evicts a dirty leaf at depth 3 whose direct update fails
-       its first pass on the parent, and reads the lines below the leaf once
-       the fault is gone. The RTL fails the case: it increments the root and
-       writes the grandparent before it checks the parent, so afterwards
-       every line below the parent fails, also those that the older leaf
-       should verify. The weakness stays open (verification plan, section
-       7.5)
+       its older copy verifies. The walker of both revisions does so (SP-7).
+     - bench ``tamper`` runs failing paths. Its case for ER-2 evicts a dirty
+       leaf at depth 3 whose direct update fails its first pass on the
+       parent, and reads the lines below the leaf once the fault is gone:
+       the leaf's older copy verifies, a line first written after it reads
+       as never written, and the older data of a line written again after it
+       verifies (verification plan, section 7.5)
    * - ER-3
      - The outcome table said a second walk of a group whose fill failed
        fails the same way, but a walk that failed on a victim's path leaves

@@ -134,18 +134,3 @@ states. The following figures rest on these models and are estimates: setup
 and hold slack on SRAM paths (both revisions), the block's power (176 mW at
 SS, floorplan and clocking, section 4) and the IR drop of 1.28% on VDD and
 1.14% on VSS (run 14, power grid run record). The SoC must recheck them with the SRAMs' final views.
-
-5. Known defect
-===============
-
-A dirty node evicted while its parent is missing from the cache is written
-back through a direct update of the path in memory. When a node on that path
-fails its check (a tampered or corrupted node, or a memory error), the block
-sets ``tree_error``, but the ancestor's counter and the nodes above the
-failing one have already been changed. Every line below the failing node then
-fails its check, also after the fault is gone, and a write below it fails its
-walk on the same node and is dropped (``write_dropped``), for the rest of the
-session. No line verifies wrongly. The block specification (section
-8.4) gives the intended behaviour, and both revisions of release 1.0 differ
-from it. Software that sees ``tree_error`` must treat the lines below the
-failed node as lost, not only the line that it read.

@@ -654,17 +654,6 @@ fill of the same line reads the new copy. The victim's tag is cleared when it is
 chosen, and its eviction entry stalls every request of its group until the walk
 ends.
 
-The RTL of release 1.0 does not follow the direct update above, in either
-revision. It has no first pass: it increments the ancestor's counter (or the
-root) first, and then reads, checks, increments and writes back each missing
-node from the top down, before it reads the next one. When a node fails, the
-ancestor and the nodes above the failing one have already changed, so the
-failing node's MAC no longer matches its counter, and every line below it
-fails its check afterwards, also once the fault is gone. The walker still
-sets ``tree_error``, drops the victim and goes on with the walk, so no line
-verifies wrongly and nothing hangs. This is an open defect (design review,
-SP-7 and ER-2).
-
 9. Data paths
 =============
 

@@ -92,7 +92,9 @@ run                                 what it checks
                                     leaf, tampering followed by a sibling write, two swapped lines
                                     with equal counters; each affected read fails, others pass;
                                     a dirty leaf dropped by a direct update whose first pass
-                                    fails, and the lines below it after the fault (section 7.5)
+                                    fails, and the lines below it after the fault; a node set
+                                    right after such a failure below the root store and below
+                                    a cached node, and the lines below it (section 7.5)
 ``+test=order``                     same-line pairs with a reordering memory (a read one cycle
                                     after a write of its line included), sibling writes on a
                                     missing leaf, three streams on one cache set, cold strided
@@ -629,12 +631,12 @@ ECO rule are pending is checked by the eco run, in which the replays ignore
 every fill entry in both rules.
 
 The review of the ECO revision (design review, section 4) left these open.
-The case of a direct update whose first pass fails (ER-2, section 7.5) fails
-on the RTL of both revisions, which increments the ancestor and writes the
-path before every node of it has been checked. The case runs in one geometry:
-a dirty leaf at depth 3 with the root as its nearest ancestor and the lower
-of two missing nodes changed. A change in the top node of the path, a cached
-ancestor, a victim of level 1 or above, a memory error in place of a MAC
+The cases of a direct update whose first pass fails (ER-2, section 7.5) run
+in three geometries: a dirty leaf at depth 3 with the root as its nearest
+ancestor and the lower of two missing nodes changed, and a dirty leaf whose
+one missing node is changed, below the root store at depth 2 and below a
+cached node at depth 3. A change in the top one of two or more missing
+nodes, a victim of level 1 or above, a memory error in place of a MAC
 failure, and a failure in the second pass are not run. The rule in force has
 no read-back in the core (ER-4). No rate is given for reads of other slots
 while a fill of their group is pending (ER-7), and one case of it is measured
@@ -763,11 +765,13 @@ serve the reads at nearly one line every two cycles, the rate of four MAC
 lanes. The figures hold for this case alone: one group, a memory latency of
 150 cycles and four lanes.
 
-The tamper run ends with a case for ER-2 (task ``dropped_victim_case``). It
-was added after release 1.0 (commit 2cbedd9), so it is not part of the
-sign-off runs of that release. It is part of the tamper run rather than a run
-of its own, because ``design_eco.json`` already has the twelve runs that the
-sign-off command allows.
+The tamper run ends with three cases of direct updates whose first pass
+fails: one for ER-2 (task ``dropped_victim_case``), and one at depth 2 and one
+at depth 3 of a node set right after the failure (task
+``restored_node_case``). They were added after release 1.0 (commit 2cbedd9),
+so they are not part of the sign-off runs of that release. They are part of
+the tamper run rather than runs of their own, because ``design_eco.json``
+already has the twelve runs that the sign-off command allows.
 
 The case starts a session at depth 3 with memory latencies of 4 to 40 cycles
 and picks a group g whose leaf, parent (1, g >> 3) and grandparent
@@ -787,89 +791,117 @@ of slot 1 are written back into memory by the testbench before slot 1 is
 read once more.
 
 The following table lists the checks of the case, the outcome that the
-specification (section 8.4) gives, and the result on the base RTL with
-seed 1, where g is group 3209, the parent node (1, 401) and the grandparent
-node (2, 50).
+specification (section 8.4) gives, and the RTL on which each was seen to
+fail, with seed 1, where g is group 3209, the parent node (1, 401) and the
+grandparent node (2, 50).
 
 ======================================  ====================================  ==================================
-check                                   expected                              base RTL
+check                                   expected                              seen to fail on
 ======================================  ====================================  ==================================
-the read whose walk evicts the leaf,    answered with its data, and a second  passes
+the read whose walk evicts the leaf,    answered with its data, and a second  ``walk_fails``
 and a second read of its line           read issues no metadata AR
-sticky bits after the update            ``tree_error`` alone                  passes
-AW of the leaf, the parent or the       none                                  fails: node (2, 50) is written
-grandparent after the update starts                                           back (cycle 33817)
-slot 0, written before the leaf's last  passes with its data                  fails
+sticky bits after the update            ``tree_error`` alone                  ``no_tree_error``
+AW of the leaf, the parent or the       none                                  the walker of release 1.0 (node
+grandparent after the update starts                                           (2, 50)), ``path_written`` (leaf)
+slot 0, written before the leaf's last  passes with its data                  the walker of release 1.0
 write back
-slot 1, written again after it          fails                                 fails
-slot 5, written only after it           zeros with the fail flag clear, as a  fails
+slot 1, written again after it          fails                                 none
+slot 5, written only after it           zeros with the fail flag clear, as a  the walker of release 1.0
                                         line never written
-slot 1 with its older data and MAC      passes with the older data            fails
+slot 1 with its older data and MAC      passes with the older data            the walker of release 1.0
 slot in memory
 ======================================  ====================================  ==================================
 
-The RTL has no first pass. Once it has found the nearest cached ancestor, the
-walker increments that counter (here root 50), and then takes the missing
-nodes from the top one at a time: it reads a node, checks it under the old
-counter, increments its slot and writes it back under the new counter, before
-it reads the next (states ``E_ANC_INCREMENT`` to ``E_DIRECT_NEXT`` of
-``mie_walker``). When the parent fails, the root and node (2, 50) have
-already changed, which the fix of SP-7 in the design review rules out. With
-the fault gone, the parent's MAC no longer matches its counter in node
-(2, 50), so every line below node (1, 401) fails, not only those that the
-dropped leaf held. A hand copy of the walker that checks the whole path
-before it changes anything, run for this comparison only and not committed,
-passed every check of the case with seeds 1 to 7. The expectations therefore
-follow the specification, and the RTL disagrees with it. The RTL is frozen
-and was not changed, so the tamper run fails on the base RTL and on the ECO
-RTL, whose walker is the same, until one of the two is changed.
+The second case follows a single fault in the one node between a leaf and
+its nearest ancestor, once with the root store as that ancestor (depth 2) and
+once with a cached node of level 2 (depth 3). It picks a level-1 node m whose
+set, and at depth 3 the set of its parent (2, m >> 3), lie apart from each
+other and from the leaf sets below m, and three groups below m: k, u and d.
+All eight lines of each are written. Reads of never-written groups of one
+set at a time, whose nodes keep out of the sets that must stay, then push out
+the leaf of k (which increments its slot in the cached m), and then m, while
+the leaves of u and d stay cached and dirty. Memory now holds m under its
+ancestor's counter. Reads in the leaf set of u evict the leaf of u, whose
+direct update has no fault, and the testbench keeps the copy of m that it
+writes. One bit of m is then flipped in memory, and reads in the leaf set of
+d evict the leaf of d, whose direct update fails its first pass on m. The
+copy of m is put back, as after a transient fault, and the eight lines of k
+and of u are read.
+
+The following table lists the checks of the second case and the RTL on which
+each was seen to fail. With seed 1, m is node (1, 200) at depth 2, below
+root 200, and node (1, 432) at depth 3, below the cached node (2, 54).
+
+======================================  ====================================  ==================================
+check                                   expected                              seen to fail on
+======================================  ====================================  ==================================
+ARs of m during the direct update of    two, one in each pass                 the walker of release 1.0 (one),
+the leaf of u                                                                 at both depths;
+                                                                              ``no_first_pass`` at depth 2,
+                                                                              ``cached_no_first_pass`` at
+                                                                              depth 3
+AWs of m during that update             one                                   none
+AW of m or of the leaf of d after the   none                                  ``path_written``
+update of d starts
+the read whose walk evicts the leaf     answered, not failed                  ``walk_fails``
+of d
+sticky bits after that update           ``tree_error`` alone                  ``no_tree_error``
+the eight lines of k and of u once m    pass with their data                  the walker of release 1.0, at both
+is set right                                                                  depths (all sixteen fail);
+                                                                              ``no_first_pass`` at depth 2,
+                                                                              ``cached_no_first_pass`` at
+                                                                              depth 3
+======================================  ====================================  ==================================
+
+The walker runs the first pass in the states of the second, with a flag,
+``check_pass``. The flag is set when the victim is captured and cleared as
+the ancestor's counter is read (``E_ANC_UPDATE``, or ``E_ANC_ROOT`` for the
+root), unless a node is missing between the ancestor and the victim. In the
+first pass the walker reads the ancestor's counter without changing it, and
+reads and checks each missing node down to the parent (``E_DIRECT_START`` to
+``E_DIRECT_UPDATE``), keeping the slot on the path for the next node down and
+computing no new MAC. A failure goes to ``E_FAIL`` as in the second pass.
+When the parent has passed, the flag is cleared and the walker reads the
+ancestor again for the second pass. A dirty node whose parent is cached, or
+of level T-1, whose parent counter is a root counter, has no missing node on
+its path and is written back without a first pass. The flag depends on
+registers alone, not on the tag compare of the ancestor search.
 
 The following table lists the damaged copies of ``mie_walker`` that ``make
 tests-bad`` runs. Each fails the tamper run with a message that the run on
 the base RTL does not print.
 
-===================  ==================================================  ========================================
-copy                 change                                              check that fails
-===================  ==================================================  ========================================
-``no_tree_error``    ``set_tree_error`` without the ``E_FAIL`` term      sticky bits after the update
-``path_written``     the MAC compare of ``E_DIRECT_VERIFY`` ignored, so  AW of the leaf after the update
-                     the changed parent and the victim are written back
-``walk_fails``       ``E_FAIL`` goes on to ``W_FAIL``                    the read whose walk evicts the leaf
-                                                                         fails
-``victim_kept``      ``E_FAIL`` writes the victim's tag back and         the watchdog: the same walk chooses
-                     chooses another way, with the kept way pinned       the kept leaf again and never ends
-``tag_left``         the tag of a chosen victim is never cleared         the case of a failed walk's victim
-                                                                         (section 5), not this case
-===================  ==================================================  ========================================
+========================  ==================================================  ========================================
+copy                      change                                              check that fails
+========================  ==================================================  ========================================
+``no_tree_error``         ``set_tree_error`` without the ``E_FAIL`` term      sticky bits after the update
+``path_written``          the MAC compare of ``E_DIRECT_VERIFY`` ignored, so  AW of the leaf after the update
+                          the changed parent and the victim are written back
+``no_first_pass``         ``check_pass`` never set, so the ancestor is        ARs of m in the update of the leaf of u,
+                          incremented and each node written before the next   at depth 2
+                          one is read
+``cached_no_first_pass``  ``check_pass`` cleared in ``E_ANC_UPDATE``, so a    ARs of m in the update of the leaf of u,
+                          cached ancestor is incremented and written at       at depth 3
+                          once, while the root keeps its first pass
+``walk_fails``            ``E_FAIL`` goes on to ``W_FAIL``                    the read whose walk evicts the leaf
+                                                                              fails
+``victim_kept``           ``E_FAIL`` writes the victim's tag back and         the watchdog: the same walk chooses
+                          chooses another way, with the kept way pinned       the kept leaf again and never ends
+``tag_left``              the tag of a chosen victim is never cleared         the case of a failed walk's victim
+                                                                              (section 5), not this case
+========================  ==================================================  ========================================
 
-With the case in, the tamper run takes 36,034 cycles, against 22,739 before,
-which is 2.7 s in the four-state simulator and 13 s in Verilator. ``make
-bench-quick`` passed nine of the ten runs and ``make eco-bench`` eleven of
-twelve, the tamper run failing in each on the four checks of the table that
-the base RTL fails. ``make tests-bad`` saw every copy fail in 14 to 20 s, ``make
-eco-tests-bad`` saw every copy fail, ``make eco-trace`` found the four traces
-identical, and ``make eco-src-bad`` and ``make trace-signatures-bad`` refused
-their damaged inputs. ``eco/tb.patch`` was regenerated for the new offsets, and ``make
-eco-src`` applied both patches cleanly.
+With these cases in, the tamper run takes 45,127 cycles, about 5 s in the
+four-state simulator. Every run of ``design.json`` and of ``design_eco.json``
+passes its checks but for the port signature, and ``make tests-bad``, ``make
+eco-tests-bad``, ``make xcheck``, ``make eco-xcheck`` and ``make eco-trace``
+pass. The mended walker changes the port traces of the runs with direct
+updates. The signature files hold the signatures of the walker without a
+first pass, so the tamper, order, ring, reset_ring, reset_both and both
+random runs fail their signature check until ``make trace-signatures`` and
+``make eco-trace-signatures`` regenerate them.
 
-``make trace-signatures`` and ``make eco-trace-signatures`` refuse a run
-that does not pass, so neither signature file was regenerated, and both still
-hold the tamper run's signature from before the case. The tamper run now
-gives f706ea50 over 1911 beats on the base RTL and 5d2b6de6 on the ECO RTL,
-the same in Verilator as in the four-state simulator, and also fails its
-signature check. Every other run of both configurations passed with its
-committed signature in both simulators.
-
-The sign-off command's function checks (``make function``, ``--only
-lock,design,bench,coverage,mutants -j 3``) were run at commit 5f58159. The
-bench check failed on the tamper run alone (13 of 14 items), and the coverage
-and mutant checks ended in an error, because each requires every run to pass
-on the RTL first. From this commit on, neither coverage nor mutants is
-measured in either configuration until the walker or the specification
-changes. ``signoff/pending`` lists the tamper run of the bench and gate
-simulation checks, and the coverage and mutant checks, of both
-configurations. With those rows added to a checkout of commit 9cbd9a8, the
-same function checks ended with bench, coverage and mutants open and the
-other checks passing, in both configurations. The last figures measured are
-those of the complete runs of commits 146bf1b and 144ddd2 and of the ECO
-function checks at commit 9166104 above, whose benches do not have the case.
+The sign-off command's function checks have not been run with these cases.
+The last figures measured are those of the complete runs of commits 146bf1b
+and 144ddd2 and of the ECO function checks at commit 9166104 above, whose
+benches do not have them.

@@ -313,6 +313,7 @@ module mie_walker (
   reg  [6:0]   ancestor_set;
   reg  [1:0]   ancestor_way;
   reg  [2:0]   direct_level;
+  reg          check_pass;
   reg  [55:0]  old_counter;
   reg  [55:0]  new_counter;
   reg  [55:0]  child_old;
@@ -351,6 +352,8 @@ module mie_walker (
   wire [25:0]  evict_scan_index = ancestor_index(victim_index, scan_level - victim_level);
   wire [2:0]   evict_lookup = find_way(tag_words, {1'b1, scan_level, evict_scan_index});
   wire [2:0]   child_level = ancestor_level - 3'd1;
+  // A first pass runs when a node is missing between ancestor and victim
+  wire         first_pass = check_pass & (child_level != victim_level);
   wire [25:0]  direct_index = ancestor_index(victim_index, direct_level - victim_level);
   // Only the slot, and the root index at the top, are taken from these
   /* verilator lint_off UNUSEDSIGNAL */
@@ -991,6 +994,7 @@ module mie_walker (
         end
 
         E_CAPTURE: begin
+          check_pass <= 1'b1;
           if (victim_level == MAC_KIND) begin
             memory_node <= 1'b0;
             memory_index <= victim_index;
@@ -1027,6 +1031,9 @@ module mie_walker (
           end
         end
 
+        // The ancestor's counter is read in both passes of a direct update
+        // and changed only in the second. check_pass is set at the capture
+        // and cleared as the counter is taken, unless a first pass follows.
         E_ANC_INCREMENT: begin
           if (ancestor_root) begin
             state <= E_ANC_ROOT;
@@ -1038,7 +1045,9 @@ module mie_walker (
 
         E_ANC_ROOT: begin
           old_counter <= root_read_value;
-          state <= E_ANC_ROOT_INC;
+          direct_level <= child_level;
+          check_pass <= first_pass;
+          state <= first_pass ? E_DIRECT_START : E_ANC_ROOT_INC;
         end
 
         E_ANC_ROOT_INC: begin
@@ -1047,7 +1056,6 @@ module mie_walker (
         end
 
         E_ANC_ROOT_SAVE: begin
-          direct_level <= child_level;
           state <= E_DIRECT_START;
         end
 
@@ -1058,20 +1066,25 @@ module mie_walker (
         E_ANC_UPDATE: begin
           old_counter <= slot_value;
           new_counter <= slot_increment;
-          state <= E_ANC_WRITE;
+          direct_level <= child_level;
+          check_pass <= first_pass;
+          state <= first_pass ? E_DIRECT_START : E_ANC_WRITE;
         end
 
         E_ANC_WRITE: begin
-          if (data_grant) begin
-            direct_level <= child_level;
+          if (data_grant)
             state <= E_DIRECT_START;
-          end
         end
 
-        // Direct update of the missing nodes above the victim
+        // Direct update of the missing nodes above the victim, in two
+        // passes. The first (check_pass) reads and checks each node down to
+        // the parent, keeps only the counter for the next one and changes
+        // nothing. Once the parent has passed, the second increments the
+        // ancestor, and reads, checks, updates and writes back each node.
         E_DIRECT_START: begin
           if (direct_level == victim_level) begin
-            state <= E_VICTIM_MAC;
+            check_pass <= 1'b0;
+            state <= check_pass ? E_ANC_INCREMENT : E_VICTIM_MAC;
           end else if (old_counter == 56'd0) begin
             memory_node <= 1'b1;
             memory_level <= direct_level;
@@ -1112,7 +1125,7 @@ module mie_walker (
           crypto_counter <= new_counter;
           crypto_tweak <= direct_index;
           return_state <= E_DIRECT_MAC;
-          state <= P_CRYPTO;
+          state <= check_pass ? E_DIRECT_NEXT : P_CRYPTO;
         end
 
         E_DIRECT_MAC: begin

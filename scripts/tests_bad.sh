@@ -60,6 +60,16 @@ expect no_tree_error "sticky bits .* after the failed direct update"
 damage path_written "/E_DIRECT_VERIFY: begin/,/end/ s/state <= E_FAIL;/state <= E_DIRECT_UPDATE;/"
 expect path_written "leaf (0, [0-9]*) was written to memory after the direct update"
 
+# The path is not checked before it is changed: no first pass, so the
+# ancestor is incremented and each node written before the next is read
+damage no_first_pass "s/check_pass <= 1'b1;/check_pass <= 1'b0;/"
+expect no_first_pass "read node (1, [0-9]*) 1 times, not once in each pass"
+
+# The same for a cached ancestor alone, which is incremented and written
+# at once, while the root store keeps its first pass
+damage cached_no_first_pass "s/state <= first_pass ? E_DIRECT_START : E_ANC_WRITE;/check_pass <= 1'b0; state <= E_ANC_WRITE;/"
+expect cached_no_first_pass "through cached node (2, [0-9]*) read node (1, [0-9]*) 1 times"
+
 # The walk fails with the direct update
 damage walk_fails "/E_FAIL: begin/,/end/ s/state <= victim_return;/state <= W_FAIL;/"
 expect walk_fails "the walk of line [0-9]* failed with the direct update"

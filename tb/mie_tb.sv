@@ -1227,6 +1227,8 @@ module mie_tb;
 
     failed_walk_victim();
     dropped_victim_case();
+    restored_node_case(2);
+    restored_node_case(3);
   endtask
 
   // A walk that fails its node check has still chosen and dropped a victim.
@@ -1510,6 +1512,154 @@ module mie_tb;
     wait_quiet();
     check_sticky(expected_sticky(), "after the reads below the dropped leaf");
     $display("tamper: victim of a failed direct update done");
+  endtask
+
+  // Never-written groups of a leaf set are read one at a time until memory
+  // has seen a write of watch since the given cycle, or a read of it when
+  // watch_read is set. Groups with a node in one of the keep sets are skipped.
+  task automatic read_until(int set, int keep [$], bit [33:0] watch, bit watch_read,
+                            longint unsigned since, string what);
+    for (int j = 1; j < int'(region_lines >> 10); j++) begin
+      bit [33:0] other;
+      bit        clash;
+      other = 34'(set) + 34'(128 * j);
+      clash = 1'b0;
+      for (int level = 1; level < session_depth; level++)
+        foreach (keep[k])
+          if (cache_set(level, other >> (3 * level)) == keep[k])
+            clash = 1'b1;
+      if (clash)
+        continue;
+      read_line(group_line(other, 0));
+      wait_quiet();
+      if ((watch_read ? u_memory.count_ar(watch, since) : u_memory.count_aw(watch, since)) > 0)
+        return;
+    end
+    report_error("bench", $sformatf("no read of set %h brought %s", set, what));
+  endtask
+
+  // Groups kept, updated and dropped lie below one level-1 node m. The leaf
+  // of kept is written back into the cached m, and m is written back while
+  // the leaves of updated and dropped stay cached and dirty. The leaf of
+  // updated then goes through a direct update without a fault, which reads m
+  // in both passes. One bit of m is flipped, and the leaf of dropped goes
+  // through a direct update whose first pass fails on m. Once m is set right
+  // again, the lines of kept and updated verify. At depth 2 the nearest
+  // ancestor of m is the root store, at depth 3 the cached node (2, m >> 3).
+  task automatic restored_node_case(int depth);
+    bit [33:0]       node;
+    bit [33:0]       kept;
+    bit [33:0]       updated;
+    bit [33:0]       dropped;
+    int              node_set;
+    int              top_set;
+    int              keep [$];
+    int              reads;
+    int              failed;
+    int              flipped;
+    string           node_name;
+    string           ancestor;
+    line_t           copy;
+    longint unsigned start;
+    longint unsigned since;
+
+    disable_engine();
+    configure_memory(4, 40, 10, 40, 85, 1'b1);
+    start_session(depth, 0);
+    clear_sticky();
+
+    // m's set, and at depth 3 its parent's, apart from each other and from
+    // the leaf sets below m
+    do begin
+      node     = 34'(random_upto((depth == 2) ? 255 : 2047));
+      node_set = cache_set(1, node);
+      top_set  = (depth == 2) ? -1 : cache_set(2, node >> 3);
+    end while ((node_set >> 3) == int'(node[3:0])
+               || (depth > 2 && ((top_set >> 3) == int'(node[3:0]) || top_set == node_set)));
+    kept = node * 8 + 34'(random_upto(7));
+    do
+      updated = node * 8 + 34'(random_upto(7));
+    while (updated == kept);
+    do
+      dropped = node * 8 + 34'(random_upto(7));
+    while (dropped == kept || dropped == updated);
+    node_name = $sformatf("node (1, %0d)", node);
+    ancestor  = (depth == 2) ? $sformatf("root %0d", node)
+                             : $sformatf("cached node (2, %0d)", node >> 3);
+
+    write_group(kept);
+    write_group(updated);
+    write_group(dropped);
+    settle();
+    start = core_cycle;
+
+    // the leaf of kept written back into the cached m
+    keep = '{node_set, top_set, int'(updated[6:0]), int'(dropped[6:0])};
+    read_until(int'(kept[6:0]), keep, meta_address(0, kept), 1'b0, start,
+               $sformatf("the write back of leaf (0, %0d)", kept));
+
+    // m written back, the leaves of updated and dropped kept in the cache
+    keep = '{top_set, int'(updated[6:0]), int'(dropped[6:0])};
+    read_until(node_set, keep, meta_address(1, node), 1'b0, start,
+               $sformatf("the write back of %s", node_name));
+    if (u_memory.count_aw(meta_address(0, updated), start) > 0
+        || u_memory.count_aw(meta_address(0, dropped), start) > 0) begin
+      report_error("bench", $sformatf("the leaves of groups %0d and %0d left the cache before their direct updates",
+                                      updated, dropped));
+      return;
+    end
+
+    // direct update without a fault
+    since = core_cycle;
+    keep  = '{top_set, int'(dropped[6:0])};
+    read_until(int'(updated[6:0]), keep, meta_address(0, updated), 1'b0, since,
+               $sformatf("the write back of leaf (0, %0d)", updated));
+    reads = u_memory.count_ar(meta_address(1, node), since);
+    if (reads != 2)
+      report_error("bench", $sformatf("the direct update of leaf (0, %0d) through %s read %s %0d times, not once in each pass",
+                                      updated, ancestor, node_name, reads));
+    if (u_memory.count_aw(meta_address(1, node), since) != 1)
+      report_error("bench", $sformatf("the direct update of leaf (0, %0d) wrote %s %0d times, not once",
+                                      updated, node_name, u_memory.count_aw(meta_address(1, node), since)));
+    copy = u_memory.peek(meta_address(1, node));
+
+    // direct update whose first pass fails on m
+    flipped = random_upto(503);
+    u_memory.flip_bit(meta_address(1, node), flipped);
+    since  = core_cycle;
+    failed = u_scoreboard.failed_responses;
+    keep   = '{top_set};
+    read_until(int'(dropped[6:0]), keep, meta_address(1, node), 1'b1, since,
+               $sformatf("the direct update of leaf (0, %0d)", dropped));
+    if (u_memory.count_aw(meta_address(1, node), since) > 0
+        || u_memory.count_aw(meta_address(0, dropped), since) > 0)
+      report_error("bench", $sformatf("%s or leaf (0, %0d) was written after the direct update through %s failed",
+                                      node_name, dropped, ancestor));
+    if (u_scoreboard.failed_responses != failed)
+      report_error("bench", $sformatf("a walk failed with the direct update of leaf (0, %0d)", dropped));
+    sticky_expected |= 32'h1 << ST_TREE_ERROR;
+    check_sticky(expected_sticky(), $sformatf("after the failed direct update through %s", ancestor));
+
+    // m set right again, as after a transient fault
+    u_memory.poke(meta_address(1, node), copy);
+    failed = u_scoreboard.failed_responses;
+    read_group(kept);
+    wait_reads();
+    if (u_scoreboard.failed_responses != failed)
+      report_error("bench", $sformatf("%0d of the 8 lines of group %0d failed once %s was set right after the failed direct update through %s",
+                                      u_scoreboard.failed_responses - failed, kept, node_name, ancestor));
+    failed = u_scoreboard.failed_responses;
+    read_group(updated);
+    wait_reads();
+    if (u_scoreboard.failed_responses != failed)
+      report_error("bench", $sformatf("%0d of the 8 lines of group %0d failed once %s was set right after the failed direct update through %s",
+                                      u_scoreboard.failed_responses - failed, updated, node_name, ancestor));
+    wait_quiet();
+    check_sticky(expected_sticky(), "after the reads below the restored node");
+    if (depth == 2)
+      $display("tamper: restored node above a failed direct update through the root store done");
+    else
+      $display("tamper: restored node above a failed direct update through a cached node done");
   endtask
 
   // ==========================================================================
