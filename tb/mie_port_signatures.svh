@@ -10,30 +10,30 @@
     signature = '0;
 `ifdef VERILATOR
     case (run)
-      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h4721134e;  // 5120 beats
-      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h1e4379ee;  // 5961 beats
-      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h95861a0a;  // 5365 beats
-      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
-      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h9ea8cb29;  // 7960 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h7f9475ba;  // 7042 beats
-      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'hf88d2572;  // 3873 beats
-      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hbe62a3f6;  // 2151 beats
-      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'hf6b3c57c;  // 4939 beats
-      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'hc2dcd411;  // 5177 beats
+      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'hd9bf50c4;  // 17320 beats
+      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h4aba0865;  // 5979 beats
+      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'hd065060e;  // 5363 beats
+      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h19a47d34;  // 2348 beats
+      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h24014bd1;  // 8255 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h24f8e1a9;  // 7042 beats
+      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h15e5bfb4;  // 3881 beats
+      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hd4d38061;  // 2150 beats
+      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h7775e51f;  // 4939 beats
+      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'h8f425dec;  // 5286 beats
       default:                                                   return 1'b0;
     endcase
 `else
     case (run)
-      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'h4721134e;  // 5120 beats
-      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h1da6e71a;  // 5915 beats
-      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h3729ff57;  // 5331 beats
-      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h326eb652;  // 1408 beats
-      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'h64ebff28;  // 7890 beats
-      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h7f9475ba;  // 7042 beats
-      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h21ed238d;  // 3855 beats
-      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'hc71bff10;  // 2032 beats
-      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h33a4f2d7;  // 4919 beats
-      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'h2916a460;  // 5063 beats
+      "test=workload seed=1 depth=0 requests=0 period_ps=833":   signature = 32'hd9bf50c4;  // 17320 beats
+      "test=random seed=1 depth=7 requests=0 period_ps=833":     signature = 32'h6146200f;  // 5933 beats
+      "test=random seed=2 depth=2 requests=0 period_ps=833":     signature = 32'h26289e97;  // 5329 beats
+      "test=tamper seed=1 depth=0 requests=0 period_ps=833":     signature = 32'h19a47d34;  // 2348 beats
+      "test=order seed=1 depth=0 requests=0 period_ps=833":      signature = 32'ha92b388e;  // 8177 beats
+      "test=lmin seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h24f8e1a9;  // 7042 beats
+      "test=ring seed=1 depth=0 requests=0 period_ps=833":       signature = 32'h39b44702;  // 3863 beats
+      "test=reset_core seed=1 depth=0 requests=0 period_ps=833": signature = 32'h93145783;  // 2034 beats
+      "test=reset_ring seed=1 depth=0 requests=0 period_ps=833": signature = 32'h1e72b77c;  // 4919 beats
+      "test=reset_both seed=1 depth=0 requests=0 period_ps=833": signature = 32'h5bce308f;  // 5045 beats
       default:                                                   return 1'b0;
     endcase
 `endif
