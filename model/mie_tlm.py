@@ -221,14 +221,19 @@ class MieTlm:
                 break
             path.append((parent, parent_slot))
         top, top_slot = self.parent_of(path[-1][0])
-        if top is None:
-            old = self.roots[top_slot]
-            new = (old + 1) & crypto.MASK_56
+        entry = None if top is None else self.lookup(top)
+        old = self.roots[top_slot] if entry is None else entry.values[top_slot]
+
+        # First pass, which raises on a failing node before anything changes
+        counter = old
+        for node, node_slot in reversed(path):
+            counter = self.fetch_node(node, counter)[node_slot]
+
+        # Second pass
+        new = (old + 1) & crypto.MASK_56
+        if entry is None:
             self.roots[top_slot] = new
         else:
-            entry = self.lookup(top)
-            old = entry.values[top_slot]
-            new = (old + 1) & crypto.MASK_56
             entry.values[top_slot] = new
             entry.dirty = True
         for node, node_slot in reversed(path):
@@ -553,6 +558,88 @@ def check_parent_tamper(tally, generator):
                 "line under another level-1 node passes")
 
 
+def evict(tlm, key):
+    ways = tlm.sets[tlm.set_of(key)]
+    entry = tlm.lookup(key)
+    ways[ways.index(entry)] = None
+    if entry.dirty:
+        tlm.write_back(entry)
+
+
+def check_direct_update(tally, generator, depth, cached_ancestor):
+    # Three groups below level-1 node m. The dirty leaves of two of them are
+    # evicted while m is missing, so each goes through a direct update, the
+    # second one with m tampered.
+    tlm = engine(generator, depth=depth)
+    label = "depth %d below %s" % (
+        depth, "a cached node" if cached_ancestor else "the root store")
+    middle = (1, generator.randrange(256 * 8 ** (depth - 2)))
+    above, _ = tlm.parent_of(middle)
+    keep, update, drop = [middle[1] * 8 + slot for slot in (1, 2, 3)]
+
+    expected = {}
+    for group in (keep, update, drop):
+        for slot in range(8):
+            line = group * 8 + slot
+            expected[line] = generator.getrandbits(512)
+            tlm.write(byte_address(tlm, line), expected[line])
+    tlm.evict_all()
+    for group in (update, drop):
+        expected[group * 8] = generator.getrandbits(512)
+        tlm.write(byte_address(tlm, group * 8), expected[group * 8])
+
+    path = [tlm.meta_address(middle)]
+    evict(tlm, middle)
+    if above is not None and not cached_ancestor:
+        path.insert(0, tlm.meta_address(above))
+        evict(tlm, above)
+    tally.check(tlm.lookup(middle) is None and
+                (above is not None and
+                 tlm.lookup(above) is not None) == cached_ancestor and
+                tlm.lookup((0, update)).dirty and tlm.lookup((0, drop)).dirty,
+                "%s: dirty leaves with their parent missing" % label)
+
+    # Update without a fault
+    start = len(tlm.meta_reads)
+    evict(tlm, (0, update))
+    tally.check(tlm.meta_reads[start:] == path * 2,
+                "%s: each missing node read in both passes" % label)
+    tally.check(not tlm.status["tree_error"],
+                "%s: update without a fault" % label)
+
+    # Update whose first pass fails on m
+    address = tlm.meta_address(middle)
+    flip(tlm, address, 5)
+    roots = list(tlm.roots)
+    image = dict(tlm.memory)
+    ancestor = tlm.lookup(above) if cached_ancestor else None
+    counters = list(ancestor.values) if cached_ancestor else None
+    start = len(tlm.meta_reads)
+    evict(tlm, (0, drop))
+    tally.check(tlm.status["tree_error"] and tlm.meta_reads[start:] == path,
+                "%s: first pass fails on m and sets tree_error" % label)
+    tally.check(tlm.roots == roots and tlm.memory == image and
+                (ancestor is None or ancestor.values == counters) and
+                tlm.lookup((0, drop)) is None,
+                "%s: failed first pass changes nothing, victim dropped" %
+                label)
+
+    # m set right, as after a transient fault
+    flip(tlm, address, 5)
+    lines = [group * 8 + slot for group in (keep, update) for slot in range(8)]
+    wrong = [line for line in lines
+             if tlm.read(byte_address(tlm, line))[1:] !=
+             (expected[line], False)]
+    tally.check(not wrong, "%s: kept and updated groups verify (%d wrong)" %
+                (label, len(wrong)))
+    older = [drop * 8 + slot for slot in range(1, 8)]
+    tally.check(all(tlm.read(byte_address(tlm, line))[1:] ==
+                    (expected[line], False) for line in older) and
+                tlm.read(byte_address(tlm, drop * 8))[2],
+                "%s: dropped leaf's older lines verify, its newer one fails" %
+                label)
+
+
 def check_replay(tally, generator):
     tlm = engine(generator)
     line = 8 * 9 + 4
@@ -780,6 +867,8 @@ def self_test():
     for depth in (1, 2, 3):
         check_random(tally, generator, depth, 150)
     check_eco_order(tally, generator)
+    for depth, cached_ancestor in ((2, False), (3, False), (3, True)):
+        check_direct_update(tally, generator, depth, cached_ancestor)
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return tally.failed == 0
 
