@@ -104,6 +104,7 @@ type
     W_IDLE,
     W_FETCH,
     W_VICTIM,
+    W_CHECK_R,
     W_DIRECT_R,
     W_DIRECT_B,
     W_EVICT_B,
@@ -152,6 +153,7 @@ var
   last_value   : array[group_t] of array[slot_t] of value_t;
   write_count  : array[group_t] of array[slot_t] of count_t;
   tampered     : boolean;
+  pass_failed  : boolean;
 
 -- ============================================================================
 -- Line names and lookups
@@ -496,15 +498,14 @@ begin
       walker := W_EVICT_B;
     else
       cover "direct update of a missing parent" true;
-      assert root < COUNT_MAX "counter range of the model";
-      root := root + 1;
-      if root = 1 then
+      if root = 0 then
+        root := 1;
         for s : slot_t do
           direct[s] := 0;
         end;
         direct_write(h);
       else
-        walker := W_DIRECT_R;
+        walker := W_CHECK_R;
       end;
     end;
   else
@@ -642,7 +643,27 @@ ruleset w : way_t do
   end;
 end;
 
-rule "memory answers a direct-update read"
+-- The root changes only once the parent has passed the first pass.
+rule "memory answers a first-pass read"
+  walker = W_CHECK_R
+==>
+var n : node_r;
+begin
+  n := memory_node[parent()];
+  if n.bad | n.mac_pc != root then
+    cover "direct update fails its first pass" true;
+    assert tampered "node check failed with no tampering";
+    tree_error := true;
+    install();
+  else
+    assert root < COUNT_MAX "counter range of the model";
+    root := root + 1;
+    walker := W_DIRECT_R;
+  end;
+end;
+
+-- A failure here means that memory changed between the passes.
+rule "memory answers a second-pass read"
   walker = W_DIRECT_R
 ==>
 var n : node_r; h : group_t;
@@ -650,9 +671,10 @@ begin
   n := memory_node[parent()];
   h := group_of(victim.line);
   if n.bad | n.mac_pc != root - 1 then
-    -- update stops, victim dropped
-    cover "direct update stops at a failed node" true;
+    cover "direct update fails its second pass" true;
+    assert tampered "node check failed with no tampering";
     tree_error := true;
+    pass_failed := true;
     install();
   else
     direct := n.count;
@@ -885,6 +907,7 @@ begin
   issued := 0;
   written := 0;
   tampered := false;
+  pass_failed := false;
 end;
 
 -- ============================================================================
@@ -893,7 +916,8 @@ end;
 
 function eviction_pending() : boolean;
 begin
-  return walker = W_DIRECT_R | walker = W_DIRECT_B | walker = W_EVICT_B;
+  return walker = W_CHECK_R | walker = W_DIRECT_R | walker = W_DIRECT_B |
+         walker = W_EVICT_B;
 end;
 
 function parent_count(l : line_t) : count_t;
@@ -939,8 +963,11 @@ invariant "one copy of a line in the cache"
     (v != w & way[v].valid & way[w].valid) -> way[v].line != way[w].line
   end end;
 
+-- Tampering marks a line bad but keeps its counters, so this holds after a
+-- failed check too, except after a failure in the second pass of a direct
+-- update, which leaves the parent under the old root.
 invariant "nodes in memory verify against their parent counter"
-  (tampered | eviction_pending()) |
+  (pass_failed | eviction_pending()) |
   forall l : line_t do
     is_mac(l) |
     (parent_count(l) = 0 &
