@@ -24,19 +24,19 @@ open counter register. Both models carry the ECO rule and the ring bit
 testbench. It uses the crypto functions of the reference model.
 
 The following table gives the result of each model, from one run of
-``make -C model`` at four threads on commit c3aa739. The machine was shared
-with other jobs during the run (load average about 25 on 15 cores).
+``make model`` at four threads on commit ce7f15c. The machine was shared
+with other jobs during the run (load average about 11 to 14 on 15 cores).
 
 ========================  =============  ==========  ========================
 model                     states         run time    result
 ========================  =============  ==========  ========================
-message model             3,120,382      84 s        no error, 11 covers hit
-pipeline model, fixed     1,399,730      152 s       no error, 8 covers hit
-pipeline model, toggled   1,474,580      191 s       no error, 8 covers hit
-TLM self-test             48 checks      23 s        48 passed, 0 failed
+message model             3,257,342      85 s        no error, 12 covers hit
+pipeline model, fixed     1,399,730      155 s       no error, 8 covers hit
+pipeline model, toggled   1,474,580      194 s       no error, 8 covers hit
+TLM self-test             69 checks      33 s        69 passed, 0 failed
 ========================  =============  ==========  ========================
 
-The search itself takes 17 s (message model), 29 s (fixed run) and 47 s
+The search itself takes about 24 s (message model), 31 s (fixed run) and 43 s
 (toggled run), and the rest of the time goes on the liveness proof, which runs
 on one thread. The TLM time was taken in a run of the self-test alone on the
 same commit. Each model must finish within 300 s, and ``make`` fails when one
@@ -80,6 +80,17 @@ serves it. The memory serves outstanding reads and applies queued writes in
 any order. Node lines carry their counters and the counter under which their
 MAC was computed. A data MAC is modelled as the pair (data value, counter).
 
+A dirty leaf whose parent is missing is written back by a direct update
+(specification, section 8.4), which reads the parent twice. The first read
+checks it against the root and changes nothing. If it fails, ``tree_error``
+is set, the victim is dropped and the walk goes on. Otherwise the root is
+incremented, the second read checks the parent again against the old root,
+and the parent and then the leaf are written. The second read can fail only
+when the parent is tampered with between the two reads. At depth 2 the path
+of a direct update is the parent alone and its ancestor is always the root,
+so the model has no path of several missing nodes and no cached ancestor
+other than the root. The TLM self-test runs those (section 4).
+
 2.2 Checks
 ----------
 
@@ -98,8 +109,8 @@ it, and fails only after tampering
 a node check fails only after tampering          assertion
 every write increments its counter exactly once  invariant, outside evictions
 every node in memory verifies against its        invariant, outside evictions
-parent counter, and one under a zero counter
-is zero
+parent counter, and one under a zero counter     and after a failed second
+is zero                                          pass
 after draining, memory and the MAC hold the      invariant
 last write
 no data read served while a write of its line    assertion at the memory
@@ -112,6 +123,15 @@ every request is answered or dropped             liveness
 The liveness property requires that a drained state can be reached from every
 state, so it finds deadlocks and livelocks in which nothing can drain.
 
+Tampering marks a line as failing its check but keeps its counters, so the
+invariant on nodes in memory is kept after tampering. It therefore checks
+that a direct update whose first pass fails leaves the root and the parent
+as they were. A failure in the second pass leaves the root incremented over
+a parent written under the old root, as the specification allows, and turns
+the invariant off for the rest of the run. A copy of the model that
+increments the root and then reads the parent once, with this invariant,
+fails it within 73,113 states (run by hand).
+
 2.3 Covers
 ----------
 
@@ -120,7 +140,8 @@ fill entry of its group (ECO rule), read waiting at S4 for a write, write
 waiting for a read at the head of the write channel, request stalled by an
 eviction entry, walker waiting with every way pinned, dirty MAC line written
 back, direct update, direct update that rewrites the node held for a fill, walk
-ending on a failed node, and direct update stopping at a failed node.
+ending on a failed node, direct update failing its first pass, and direct
+update failing its second pass.
 
 2.4 Left out
 ------------
@@ -248,12 +269,29 @@ Metadata lines in the image depend on the order of evictions, which the RTL
 may choose differently, so only data lines and read responses are exact
 references. ``evict_all`` has no counterpart in the design.
 
-``python3 model/mie_tlm.py`` runs the self-test (48 checks): never-written
+A direct update takes two passes over the missing nodes, from the top down,
+as the walker does. The first fetches and checks each node and keeps only
+the counter for the next one down. A node that fails there sets
+``tree_error`` and drops the victim, and the roots, the cached counters and
+the image stay unchanged. The second pass increments the ancestor, and
+fetches, checks, updates and stores each node again, so ``meta_reads`` holds
+every missing node twice. A failure in the second pass needs memory to change
+between the passes, which cannot happen while the TLM runs a request.
+
+``python3 model/mie_tlm.py`` runs the self-test (69 checks): never-written
 reads without a memory read, write then read, later write wins, range errors,
 RRESP errors, evictions over seven groups of one set, a leaf in the set of its
 parent, tampered data line, MAC slot, leaf and level-1 node (fail flags,
 ``tree_error``, ``write_dropped``), replay of old data and metadata, a new
-session, random traffic at depths 1, 2 and 3, and the ECO rule (section 6.5).
+session, random traffic at depths 1, 2 and 3, the ECO rule (section 6.5), and
+direct updates. These run at depth 2 below the root store, and at depth 3
+below the root store and below a cached level-2 node. In each, a dirty leaf
+below a missing level-1 node is written back without a fault and must read
+the path top-down in both passes, and a second one whose first pass fails on
+the changed level-1 node must change nothing. Once the node is set right,
+the lines of the first leaf and of an untouched group verify, the older lines
+of the dropped leaf verify, and its line written after its last write back
+fails. A failure in the top one of two missing nodes is not run.
 
 5. Counterexamples
 ==================
@@ -511,7 +549,7 @@ pipeline model with ``RULE_CHANGES`` set, made by ``sed`` in the build folder.
 each of which must fail. They stop at the first error, so their state
 counts vary from run to run with the thread timing, except the replay check,
 whose liveness failure is found only after the whole search (1,373,434 states
-in 146 s with the model files of commit b57174e, where all five variants
+in 170 s with the model files of commit ce7f15c, where all five variants
 failed as expected). Verifier
 sources, binaries and logs with the traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
 (version 2025.02.02).
