@@ -24,7 +24,7 @@ open counter register. Both models carry the ECO rule and the ring bit
 testbench. It uses the crypto functions of the reference model.
 
 The following table gives the result of each model, from one run of
-``make model`` at four threads on commit ce7f15c. The machine was shared
+``make model`` at four threads on commit e890d6e. The machine was shared
 with other jobs during the run (load average about 11 to 14 on 15 cores).
 
 ========================  =============  ==========  ========================
@@ -549,7 +549,7 @@ pipeline model with ``RULE_CHANGES`` set, made by ``sed`` in the build folder.
 each of which must fail. They stop at the first error, so their state
 counts vary from run to run with the thread timing, except the replay check,
 whose liveness failure is found only after the whole search (1,373,434 states
-in 170 s with the model files of commit ce7f15c, where all five variants
+in 170 s with the model files of commit e890d6e, where all five variants
 failed as expected). Verifier
 sources, binaries and logs with the traces go to ``build/models/``. Rumur comes from Debian's ``rumur`` package
 (version 2025.02.02).
