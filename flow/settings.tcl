@@ -63,9 +63,11 @@ set rc_script          $platform_dir/setRC.tcl
 
 # Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and the
 # platform bars the xp and x1p sizes to ease pin access. Synthesis also leaves
-# out the scan flops, which come from the scan swap and are sized in repair.
+# out the scan flops, which come from the scan swap and are sized in repair,
+# and the full adder, whose sum output made three-input XORs of 110 to 130 ps
+# in the hash lanes' product trees that placement could not repair.
 set dont_use_cells     {*DFFHQx4* *DFFLQ* *DFFASRHQN* *DHLx* *DLLx* *SDFL* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
-set synth_dont_use     [concat $dont_use_cells *SDFH*]
+set synth_dont_use     [concat $dont_use_cells *SDFH* FAx1_ASAP7_75t_*]
 
 # SLVT is held below this share of the cells
 set slvt_max_share     0.25
