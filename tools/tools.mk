@@ -68,6 +68,9 @@ SIM_OPTIONS     ?=
 # sim_run TOP, FILES, ARGS: compile and run at once, two threads
 sim_run      = $(SIM_TOOL) --threads 2 --top $(1) $(2) $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_OPTIONS) $(3)
 
+# sim_parameter NAME, VALUE: a parameter of the simulation top
+sim_parameter = -G $(1)=$(2)
+
 # Survivor proofs: the mutated level synthesized, the RTL as the reference,
 # and the job run in its real folder as for equiv
 PROOF_THREADS := 4
