@@ -21,7 +21,7 @@ include tools/tools.mk
         flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick tests-bad \
         image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
-        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run
+        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8
 
 flow: place image check
 
@@ -499,6 +499,16 @@ gatesim-final-bad: finish $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
 # Every bench run in the four-state simulator
 bench-quick:
 	bash scripts/run_bench.sh
+
+# The lanes run with eight MAC lanes, which must reach 0.98 of one line per
+# cycle. The port signatures hold for four lanes, so this run prints its own.
+LANES8_LOG := build/bench_lanes8.log
+
+bench-lanes8:
+	@mkdir -p $(dir $(LANES8_LOG))
+	@$(MAKE) -s sim SIM_OPTIONS="$(call sim_parameter,MAC_LANES,8)" \
+	    SIM_ARGS="+test=lanes +period_ns=0.833 +port_signature=print" > $(LANES8_LOG) 2>&1; \
+	grep "^lanes\|^ERROR\|^BENCH" $(LANES8_LOG); grep -q "^BENCH PASS" $(LANES8_LOG)
 
 # The tamper run on damaged copies of the walker, each of which must fail
 # with a message of its own

@@ -3,7 +3,7 @@
 // PAMPAS-MIE system testbench
 // ============================================================================
 
-module mie_tb;
+module mie_tb #(parameter int MAC_LANES = 4);
   import mie_tb_pkg::*;
 
   timeunit 1ns;
@@ -148,7 +148,7 @@ module mie_tb;
   logic [47:0]  ring_out_data;
   logic [15:0]  scan_out;
 
-  pampas_mie dut (
+  pampas_mie #(.MAC_LANES(MAC_LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .w_req_valid    (w_req_valid),
@@ -957,6 +957,51 @@ module mie_tb;
     wait_quiet();
     check_memory_image();
     check_sticky(expected_sticky(), "after the mixed pass");
+  endtask
+
+  // ==========================================================================
+  // lanes
+  // ==========================================================================
+
+  // Lines per 1000 cycles over 3000 back-to-back requests to lines 0 to
+  // lines - 1 in turn, between the 64th and the 2936th
+  task automatic lanes_pass(int lines, bit write, string what);
+    int  count;
+    int  base_count;
+    real bound;
+    real rate;
+    count = 3000;
+    bound = 0.98 * 125.0 * real'(MAC_LANES);
+    base_count = write ? u_scoreboard.write_out_times.size() : u_scoreboard.response_times.size();
+    for (int i = 0; i < count; i++)
+      if (write)
+        write_random(34'(i % lines));
+      else
+        read_line(34'(i % lines));
+    wait_quiet();
+    rate = write ? window_rate(u_scoreboard.write_out_times, base_count, 64, count - 64) :
+                   window_rate(u_scoreboard.response_times, base_count, 64, count - 64);
+    $display("lanes %0d: %s %0.1f lines per 1000 cycles, bound %0.1f", MAC_LANES, what, rate, bound);
+    if (rate < bound)
+      report_error("bench", $sformatf("%s at %0.1f lines per 1000 cycles, below %0.1f", what, rate,
+                                      bound));
+  endtask
+
+  task automatic test_lanes();
+    configure_memory(40, 40, 40, 40, 100, 1'b0);
+    start_session(1, 40);
+
+    // lines 0 to 127 once, so that their 16 groups are cached
+    for (int i = 0; i < 128; i++)
+      write_random(34'(i));
+    wait_quiet();
+
+    lanes_pass(128, 1'b1, "writes of 16 groups");
+    lanes_pass(128, 1'b0, "reads of 16 groups");
+    lanes_pass(8, 1'b0, "reads of one group");
+    lanes_pass(8, 1'b1, "writes of one group");
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the lanes run");
   endtask
 
   // ==========================================================================
@@ -2747,6 +2792,7 @@ module mie_tb;
 
     case (test_name)
       "workload":   test_workload();
+      "lanes":      test_lanes();
       "random":     test_random();
       "tamper":     test_tamper();
       "order":      test_order();
