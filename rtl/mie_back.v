@@ -3,7 +3,9 @@
 // Back end: pad queue, hash slots, read path, AXI
 // ============================================================================
 
-module mie_back (
+module mie_back #(
+    parameter MAC_LANES = 4
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -210,7 +212,9 @@ module mie_back (
   // Hash slots and write staging
   // ==========================================================================
 
-  mie_slot_arbiter u_slot_arbiter (
+  mie_slot_arbiter #(
+      .MAC_LANES(MAC_LANES)
+  ) u_slot_arbiter (
       .clk                (clk),
       .rst                (rst),
       .scan_en            (scan_en),

@@ -3,7 +3,9 @@
 // Hash slot arbiter and write staging
 // ============================================================================
 
-module mie_slot_arbiter (
+module mie_slot_arbiter #(
+    parameter MAC_LANES = 4
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -68,19 +70,23 @@ module mie_slot_arbiter (
   localparam [1:0] OWNER_WRITE  = 2'd2;
   localparam [1:0] OWNER_WALKER = 2'd3;
 
+  // Eight lanes hash a line in one cycle
+  localparam ONE_CYCLE = (MAC_LANES == 8);
+
   // ==========================================================================
   // Slot timing
   // ==========================================================================
 
-  // A slot is two cycles. The slot is given out in the cycle before it,
-  // which is also the cycle in which R can be taken for it.
+  // A slot is two cycles with four lanes and one with eight. The slot is
+  // given out in the cycle before it, which is also the cycle in which R
+  // can be taken for it.
   reg       phase_q;
   reg       rready_q;
   reg [1:0] owner_q;
   wire      hold_next;
 
-  wire slot_first = ~phase_q;
-  wire decide = phase_q;
+  wire slot_first = ONE_CYCLE | ~phase_q;
+  wire decide = ONE_CYCLE | phase_q;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -121,15 +127,46 @@ module mie_slot_arbiter (
   reg [5:0]   staged_wb_index_q;
   reg [511:0] staged_data_q;
 
-  wire consume = slot_first & (owner_q == OWNER_WRITE);
-  wire stage_issue = lookup_valid_q & (~staged_valid_q | consume);
+  // Eight lanes add a spare pad word and a second staged write, so that a
+  // write can be fired, staged and consumed in every cycle
+  wire         pad_spare_valid;
+  wire [5:0]   pad_spare_owt_index;
+  wire [55:0]  pad_spare_value;
+  wire         second_valid;
+  wire [11:0]  second_bucket;
+  wire         issue_to_second;
+  wire         take_second;
+  wire         write_next_second;
+  wire [5:0]   head_owt_index;
+  wire [55:0]  head_pad;
+  wire [33:0]  head_line;
+  wire [5:0]   head_wb_index;
+  wire [511:0] head_data;
+
+  // An eight-lane write given its slot goes only if its bucket, the write
+  // channel and the walker still let it. Otherwise the slot stays unused.
+  wire write_go = ~ONE_CYCLE | (~bucket_busy & write_room & ~wk_aw_valid);
+  wire consume = slot_first & (owner_q == OWNER_WRITE) & write_go;
+  wire take_first = consume & ~take_second;
+  wire stage_issue = lookup_valid_q & (issue_to_second ? (~second_valid | take_second) :
+                                                         (~staged_valid_q | take_first));
+  wire issue_first = stage_issue & ~issue_to_second;
+  wire issue_second = stage_issue & issue_to_second;
   wire [11:0] lookup_bucket = lookup_line_q[11:0];
 
   // The pad queue answers for the bucket of the next cycle's staged write
-  assign write_bucket = stage_issue ? lookup_bucket : staged_line_q[11:0];
+  wire [11:0] next_bucket = (stage_issue & (issue_to_second == write_next_second)) ? lookup_bucket :
+                            write_next_second ? second_bucket : staged_line_q[11:0];
+  assign write_bucket = ONE_CYCLE ? next_bucket : stage_issue ? lookup_bucket : staged_line_q[11:0];
   wire pad_advance = pad_valid_q & (~lookup_valid_q | stage_issue);
 
-  assign write_take = (~pad_valid_q | pad_advance) & ~pad_pending_q;
+  // Pad words held after this cycle, counting the one landing now
+  wire pad_held_two = pad_spare_valid ? (pad_pending_q | ~pad_advance) :
+                                        (pad_valid_q & pad_pending_q & ~pad_advance);
+  wire pad_load = ONE_CYCLE ? (~pad_valid_q | pad_advance) & (pad_spare_valid | pad_pending_q) :
+                              pad_pending_q;
+
+  assign write_take = ONE_CYCLE ? ~pad_held_two : (~pad_valid_q | pad_advance) & ~pad_pending_q;
   assign owt_lookup_index = pad_owt_index_q;
   assign wb_rd_en = stage_issue;
   assign wb_rd_index = lookup_wb_index_q;
@@ -144,11 +181,11 @@ module mie_slot_arbiter (
       staged_loaded_q <= 1'b0;
     end else begin
       pad_pending_q <= write_fire;
-      pad_valid_q <= pad_pending_q | (pad_valid_q & ~pad_advance);
+      pad_valid_q <= pad_pending_q | pad_spare_valid | (pad_valid_q & ~pad_advance);
       lookup_valid_q <= pad_advance | (lookup_valid_q & ~stage_issue);
-      staged_valid_q <= stage_issue | (staged_valid_q & ~consume);
-      staged_landing_q <= stage_issue;
-      staged_loaded_q <= staged_landing_q | (staged_loaded_q & ~consume);
+      staged_valid_q <= issue_first | (staged_valid_q & ~take_first);
+      staged_landing_q <= issue_first;
+      staged_loaded_q <= staged_landing_q | (staged_loaded_q & ~take_first);
     end
   end
 
@@ -159,7 +196,7 @@ module mie_slot_arbiter (
 
   mie_clock_gate u_pad_gate (
       .clk        (clk),
-      .enable     (pad_pending_q),
+      .enable     (pad_load),
       .test_enable(scan_en),
       .gated_clk  (pad_clk)
   );
@@ -173,14 +210,14 @@ module mie_slot_arbiter (
 
   mie_clock_gate u_stage_gate (
       .clk        (clk),
-      .enable     (stage_issue),
+      .enable     (issue_first),
       .test_enable(scan_en),
       .gated_clk  (stage_clk)
   );
 
   always @(posedge pad_clk) begin
-    pad_owt_index_q <= pad_read_data[61:56];
-    pad_value_q <= pad_read_data[55:0];
+    pad_owt_index_q <= pad_spare_valid ? pad_spare_owt_index : pad_read_data[61:56];
+    pad_value_q <= pad_spare_valid ? pad_spare_value : pad_read_data[55:0];
   end
 
   always @(posedge lookup_clk) begin
@@ -221,11 +258,118 @@ module mie_slot_arbiter (
   end
 
   // ==========================================================================
+  // Spare pad word and second staged write, eight lanes only
+  // ==========================================================================
+
+  generate
+    if (ONE_CYCLE) begin : second_stage
+      reg         spare_valid_q;
+      reg [5:0]   spare_owt_index_q;
+      reg [55:0]  spare_value_q;
+      reg         issue_second_q;
+      reg         head_second_q;
+      reg         second_valid_q;
+      reg         second_landing_q;
+      reg [5:0]   second_owt_index_q;
+      reg [55:0]  second_pad_q;
+      reg [33:0]  second_line_q;
+      reg [5:0]   second_wb_index_q;
+      reg [511:0] second_data_q;
+      wire        second_clk;
+      wire        second_data_clk;
+
+      // A landing pad word waits in the spare while the main word is held
+      wire spare_load = pad_pending_q & (spare_valid_q | ~pad_load);
+
+      always @(posedge clk) begin
+        if (rst) begin
+          spare_valid_q <= 1'b0;
+          issue_second_q <= 1'b0;
+          head_second_q <= 1'b0;
+          second_valid_q <= 1'b0;
+          second_landing_q <= 1'b0;
+        end else begin
+          spare_valid_q <= spare_load | (spare_valid_q & ~pad_load);
+          issue_second_q <= issue_second_q ^ stage_issue;
+          head_second_q <= head_second_q ^ consume;
+          second_valid_q <= issue_second | (second_valid_q & ~take_second);
+          second_landing_q <= issue_second;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (spare_load) begin
+          spare_owt_index_q <= pad_read_data[61:56];
+          spare_value_q <= pad_read_data[55:0];
+        end
+      end
+
+      mie_clock_gate u_second_gate (
+          .clk        (clk),
+          .enable     (issue_second),
+          .test_enable(scan_en),
+          .gated_clk  (second_clk)
+      );
+
+      mie_clock_gate u_second_data_gate (
+          .clk        (clk),
+          .enable     (second_landing_q),
+          .test_enable(scan_en),
+          .gated_clk  (second_data_clk)
+      );
+
+      always @(posedge second_clk) begin
+        second_owt_index_q <= lookup_owt_index_q;
+        second_pad_q <= lookup_pad_q;
+        second_line_q <= lookup_line_q;
+        second_wb_index_q <= lookup_wb_index_q;
+      end
+
+      always @(posedge second_data_clk) begin
+        second_data_q <= wb_rd_data;
+      end
+
+      // Writes are staged and consumed in turn, first then second
+      assign pad_spare_valid = spare_valid_q;
+      assign pad_spare_owt_index = spare_owt_index_q;
+      assign pad_spare_value = spare_value_q;
+      assign second_valid = second_valid_q;
+      assign second_bucket = second_line_q[11:0];
+      assign issue_to_second = issue_second_q;
+      assign write_next_second = head_second_q ^ consume;
+      assign take_second = consume & head_second_q;
+      assign head_owt_index = head_second_q ? second_owt_index_q : staged_owt_index_q;
+      assign head_pad = head_second_q ? second_pad_q : staged_pad_q;
+      assign head_line = head_second_q ? second_line_q : staged_line_q;
+      assign head_wb_index = head_second_q ? second_wb_index_q : staged_wb_index_q;
+      assign head_data = head_second_q ? second_data_q : staged_data_q;
+    end else begin : one_stage
+      assign pad_spare_valid = 1'b0;
+      assign pad_spare_owt_index = 6'd0;
+      assign pad_spare_value = 56'd0;
+      assign second_valid = 1'b0;
+      assign second_bucket = 12'd0;
+      assign issue_to_second = 1'b0;
+      assign write_next_second = 1'b0;
+      assign take_second = 1'b0;
+      assign head_owt_index = staged_owt_index_q;
+      assign head_pad = staged_pad_q;
+      assign head_line = staged_line_q;
+      assign head_wb_index = staged_wb_index_q;
+      assign head_data = staged_data_q;
+    end
+  endgenerate
+
+  // ==========================================================================
   // Slot choice: read data, overdue claims, the staged write, the walker
   // ==========================================================================
 
-  wire write_ready = staged_valid_q & (staged_loaded_q | staged_landing_q) &
-                     ~bucket_busy & write_room & ~wk_aw_valid;
+  // With eight lanes the candidate is the write after the one consumed now,
+  // and the walker line hashed now is not offered again
+  wire write_candidate = ONE_CYCLE ? (write_next_second ? second_valid : staged_valid_q) :
+                                     staged_valid_q & (staged_loaded_q | staged_landing_q);
+  wire write_ready = write_candidate & ~bucket_busy & write_room & ~wk_aw_valid;
+  wire walker_valid = wk_hash_valid & ~(ONE_CYCLE & (owner_q == OWNER_WALKER));
 
   // Slots lost, counted up to 4 for the staged write and the walker line
   reg [2:0] write_wait_q;
@@ -237,7 +381,7 @@ module mie_slot_arbiter (
   // R is closed for the next slot when an overdue claim could take it. A
   // write held back by its bucket does not close R, because the read that
   // frees the bucket must still come in.
-  assign hold_next = (write_overdue & write_ready) | (walker_overdue & wk_hash_valid);
+  assign hold_next = (write_overdue & write_ready) | (walker_overdue & walker_valid);
 
   reg [1:0] owner_next;
 
@@ -246,11 +390,11 @@ module mie_slot_arbiter (
       owner_next = OWNER_READ;
     end else if (write_overdue & write_ready) begin
       owner_next = OWNER_WRITE;
-    end else if (walker_overdue & wk_hash_valid) begin
+    end else if (walker_overdue & walker_valid) begin
       owner_next = OWNER_WALKER;
     end else if (write_ready) begin
       owner_next = OWNER_WRITE;
-    end else if (wk_hash_valid) begin
+    end else if (walker_valid) begin
       owner_next = OWNER_WALKER;
     end else begin
       owner_next = OWNER_NONE;
@@ -264,12 +408,12 @@ module mie_slot_arbiter (
       walker_wait_q <= 3'd0;
     end else if (decide) begin
       owner_q <= owner_next;
-      if (staged_valid_q & (owner_next != OWNER_WRITE)) begin
+      if ((staged_valid_q | second_valid) & (owner_next != OWNER_WRITE)) begin
         write_wait_q <= write_overdue ? write_wait_q : write_wait_q + 3'd1;
       end else begin
         write_wait_q <= 3'd0;
       end
-      if (wk_hash_valid & (owner_next != OWNER_WALKER)) begin
+      if (walker_valid & (owner_next != OWNER_WALKER)) begin
         walker_wait_q <= walker_overdue ? walker_wait_q : walker_wait_q + 3'd1;
       end else begin
         walker_wait_q <= 3'd0;
@@ -291,8 +435,8 @@ module mie_slot_arbiter (
         tag_mux = read_tag;
       end
       OWNER_WRITE: begin
-        line_mux = staged_data_q;
-        tag_mux = {OWNER_WRITE, staged_owt_index_q, staged_pad_q};
+        line_mux = head_data;
+        tag_mux = {OWNER_WRITE, head_owt_index, head_pad};
       end
       default: begin
         line_mux = wk_hash_line;
@@ -301,17 +445,19 @@ module mie_slot_arbiter (
     endcase
   end
 
-  assign hash_in_valid = slot_first & (owner_q != OWNER_NONE);
+  wire write_held = (owner_q == OWNER_WRITE) & ~write_go;
+
+  assign hash_in_valid = slot_first & (owner_q != OWNER_NONE) & ~write_held;
   assign hash_in_line = line_mux;
   assign hash_in_tag = tag_mux;
   assign wk_hash_ready = slot_first & (owner_q == OWNER_WALKER);
 
   // Write issue in the first cycle of its slot
   assign data_push = consume;
-  assign data_push_line = staged_line_q;
-  assign data_push_data = staged_data_q;
-  assign data_push_wb_index = staged_wb_index_q;
-  assign data_push_owt_index = staged_owt_index_q;
+  assign data_push_line = head_line;
+  assign data_push_data = head_data;
+  assign data_push_wb_index = head_wb_index;
+  assign data_push_owt_index = head_owt_index;
 
   // ==========================================================================
   // Hash results for writes and the walker
@@ -362,7 +508,7 @@ module mie_slot_arbiter (
   assign wk_hash_done = walker_done_q;
   assign wk_hash_value = walker_value_q;
 
-  assign idle = ~pad_pending_q & ~pad_valid_q & ~lookup_valid_q & ~staged_valid_q &
+  assign idle = ~pad_pending_q & ~pad_valid_q & ~lookup_valid_q & ~staged_valid_q & ~second_valid &
                 (in_flight_q == 3'd0) & ~mac_valid_q & ~walker_done_q &
                 (owner_q == OWNER_NONE);
 

@@ -337,7 +337,9 @@ module pampas_mie #(
       .front_idle         (front_idle)
   );
 
-  mie_back u_back (
+  mie_back #(
+      .MAC_LANES(MAC_LANES)
+  ) u_back (
       .clk                (clk),
       .rst                (rst),
       .scan_en            (scan_en),
