@@ -3,7 +3,7 @@
 // Request pipe, ordering, metadata cache and walker
 // ============================================================================
 
-module mie_front (
+module mie_front #(parameter MAC_LANES = 4) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -287,7 +287,7 @@ module mie_front (
   // Intake and skid queue
   // ==========================================================================
 
-  mie_intake u_intake (
+  mie_intake #(.QUEUE_BITS((MAC_LANES == 8) ? 4 : 3)) u_intake (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
@@ -319,7 +319,7 @@ module mie_front (
       .idle            (intake_idle)
   );
 
-  mie_skid_queue u_skid_queue (
+  mie_skid_queue #(.DEPTH_BITS((MAC_LANES == 8) ? 4 : 3)) u_skid_queue (
       .clk           (clk),
       .rst           (session_reset),
       .scan_en       (scan_en),

@@ -3,7 +3,9 @@
 // West intake, write-buffer allocation, transport and credits
 // ============================================================================
 
-module mie_intake (
+module mie_intake #(
+    parameter QUEUE_BITS = 3
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -49,7 +51,8 @@ module mie_intake (
     output wire         idle
 );
 
-  localparam CREDITS = 4'd8;
+  // One credit for each skid-queue entry
+  localparam CREDITS = 1 << QUEUE_BITS;
 
   // ==========================================================================
   // Write-buffer free list
@@ -88,9 +91,9 @@ module mie_intake (
   // ==========================================================================
 
   // The return is registered to keep the S4 decision off this path
-  reg  [3:0]  credits;
-  reg         credit_return_q;
-  wire [3:0]  credits_next = credits - {3'd0, accept} + {3'd0, credit_return_q};
+  reg  [QUEUE_BITS:0] credits;
+  reg                 credit_return_q;
+  wire [QUEUE_BITS:0] credits_next = credits - accept + credit_return_q;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -102,7 +105,7 @@ module mie_intake (
       credit_return_q <= credit_return;
       free_vector <= free_vector_next;
       credits <= credits_next;
-      w_req_ready <= enabled & !sweep_busy & (credits_next != 4'd0) & (|free_vector_next);
+      w_req_ready <= enabled & !sweep_busy & (credits_next != 0) & (|free_vector_next);
     end
   end
 

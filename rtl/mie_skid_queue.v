@@ -1,9 +1,11 @@
 // ============================================================================
 // mie_skid_queue.v
-// Eight-entry skid queue with flush rewind
+// Skid queue with flush rewind
 // ============================================================================
 
-module mie_skid_queue (
+module mie_skid_queue #(
+    parameter DEPTH_BITS = 3
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -32,31 +34,33 @@ module mie_skid_queue (
     output wire         empty
 );
 
-  reg  [3:0]  head;
-  reg  [3:0]  read_pointer;
-  reg  [3:0]  tail;
+  localparam DEPTH = 1 << DEPTH_BITS;
 
-  wire        entry_write [0:7];
-  wire [33:0] entry_line [0:7];
-  wire [33:0] entry_number [0:7];
-  wire [7:0]  entry_tag [0:7];
-  wire [5:0]  entry_wb_index [0:7];
+  reg  [DEPTH_BITS:0] head;
+  reg  [DEPTH_BITS:0] read_pointer;
+  reg  [DEPTH_BITS:0] tail;
+
+  wire        entry_write [0:DEPTH-1];
+  wire [33:0] entry_line [0:DEPTH-1];
+  wire [33:0] entry_number [0:DEPTH-1];
+  wire [7:0]  entry_tag [0:DEPTH-1];
+  wire [5:0]  entry_wb_index [0:DEPTH-1];
 
   // Pointers
   always @(posedge clk) begin
     if (rst) begin
-      head <= 4'd0;
-      read_pointer <= 4'd0;
-      tail <= 4'd0;
+      head <= 0;
+      read_pointer <= 0;
+      tail <= 0;
     end else begin
       if (push_valid)
-        tail <= tail + 4'd1;
+        tail <= tail + 1'b1;
       if (release_head)
-        head <= head + 4'd1;
+        head <= head + 1'b1;
       if (rewind)
         read_pointer <= head;
       else if (read_take)
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 1'b1;
     end
   end
 
@@ -64,7 +68,7 @@ module mie_skid_queue (
   genvar entry;
 
   generate
-    for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
       wire        entry_clock;
       reg         write;
       reg  [33:0] line;
@@ -74,7 +78,7 @@ module mie_skid_queue (
 
       mie_clock_gate u_gate (
           .clk         (clk),
-          .enable      (push_valid & (tail[2:0] == entry)),
+          .enable      (push_valid & (tail[DEPTH_BITS-1:0] == entry)),
           .test_enable (scan_en),
           .gated_clk   (entry_clock)
       );
@@ -96,11 +100,11 @@ module mie_skid_queue (
   endgenerate
 
   assign read_valid = read_pointer != tail;
-  assign read_write = entry_write[read_pointer[2:0]];
-  assign read_line = entry_line[read_pointer[2:0]];
-  assign read_number = entry_number[read_pointer[2:0]];
-  assign read_tag = entry_tag[read_pointer[2:0]];
-  assign read_wb_index = entry_wb_index[read_pointer[2:0]];
+  assign read_write = entry_write[read_pointer[DEPTH_BITS-1:0]];
+  assign read_line = entry_line[read_pointer[DEPTH_BITS-1:0]];
+  assign read_number = entry_number[read_pointer[DEPTH_BITS-1:0]];
+  assign read_tag = entry_tag[read_pointer[DEPTH_BITS-1:0]];
+  assign read_wb_index = entry_wb_index[read_pointer[DEPTH_BITS-1:0]];
 
   assign empty = head == tail;
 

@@ -266,7 +266,7 @@ module pampas_mie #(
   wire [63:0]      hash_out_hash;
   wire [TAG_W-1:0] hash_out_tag;
 
-  mie_front u_front (
+  mie_front #(.MAC_LANES(MAC_LANES)) u_front (
       .clk                (clk),
       .rst                (rst),
       .scan_en            (scan_en),
