@@ -156,6 +156,26 @@ target is one line per two cycles (500 lines per 1000 cycles). In the first
 synthesis, eight lanes took about 22,000 cells more than four (run record
 "first synthesis at full size").
 
+Eight lanes are not laid out. Their hash slots, write staging, read path and
+intake take one line per cycle (sections 6.1 and 9.2). Everything that eight
+lanes add is selected by ``MAC_LANES`` and absent with four. Three units still
+hold the RTL with eight lanes below one line per cycle on sequential lines:
+
+- S5 stalls for 4 cycles at every change of group while the open counter
+  register is written back and loaded and the open MAC register is loaded
+  (section 6.3). A group changes every 8 lines, so S5 passes 8 lines in 12
+  cycles.
+- A write holds its write-buffer entry for about 72 cycles, from the west
+  handshake to its W handshake, so the 64 entries carry at most 8 writes in
+  9 cycles.
+- A write holds its outstanding-write entry from S4 until its B has arrived
+  and its MAC has been merged, about 58 cycles plus the memory's B latency,
+  so the 64 entries carry fewer than one write per cycle once the B latency
+  exceeds about 6 cycles.
+
+This is an open defect of the eight-lane configuration (PAMPAS-MIE
+verification plan, section 8).
+
 4.2 Planned size
 ----------------
 
@@ -298,9 +318,10 @@ stage     action
 S1        West registers. A write's data is written into the write
           buffer at the entry allocated to it.
 T1, T2    Transport registers from the west edge to the tag area.
-SQ        Skid queue, 8 entries. An entry is kept until its request
-          leaves S4 (to S5, to the walk queue, or answered or dropped
-          out of range), so a flush can refill S2 to S4 from it.
+SQ        Skid queue, 8 entries (16 with eight lanes). An entry is
+          kept until its request leaves S4 (to S5, to the walk queue, or
+          answered or dropped out of range), so a flush can refill S2 to
+          S4 from it.
 S2        Tag read of set(g) in the four tag macros.
 S3        Tag compare for leaf node (0, g) and MAC line g, range
           check, and the compare of a read's line with the
@@ -314,9 +335,11 @@ S5        Counter from the open counter register (loaded from the
 ========  ============================================================
 
 ``w_req_ready`` is a register driven from credits that cover S1, T1, T2 and the
-skid queue, and it is high only while the engine is enabled, the sweep has
-ended and a write-buffer entry is free. The ordering stall reaches only the
-skid queue and S2 to S4.
+skid queue, one credit for each skid-queue entry, and it is high only while the
+engine is enabled, the sweep has ended and a write-buffer entry is free. The
+ordering stall reaches only the skid queue and S2 to S4. A credit returns 9
+cycles after its request was taken, because the return is registered, so eight
+lanes take 16 credits and a skid queue of 16 entries.
 
 A flush empties S2 to S4 and refills them from the oldest request in the skid
 queue that has not passed S4. S2 to S4 are flushed whenever the walker writes a
@@ -671,15 +694,24 @@ walker.
 9.2 Hash slots
 --------------
 
-The hash lanes take one line per slot of 8 / MAC_LANES cycles. Read data has
+The hash lanes take one line per slot of 8 / MAC_LANES cycles, so a slot is two
+cycles with four lanes and one with eight. A slot is given out in the cycle
+before it, which is also the cycle in which R can be taken for it. Read data has
 first claim on a slot, then a staged write, then a node of the walker. With
-four lanes ``m_axi_rready`` is high in one cycle of every two. A staged write
-or a walker line that has waited 4 slots takes the next slot, and
-``m_axi_rready`` is held low for it, so a read stream cannot starve writes or
-walks. A write is staged
-when its pad is ready: the line is read once from the write buffer for both the
-hash and AXI W, and the write-buffer entry is freed at the W handshake. Writes
-are hashed and issued in S5 order.
+four lanes ``m_axi_rready`` is high in one cycle of every two, and with eight
+in every cycle. A staged write or a walker line that has waited 4 slots takes
+the next slot, and ``m_axi_rready`` is held low for it, so a read stream cannot
+starve writes or walks. A write is staged when its pad is ready: the line is
+read once from the write buffer for both the hash and AXI W, and the
+write-buffer entry is freed at the W handshake. Writes are hashed and issued in
+S5 order.
+
+With eight lanes the staging holds a second pad word and a second staged
+write, so that a write can be read from the pad queue, staged and hashed in
+every cycle. A slot is given to the staged write that follows the one hashed in
+that cycle. If in the slot itself the write's bucket is busy (section 9.4), the
+write channel has no room or the walker has an AW waiting, the write stays
+staged and the slot passes unused.
 
 9.3 Read path
 -------------

@@ -122,6 +122,9 @@ run                                 what it checks
                                     mid-traffic, then a full restart
 ==================================  ==============================================================
 
+The testbench also has the run ``+test=lanes``, which is not in ``design.json``
+and is run with eight lanes by ``make bench-lanes8`` (section 8).
+
 3. Figures
 ==========
 
@@ -179,6 +182,9 @@ damaged walkers                 ``make tests-bad``: the tamper run on the base R
                                 print (section 7.5)
 routed netlist                  ``make gatesim-final``: the ring reset run on the final netlist
                                 with the kit's cell models, in four states
+line rate with eight lanes      ``make bench-lanes8``: ``+test=lanes`` with ``MAC_LANES`` set to 8
+                                on the testbench's top, in the four-state simulator; fails below
+                                980 lines per 1000 cycles (section 8)
 ==============================  ==================================================================
 
 5. Not covered
@@ -905,3 +911,53 @@ The sign-off command's function checks have not been run with these cases.
 The last figures measured are those of the complete runs of commits 146bf1b
 and 144ddd2 and of the ECO function checks at commit 9166104 above, whose
 benches do not have them.
+
+8. Eight MAC lanes
+==================
+
+The sign-off configuration has four lanes, and ``MAC_LANES`` reaches the design
+only through the top. ``make bench-lanes8`` sets the testbench's parameter
+``MAC_LANES`` to 8, which the testbench passes to ``pampas_mie``, runs
+``+test=lanes`` and fails unless the run ends with ``BENCH PASS``. The port
+signatures hold for four lanes, so the target prints the run's signature and
+compares none.
+
+The lanes run starts a session at depth 1 with L_min 40. The memory is always
+ready, returns every read after 40 cycles and every B after 40, and does not
+reorder. Lines 0 to 127 are written once and the engine is left to go quiet, so
+that their 16 groups are cached. Four passes of 3000 back-to-back requests
+follow, with ``w_req_valid`` high throughout. Each pass prints the lines
+completed per 1000 cycles between its 64th and its 2936th W handshake (writes)
+or response (reads), and fails below 0.98 of 125 lines per lane, which is 980
+with eight lanes and 490 with four. The memory image and the sticky bits are
+checked at the end.
+
+The following table gives the figures of the run with seed 1.
+
+===================  ======================  ==========================  ==========
+pass                 lines in turn           eight lanes                 four lanes
+===================  ======================  ==========================  ==========
+writes of 16 groups  0 to 127                622.2, fails                500.0
+reads of 16 groups   0 to 127                666.7, fails                500.0
+reads of one group   0 to 7                  1000.0                      500.0
+writes of one group  0 to 7                  651.0, fails                500.0
+===================  ======================  ==========================  ==========
+
+The run with eight lanes fails on three passes. These are listed misses, held
+by the units that the block specification names in section 4.1. The change of
+group at S5 holds both passes over 16 groups to 8 lines in 12 cycles, and the
+outstanding-write table holds writes of one group to 651. With a B latency of
+4 cycles, set by hand for one run, writes of one group reached 888.6, the limit
+of the write buffer. The reads of one group change no group at S5 and need no
+write entries, and they show that the intake, the request pipe up to S5, the
+hash slots and the read path take one line per cycle.
+
+With eight lanes and ``+port_signature=print``, nine of the ten runs of
+``design.json`` passed in the four-state simulator. The tamper run failed on the
+same checks as with four lanes (section 7.5). The workload run printed
+``lines_per_kcycle`` 621 (writes 621.4, reads 666.7), ``mac_lanes`` 8 and
+``read_verify_cycles`` 6. The configuration with eight lanes has not been run
+in Verilator or in the ECO revision, nor synthesized or timed.
+
+``make ci`` runs ``make bench-lanes8``, which fails until the three units are
+mended.
