@@ -3,7 +3,10 @@
 // AXI4 master channels, read delay and line order
 // ============================================================================
 
-module mie_axi_master (
+module mie_axi_master #(
+    parameter WB_BITS  = 6,
+    parameter OWT_BITS = 6
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -28,8 +31,8 @@ module mie_axi_master (
     input  wire         data_push,
     input  wire [33:0]  data_push_line,
     input  wire [511:0] data_push_data,
-    input  wire [5:0]   data_push_wb_index,
-    input  wire [5:0]   data_push_owt_index,
+    input  wire [WB_BITS-1:0] data_push_wb_index,
+    input  wire [OWT_BITS-1:0] data_push_owt_index,
     output wire         write_room,
 
     // Walker writes
@@ -40,9 +43,9 @@ module mie_axi_master (
 
     // Write completion
     output wire         wb_free_valid,
-    output wire [5:0]   wb_free_index,
+    output wire [WB_BITS-1:0] wb_free_index,
     output wire         bdone_valid,
-    output wire [5:0]   bdone_owt_index,
+    output wire [OWT_BITS-1:0] bdone_owt_index,
     output wire         wk_b_valid,
     output wire         wk_b_err,
     output wire         error,
@@ -221,7 +224,7 @@ module mie_axi_master (
   // same cycle. The entry leaves when both have been taken.
   wire         write_valid;
   wire         write_new;
-  wire [552:0] write_out;
+  wire [546+WB_BITS:0] write_out;
   wire         order_empty;
   wire         order_full;
   wire         write_skid_room;
@@ -238,14 +241,14 @@ module mie_axi_master (
   wire write_done = (~aw_pending_q | m_axi_awready) & (~w_pending_q | m_axi_wready);
 
   mie_axi_skid #(
-      .WIDTH(553)
+      .WIDTH(547 + WB_BITS)
   ) u_write_skid (
       .clk      (clk),
       .rst      (rst),
       .scan_en  (scan_en),
       .push     (write_push),
       .push_data(data_push ? {1'b1, data_push_wb_index, data_push_line, data_push_data} :
-                             {7'd0, wk_aw_line, wk_w_data}),
+                             {{(WB_BITS+1){1'b0}}, wk_aw_line, wk_w_data}),
       .room     (write_skid_room),
       .out_valid(write_valid),
       .out_data (write_out),
@@ -270,18 +273,18 @@ module mie_axi_master (
 
   // Write-buffer entry freed once its W has gone
   reg       wb_free_q;
-  reg [5:0] wb_free_index_q;
+  reg [WB_BITS-1:0] wb_free_index_q;
 
   always @(posedge clk) begin
     if (rst) begin
       wb_free_q <= 1'b0;
     end else begin
-      wb_free_q <= w_taken & write_out[552];
+      wb_free_q <= w_taken & write_out[546+WB_BITS];
     end
   end
 
   always @(posedge clk) begin
-    wb_free_index_q <= write_out[551:546];
+    wb_free_index_q <= write_out[546 +: WB_BITS];
   end
 
   assign wb_free_valid = wb_free_q;
@@ -301,7 +304,7 @@ module mie_axi_master (
   reg        b_valid_q;
   reg [7:0]  b_id_q;
   reg [1:0]  b_resp_q;
-  reg [5:0]  b_owt_index_q;
+  reg [OWT_BITS-1:0] b_owt_index_q;
   reg [6:0]  data_writes_q;
   reg        bdone_q;
 
@@ -323,7 +326,7 @@ module mie_axi_master (
   always @(posedge clk) begin
     if (rst) begin
       b_valid_q <= 1'b0;
-      b_owt_index_q <= 6'd0;
+      b_owt_index_q <= {OWT_BITS{1'b0}};
       data_writes_q <= 7'd0;
       bdone_q <= 1'b0;
     end else begin
@@ -331,7 +334,7 @@ module mie_axi_master (
       if (data_push & (data_writes_q == 7'd0)) begin
         b_owt_index_q <= data_push_owt_index;
       end else if (bdone_valid) begin
-        b_owt_index_q <= b_owt_index_q + 6'd1;
+        b_owt_index_q <= b_owt_index_q + 1'b1;
       end
       bdone_q <= bdone_valid;
       data_writes_q <= data_writes_q + {6'd0, data_push} - {6'd0, bdone_q};

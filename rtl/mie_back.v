@@ -4,7 +4,12 @@
 // ============================================================================
 
 module mie_back #(
-    parameter MAC_LANES = 4
+    parameter MAC_LANES = 4,
+    parameter WB_DEPTH  = 64,
+    parameter OWT_BITS  = 6,
+    parameter WB_BITS   = $clog2(WB_DEPTH),
+    parameter AUX_W     = 73 + OWT_BITS,
+    parameter TAG_W     = 58 + OWT_BITS
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -14,15 +19,15 @@ module mie_back #(
 
     // Write buffer
     input  wire         wb_wr_en,
-    input  wire [5:0]   wb_wr_index,
+    input  wire [WB_BITS-1:0] wb_wr_index,
     input  wire [511:0] wb_wr_data,
     output wire         wb_free_valid,
-    output wire [5:0]   wb_free_index,
+    output wire [WB_BITS-1:0] wb_free_index,
 
     // Cipher exit
     input  wire         cph_out_valid,
     input  wire [55:0]  cph_out_pad,
-    input  wire [78:0]  cph_out_aux,
+    input  wire [AUX_W-1:0] cph_out_aux,
 
     // Pad-queue allocation and read issue
     output wire         pq_alloc_ok,
@@ -34,16 +39,16 @@ module mie_back #(
     output wire         ar_queue_ok,
 
     // Outstanding-write table lookup
-    output wire [5:0]   owt_lookup_index,
+    output wire [OWT_BITS-1:0] owt_lookup_index,
     input  wire [33:0]  owt_lookup_line,
-    input  wire [5:0]   owt_lookup_wb_index,
+    input  wire [WB_BITS-1:0] owt_lookup_wb_index,
 
     // Data write results
     output wire         mac_valid,
-    output wire [5:0]   mac_owt_index,
+    output wire [OWT_BITS-1:0] mac_owt_index,
     output wire [55:0]  mac_value,
     output wire         bdone_valid,
-    output wire [5:0]   bdone_owt_index,
+    output wire [OWT_BITS-1:0] bdone_owt_index,
 
     // Answers without data
     input  wire         rq_push,
@@ -79,10 +84,10 @@ module mie_back #(
     // Hash lanes
     output wire         hash_in_valid,
     output wire [511:0] hash_in_line,
-    output wire [63:0]  hash_in_tag,
+    output wire [TAG_W-1:0] hash_in_tag,
     input  wire         hash_out_valid,
     input  wire [63:0]  hash_out_hash,
-    input  wire [63:0]  hash_out_tag,
+    input  wire [TAG_W-1:0] hash_out_tag,
 
     // West response
     output wire         w_rsp_valid,
@@ -138,17 +143,17 @@ module mie_back #(
   wire         rready;
   wire         read_claim;
   wire [511:0] read_line;
-  wire [63:0]  read_tag;
+  wire [TAG_W-1:0] read_tag;
   wire         wb_rd_en;
-  wire [5:0]   wb_rd_index;
+  wire [WB_BITS-1:0] wb_rd_index;
   wire [511:0] wb_rd_data;
   wire [11:0]  write_bucket;
   wire         write_room;
   wire         data_push;
   wire [33:0]  data_push_line;
   wire [511:0] data_push_data;
-  wire [5:0]   data_push_wb_index;
-  wire [5:0]   data_push_owt_index;
+  wire [WB_BITS-1:0] data_push_wb_index;
+  wire [OWT_BITS-1:0] data_push_owt_index;
   wire         arbiter_idle;
 
   // Read path and AXI
@@ -162,7 +167,7 @@ module mie_back #(
   // Write buffer
   // ==========================================================================
 
-  mie_line_buffer u_write_buffer (
+  mie_line_buffer #(.DEPTH(WB_DEPTH)) u_write_buffer (
       .clk     (clk),
       .rst     (rst),
       .wr_en   (wb_wr_en),
@@ -177,7 +182,7 @@ module mie_back #(
   // Pad queue
   // ==========================================================================
 
-  mie_pad_queue u_pad_queue (
+  mie_pad_queue #(.OWT_BITS(OWT_BITS)) u_pad_queue (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
@@ -213,7 +218,9 @@ module mie_back #(
   // ==========================================================================
 
   mie_slot_arbiter #(
-      .MAC_LANES(MAC_LANES)
+      .MAC_LANES(MAC_LANES),
+      .WB_BITS  (WB_BITS),
+      .OWT_BITS (OWT_BITS)
   ) u_slot_arbiter (
       .clk                (clk),
       .rst                (rst),
@@ -261,7 +268,7 @@ module mie_back #(
   // Read path
   // ==========================================================================
 
-  mie_read_path u_read_path (
+  mie_read_path #(.TAG_W(TAG_W)) u_read_path (
       .clk                 (clk),
       .rst                 (rst),
       .scan_en             (scan_en),
@@ -312,7 +319,7 @@ module mie_back #(
   // AXI master
   // ==========================================================================
 
-  mie_axi_master u_axi_master (
+  mie_axi_master #(.WB_BITS(WB_BITS), .OWT_BITS(OWT_BITS)) u_axi_master (
       .clk                 (clk),
       .rst                 (rst),
       .scan_en             (scan_en),

@@ -3,7 +3,14 @@
 // Request pipe, ordering, metadata cache and walker
 // ============================================================================
 
-module mie_front #(parameter MAC_LANES = 4) (
+module mie_front #(
+    parameter MAC_LANES = 4,
+    parameter WB_DEPTH  = 64,
+    parameter OWT_DEPTH = 64,
+    parameter WB_BITS   = $clog2(WB_DEPTH),
+    parameter OWT_BITS  = $clog2(OWT_DEPTH),
+    parameter AUX_W     = 73 + OWT_BITS
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -25,22 +32,22 @@ module mie_front #(parameter MAC_LANES = 4) (
 
     // Write buffer
     output wire         wb_wr_en,
-    output wire [5:0]   wb_wr_index,
+    output wire [WB_BITS-1:0] wb_wr_index,
     output wire [511:0] wb_wr_data,
     input  wire         wb_free_valid,
-    input  wire [5:0]   wb_free_index,
+    input  wire [WB_BITS-1:0] wb_free_index,
 
     // Cipher
     output wire         cph_in_valid,
     output wire [7:0]   cph_in_kind,
     output wire [55:0]  cph_in_counter,
     output wire [33:0]  cph_in_tweak,
-    output wire [78:0]  cph_in_aux,
+    output wire [AUX_W-1:0] cph_in_aux,
     input  wire         cph_out_valid,
     input  wire [55:0]  cph_out_pad,
     // Only the destination bit matters here, the back reads the rest
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [78:0]  cph_out_aux,
+    input  wire [AUX_W-1:0] cph_out_aux,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Pad queue and read issue
@@ -53,16 +60,16 @@ module mie_front #(parameter MAC_LANES = 4) (
     input  wire         ar_queue_ok,
 
     // Outstanding-write table lookup
-    input  wire [5:0]   owt_lookup_index,
+    input  wire [OWT_BITS-1:0] owt_lookup_index,
     output wire [33:0]  owt_lookup_line,
-    output wire [5:0]   owt_lookup_wb_index,
+    output wire [WB_BITS-1:0] owt_lookup_wb_index,
 
     // MAC and B results of data writes
     input  wire         mac_valid,
-    input  wire [5:0]   mac_owt_index,
+    input  wire [OWT_BITS-1:0] mac_owt_index,
     input  wire [55:0]  mac_value,
     input  wire         bdone_valid,
-    input  wire [5:0]   bdone_owt_index,
+    input  wire [OWT_BITS-1:0] bdone_owt_index,
 
     // Data-less responses
     output wire         rq_push,
@@ -118,14 +125,14 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire [33:0] t2_line;
   wire [33:0] t2_number;
   wire [7:0]  t2_tag;
-  wire [5:0]  t2_wb_index;
+  wire [WB_BITS-1:0] t2_wb_index;
   wire        intake_idle;
   wire        queue_valid;
   wire        queue_write;
   wire [33:0] queue_line;
   wire [33:0] queue_number;
   wire [7:0]  queue_tag;
-  wire [5:0]  queue_wb_index;
+  wire [WB_BITS-1:0] queue_wb_index;
   wire        queue_take;
   wire        queue_release;
   wire        queue_rewind;
@@ -133,7 +140,7 @@ module mie_front #(parameter MAC_LANES = 4) (
 
   // Request pipe
   wire        drop_free_valid;
-  wire [5:0]  drop_free_index;
+  wire [WB_BITS-1:0] drop_free_index;
   wire        pipe_tag_request;
   wire [6:0]  pipe_tag_set;
   wire        pipe_tag_grant;
@@ -151,13 +158,13 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire [33:0] s4_line;
   wire [33:0] s4_number;
   wire [7:0]  s4_tag;
-  wire [5:0]  s4_wb_index;
+  wire [WB_BITS-1:0] s4_wb_index;
   wire [1:0]  s4_mac_way;
   wire [33:0] owt_compare_line;
-  wire [63:0] owt_compare_match;
-  wire [63:0] owt_valid;
+  wire [OWT_DEPTH-1:0] owt_compare_match;
+  wire [OWT_DEPTH-1:0] owt_valid;
   wire        owt_tail_free;
-  wire [5:0]  owt_tail_index;
+  wire [OWT_BITS-1:0] owt_tail_index;
   wire        owt_alloc;
   wire        pipe_data_request;
   wire        pipe_data_write;
@@ -168,7 +175,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire        pipe_cipher_valid;
   wire [55:0] pipe_cipher_counter;
   wire [33:0] pipe_cipher_tweak;
-  wire [78:0] pipe_cipher_aux;
+  wire [AUX_W-1:0] pipe_cipher_aux;
   wire        pipe_rq_push;
   wire [7:0]  pipe_rq_tag;
   wire        pipe_rq_fail;
@@ -207,7 +214,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire [33:0] head_line;
   wire [33:0] head_number;
   wire [7:0]  head_tag;
-  wire [5:0]  head_wb_index;
+  wire [WB_BITS-1:0] head_wb_index;
   wire [3:0]  head_fill_index;
   wire        order_empty;
 
@@ -216,7 +223,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire [1:0]  mac_lookup_way;
   wire [2:0]  mac_lookup_slot;
   wire        merge_assign;
-  wire [5:0]  merge_assign_index;
+  wire [OWT_BITS-1:0] merge_assign_index;
   wire [1:0]  merge_assign_entry;
   wire        merge_done;
   wire [1:0]  merge_done_entry;
@@ -281,13 +288,14 @@ module mie_front #(parameter MAC_LANES = 4) (
   wire [7:0]  walker_rq_tag;
   wire        fail_free_valid;
   wire [5:0]  fail_free_index;
+  wire [WB_BITS-1:0] fail_free_entry;
   wire        walker_idle;
 
   // ==========================================================================
   // Intake and skid queue
   // ==========================================================================
 
-  mie_intake #(.QUEUE_BITS((MAC_LANES == 8) ? 4 : 3)) u_intake (
+  mie_intake #(.QUEUE_BITS((MAC_LANES == 8) ? 4 : 3), .WB_DEPTH(WB_DEPTH)) u_intake (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
@@ -308,7 +316,7 @@ module mie_front #(parameter MAC_LANES = 4) (
       .drop_free_valid (drop_free_valid),
       .drop_free_index (drop_free_index),
       .fail_free_valid (fail_free_valid),
-      .fail_free_index (fail_free_index),
+      .fail_free_index (fail_free_entry),
       .credit_return   (queue_release),
       .t2_valid        (t2_valid),
       .t2_write        (t2_write),
@@ -319,7 +327,7 @@ module mie_front #(parameter MAC_LANES = 4) (
       .idle            (intake_idle)
   );
 
-  mie_skid_queue #(.DEPTH_BITS((MAC_LANES == 8) ? 4 : 3)) u_skid_queue (
+  mie_skid_queue #(.DEPTH_BITS((MAC_LANES == 8) ? 4 : 3), .WB_BITS(WB_BITS)) u_skid_queue (
       .clk           (clk),
       .rst           (session_reset),
       .scan_en       (scan_en),
@@ -345,7 +353,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   // Request pipe
   // ==========================================================================
 
-  mie_request_pipe u_request_pipe (
+  mie_request_pipe #(.WB_BITS(WB_BITS), .OWT_DEPTH(OWT_DEPTH)) u_request_pipe (
       .clk                     (clk),
       .rst                     (session_reset),
       .scan_en                 (scan_en),
@@ -452,7 +460,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   // Ordering table and walk queue
   // ==========================================================================
 
-  mie_order_table u_order_table (
+  mie_order_table #(.WB_BITS(WB_BITS)) u_order_table (
       .clk               (clk),
       .scan_en           (scan_en),
       .rst               (session_reset),
@@ -489,7 +497,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   // Outstanding-write table and merge buffer
   // ==========================================================================
 
-  mie_write_table u_write_table (
+  mie_write_table #(.DEPTH(OWT_DEPTH), .WB_BITS(WB_BITS)) u_write_table (
       .clk                (clk),
       .rst                (session_reset),
       .scan_en            (scan_en),
@@ -523,7 +531,7 @@ module mie_front #(parameter MAC_LANES = 4) (
       .empty              (owt_empty)
   );
 
-  mie_merge_buffer u_merge_buffer (
+  mie_merge_buffer #(.OWT_BITS(OWT_BITS)) u_merge_buffer (
       .clk                (clk),
       .rst                (session_reset),
       .scan_en            (scan_en),
@@ -669,7 +677,7 @@ module mie_front #(parameter MAC_LANES = 4) (
       .walk_write         (head_write),
       .walk_group         (head_number[28:3]),
       .walk_tag           (head_tag),
-      .walk_wb_index      (head_wb_index),
+      .walk_wb_index      (head_wb_index[5:0]),
       .walk_pop           (walk_pop),
       .eviction_alloc     (eviction_alloc),
       .eviction_group     (eviction_group),
@@ -714,7 +722,7 @@ module mie_front #(parameter MAC_LANES = 4) (
       .cipher_kind        (walker_cipher_kind),
       .cipher_counter     (walker_cipher_counter),
       .cipher_tweak       (walker_cipher_tweak),
-      .pad_valid          (cph_out_valid & cph_out_aux[78]),
+      .pad_valid          (cph_out_valid & cph_out_aux[AUX_W-1]),
       .pad_value          (cph_out_pad),
       .hash_valid         (wk_hash_valid),
       .hash_line          (wk_hash_line),
@@ -742,6 +750,17 @@ module mie_front #(parameter MAC_LANES = 4) (
       .idle               (walker_idle)
   );
 
+  // The walker carries six bits of a failed write's entry. A wider index
+  // takes its upper bits from the walk queue's head, which is the walk that
+  // the walker fails.
+  generate
+    if (WB_BITS > 6) begin : wide_free
+      assign fail_free_entry = {head_wb_index[WB_BITS-1:6], fail_free_index};
+    end else begin : narrow_free
+      assign fail_free_entry = fail_free_index;
+    end
+  endgenerate
+
   // ==========================================================================
   // Shared outputs
   // ==========================================================================
@@ -751,7 +770,7 @@ module mie_front #(parameter MAC_LANES = 4) (
   assign cph_in_kind = walker_cipher_valid ? walker_cipher_kind : 8'h00;
   assign cph_in_counter = walker_cipher_valid ? walker_cipher_counter : pipe_cipher_counter;
   assign cph_in_tweak = walker_cipher_valid ? walker_cipher_tweak : pipe_cipher_tweak;
-  assign cph_in_aux = walker_cipher_valid ? {1'b1, 78'd0} : pipe_cipher_aux;
+  assign cph_in_aux = walker_cipher_valid ? {1'b1, {(AUX_W-1){1'b0}}} : pipe_cipher_aux;
 
   // Data-less responses: walker first
   assign rq_push = walker_rq_push | pipe_rq_push;

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module mie_intake #(
-    parameter QUEUE_BITS = 3
+    parameter QUEUE_BITS = 3,
+    parameter WB_DEPTH   = 64,
+    parameter WB_BITS    = $clog2(WB_DEPTH)
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -26,16 +28,16 @@ module mie_intake #(
 
     // Write-buffer fill
     output wire         wb_wr_en,
-    output wire [5:0]   wb_wr_index,
+    output wire [WB_BITS-1:0] wb_wr_index,
     output wire [511:0] wb_wr_data,
 
     // Write-buffer frees: W handshake, out-of-range drop, walk failure
     input  wire         wb_free_valid,
-    input  wire [5:0]   wb_free_index,
+    input  wire [WB_BITS-1:0] wb_free_index,
     input  wire         drop_free_valid,
-    input  wire [5:0]   drop_free_index,
+    input  wire [WB_BITS-1:0] drop_free_index,
     input  wire         fail_free_valid,
-    input  wire [5:0]   fail_free_index,
+    input  wire [WB_BITS-1:0] fail_free_index,
 
     // Skid-queue entry released at S4
     input  wire         credit_return,
@@ -46,7 +48,7 @@ module mie_intake #(
     output reg  [33:0]  t2_line,
     output reg  [33:0]  t2_number,
     output reg  [7:0]   t2_tag,
-    output reg  [5:0]   t2_wb_index,
+    output reg  [WB_BITS-1:0] t2_wb_index,
 
     output wire         idle
 );
@@ -58,16 +60,16 @@ module mie_intake #(
   // Write-buffer free list
   // ==========================================================================
 
-  reg  [63:0] free_vector;
-  reg  [63:0] free_vector_next;
-  reg  [5:0]  allocate_index;
-  integer     scan_index;
+  reg  [WB_DEPTH-1:0] free_vector;
+  reg  [WB_DEPTH-1:0] free_vector_next;
+  reg  [WB_BITS-1:0]  allocate_index;
+  integer             scan_index;
 
   always @(*) begin
-    allocate_index = 6'd0;
-    for (scan_index = 63; scan_index >= 0; scan_index = scan_index - 1) begin
+    allocate_index = {WB_BITS{1'b0}};
+    for (scan_index = WB_DEPTH - 1; scan_index >= 0; scan_index = scan_index - 1) begin
       if (free_vector[scan_index])
-        allocate_index = scan_index[5:0];
+        allocate_index = scan_index[WB_BITS-1:0];
     end
   end
 
@@ -97,7 +99,7 @@ module mie_intake #(
 
   always @(posedge clk) begin
     if (rst) begin
-      free_vector <= {64{1'b1}};
+      free_vector <= {WB_DEPTH{1'b1}};
       credits <= CREDITS;
       credit_return_q <= 1'b0;
       w_req_ready <= 1'b0;
@@ -117,7 +119,7 @@ module mie_intake #(
   reg         s1_write;
   reg  [33:0] s1_line;
   reg  [7:0]  s1_tag;
-  reg  [5:0]  s1_wb_index;
+  reg  [WB_BITS-1:0] s1_wb_index;
   reg  [511:0] s1_data;
 
   // The line number A is formed over T1 and T2, half in each
@@ -127,7 +129,7 @@ module mie_intake #(
   reg  [16:0] t1_number_low;
   reg         t1_borrow;
   reg  [7:0]  t1_tag;
-  reg  [5:0]  t1_wb_index;
+  reg  [WB_BITS-1:0] t1_wb_index;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -3,14 +3,14 @@
 // Merge buffer gathering new data MACs by MAC line
 // ============================================================================
 
-module mie_merge_buffer (
+module mie_merge_buffer #(parameter OWT_BITS = 6) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
 
     // New MACs from the hash lanes
     input  wire         mac_valid,
-    input  wire [5:0]   mac_owt_index,
+    input  wire [OWT_BITS-1:0] mac_owt_index,
     input  wire [55:0]  mac_value,
     input  wire [6:0]   mac_set,
     input  wire [1:0]   mac_way,
@@ -18,7 +18,7 @@ module mie_merge_buffer (
 
     // Bookkeeping in the outstanding-write table
     output wire         merge_assign,
-    output wire [5:0]   merge_assign_index,
+    output wire [OWT_BITS-1:0] merge_assign_index,
     output wire [1:0]   merge_assign_entry,
     output wire         merge_done,
     output wire [1:0]   merge_done_entry,
@@ -54,14 +54,14 @@ module mie_merge_buffer (
   // sits in a register of its own.
   reg  [3:0]  store_head;
   reg  [3:0]  store_tail;
-  wire [5:0]  store_owt_index [0:7];
+  wire [OWT_BITS-1:0] store_owt_index [0:7];
   wire [55:0] store_mac [0:7];
   wire [6:0]  store_set [0:7];
   wire [1:0]  store_way [0:7];
   wire [2:0]  store_slot [0:7];
 
   reg         fifo_valid;
-  reg  [5:0]  head_owt_index;
+  reg  [OWT_BITS-1:0] head_owt_index;
   reg  [55:0] head_mac;
   reg  [6:0]  head_set;
   reg  [1:0]  head_way;
@@ -94,7 +94,7 @@ module mie_merge_buffer (
   generate
     for (store_entry = 0; store_entry < 8; store_entry = store_entry + 1) begin : g_store
       wire        store_clock;
-      reg  [5:0]  owt_index;
+      reg  [OWT_BITS-1:0] owt_index;
       reg  [55:0] mac;
       reg  [6:0]  set;
       reg  [1:0]  way;
@@ -233,7 +233,7 @@ module mie_merge_buffer (
   assign claim_way = entry_way[merging_entry];
   // Table bookkeeping one cycle late, assignments and merges alike
   reg         assign_q;
-  reg  [5:0]  assign_index_q;
+  reg  [OWT_BITS-1:0] assign_index_q;
   reg  [1:0]  assign_entry_q;
   reg         done_q;
   reg  [1:0]  done_entry_q;

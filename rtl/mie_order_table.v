@@ -3,7 +3,7 @@
 // Ordering table of pending updates and walk queue
 // ============================================================================
 
-module mie_order_table (
+module mie_order_table #(parameter WB_BITS = 6) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -22,7 +22,7 @@ module mie_order_table (
     input  wire [33:0]  push_line,
     input  wire [33:0]  push_number,
     input  wire [7:0]   push_tag,
-    input  wire [5:0]   push_wb_index,
+    input  wire [WB_BITS-1:0] push_wb_index,
     output wire         walk_queue_full,
 
     // Walk queue head
@@ -31,7 +31,7 @@ module mie_order_table (
     output wire [33:0]  head_line,
     output wire [33:0]  head_number,
     output wire [7:0]   head_tag,
-    output wire [5:0]   head_wb_index,
+    output wire [WB_BITS-1:0] head_wb_index,
     output wire [3:0]   head_fill_index,
     input  wire         walk_pop,
 
@@ -184,7 +184,7 @@ module mie_order_table (
   wire [33:0] queue_line [0:3];
   wire [33:0] queue_number [0:3];
   wire [7:0]  queue_tag [0:3];
-  wire [5:0]  queue_wb_index [0:3];
+  wire [WB_BITS-1:0] queue_wb_index [0:3];
   wire [3:0]  queue_fill_index [0:3];
 
   wire [2:0]  queue_count = queue_tail - queue_head;
@@ -213,7 +213,7 @@ module mie_order_table (
       reg  [33:0] line;
       reg  [33:0] number;
       reg  [7:0]  tag;
-      reg  [5:0]  wb_index;
+      reg  [WB_BITS-1:0] wb_index;
       reg  [3:0]  fill;
 
       mie_clock_gate u_gate (

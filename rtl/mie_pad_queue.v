@@ -3,7 +3,10 @@
 // Pad queue, entry states and write order
 // ============================================================================
 
-module mie_pad_queue (
+module mie_pad_queue #(
+    parameter OWT_BITS = 6,
+    parameter AUX_W    = 73 + OWT_BITS
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
@@ -19,7 +22,7 @@ module mie_pad_queue (
     // Cipher exit
     input  wire        pad_valid,
     input  wire [55:0] pad,
-    input  wire [78:0] pad_aux,
+    input  wire [AUX_W-1:0] pad_aux,
 
     // Data AR leaving the delay queue
     input  wire        ar_sent,
@@ -67,13 +70,14 @@ module mie_pad_queue (
   // Cipher exit
   // ==========================================================================
 
-  wire        pad_ours = pad_valid & ~pad_aux[78];
-  wire        pad_write = pad_aux[77];
-  wire [6:0]  pad_index = pad_aux[76:70];
-  wire [7:0]  pad_tag = pad_aux[69:62];
-  wire [55:0] pad_stored_mac = pad_aux[61:6];
-  wire [5:0]  pad_owt_index = pad_aux[5:0];
-  wire [63:0] pad_word = pad_write ? {2'b00, pad_owt_index, pad} : {pad_tag, pad ^ pad_stored_mac};
+  wire                pad_ours = pad_valid & ~pad_aux[AUX_W-1];
+  wire                pad_write = pad_aux[AUX_W-2];
+  wire [6:0]          pad_index = pad_aux[AUX_W-3 -: 7];
+  wire [7:0]          pad_tag = pad_aux[AUX_W-10 -: 8];
+  wire [55:0]         pad_stored_mac = pad_aux[OWT_BITS +: 56];
+  wire [OWT_BITS-1:0] pad_owt_index = pad_aux[OWT_BITS-1:0];
+  wire [63:0]         pad_word = pad_write ? {{(8-OWT_BITS){1'b0}}, pad_owt_index, pad} :
+                                             {pad_tag, pad ^ pad_stored_mac};
 
   // Write order
   wire       write_empty;

@@ -3,7 +3,7 @@
 // AXI R intake, MAC compare and west responses
 // ============================================================================
 
-module mie_read_path (
+module mie_read_path #(parameter TAG_W = 64) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -19,10 +19,10 @@ module mie_read_path (
 
     // Hash slot
     output wire [511:0] read_line,
-    output wire [63:0]  read_tag,
+    output wire [TAG_W-1:0] read_tag,
     input  wire         hash_out_valid,
     input  wire [63:0]  hash_out_hash,
-    input  wire [63:0]  hash_out_tag,
+    input  wire [TAG_W-1:0] hash_out_tag,
 
     // Pad queue
     output wire         check_valid,
@@ -130,7 +130,7 @@ module mie_read_path (
   wire        transport_clk;
 
   assign read_line = r_data_q;
-  assign read_tag = {OWNER_READ, buffer_pointer_q, 54'd0, check_ok, r_error_q};
+  assign read_tag = {OWNER_READ, buffer_pointer_q, {(TAG_W-10){1'b0}}, check_ok, r_error_q};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -187,8 +187,8 @@ module mie_read_path (
   // Compare
   // ==========================================================================
 
-  wire        compare_valid = hash_out_valid & (hash_out_tag[63:62] == OWNER_READ) & hash_out_tag[1];
-  wire [5:0]  compare_index = hash_out_tag[61:56];
+  wire        compare_valid = hash_out_valid & (hash_out_tag[TAG_W-1 -: 2] == OWNER_READ) & hash_out_tag[1];
+  wire [5:0]  compare_index = hash_out_tag[TAG_W-3 -: 6];
   wire [63:0] compare_expected = compare_index[0] ? expected[127:64] : expected[63:0];
   wire        compare_fail = (hash_out_hash[55:0] != compare_expected[55:0]) | hash_out_tag[0];
   wire [511:0] buffer_data;
@@ -287,7 +287,7 @@ module mie_read_path (
                 ~response_valid_q;
 
   // Only the read entries' compare field is used from the tag
-  wire [53:0] unused_tag_bits = hash_out_tag[55:2];
+  wire [TAG_W-11:0] unused_tag_bits = hash_out_tag[TAG_W-9:2];
   wire [7:0]  unused_hash_bits = hash_out_hash[63:56];
 
 endmodule

@@ -3,7 +3,11 @@
 // Request pipe stages S2 to S5
 // ============================================================================
 
-module mie_request_pipe (
+module mie_request_pipe #(
+    parameter WB_BITS   = 6,
+    parameter OWT_DEPTH = 64,
+    parameter OWT_BITS  = $clog2(OWT_DEPTH)
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -15,7 +19,7 @@ module mie_request_pipe (
     input  wire [33:0]  queue_line,
     input  wire [33:0]  queue_number,
     input  wire [7:0]   queue_tag,
-    input  wire [5:0]   queue_wb_index,
+    input  wire [WB_BITS-1:0] queue_wb_index,
     output wire         queue_take,
     output wire         queue_release,
     output wire         queue_rewind,
@@ -26,7 +30,7 @@ module mie_request_pipe (
     input  wire [33:0]  replay_line,
     input  wire [33:0]  replay_number,
     input  wire [7:0]   replay_tag,
-    input  wire [5:0]   replay_wb_index,
+    input  wire [WB_BITS-1:0] replay_wb_index,
     input  wire [3:0]   replay_fill_index,
     output wire         replay_passed,
 
@@ -59,20 +63,20 @@ module mie_request_pipe (
     output reg  [33:0]  s4_line,
     output reg  [33:0]  s4_number,
     output reg  [7:0]   s4_tag,
-    output reg  [5:0]   s4_wb_index,
+    output reg  [WB_BITS-1:0] s4_wb_index,
     output reg  [1:0]   s4_mac_way,
 
     // Outstanding-write table
     output wire [33:0]  owt_compare_line,
-    input  wire [63:0]  owt_compare_match,
-    input  wire [63:0]  owt_valid,
+    input  wire [OWT_DEPTH-1:0] owt_compare_match,
+    input  wire [OWT_DEPTH-1:0] owt_valid,
     input  wire         owt_tail_free,
-    input  wire [5:0]   owt_tail_index,
+    input  wire [OWT_BITS-1:0] owt_tail_index,
     output wire         owt_alloc,
 
     // Out-of-range write drop
     output wire         drop_free_valid,
-    output wire [5:0]   drop_free_index,
+    output wire [WB_BITS-1:0] drop_free_index,
     output wire         set_range_error,
 
     // Open lines
@@ -111,7 +115,7 @@ module mie_request_pipe (
     output wire         cipher_valid,
     output wire [55:0]  cipher_counter,
     output wire [33:0]  cipher_tweak,
-    output wire [78:0]  cipher_aux,
+    output wire [72+OWT_BITS:0] cipher_aux,
 
     // Pad queue and read issue
     input  wire         pq_alloc_ok,
@@ -146,7 +150,7 @@ module mie_request_pipe (
   reg  [33:0] s2_line;
   reg  [33:0] s2_number;
   reg  [7:0]  s2_tag;
-  reg  [5:0]  s2_wb_index;
+  reg  [WB_BITS-1:0] s2_wb_index;
   reg         s2_replay;
   reg  [3:0]  s2_fill_index;
 
@@ -156,7 +160,7 @@ module mie_request_pipe (
   reg  [33:0] s3_line;
   reg  [33:0] s3_number;
   reg  [7:0]  s3_tag;
-  reg  [5:0]  s3_wb_index;
+  reg  [WB_BITS-1:0] s3_wb_index;
   reg         s3_replay;
   reg  [3:0]  s3_fill_index;
   reg         s3_held_leaf_hit;
@@ -171,7 +175,7 @@ module mie_request_pipe (
   reg  [1:0]  s4_leaf_way;
   reg         s4_mac_hit;
   reg         s4_out_of_range;
-  reg  [63:0] s4_owt_match;
+  reg  [OWT_DEPTH-1:0] s4_owt_match;
 
   // S4 spare: the next request, taken from S3 while the head waits
   reg         spare_valid;
@@ -179,7 +183,7 @@ module mie_request_pipe (
   reg  [33:0] spare_line;
   reg  [33:0] spare_number;
   reg  [7:0]  spare_tag;
-  reg  [5:0]  spare_wb_index;
+  reg  [WB_BITS-1:0] spare_wb_index;
   reg         spare_replay;
   reg  [3:0]  spare_fill_index;
   reg         spare_leaf_hit;
@@ -187,7 +191,7 @@ module mie_request_pipe (
   reg         spare_mac_hit;
   reg  [1:0]  spare_mac_way;
   reg         spare_out_of_range;
-  reg  [63:0] spare_owt_match;
+  reg  [OWT_DEPTH-1:0] spare_owt_match;
 
   reg         s5_valid;
   reg         s5_write;
@@ -196,7 +200,7 @@ module mie_request_pipe (
   reg  [7:0]  s5_tag;
   reg  [1:0]  s5_leaf_way;
   reg  [1:0]  s5_mac_way;
-  reg  [5:0]  s5_owt_index;
+  reg  [OWT_BITS-1:0] s5_owt_index;
 
   // ==========================================================================
   // S5 decision
@@ -267,7 +271,7 @@ module mie_request_pipe (
   // allocation is kept for one cycle and added to both S4 places
   reg         alloc_q;
   reg  [33:0] alloc_line_q;
-  reg  [5:0]  alloc_index_q;
+  reg  [OWT_BITS-1:0] alloc_index_q;
 
   always @(posedge clk) begin
     if (rst)
@@ -281,10 +285,10 @@ module mie_request_pipe (
     alloc_index_q <= owt_tail_index;
   end
 
-  wire [63:0] alloc_bit = 64'd1 << alloc_index_q;
-  wire [63:0] head_late = (alloc_q && s4_line == alloc_line_q) ? alloc_bit : 64'd0;
-  wire [63:0] spare_late = (alloc_q && spare_line == alloc_line_q) ? alloc_bit : 64'd0;
-  wire [63:0] head_match = s4_owt_match | head_late;
+  wire [OWT_DEPTH-1:0] alloc_bit = {{(OWT_DEPTH-1){1'b0}}, 1'b1} << alloc_index_q;
+  wire [OWT_DEPTH-1:0] head_late = (alloc_q && s4_line == alloc_line_q) ? alloc_bit : {OWT_DEPTH{1'b0}};
+  wire [OWT_DEPTH-1:0] spare_late = (alloc_q && spare_line == alloc_line_q) ? alloc_bit : {OWT_DEPTH{1'b0}};
+  wire [OWT_DEPTH-1:0] head_match = s4_owt_match | head_late;
 
   wire        flush = walker_tag_write | replay_valid;
   wire        s4_live = s4_valid & !flush & !walker_hold;

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module mie_skid_queue #(
-    parameter DEPTH_BITS = 3
+    parameter DEPTH_BITS = 3,
+    parameter WB_BITS    = 6
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -16,7 +17,7 @@ module mie_skid_queue #(
     input  wire [33:0]  push_line,
     input  wire [33:0]  push_number,
     input  wire [7:0]   push_tag,
-    input  wire [5:0]   push_wb_index,
+    input  wire [WB_BITS-1:0] push_wb_index,
 
     // Read into S2
     output wire         read_valid,
@@ -24,7 +25,7 @@ module mie_skid_queue #(
     output wire [33:0]  read_line,
     output wire [33:0]  read_number,
     output wire [7:0]   read_tag,
-    output wire [5:0]   read_wb_index,
+    output wire [WB_BITS-1:0] read_wb_index,
     input  wire         read_take,
 
     // Oldest entry passed S4, or S2 to S4 flushed
@@ -44,7 +45,7 @@ module mie_skid_queue #(
   wire [33:0] entry_line [0:DEPTH-1];
   wire [33:0] entry_number [0:DEPTH-1];
   wire [7:0]  entry_tag [0:DEPTH-1];
-  wire [5:0]  entry_wb_index [0:DEPTH-1];
+  wire [WB_BITS-1:0] entry_wb_index [0:DEPTH-1];
 
   // Pointers
   always @(posedge clk) begin
@@ -74,7 +75,7 @@ module mie_skid_queue #(
       reg  [33:0] line;
       reg  [33:0] number;
       reg  [7:0]  tag;
-      reg  [5:0]  wb_index;
+      reg  [WB_BITS-1:0] wb_index;
 
       mie_clock_gate u_gate (
           .clk         (clk),

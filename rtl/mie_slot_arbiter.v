@@ -4,7 +4,10 @@
 // ============================================================================
 
 module mie_slot_arbiter #(
-    parameter MAC_LANES = 4
+    parameter MAC_LANES = 4,
+    parameter WB_BITS   = 6,
+    parameter OWT_BITS  = 6,
+    parameter TAG_W     = 58 + OWT_BITS
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -14,7 +17,7 @@ module mie_slot_arbiter #(
     output wire         rready,
     input  wire         read_claim,
     input  wire [511:0] read_line,
-    input  wire [63:0]  read_tag,
+    input  wire [TAG_W-1:0] read_tag,
 
     // Write order from the pad queue
     output wire         write_take,
@@ -22,13 +25,13 @@ module mie_slot_arbiter #(
     input  wire [63:0]  pad_read_data,
 
     // Outstanding-write table lookup
-    output wire [5:0]   owt_lookup_index,
+    output wire [OWT_BITS-1:0] owt_lookup_index,
     input  wire [33:0]  owt_lookup_line,
-    input  wire [5:0]   owt_lookup_wb_index,
+    input  wire [WB_BITS-1:0] owt_lookup_wb_index,
 
     // Write-buffer read port
     output wire         wb_rd_en,
-    output wire [5:0]   wb_rd_index,
+    output wire [WB_BITS-1:0] wb_rd_index,
     input  wire [511:0] wb_rd_data,
 
     // Write issue
@@ -39,12 +42,12 @@ module mie_slot_arbiter #(
     output wire         data_push,
     output wire [33:0]  data_push_line,
     output wire [511:0] data_push_data,
-    output wire [5:0]   data_push_wb_index,
-    output wire [5:0]   data_push_owt_index,
+    output wire [WB_BITS-1:0] data_push_wb_index,
+    output wire [OWT_BITS-1:0] data_push_owt_index,
 
     // New MAC of a data write
     output wire         mac_valid,
-    output wire [5:0]   mac_owt_index,
+    output wire [OWT_BITS-1:0] mac_owt_index,
     output wire [55:0]  mac_value,
 
     // Walker hash
@@ -57,10 +60,10 @@ module mie_slot_arbiter #(
     // Hash lanes
     output wire         hash_in_valid,
     output wire [511:0] hash_in_line,
-    output wire [63:0]  hash_in_tag,
+    output wire [TAG_W-1:0] hash_in_tag,
     input  wire         hash_out_valid,
     input  wire [63:0]  hash_out_hash,
-    input  wire [63:0]  hash_out_tag,
+    input  wire [TAG_W-1:0] hash_out_tag,
 
     output wire         idle
 );
@@ -107,40 +110,40 @@ module mie_slot_arbiter #(
   // Pad-queue word of the oldest write
   reg         pad_pending_q;
   reg         pad_valid_q;
-  reg [5:0]   pad_owt_index_q;
+  reg [OWT_BITS-1:0] pad_owt_index_q;
   reg [55:0]  pad_value_q;
 
   // After the table lookup
   reg         lookup_valid_q;
-  reg [5:0]   lookup_owt_index_q;
+  reg [OWT_BITS-1:0] lookup_owt_index_q;
   reg [55:0]  lookup_pad_q;
   reg [33:0]  lookup_line_q;
-  reg [5:0]   lookup_wb_index_q;
+  reg [WB_BITS-1:0] lookup_wb_index_q;
 
   // Staged write, its line read from the write buffer
   reg         staged_valid_q;
   reg         staged_landing_q;
   reg         staged_loaded_q;
-  reg [5:0]   staged_owt_index_q;
+  reg [OWT_BITS-1:0] staged_owt_index_q;
   reg [55:0]  staged_pad_q;
   reg [33:0]  staged_line_q;
-  reg [5:0]   staged_wb_index_q;
+  reg [WB_BITS-1:0] staged_wb_index_q;
   reg [511:0] staged_data_q;
 
   // Eight lanes add a spare pad word and a second staged write, so that a
   // write can be fired, staged and consumed in every cycle
   wire         pad_spare_valid;
-  wire [5:0]   pad_spare_owt_index;
+  wire [OWT_BITS-1:0] pad_spare_owt_index;
   wire [55:0]  pad_spare_value;
   wire         second_valid;
   wire [11:0]  second_bucket;
   wire         issue_to_second;
   wire         take_second;
   wire         write_next_second;
-  wire [5:0]   head_owt_index;
+  wire [OWT_BITS-1:0] head_owt_index;
   wire [55:0]  head_pad;
   wire [33:0]  head_line;
-  wire [5:0]   head_wb_index;
+  wire [WB_BITS-1:0] head_wb_index;
   wire [511:0] head_data;
 
   // An eight-lane write given its slot goes only if its bucket, the write
@@ -216,7 +219,7 @@ module mie_slot_arbiter #(
   );
 
   always @(posedge pad_clk) begin
-    pad_owt_index_q <= pad_spare_valid ? pad_spare_owt_index : pad_read_data[61:56];
+    pad_owt_index_q <= pad_spare_valid ? pad_spare_owt_index : pad_read_data[56 +: OWT_BITS];
     pad_value_q <= pad_spare_valid ? pad_spare_value : pad_read_data[55:0];
   end
 
@@ -264,16 +267,16 @@ module mie_slot_arbiter #(
   generate
     if (ONE_CYCLE) begin : second_stage
       reg         spare_valid_q;
-      reg [5:0]   spare_owt_index_q;
+      reg [OWT_BITS-1:0] spare_owt_index_q;
       reg [55:0]  spare_value_q;
       reg         issue_second_q;
       reg         head_second_q;
       reg         second_valid_q;
       reg         second_landing_q;
-      reg [5:0]   second_owt_index_q;
+      reg [OWT_BITS-1:0] second_owt_index_q;
       reg [55:0]  second_pad_q;
       reg [33:0]  second_line_q;
-      reg [5:0]   second_wb_index_q;
+      reg [WB_BITS-1:0] second_wb_index_q;
       reg [511:0] second_data_q;
       wire        second_clk;
       wire        second_data_clk;
@@ -299,7 +302,7 @@ module mie_slot_arbiter #(
 
       always @(posedge clk) begin
         if (spare_load) begin
-          spare_owt_index_q <= pad_read_data[61:56];
+          spare_owt_index_q <= pad_read_data[56 +: OWT_BITS];
           spare_value_q <= pad_read_data[55:0];
         end
       end
@@ -345,7 +348,7 @@ module mie_slot_arbiter #(
       assign head_data = head_second_q ? second_data_q : staged_data_q;
     end else begin : one_stage
       assign pad_spare_valid = 1'b0;
-      assign pad_spare_owt_index = 6'd0;
+      assign pad_spare_owt_index = {OWT_BITS{1'b0}};
       assign pad_spare_value = 56'd0;
       assign second_valid = 1'b0;
       assign second_bucket = 12'd0;
@@ -426,7 +429,7 @@ module mie_slot_arbiter #(
   // ==========================================================================
 
   reg [511:0] line_mux;
-  reg [63:0]  tag_mux;
+  reg [TAG_W-1:0] tag_mux;
 
   always @(*) begin
     case (owner_q)
@@ -440,7 +443,7 @@ module mie_slot_arbiter #(
       end
       default: begin
         line_mux = wk_hash_line;
-        tag_mux = {OWNER_WALKER, 62'd0};
+        tag_mux = {OWNER_WALKER, {(TAG_W-2){1'b0}}};
       end
     endcase
   end
@@ -463,9 +466,9 @@ module mie_slot_arbiter #(
   // Hash results for writes and the walker
   // ==========================================================================
 
-  wire [1:0] out_owner = hash_out_tag[63:62];
+  wire [1:0] out_owner = hash_out_tag[TAG_W-1 -: 2];
   reg        mac_valid_q;
-  reg [5:0]  mac_owt_index_q;
+  reg [OWT_BITS-1:0] mac_owt_index_q;
   reg [55:0] mac_value_q;
   reg        walker_done_q;
   reg [63:0] walker_value_q;
@@ -497,7 +500,7 @@ module mie_slot_arbiter #(
   );
 
   always @(posedge result_clk) begin
-    mac_owt_index_q <= hash_out_tag[61:56];
+    mac_owt_index_q <= hash_out_tag[56 +: OWT_BITS];
     mac_value_q <= hash_out_hash[55:0] ^ hash_out_tag[55:0];
     walker_value_q <= hash_out_hash;
   end
@@ -513,6 +516,6 @@ module mie_slot_arbiter #(
                 (owner_q == OWNER_NONE);
 
   // Only the pad and the outstanding-write index of a write word are used
-  wire [1:0] unused_pad_bits = pad_read_data[63:62];
+  wire [7-OWT_BITS:0] unused_pad_bits = pad_read_data[63:56+OWT_BITS];
 
 endmodule

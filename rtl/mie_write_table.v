@@ -1,9 +1,13 @@
 // ============================================================================
 // mie_write_table.v
-// Outstanding-write table, 64 entries in S5 order
+// Outstanding-write table in S5 order
 // ============================================================================
 
-module mie_write_table (
+module mie_write_table #(
+    parameter DEPTH    = 64,
+    parameter WB_BITS  = 6,
+    parameter OWT_BITS = $clog2(DEPTH)
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -11,37 +15,37 @@ module mie_write_table (
     // Allocation by a write leaving S4
     input  wire         alloc,
     input  wire [33:0]  alloc_line,
-    input  wire [5:0]   alloc_wb_index,
+    input  wire [WB_BITS-1:0] alloc_wb_index,
     input  wire [6:0]   alloc_mac_set,
     input  wire [1:0]   alloc_mac_way,
     input  wire [2:0]   alloc_slot,
     output wire         tail_free,
-    output wire [5:0]   tail_index,
+    output wire [OWT_BITS-1:0] tail_index,
 
     // S3 read-after-write compare
     // Only the low line bits take part in the compare
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [33:0]  compare_line,
     /* verilator lint_on UNUSEDSIGNAL */
-    output reg  [63:0]  compare_match,
-    output wire [63:0]  valid_vector,
+    output reg  [DEPTH-1:0] compare_match,
+    output wire [DEPTH-1:0] valid_vector,
 
     // Write staging lookup
-    input  wire [5:0]   lookup_index,
+    input  wire [OWT_BITS-1:0] lookup_index,
     output wire [33:0]  lookup_line,
-    output wire [5:0]   lookup_wb_index,
+    output wire [WB_BITS-1:0] lookup_wb_index,
 
     // MAC merge lookup
-    input  wire [5:0]   mac_lookup_index,
+    input  wire [OWT_BITS-1:0] mac_lookup_index,
     output wire [6:0]   mac_lookup_set,
     output wire [1:0]   mac_lookup_way,
     output wire [2:0]   mac_lookup_slot,
 
     // Completion events
     input  wire         bdone_valid,
-    input  wire [5:0]   bdone_index,
+    input  wire [OWT_BITS-1:0] bdone_index,
     input  wire         merge_assign,
-    input  wire [5:0]   merge_assign_index,
+    input  wire [OWT_BITS-1:0] merge_assign_index,
     input  wire [1:0]   merge_assign_entry,
     input  wire         merge_done,
     input  wire [1:0]   merge_done_entry,
@@ -53,18 +57,18 @@ module mie_write_table (
     output wire         empty
 );
 
-  reg  [63:0] entry_valid;
-  reg  [63:0] entry_b_done;
-  reg  [63:0] entry_mac_done;
-  reg  [63:0] entry_in_merge;
-  reg  [1:0]  entry_merge [0:63];
-  wire [33:0] entry_line [0:63];
-  wire [5:0]  entry_wb_index [0:63];
-  wire [6:0]  entry_mac_set [0:63];
-  wire [1:0]  entry_mac_way [0:63];
-  wire [2:0]  entry_slot [0:63];
+  reg  [DEPTH-1:0]    entry_valid;
+  reg  [DEPTH-1:0]    entry_b_done;
+  reg  [DEPTH-1:0]    entry_mac_done;
+  reg  [DEPTH-1:0]    entry_in_merge;
+  reg  [1:0]          entry_merge [0:DEPTH-1];
+  wire [33:0]         entry_line [0:DEPTH-1];
+  wire [WB_BITS-1:0]  entry_wb_index [0:DEPTH-1];
+  wire [6:0]          entry_mac_set [0:DEPTH-1];
+  wire [1:0]          entry_mac_way [0:DEPTH-1];
+  wire [2:0]          entry_slot [0:DEPTH-1];
 
-  reg  [5:0]  tail;
+  reg  [OWT_BITS-1:0] tail;
 
   assign tail_free = !entry_valid[tail];
   assign tail_index = tail;
@@ -81,7 +85,7 @@ module mie_write_table (
   integer compare_index;
 
   always @(*) begin
-    for (compare_index = 0; compare_index < 64; compare_index = compare_index + 1) begin
+    for (compare_index = 0; compare_index < DEPTH; compare_index = compare_index + 1) begin
       compare_match[compare_index] = entry_valid[compare_index] &
                                      (entry_line[compare_index][HASH_BITS-1:0] ==
                                       compare_line[HASH_BITS-1:0]);
@@ -92,7 +96,7 @@ module mie_write_table (
 
   always @(*) begin
     pin_ways = 4'd0;
-    for (pin_index = 0; pin_index < 64; pin_index = pin_index + 1) begin
+    for (pin_index = 0; pin_index < DEPTH; pin_index = pin_index + 1) begin
       if (entry_valid[pin_index] && entry_mac_set[pin_index] == pin_set)
         pin_ways[entry_mac_way[pin_index]] = 1'b1;
     end
@@ -112,10 +116,10 @@ module mie_write_table (
   // Entry state
   // ==========================================================================
 
-  reg  [63:0] valid_next;
-  reg  [63:0] b_done_next;
-  reg  [63:0] mac_done_next;
-  reg  [63:0] in_merge_next;
+  reg  [DEPTH-1:0] valid_next;
+  reg  [DEPTH-1:0] b_done_next;
+  reg  [DEPTH-1:0] mac_done_next;
+  reg  [DEPTH-1:0] in_merge_next;
   integer     state_index;
 
   always @(*) begin
@@ -123,7 +127,7 @@ module mie_write_table (
     b_done_next = entry_b_done;
     mac_done_next = entry_mac_done;
     in_merge_next = entry_in_merge;
-    for (state_index = 0; state_index < 64; state_index = state_index + 1) begin
+    for (state_index = 0; state_index < DEPTH; state_index = state_index + 1) begin
       if (merge_done && entry_in_merge[state_index] && entry_merge[state_index] == merge_done_entry) begin
         mac_done_next[state_index] = 1'b1;
         in_merge_next[state_index] = 1'b0;
@@ -133,7 +137,7 @@ module mie_write_table (
       b_done_next[bdone_index] = 1'b1;
     if (merge_assign)
       in_merge_next[merge_assign_index] = 1'b1;
-    for (state_index = 0; state_index < 64; state_index = state_index + 1) begin
+    for (state_index = 0; state_index < DEPTH; state_index = state_index + 1) begin
       if (b_done_next[state_index] && mac_done_next[state_index])
         valid_next[state_index] = 1'b0;
     end
@@ -147,18 +151,18 @@ module mie_write_table (
 
   always @(posedge clk) begin
     if (rst) begin
-      entry_valid <= 64'd0;
-      entry_b_done <= 64'd0;
-      entry_mac_done <= 64'd0;
-      entry_in_merge <= 64'd0;
-      tail <= 6'd0;
+      entry_valid <= {DEPTH{1'b0}};
+      entry_b_done <= {DEPTH{1'b0}};
+      entry_mac_done <= {DEPTH{1'b0}};
+      entry_in_merge <= {DEPTH{1'b0}};
+      tail <= {OWT_BITS{1'b0}};
     end else begin
       entry_valid <= valid_next;
       entry_b_done <= b_done_next;
       entry_mac_done <= mac_done_next;
       entry_in_merge <= in_merge_next;
       if (alloc)
-        tail <= tail + 6'd1;
+        tail <= tail + 1'b1;
     end
   end
 
@@ -169,10 +173,10 @@ module mie_write_table (
   genvar entry;
 
   generate
-    for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
       wire        entry_clock;
       reg  [33:0] line;
-      reg  [5:0]  wb_index;
+      reg  [WB_BITS-1:0] wb_index;
       reg  [6:0]  mac_set;
       reg  [1:0]  mac_way;
       reg  [2:0]  slot;
@@ -205,6 +209,6 @@ module mie_write_table (
       entry_merge[merge_assign_index] <= merge_assign_entry;
   end
 
-  assign empty = entry_valid == 64'd0;
+  assign empty = entry_valid == {DEPTH{1'b0}};
 
 endmodule

@@ -86,7 +86,14 @@ module pampas_mie #(
     output wire [15:0]  scan_out
 );
 
-  localparam TAG_W = 64;
+  // Write-buffer and outstanding-write entries cover their hold times at
+  // one line per cycle with eight lanes
+  localparam WB_DEPTH  = (MAC_LANES == 8) ? 128 : 64;
+  localparam OWT_DEPTH = (MAC_LANES == 8) ? 128 : 64;
+  localparam WB_BITS   = $clog2(WB_DEPTH);
+  localparam OWT_BITS  = $clog2(OWT_DEPTH);
+  localparam AUX_W     = 73 + OWT_BITS;
+  localparam TAG_W     = 58 + OWT_BITS;
 
   // ==========================================================================
   // Resets
@@ -204,19 +211,19 @@ module pampas_mie #(
   // ==========================================================================
 
   wire         wb_wr_en;
-  wire [5:0]   wb_wr_index;
+  wire [WB_BITS-1:0] wb_wr_index;
   wire [511:0] wb_wr_data;
   wire         wb_free_valid;
-  wire [5:0]   wb_free_index;
+  wire [WB_BITS-1:0] wb_free_index;
 
   wire         cph_in_valid;
   wire [7:0]   cph_in_kind;
   wire [55:0]  cph_in_counter;
   wire [33:0]  cph_in_tweak;
-  wire [78:0]  cph_in_aux;
+  wire [AUX_W-1:0] cph_in_aux;
   wire         cph_out_valid;
   wire [55:0]  cph_out_pad;
-  wire [78:0]  cph_out_aux;
+  wire [AUX_W-1:0] cph_out_aux;
 
   wire         pq_alloc_ok;
   wire [6:0]   pq_alloc_index;
@@ -226,15 +233,15 @@ module pampas_mie #(
   wire [6:0]   rd_issue_index;
   wire         ar_queue_ok;
 
-  wire [5:0]   owt_lookup_index;
+  wire [OWT_BITS-1:0] owt_lookup_index;
   wire [33:0]  owt_lookup_line;
-  wire [5:0]   owt_lookup_wb_index;
+  wire [WB_BITS-1:0] owt_lookup_wb_index;
 
   wire         mac_valid;
-  wire [5:0]   mac_owt_index;
+  wire [OWT_BITS-1:0] mac_owt_index;
   wire [55:0]  mac_value;
   wire         bdone_valid;
-  wire [5:0]   bdone_owt_index;
+  wire [OWT_BITS-1:0] bdone_owt_index;
 
   wire         rq_push;
   wire [7:0]   rq_tag;
@@ -266,7 +273,11 @@ module pampas_mie #(
   wire [63:0]      hash_out_hash;
   wire [TAG_W-1:0] hash_out_tag;
 
-  mie_front #(.MAC_LANES(MAC_LANES)) u_front (
+  mie_front #(
+      .MAC_LANES(MAC_LANES),
+      .WB_DEPTH (WB_DEPTH),
+      .OWT_DEPTH(OWT_DEPTH)
+  ) u_front (
       .clk                (clk),
       .rst                (rst),
       .scan_en            (scan_en),
@@ -338,7 +349,9 @@ module pampas_mie #(
   );
 
   mie_back #(
-      .MAC_LANES(MAC_LANES)
+      .MAC_LANES(MAC_LANES),
+      .WB_DEPTH (WB_DEPTH),
+      .OWT_BITS (OWT_BITS)
   ) u_back (
       .clk                (clk),
       .rst                (rst),
@@ -428,7 +441,7 @@ module pampas_mie #(
   // ==========================================================================
 
   mie_pad_cipher #(
-      .AUX_W(79)
+      .AUX_W(AUX_W)
   ) u_pad_cipher (
       .clk       (clk),
       .rst       (rst),
