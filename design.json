@@ -20,6 +20,7 @@
   "rtl/mie_merge_buffer.v",
   "rtl/mie_meta_cache.v",
   "rtl/mie_open_lines.v",
+  "rtl/mie_open_pair.v",
   "rtl/mie_order_table.v",
   "rtl/mie_pad_cipher.v",
   "rtl/mie_pad_queue.v",

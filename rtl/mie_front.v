@@ -208,6 +208,42 @@ module mie_front #(
   wire [1:0]  mac_load_way;
   wire [3:0]  open_pin_ways;
 
+  // Open lines as S5, the walker and the cache see them
+  wire        s5_open_counter_valid;
+  wire [25:0] s5_open_counter_group;
+  wire [1:0]  s5_open_counter_way;
+  wire        s5_open_counter_dirty;
+  wire        s5_open_counter_pending;
+  wire [447:0] s5_open_counter_data;
+  wire        s5_open_mac_valid;
+  wire [25:0] s5_open_mac_group;
+  wire        s5_open_mac_pending;
+  wire [55:0] s5_open_counter_value;
+  wire [55:0] s5_open_mac_value;
+  wire [3:0]  s5_open_pin_ways;
+  wire        walker_open_valid;
+  wire [25:0] walker_open_group;
+  wire [447:0] walker_open_data;
+  wire        s5_data_request;
+  wire        s5_data_write;
+  wire [6:0]  s5_data_set;
+  wire [1:0]  s5_data_way;
+  wire [511:0] s5_data_wdata;
+  wire        s5_data_grant;
+  wire        s5_busy;
+  wire        s5_is_write;
+  wire        near_valid;
+  wire [25:0] near_group;
+  wire [1:0]  near_leaf_way;
+  wire        near_mac_hit;
+  wire [1:0]  near_mac_way;
+  wire        near_read;
+  wire        ahead_valid;
+  wire [25:0] ahead_group;
+  wire [1:0]  ahead_leaf_way;
+  wire        ahead_mac_hit;
+  wire [1:0]  ahead_mac_way;
+
   // Ordering table and walk queue
   wire        head_valid;
   wire        head_write;
@@ -353,7 +389,11 @@ module mie_front #(
   // Request pipe
   // ==========================================================================
 
-  mie_request_pipe #(.WB_BITS(WB_BITS), .OWT_DEPTH(OWT_DEPTH)) u_request_pipe (
+  mie_request_pipe #(
+      .WB_BITS  (WB_BITS),
+      .OWT_DEPTH(OWT_DEPTH),
+      .LOOKAHEAD(MAC_LANES == 8)
+  ) u_request_pipe (
       .clk                     (clk),
       .rst                     (session_reset),
       .scan_en                 (scan_en),
@@ -408,18 +448,18 @@ module mie_front #(
       .drop_free_valid         (drop_free_valid),
       .drop_free_index         (drop_free_index),
       .set_range_error         (set_range_error),
-      .open_counter_valid      (open_counter_valid),
-      .open_counter_group      (open_counter_group),
-      .open_counter_way        (open_counter_way),
-      .open_counter_dirty      (open_counter_dirty),
-      .open_counter_pending    (open_counter_pending),
-      .open_counter_data       (open_counter_data),
-      .open_mac_valid          (open_mac_valid),
-      .open_mac_group          (open_mac_group),
-      .open_mac_pending        (open_mac_pending),
+      .open_counter_valid      (s5_open_counter_valid),
+      .open_counter_group      (s5_open_counter_group),
+      .open_counter_way        (s5_open_counter_way),
+      .open_counter_dirty      (s5_open_counter_dirty),
+      .open_counter_pending    (s5_open_counter_pending),
+      .open_counter_data       (s5_open_counter_data),
+      .open_mac_valid          (s5_open_mac_valid),
+      .open_mac_group          (s5_open_mac_group),
+      .open_mac_pending        (s5_open_mac_pending),
       .open_read_slot          (open_read_slot),
-      .open_counter_value      (open_counter_value),
-      .open_mac_value          (open_mac_value),
+      .open_counter_value      (s5_open_counter_value),
+      .open_mac_value          (s5_open_mac_value),
       .counter_load            (counter_load),
       .counter_load_group      (counter_load_group),
       .counter_load_way        (counter_load_way),
@@ -453,6 +493,19 @@ module mie_front #(
       .rq_fail                 (pipe_rq_fail),
       .pin_set                 (pin_set),
       .pin_ways                (pipe_pin_ways),
+      .s5_busy                 (s5_busy),
+      .s5_is_write             (s5_is_write),
+      .near_valid              (near_valid),
+      .near_group              (near_group),
+      .near_leaf_way           (near_leaf_way),
+      .near_mac_hit            (near_mac_hit),
+      .near_mac_way            (near_mac_way),
+      .near_read               (near_read),
+      .ahead_valid             (ahead_valid),
+      .ahead_group             (ahead_group),
+      .ahead_leaf_way          (ahead_leaf_way),
+      .ahead_mac_hit           (ahead_mac_hit),
+      .ahead_mac_way           (ahead_mac_way),
       .idle                    (pipe_idle)
   );
 
@@ -599,6 +652,103 @@ module mie_front #(
       .pin_ways                (open_pin_ways)
   );
 
+  // With eight lanes a pair of entries takes the place of the open lines,
+  // and loads the next group's lines before its first request reaches S5
+  generate
+    if (MAC_LANES == 8) begin : open_pair
+      wire        counter_ready;
+      wire        mac_ready;
+
+      mie_open_pair u_open_pair (
+          .clk                     (clk),
+          .rst                     (session_reset),
+          .scan_en                 (scan_en),
+          .data_request            (s5_data_request),
+          .data_write              (s5_data_write),
+          .data_set                (s5_data_set),
+          .data_way                (s5_data_way),
+          .data_wdata              (s5_data_wdata),
+          .data_grant              (s5_data_grant),
+          .data_rdata              (data_rdata),
+          .s5_valid                (s5_busy),
+          .s5_write                (s5_is_write),
+          .s5_group                (counter_load_group),
+          .s5_leaf_way             (counter_load_way),
+          .s5_mac_way              (mac_load_way),
+          .s5_slot                 (open_read_slot),
+          .counter_ready           (counter_ready),
+          .mac_ready               (mac_ready),
+          .counter_slot_value      (s5_open_counter_value),
+          .mac_slot_value          (s5_open_mac_value),
+          .counter_increment       (counter_increment),
+          .counter_increment_slot  (counter_increment_slot),
+          .counter_increment_value (counter_increment_value),
+          .near_valid              (near_valid),
+          .near_group              (near_group),
+          .near_leaf_way           (near_leaf_way),
+          .near_mac_hit            (near_mac_hit),
+          .near_mac_way            (near_mac_way),
+          .near_read               (near_read),
+          .ahead_valid             (ahead_valid),
+          .ahead_group             (ahead_group),
+          .ahead_leaf_way          (ahead_leaf_way),
+          .ahead_mac_hit           (ahead_mac_hit),
+          .ahead_mac_way           (ahead_mac_way),
+          .walker_hold             (hold_pipe),
+          .walker_tag_write        (walker_tag_request & walker_tag_write),
+          .walker_tag_set          (walker_tag_set),
+          .walker_tag_way          (walker_tag_way),
+          .walker_data_write       (walker_data_grant & walker_data_write),
+          .walker_data_set         (walker_data_set),
+          .walker_data_way         (walker_data_way),
+          .mac_invalidate          (merge_claim),
+          .mac_invalidate_set      (merge_claim_set),
+          .mac_invalidate_way      (merge_claim_way),
+          .walker_group            (head_number[28:3]),
+          .walker_counter_valid    (walker_open_valid),
+          .walker_counter_data     (walker_open_data),
+          .pin_set                 (pin_set),
+          .pin_ways                (s5_open_pin_ways)
+      );
+
+      // S5 sees its group as open once the pair holds it, and as loading
+      // until then, so it never asks the data port itself
+      assign s5_open_counter_valid = counter_ready;
+      assign s5_open_counter_group = counter_load_group;
+      assign s5_open_counter_way = 2'd0;
+      assign s5_open_counter_dirty = 1'b0;
+      assign s5_open_counter_pending = ~counter_ready;
+      assign s5_open_counter_data = 448'd0;
+      assign s5_open_mac_valid = mac_ready;
+      assign s5_open_mac_group = counter_load_group;
+      assign s5_open_mac_pending = ~mac_ready;
+      assign walker_open_group = head_number[28:3];
+      assign pipe_data_grant = 1'b0;
+    end else begin : open_lines
+      assign s5_open_counter_valid = open_counter_valid;
+      assign s5_open_counter_group = open_counter_group;
+      assign s5_open_counter_way = open_counter_way;
+      assign s5_open_counter_dirty = open_counter_dirty;
+      assign s5_open_counter_pending = open_counter_pending;
+      assign s5_open_counter_data = open_counter_data;
+      assign s5_open_mac_valid = open_mac_valid;
+      assign s5_open_mac_group = open_mac_group;
+      assign s5_open_mac_pending = open_mac_pending;
+      assign s5_open_counter_value = open_counter_value;
+      assign s5_open_mac_value = open_mac_value;
+      assign s5_open_pin_ways = open_pin_ways;
+      assign walker_open_valid = open_counter_valid;
+      assign walker_open_group = open_counter_group;
+      assign walker_open_data = open_counter_data;
+      assign s5_data_request = pipe_data_request;
+      assign s5_data_write = pipe_data_write;
+      assign s5_data_set = pipe_data_set;
+      assign s5_data_way = pipe_data_way;
+      assign s5_data_wdata = pipe_data_wdata;
+      assign pipe_data_grant = s5_data_grant;
+    end
+  endgenerate
+
   // ==========================================================================
   // Metadata cache and root store
   // ==========================================================================
@@ -634,12 +784,12 @@ module mie_front #(
       .walker_data_wdata   (walker_data_wdata),
       .walker_data_dirty   (walker_data_dirty),
       .walker_data_grant   (walker_data_grant),
-      .pipe_data_request   (pipe_data_request),
-      .pipe_data_write     (pipe_data_write),
-      .pipe_data_set       (pipe_data_set),
-      .pipe_data_way       (pipe_data_way),
-      .pipe_data_wdata     (pipe_data_wdata),
-      .pipe_data_grant     (pipe_data_grant),
+      .pipe_data_request   (s5_data_request),
+      .pipe_data_write     (s5_data_write),
+      .pipe_data_set       (s5_data_set),
+      .pipe_data_way       (s5_data_way),
+      .pipe_data_wdata     (s5_data_wdata),
+      .pipe_data_grant     (s5_data_grant),
       .data_rdata          (data_rdata),
       .dirty_set           (dirty_set),
       .dirty_way           (dirty_way),
@@ -704,15 +854,15 @@ module mie_front #(
       .dirty_way          (dirty_way),
       .dirty_value        (dirty_value),
       .pin_set            (pin_set),
-      .pin_ways           (owt_pin_ways | merge_pin_ways | open_pin_ways | pipe_pin_ways),
+      .pin_ways           (owt_pin_ways | merge_pin_ways | s5_open_pin_ways | pipe_pin_ways),
       .victim_valid_ways  (victim_valid_ways),
       .victim_pins        (victim_pins),
       .victim_found       (victim_found),
       .victim_way         (victim_way),
       .victim_take        (victim_take),
-      .open_counter_valid (open_counter_valid),
-      .open_counter_group (open_counter_group),
-      .open_counter_data  (open_counter_data),
+      .open_counter_valid (walker_open_valid),
+      .open_counter_group (walker_open_group),
+      .open_counter_data  (walker_open_data),
       .root_read          (root_read),
       .root_write         (root_write),
       .root_index         (root_index),

@@ -6,7 +6,8 @@
 module mie_request_pipe #(
     parameter WB_BITS   = 6,
     parameter OWT_DEPTH = 64,
-    parameter OWT_BITS  = $clog2(OWT_DEPTH)
+    parameter OWT_BITS  = $clog2(OWT_DEPTH),
+    parameter LOOKAHEAD = 0
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -135,6 +136,21 @@ module mie_request_pipe #(
     // Victim pins of the request in S5
     input  wire [6:0]   pin_set,
     output wire [3:0]   pin_ways,
+
+    // S5 request and the groups coming to it, for the open-line pair
+    output wire         s5_busy,
+    output wire         s5_is_write,
+    output wire         near_valid,
+    output wire [25:0]  near_group,
+    output wire [1:0]   near_leaf_way,
+    output wire         near_mac_hit,
+    output wire [1:0]   near_mac_way,
+    output wire         near_read,
+    output wire         ahead_valid,
+    output wire [25:0]  ahead_group,
+    output wire [1:0]   ahead_leaf_way,
+    output wire         ahead_mac_hit,
+    output wire [1:0]   ahead_mac_way,
 
     output wire         idle
 );
@@ -393,11 +409,20 @@ module mie_request_pipe #(
   // that the S4 decision reaches only the S4 registers
   wire        s3_advance = s3_valid & !(s4_valid & spare_valid) & !flush;
   wire        s3_open = !s3_valid | s3_advance;
-  wire        s2_advance = s2_valid & tag_grant & s3_open & !flush;
+  wire        s2_reuse;
+  wire        lookahead_request;
+  wire [6:0]  lookahead_set;
+  wire        last_leaf_hit;
+  wire [1:0]  last_leaf_way;
+  wire        last_mac_hit;
+  wire [1:0]  last_mac_way;
+  wire        s2_advance = s2_valid & (tag_grant | s2_reuse) & s3_open & !flush;
   wire        s2_open = !s2_valid | s2_advance;
 
-  assign tag_request = s2_valid;
-  assign tag_set = s2_number[9:3];
+  wire        s2_tag_request = s2_valid & !s2_reuse;
+
+  assign tag_request = s2_tag_request | lookahead_request;
+  assign tag_set = s2_tag_request ? s2_number[9:3] : lookahead_set;
   assign queue_take = s2_open & queue_valid & !flush;
 
   // S4 head: the spare, else S3, when the head passes or is empty
@@ -429,7 +454,7 @@ module mie_request_pipe #(
           s4_valid <= spare_valid | s3_advance;
         spare_valid <= (spare_valid & !head_from_spare) | spare_from_s3;
       end
-      s3_fresh <= s2_advance;
+      s3_fresh <= s2_advance & !s2_reuse;
       if (s5_done)
         s5_valid <= 1'b0;
       if (s4_to_s5)
@@ -512,13 +537,152 @@ module mie_request_pipe #(
   end
 
   always @(posedge clk) begin
-    if (s3_fresh) begin
+    if (s2_advance & s2_reuse) begin
+      s3_held_leaf_hit <= last_leaf_hit;
+      s3_held_leaf_way <= last_leaf_way;
+      s3_held_mac_hit <= last_mac_hit;
+      s3_held_mac_way <= last_mac_way;
+    end else if (s3_fresh) begin
       s3_held_leaf_hit <= fresh_leaf_hit;
       s3_held_leaf_way <= fresh_leaf_way;
       s3_held_mac_hit <= fresh_mac_hit;
       s3_held_mac_way <= fresh_mac_way;
     end
   end
+
+  // ==========================================================================
+  // Tag lookahead, eight lanes only
+  // ==========================================================================
+
+  // A request of the group last looked up reuses that result and leaves
+  // the tag port free. In such cycles the tags of the next group are read,
+  // so that its open lines can be loaded before its first request reaches
+  // S5. Every walker tag write drops both results, because it may change
+  // either set.
+  generate
+    if (LOOKAHEAD) begin : lookahead
+      reg         last_valid_q;
+      reg  [25:0] last_group_q;
+      reg         last_leaf_hit_q;
+      reg  [1:0]  last_leaf_way_q;
+      reg         last_mac_hit_q;
+      reg  [1:0]  last_mac_way_q;
+      reg         read_valid_q;
+      reg  [25:0] read_group_q;
+      reg         reading_q;
+      reg         ahead_valid_q;
+      reg  [25:0] ahead_group_q;
+      reg  [1:0]  ahead_leaf_way_q;
+      reg         ahead_mac_hit_q;
+      reg  [1:0]  ahead_mac_way_q;
+
+      wire [25:0] s2_group = s2_number[28:3];
+      wire [25:0] next_group = last_group_q + 26'd1;
+      wire        want = last_valid_q & !(read_valid_q & (read_group_q == next_group));
+      wire        granted = lookahead_request & tag_grant;
+
+      reg         ahead_leaf_hit;
+      reg  [1:0]  ahead_leaf_lookup;
+      reg         ahead_mac_lookup_hit;
+      reg  [1:0]  ahead_mac_lookup;
+      integer     ahead_way;
+
+      always @(*) begin
+        ahead_leaf_hit = 1'b0;
+        ahead_leaf_lookup = 2'd0;
+        ahead_mac_lookup_hit = 1'b0;
+        ahead_mac_lookup = 2'd0;
+        for (ahead_way = 0; ahead_way < 4; ahead_way = ahead_way + 1) begin
+          if (tag_words[ahead_way*30 +: 30] == {1'b1, 3'd0, read_group_q}) begin
+            ahead_leaf_hit = 1'b1;
+            ahead_leaf_lookup = ahead_way[1:0];
+          end
+          if (tag_words[ahead_way*30 +: 30] == {1'b1, 3'd7, read_group_q}) begin
+            ahead_mac_lookup_hit = 1'b1;
+            ahead_mac_lookup = ahead_way[1:0];
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          last_valid_q <= 1'b0;
+          read_valid_q <= 1'b0;
+          reading_q <= 1'b0;
+          ahead_valid_q <= 1'b0;
+        end else if (walker_tag_write) begin
+          last_valid_q <= 1'b0;
+          read_valid_q <= 1'b0;
+          reading_q <= 1'b0;
+          ahead_valid_q <= 1'b0;
+        end else begin
+          if (s3_fresh)
+            last_valid_q <= 1'b1;
+          if (granted)
+            read_valid_q <= 1'b1;
+          reading_q <= granted;
+          if (reading_q)
+            ahead_valid_q <= ahead_leaf_hit;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (s3_fresh) begin
+          last_group_q <= s3_group;
+          last_leaf_hit_q <= fresh_leaf_hit;
+          last_leaf_way_q <= fresh_leaf_way;
+          last_mac_hit_q <= fresh_mac_hit;
+          last_mac_way_q <= fresh_mac_way;
+        end
+        if (granted)
+          read_group_q <= next_group;
+        if (reading_q) begin
+          ahead_group_q <= read_group_q;
+          ahead_leaf_way_q <= ahead_leaf_lookup;
+          ahead_mac_hit_q <= ahead_mac_lookup_hit;
+          ahead_mac_way_q <= ahead_mac_lookup;
+        end
+      end
+
+      assign s2_reuse = s2_valid & last_valid_q & (s2_group == last_group_q);
+      assign lookahead_request = want & !(s2_valid & !s2_reuse);
+      assign lookahead_set = next_group[6:0];
+      assign last_leaf_hit = last_leaf_hit_q;
+      assign last_leaf_way = last_leaf_way_q;
+      assign last_mac_hit = last_mac_hit_q;
+      assign last_mac_way = last_mac_way_q;
+      assign near_valid = s3_valid & s3_leaf_hit & !s3_out_of_range;
+      assign near_group = s3_group;
+      assign near_leaf_way = s3_leaf_way;
+      assign near_mac_hit = s3_mac_hit;
+      assign near_mac_way = s3_mac_way;
+      assign near_read = !s3_write;
+      assign ahead_valid = ahead_valid_q;
+      assign ahead_group = ahead_group_q;
+      assign ahead_leaf_way = ahead_leaf_way_q;
+      assign ahead_mac_hit = ahead_mac_hit_q;
+      assign ahead_mac_way = ahead_mac_way_q;
+    end else begin : no_lookahead
+      assign s2_reuse = 1'b0;
+      assign lookahead_request = 1'b0;
+      assign lookahead_set = s2_number[9:3];
+      assign last_leaf_hit = 1'b0;
+      assign last_leaf_way = 2'd0;
+      assign last_mac_hit = 1'b0;
+      assign last_mac_way = 2'd0;
+      assign near_valid = 1'b0;
+      assign near_group = 26'd0;
+      assign near_leaf_way = 2'd0;
+      assign near_mac_hit = 1'b0;
+      assign near_mac_way = 2'd0;
+      assign near_read = 1'b0;
+      assign ahead_valid = 1'b0;
+      assign ahead_group = 26'd0;
+      assign ahead_leaf_way = 2'd0;
+      assign ahead_mac_hit = 1'b0;
+      assign ahead_mac_way = 2'd0;
+    end
+  endgenerate
 
   // S4 head and spare. The match vectors also take late allocations while
   // their requests wait, so they stay on the free-running clock.
@@ -599,6 +763,9 @@ module mie_request_pipe #(
   wire [3:0]  mac_bit = 4'd1 << s5_mac_way;
 
   assign pin_ways = (s5_valid && s5_group[6:0] == pin_set) ? (leaf_bit | mac_bit) : 4'd0;
+
+  assign s5_busy = s5_valid;
+  assign s5_is_write = s5_write;
 
   assign idle = !s2_valid & !s3_valid & !s4_valid & !spare_valid & !s5_valid;
 
