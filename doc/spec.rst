@@ -156,25 +156,33 @@ target is one line per two cycles (500 lines per 1000 cycles). In the first
 synthesis, eight lanes took about 22,000 cells more than four (run record
 "first synthesis at full size").
 
-Eight lanes are not laid out. Their hash slots, write staging, read path and
-intake take one line per cycle (sections 6.1 and 9.2). Everything that eight
-lanes add is selected by ``MAC_LANES`` and absent with four. Three units still
-hold the RTL with eight lanes below one line per cycle on sequential lines:
+With eight lanes the RTL takes one line per cycle on sequential lines. The
+units around the lanes are sized for it as the following table gives.
+Everything that eight lanes add is selected by ``MAC_LANES`` and absent with
+four. Eight lanes are not laid out, synthesized or timed.
 
-- S5 stalls for 4 cycles at every change of group while the open counter
-  register is written back and loaded and the open MAC register is loaded
-  (section 6.3). A group changes every 8 lines, so S5 passes 8 lines in 12
-  cycles.
-- A write holds its write-buffer entry for about 72 cycles, from the west
-  handshake to its W handshake, so the 64 entries carry at most 8 writes in
-  9 cycles.
-- A write holds its outstanding-write entry from S4 until its B has arrived
-  and its MAC has been merged, about 58 cycles plus the memory's B latency,
-  so the 64 entries carry fewer than one write per cycle once the B latency
-  exceeds about 6 cycles.
+==========================  ===========  =============  ==========================
+unit                        four lanes   eight lanes    reason
+==========================  ===========  =============  ==========================
+hash slot                   2 cycles     1 cycle        section 9.2
+skid queue and credits      8            16             credit return, section 6.1
+write buffer                64 entries   128 entries    held about 72 cycles
+outstanding-write table     64 entries   128 entries    held about 58 cycles plus
+                                                        the B latency
+open lines                  one counter  pair of        section 6.3
+                            and one MAC  entries, tag
+                            register     lookahead
+==========================  ===========  =============  ==========================
 
-This is an open defect of the eight-lane configuration (PAMPAS-MIE
-verification plan, section 8).
+A write holds its write-buffer entry from the west handshake to its W
+handshake, and its outstanding-write entry from S4 until its B has arrived and
+its MAC has been merged. At one write per cycle, 128 entries cover a B latency
+of up to about 60 cycles.
+
+The lookahead predicts that the group after the last one looked up comes
+next. When another group comes, as at the wrap from the last group of a range
+to the first, its lines are loaded from S3 and S5 stalls for 1 cycle before a
+write and 2 before a read.
 
 4.2 Planned size
 ----------------
@@ -287,14 +295,16 @@ request pipe        west intake, write-buffer allocation,        none
                     transport, skid queue, stages 2 to 5,
                     outstanding-write table
 ordering table      16 pending updates, walk queue               none
-metadata cache      tags, data, open-line registers, merge       8 x 256x128 data,
-                    buffer, victim choice                        4 x 128x64 tags
+metadata cache      tags, data, open-line registers (open-line   8 x 256x128 data,
+                    pair with eight lanes), merge buffer,        4 x 128x64 tags
+                    victim choice
 walker              tree walks, evictions, direct updates        none
 pad cipher          48-stage TDES with key pipeline              none
 pad queue           pads and expected MACs                       1 x 128x64 two-port
 hash lanes          MAC_LANES multipliers, cross-lane XOR,       none
                     reduction
-line buffers        64 writes and 64 reads, two banks each       8 x 64x256
+line buffers        64 writes (128 with eight lanes) and 64      8 x 64x256 (12 with
+                    reads, two banks each                        eight lanes)
 root store          256 root counters                            1 x 256x64
 AXI master          AW, W, B, AR, R, IDs, same-line order        none
 ring node           ring protocol, registers, crossings          none
@@ -322,7 +332,9 @@ SQ        Skid queue, 8 entries (16 with eight lanes). An entry is
           kept until its request leaves S4 (to S5, to the walk queue, or
           answered or dropped out of range), so a flush can refill S2 to
           S4 from it.
-S2        Tag read of set(g) in the four tag macros.
+S2        Tag read of set(g) in the four tag macros. With eight
+          lanes a request of the group last looked up reuses that
+          result instead (section 6.3).
 S3        Tag compare for leaf node (0, g) and MAC line g, range
           check, and the compare of a read's line with the
           outstanding-write table.
@@ -331,7 +343,9 @@ S4        Ordering check (section 8) and the decision: stall, pass
 S5        Counter from the open counter register (loaded from the
           cache when the group changes), increment for a write, stored
           MAC from the open MAC register for a read, cipher request,
-          pad-queue entry, outstanding-write entry for a write.
+          pad-queue entry, outstanding-write entry for a write. With
+          eight lanes the open-line pair takes the place of both
+          registers.
 ========  ============================================================
 
 ``w_req_ready`` is a register driven from credits that cover S1, T1, T2 and the
@@ -376,7 +390,8 @@ walker chooses a victim. From S5 on, the request's two ways are pinned (section
 6.2 Outstanding-write table
 ---------------------------
 
-The outstanding-write table holds 64 entries in pipe order. An entry is written
+The outstanding-write table holds 64 entries in pipe order (128 with eight
+lanes). An entry is written
 when a write passes S4 and holds the line address, the write-buffer entry and
 the place of the MAC line in the cache. It is freed when the write's B has
 arrived and its new MAC has been merged into the cache. A read is compared at
@@ -398,6 +413,28 @@ group reaches S5, the register is written back to the cache if dirty and then
 loaded with the new group's leaf node. The open MAC register holds the MAC line
 of the group in use for reads. A merge into a MAC line that the open MAC
 register holds invalidates that register.
+
+With eight lanes the open-line pair takes the place of both registers, so that
+S5 does not stall when the group changes. Each of its two entries holds the
+leaf node of one group and, for reads, its MAC line. S5 uses the entry of its
+group, and the pair alone makes S5's requests to the data port, in this order
+of priority:
+
+1. the leaf node and MAC line of S5's group,
+2. the write back of a written entry of another group,
+3. the lines of the request in S3,
+4. the lines of the group after the last one looked up.
+
+An entry is loaded only when it is not S5's, has no load in flight and has
+been written back. A request in S2 of the group last looked up reuses that tag
+result, which leaves the tag port free in 6 of every 8 cycles of a sequential
+stream, and those cycles read the tags of the next group for item 4. A walker
+tag write discards both tag results. An entry is dropped when the walker
+writes a tag or data of its line, and its MAC line when a merge or the walker
+writes it. While the walker holds S4 to choose a victim, every entry that S5
+does not use is dropped and none is loaded until the walker reads the pins
+again, so that the pair pins no more ways than the two registers. The walker
+takes the counters of its group from the entry that holds it.
 
 A write's new MAC goes to the merge buffer (4 entries, keyed by MAC line). Each
 entry gathers the MACs of one group with a slot mask and is merged into the
@@ -436,7 +473,7 @@ S3 and the walker both see, and belong to whichever had the port.
 
 A victim is the first invalid way of the set, or else the next way in
 round-robin order that is not pinned. A way is pinned while it is held by the
-open counter or MAC register, by a request in S5, by a merge-buffer entry, by
+open counter or MAC register or an entry of the open-line pair, by a request in S5, by a merge-buffer entry, by
 a valid outstanding-write entry (its MAC line), or by the current walk. If every
 way of the set is pinned, the walker waits.
 

@@ -224,9 +224,9 @@ victims through the round-robin order of a fresh session, which the
 specification does not fix, and fails when the eviction does not come.
 
 The mixed pass runs at one base address, across the carry of bits 11:6 from
-63 to 0, with four lanes. The carry from 31 to 32, five other bases and eight
-lanes were measured once on a scratch copy of the bench (499.0 to 500.0
-lines per 1000 cycles). No run mixes reads and writes of lines 4096 apart,
+63 to 0, with four lanes. The carry from 31 to 32 and five other bases were
+measured once on a scratch copy of the bench (499.0 to 500.0 lines per 1000
+cycles), and eight lanes only by the workload run of section 8. No run mixes reads and writes of lines 4096 apart,
 which share a bucket (specification, section 9.4), or answers the mixed
 pass's reads later than L_min.
 
@@ -934,30 +934,35 @@ checked at the end.
 
 The following table gives the figures of the run with seed 1.
 
-===================  ======================  ==========================  ==========
-pass                 lines in turn           eight lanes                 four lanes
-===================  ======================  ==========================  ==========
-writes of 16 groups  0 to 127                622.2, fails                500.0
-reads of 16 groups   0 to 127                666.7, fails                500.0
-reads of one group   0 to 7                  1000.0                      500.0
-writes of one group  0 to 7                  651.0, fails                500.0
-===================  ======================  ==========================  ==========
+===================  ======================  ===========  ==========
+pass                 lines in turn           eight lanes  four lanes
+===================  ======================  ===========  ==========
+writes of 16 groups  0 to 127                992.4        500.0
+reads of 16 groups   0 to 127                984.9        500.0
+reads of one group   0 to 7                  1000.0       500.0
+writes of one group  0 to 7                  1000.0       500.0
+===================  ======================  ===========  ==========
 
-The run with eight lanes fails on three passes. These are listed misses, held
-by the units that the block specification names in section 4.1. The change of
-group at S5 holds both passes over 16 groups to 8 lines in 12 cycles, and the
-outstanding-write table holds writes of one group to 651. With a B latency of
-4 cycles, set by hand for one run, writes of one group reached 888.6, the limit
-of the write buffer. The reads of one group change no group at S5 and need no
-write entries, and they show that the intake, the request pipe up to S5, the
-hash slots and the read path take one line per cycle.
+The passes over 16 groups lose 1 cycle (writes) or 2 (reads) at each wrap from
+group 15 to group 0, which the tag lookahead does not predict (block
+specification, section 4.1). The reads of 16 groups pass with 4.9 lines per
+1000 cycles to spare, so a change that adds one more stall cycle at the wrap
+makes them fail.
 
 With eight lanes and ``+port_signature=print``, nine of the ten runs of
-``design.json`` passed in the four-state simulator. The tamper run failed on the
-same checks as with four lanes (section 7.5). The workload run printed
-``lines_per_kcycle`` 621 (writes 621.4, reads 666.7), ``mac_lanes`` 8 and
-``read_verify_cycles`` 6. The configuration with eight lanes has not been run
-in Verilator or in the ECO revision, nor synthesized or timed.
+``design.json`` passed in the four-state simulator. The tamper run failed with
+the same six messages as with four lanes (section 7.5). The workload run
+printed ``lines_per_kcycle`` 974 (writes 997.4, reads 994.8, mixed 973.8),
+``mac_lanes`` 8 and ``read_verify_cycles`` 6. No check aims at the open-line
+pair's rules for walker writes, merges and victim searches. The random, order
+and tamper runs reach them as they come, and nothing counts how often. The
+order run needs the rule for victim searches, and hangs without it.
 
-``make ci`` runs ``make bench-lanes8``, which fails until the three units are
-mended.
+Everything that eight lanes add is selected by ``MAC_LANES``. Synthesis of the
+four-lane top gives a netlist and register list byte-identical to those of
+commit 848db71, and every run of ``design.json`` and ``design_eco.json`` gives
+the same port signature as at that commit, in the four-state simulator. The
+configuration with eight lanes has not been synthesized, timed, run in the ECO
+revision or checked for equivalence.
+
+``make ci`` runs ``make bench-lanes8``.
