@@ -99,6 +99,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | placement | within 5% of the period at SS | WNS +14.3 ps after placement (ideal clock) | run 16 (flow of 669488f, run at 327ec0d) |
 | routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's routing, DRC and LVS checks pass | run 16; sign-off run of 146bf1b |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00) | bench workload run, commit ec989a4 |
+| line rate (8 lanes, RTL only) | at least 0.98 of one line per cycle (980 per 1000 cycles) | 984.9 per 1000 cycles (1.005) in the lowest pass, reads of 16 groups | `make bench-lanes8`, commit a657792 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit ec989a4 |
 | mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%); 97 is caught by the port signature check; survivor 90 is proved equivalent under an assumption on pins, 6 and 10 are argued to change no output (proofs undecided), and 92 is argued to change no output from the check's mutated netlist (no proof run) | sign-off mutant check at 483de74 (`--only bench,mutants`); `make survivor-proofs` at 8cdcae9 (`runs/survivor_proofs.rst`) |
 | coverage | 90% of lines and branches | 97.42% of lines, 97.75% of branches | sign-off coverage check at 42899bb and in the complete run of 2cbedd9 (bench with the port signature check) |
