@@ -962,7 +962,10 @@ Everything that eight lanes add is selected by ``MAC_LANES``. Synthesis of the
 four-lane top gives a netlist and register list byte-identical to those of
 commit 848db71, and every run of ``design.json`` and ``design_eco.json`` gives
 the same port signature as at that commit, in the four-state simulator. The
-configuration with eight lanes has not been synthesized, timed, run in the ECO
-revision or checked for equivalence.
+bench verilated by hand with ``MAC_LANES`` set to 8 printed the same four
+figures in the lanes run and the same verdict in every run of ``design.json``.
+The configuration with eight lanes has not been synthesized, timed, run in the
+ECO revision, reset-checked (``make xcheck`` has no lane parameter) or checked
+for equivalence.
 
 ``make ci`` runs ``make bench-lanes8``.
