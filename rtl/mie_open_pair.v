@@ -181,7 +181,6 @@ module mie_open_pair (
   wire        load_allowed = ~walker_tag_write;
   wire        preload_allowed = load_allowed & ~walker_hold & ~(|hold_seen_q);
 
-
   wire        do_s5_counter = want_s5_counter & load_allowed;
   wire        do_s5_mac = ~want_s5_counter & want_s5_mac & load_allowed;
   wire        do_back = ~want_s5_counter & ~want_s5_mac & want_back;
@@ -209,6 +208,7 @@ module mie_open_pair (
   assign data_write = do_back;
   assign data_set = do_back ? group_q[back_pick][6:0] : do_counter ? load_group[6:0] : mac_group[6:0];
   assign data_way = do_back ? leaf_way_q[back_pick] : do_counter ? load_leaf_way : load_mac_way;
+
   // The cache takes write data in the cycle after the grant
   reg         back_entry_q;
 
