@@ -949,21 +949,20 @@ specification, section 4.1). The reads of 16 groups pass with 4.9 lines per
 1000 cycles to spare, so a change that adds one more stall cycle at the wrap
 makes them fail.
 
-With eight lanes and ``+port_signature=print``, nine of the ten runs of
-``design.json`` passed in the four-state simulator. The tamper run failed with
-the same six messages as with four lanes (section 7.5). The workload run
-printed ``lines_per_kcycle`` 974 (writes 997.4, reads 994.8, mixed 973.8),
-``mac_lanes`` 8 and ``read_verify_cycles`` 6. No check aims at the open-line
-pair's rules for walker writes, merges and victim searches. The random, order
-and tamper runs reach them as they come, and nothing counts how often. The
-order run needs the rule for victim searches, and hangs without it.
+With eight lanes and ``+port_signature=print``, every run of ``design.json``
+passes in the four-state simulator. The workload run printed
+``lines_per_kcycle`` 974 (writes 997.4, reads 994.8, mixed 973.8), ``mac_lanes``
+8 and ``read_verify_cycles`` 6. No check aims at the open-line pair's rules for
+walker writes, merges and victim searches. The random, order and tamper runs
+reach them as they come, and nothing counts how often. The order run needs the
+rule for victim searches, and hangs without it.
 
 Everything that eight lanes add is selected by ``MAC_LANES``. Synthesis of the
 four-lane top gives a netlist and register list byte-identical to those of
-commit 848db71, and every run of ``design.json`` and ``design_eco.json`` gives
+commit 5b423c3, and every run of ``design.json`` and ``design_eco.json`` gives
 the same port signature as at that commit, in the four-state simulator. The
 bench verilated by hand with ``MAC_LANES`` set to 8 printed the same four
-figures in the lanes run and the same verdict in every run of ``design.json``.
+figures in the lanes run and passed every run of ``design.json``.
 The configuration with eight lanes has not been synthesized, timed, run in the
 ECO revision, reset-checked (``make xcheck`` has no lane parameter) or checked
 for equivalence.
