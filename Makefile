@@ -503,10 +503,15 @@ bench-quick:
 # The lanes run with eight MAC lanes, which must reach 0.98 of one line per
 # cycle. The port signatures hold for four lanes, so this run prints its own.
 LANES8_LOG := build/bench_lanes8.log
+LANES8_RTL := build/lanes8/rtl
 
 bench-lanes8:
-	@mkdir -p $(dir $(LANES8_LOG))
-	@$(MAKE) -s sim SIM_OPTIONS="$(call sim_parameter,MAC_LANES,8)" \
+	@rm -rf $(LANES8_RTL) && mkdir -p $(LANES8_RTL) && cp $(RTL_FILES) $(LANES8_RTL)/
+	@sed -i 's/^\( *parameter MAC_LANES *= *\)4$$/\18/' $(LANES8_RTL)/pampas_mie.v
+	@if cmp -s rtl/pampas_mie.v $(LANES8_RTL)/pampas_mie.v; then \
+	    echo "bench-lanes8: no MAC_LANES default of 4 to change"; exit 1; \
+	fi
+	@$(MAKE) -s sim RTL_FILES="$$(ls $(LANES8_RTL)/*.v | tr '\n' ' ')" SIM_OPTIONS="$(call sim_parameter,MAC_LANES,8)" \
 	    SIM_ARGS="+test=lanes +period_ns=0.833 +port_signature=print" > $(LANES8_LOG) 2>&1; \
 	grep "^lanes\|^ERROR\|^BENCH" $(LANES8_LOG); grep -q "^BENCH PASS" $(LANES8_LOG)
 

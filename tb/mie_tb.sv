@@ -148,7 +148,7 @@ module mie_tb #(parameter int MAC_LANES = 4);
   logic [47:0]  ring_out_data;
   logic [15:0]  scan_out;
 
-  pampas_mie #(.MAC_LANES(MAC_LANES)) dut (
+  pampas_mie dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .w_req_valid    (w_req_valid),
@@ -988,6 +988,10 @@ module mie_tb #(parameter int MAC_LANES = 4);
   endtask
 
   task automatic test_lanes();
+    // The bench's lane count sets the bound only, so it must be the engine's
+    if (dut.MAC_LANES != MAC_LANES)
+      report_error("bench", $sformatf("bench set for %0d lanes, engine built with %0d", MAC_LANES,
+                                      dut.MAC_LANES));
     configure_memory(40, 40, 40, 40, 100, 1'b0);
     start_session(1, 40);
 
