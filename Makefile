@@ -501,7 +501,9 @@ bench-quick:
 	bash scripts/run_bench.sh
 
 # The lanes run with eight MAC lanes, which must reach 0.98 of one line per
-# cycle. The port signatures hold for four lanes, so this run prints its own.
+# cycle. The engine is a copy of the RTL with its default lane count changed,
+# since the bench may not override it, and the bench's own MAC_LANES sets the
+# bound. The port signatures hold for four lanes, so this run prints its own.
 LANES8_LOG := build/bench_lanes8.log
 LANES8_RTL := build/lanes8/rtl
 
