@@ -537,17 +537,17 @@ With ``base_rule`` set, the ECO revision must behave as the base revision.
 ``make eco-trace`` runs the patched bench with ``+base_rule=1`` on the base
 RTL and on the ECO RTL and compares every port, cycle for cycle. The base RTL
 ignores CTRL bit 1, so both see the same ring frames. The results of the run
-at commit 483de74 were as follows.
+at commit 7dbd701 were as follows.
 
 =========================================  ========================================
 run                                        result
 =========================================  ========================================
-``+test=workload``                         identical, 5254 changes over 5254 cycles
-``+test=order``                            identical, 116269 changes over 116274
+``+test=workload``                         identical, 13723 changes over 13723 cycles
+``+test=order``                            identical, 124804 changes over 124809
                                            cycles
-``+test=random +seed=1 +depth=7``          identical, 77330 changes over 77342
+``+test=random +seed=1 +depth=7``          identical, 80212 changes over 80224
                                            cycles
-``+test=random +seed=2 +depth=2``          identical, 47400 changes over 47417
+``+test=random +seed=2 +depth=2``          identical, 46898 changes over 46913
                                            cycles
 =========================================  ========================================
 
@@ -559,16 +559,16 @@ them from ``tb/mie_port_signatures_eco.svh``, which ``eco/tb.patch`` adds.
 ``make eco-trace-signatures`` makes the twelve runs of ``design_eco.json``
 and the workload and both random runs with ``+base_rule=1`` on the patched
 copy, in both simulators. Each run with ``+base_rule=1`` must give the base
-signature of the same run, and the target fails otherwise. At commit 483de74
+signature of the same run, and the target fails otherwise. At commit 0070f37
 all four did, as the following table shows.
 
 =================================  ==========  ==========  ====================
 run with ``+base_rule=1``          Verilator   simulator   base signature
 =================================  ==========  ==========  ====================
-``+test=workload``                 4721134e    4721134e    equal in both
-``+test=order``                    9ea8cb29    64ebff28    equal in both
-``+test=random +seed=1 +depth=7``  1e4379ee    1da6e71a    equal in both
-``+test=random +seed=2 +depth=2``  95861a0a    3729ff57    equal in both
+``+test=workload``                 d9bf50c4    d9bf50c4    equal in both
+``+test=order``                    24014bd1    a92b388e    equal in both
+``+test=random +seed=1 +depth=7``  4aba0865    6146200f    equal in both
+``+test=random +seed=2 +depth=2``  d065060e    26289e97    equal in both
 =================================  ==========  ==========  ====================
 
 Under the ECO rule the workload, lmin, ring, reset_ring and reset_both runs
