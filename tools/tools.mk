@@ -28,6 +28,11 @@ image_run    = LAYOUT_DEF=$(1) LAYOUT_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
 clock_check_run = CLOCK_STAGE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/check_clock.tcl \
                       > $(LOG_DIR)/check_clock.log 2>&1
 
+# hold_check_run MODE [LOG]: routed hold at FF in one mode, with its log
+# (check_hold_MODE.log or LOG.log)
+hold_check_run  = HOLD_MODE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/check_hold.tcl \
+                      > $(LOG_DIR)/$(or $(2),check_hold_$(1)).log 2>&1
+
 # clock_path_run STAGE: stage-by-stage clock paths of a stage's layout, with its log
 clock_path_run = CLOCK_STAGE=$(1) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/clock_path.tcl \
                      > $(LOG_DIR)/clock_path.log 2>&1
