@@ -316,14 +316,17 @@ slvt-check-bad: flow-check
 	    echo "slvt-check-bad: the damaged log was refused, as it must be"; \
 	fi
 
-# The routed stage: nets without wires, router markers and extracted slack
+# The routed stage: nets without wires, router markers, setup at SS, and hold
+# at FF in a session of each mode with that corner alone, as sign-off times it
 route-check: finish
 	@$(MAKE) --no-print-directory route-check-run
 
 route-check-run:
 	@mkdir -p $(LOG_DIR)
 	CHECK_STAGE=final $(call layout_run,check)
-	cp $(LOG_DIR)/check.log $(LOG_DIR)/check_final.log
+	$(call hold_check_run,func)
+	$(call hold_check_run,shift)
+	cat $(LOG_DIR)/check.log $(LOG_DIR)/check_hold_func.log $(LOG_DIR)/check_hold_shift.log > $(LOG_DIR)/check_final.log
 	python3 scripts/check_flow.py $(LOG_DIR)/check_final.log signoff/pending $(FLOW_KEY_PREFIX)
 
 # The same verdict on a log with an unrouted net, which it must refuse
