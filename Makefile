@@ -20,7 +20,7 @@ include tools/tools.mk
 .PHONY: flow synth floorplan pdn scan place image check check-bad size size-bad clean \
         flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick tests-bad \
-        image-final slvt-check-bad route-check route-check-bad power-sources power-sources-check power-sources-check-bad signoff \
+        image-final slvt-check-bad route-check route-check-bad hold-check-bad power-sources power-sources-check power-sources-check-bad signoff \
         views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8
 
 flow: place image check
@@ -338,6 +338,25 @@ route-check-bad: route-check
 	else \
 	    echo "route-check-bad: the damaged log was refused, as it must be"; \
 	fi
+
+# The same verdict on a session of mode func whose SDC copy raises the hold
+# uncertainty from 8 to 30 ps, and on a log without the worst hold slack of
+# mode shift. Each must be refused for its own fault, with no pending rows.
+hold-check-bad: route-check
+	sed 's/^set_clock_uncertainty -hold  8 /set_clock_uncertainty -hold  30 /' $(FUNC_SDC) > $(LOG_DIR)/hold_bad.sdc
+	@grep -q '^set_clock_uncertainty -hold  30 ' $(LOG_DIR)/hold_bad.sdc || { echo "hold-check-bad: nothing to damage"; exit 1; }
+	HOLD_SDC=$(LOG_DIR)/hold_bad.sdc $(call hold_check_run,func,check_hold_bad)
+	cat $(LOG_DIR)/check.log $(LOG_DIR)/check_hold_bad.log $(LOG_DIR)/check_hold_shift.log > $(LOG_DIR)/check_final_hold_bad.log
+	grep -v '^CHECK hold_wns shift ' $(LOG_DIR)/check_final.log > $(LOG_DIR)/check_final_hold_missing.log
+	@for case in "hold_bad:hold slack func: WNS -" "hold_missing:hold slack shift: missing figure"; do \
+	    log=$(LOG_DIR)/check_final_$${case%%:*}.log; fault=$${case#*:}; \
+	    if python3 scripts/check_flow.py $$log /dev/null > $$log.verdict; then \
+	        echo "hold-check-bad: $$log passed"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $$log.verdict; \
+	    grep -q "^FAIL  $$fault" $$log.verdict || { echo "hold-check-bad: no failure '$$fault'"; exit 1; }; \
+	done; \
+	echo "hold-check-bad: the raised uncertainty and the missing figure were refused, as they must be"
 
 # ----------------------------------------------------------------------------
 # Supply feed points

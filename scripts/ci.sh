@@ -29,8 +29,9 @@ step "scan shift refuses a broken chain" make scan-sim-bad
 step "floorplan check refuses a bad placement" make check-bad
 step "early sign-off"    verdict build/ci/early.log make early
 step "flow through detailed routing" make finish
-step "routed layout"     make route-check
+step "routed layout, setup at SS and hold at FF in both modes" make route-check
 step "routed check refuses an unrouted net" make route-check-bad
+step "routed check refuses negative or missing hold at FF" make hold-check-bad
 step "equivalence of the routed netlist" make equiv
 step "ring reset run on the routed netlist" make gatesim-final
 step "routed netlist run refuses a damaged netlist" make gatesim-final-bad
