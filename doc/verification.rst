@@ -185,7 +185,57 @@ routed netlist                  ``make gatesim-final``: the ring reset run on th
 line rate with eight lanes      ``make bench-lanes8``: ``+test=lanes`` with ``MAC_LANES`` set to 8
                                 on the testbench's top, in the four-state simulator; fails below
                                 980 lines per 1000 cycles (section 8)
+routed hold                     ``make route-check``: hold slack at FF of the routed layout, in a
+                                session of each mode (section 4.1)
 ==============================  ==================================================================
+
+4.1 Routed hold
+---------------
+
+``make route-check`` judges the hold slack of the routed layout at FF as the
+sign-off command times it. Each mode is timed in a session of its own with
+the fast corner alone: the FF Liberty views of the cells and the single views
+of the SRAMs, the final stage's fast SPEF read before the mode's SDC, and
+propagated clocks. The port delays of the SDC then count from the register
+nearest the mean arrival at FF. The finishing and ECO stages load both
+corners in one session, which chooses that register for both corners. At FF
+it arrives 1.6 ps later on ``clk`` and 1.8 ps later on ``ring_clk``, so those
+stages read hold on the input ports that much better.
+
+The check fails on negative hold slack in either mode unless
+``signoff/pending`` lists ``flow_hold_slack`` (``eco_flow_hold_slack`` for
+the ECO layout). It also fails on a finding of ``check_setup`` at FF, on a
+missing figure, and on a report of ends that it cannot read or whose worst
+slack is not the session's. ``make hold-check-bad`` runs mode ``func`` with
+its hold uncertainty raised from 8 to 30 ps in a copy of its SDC, and judges
+a log without the worst slack of mode ``shift``. Both must fail.
+
+The following table compares the check with the sign-off command's slack
+check on a rebuild of the base layout (174,573 cells, the figures of run 16)
+and gives the check on the ECO layout built from it. Slacks are in ps and
+equal in both modes. The worst ends are scan inputs of two registers of
+``u_front.u_write_table``, and the worst input port is ``scan_in[6]``.
+
+========================================  ======  ===========  =======================
+session                                   worst   input ports  worst end
+========================================  ======  ===========  =======================
+``make route-check``                      +1.6    +8.2         ``g_entry[20].slot[0]``
+the same, on the sign-off command's SPEF  +1.3    +7.9         ``g_entry[63].line[29]``
+sign-off command, slack check             +1.3    +7.6         ``g_entry[63].line[29]``
+session at both corners, as in finishing  +1.6    +9.8         ``g_entry[20].slot[0]``
+``make eco-route-check``                  +1.6    +9.2         ``g_entry[20].slot[0]``
+========================================  ======  ===========  =======================
+
+The flow's parasitics come from the layout tool's extraction, which gives
+8.6% more wire capacitance than the sign-off command's extraction with the
+same rules (14% per net at the median). This accounts for 0.3 ps at
+``g_entry[63].line[29]`` and 0.3 ps at the input ports, and the sign-off
+command reads ``g_entry[20].slot[0]`` at +1.5 ps, close behind. The other
+0.3 ps at the input ports, between the check on the sign-off command's SPEF
+and the sign-off command, was not traced. The same difference of extraction
+makes the check's setup slack at SS +10.3 ps where the sign-off command reads
++24.8 ps. A session at SS alone on the sign-off command's SPEF reads
++21.6 ps.
 
 5. Not covered
 ==============

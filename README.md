@@ -167,7 +167,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make eco-equiv`, `make eco-scan-sim`, `make eco-check-clock`, `make eco-route-check` | the ECO layout's equivalence with the patched RTL, scan shift through all 16 chains, clock check, and routed-layout check |
 | `make clock-path` | stage-by-stage clock paths of the latest, a mean and the late registers (`runs/clock_insertion.rst`) |
 | `make size` | cells of each unit in the synthesized netlist against the first estimate, and the cells that layout adds (specification, section 4.2) |
-| `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers and slack of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
+| `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers, setup slack at SS, and hold slack at FF in a session of each mode with that corner alone, of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
 | `make tests-bad`, `make eco-tests-bad` | the tamper run on damaged copies of the walker, and the ECO revision's eco run on the base RTL and on damaged copies of the ECO RTL; each copy must fail with its own message (verification plan, section 7.5) |
