@@ -55,8 +55,10 @@ report_slack extracted
 
 # Routing estimates miss the extracted hold slack by a few ps, mostly on the
 # scan inputs of short chain links. Only the ends that miss are mended, aimed
-# a little past zero; a margin at every end took 3,000 buffers. Cells that
-# exist are locked, so only the new and resized ones move.
+# a little past zero; a margin at every end took 3,000 buffers. Long nets to
+# the SRAMs' data pins, split by hold buffers, can break the slew limit once
+# extracted, so slew and load are repaired again. Cells that exist are
+# locked, so only the new and resized ones move.
 set fixed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -71,7 +73,8 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_hold_misses $eco_hold_beyond
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 detailed_placement
 

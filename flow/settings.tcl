@@ -207,6 +207,9 @@ set route_setup_allowance 17
 set route_seed            0
 set eco_hold_beyond       2
 
+# Setup margin of the last repair, on extracted wires
+set eco_setup_margin      20
+
 # A trial run accepts overflow and routes in detail even where setup misses on
 # the global routes, for a bounded time, to try the later stages. Its figures
 # do not count.
