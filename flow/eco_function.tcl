@@ -366,8 +366,12 @@ report_slack routed
 # ----------------------------------------------------------------------------
 
 # The base met timing, so the ends that miss now are those of the changed
-# logic. Repair mends only ends that miss, with every other cell locked.
+# logic. Sizes and threshold swaps that keep each cell's footprint mend them
+# first, since no cell then moves: on the layout of the mended RTL two such
+# swaps mended a miss of 8.9 ps where buffering took 170 cells. The repair
+# after them mends only ends that still miss, with every other cell locked.
 set routed_cells [cell_table]
+repair_timing -setup -setup_margin $setup_margin -sequence size,vt_swap -match_cell_footprint
 global_route -start_incremental
 set locked [lock_placed]
 unset_dont_use [get_lib_cells $hold_delay_cells]
