@@ -155,24 +155,26 @@ at 25 ps of slew at the registers, and balances the gated branches against
 the rest. Every clock net has double spacing, which keeps the coupling to the
 power grid's M6 straps (5.4 um pitch) down. Each SRAM gets a leaf buffer of
 its own beside the leaf of its nearest register, which drives the wire to the
-SRAM. The following table gives the clock figures of run 15 at SS on
+SRAM. The following table gives the clock figures of run 20 at SS on
 extracted wires, measured by ``make check-clock`` midway between the early
 and late arrival of each register.
 
 ==========================  ==============  ==========
-figure                      run 15          limit
+figure                      run 20          limit
 ==========================  ==============  ==========
-clk latest register         390.7 ps        380 ps
-clk mean arrival            364.1 ps
-clk skew                    45.4 ps         60 ps
-clk port registers          14.5 ps         30 ps
-ring_clk latest register    95.4 ps         380 ps
-ring_clk skew               7.4 ps          60 ps
+clk latest register         385.8 ps        380 ps
+clk mean arrival            362.3 ps
+clk skew                    39.2 ps         60 ps
+clk port registers          18.6 ps         30 ps
+ring_clk latest register    95.9 ps         380 ps
+ring_clk skew               7.6 ps          60 ps
 ==========================  ==============  ==========
 
-The insertion delay misses its limit by 10.7 ps on the gated branch of the
-slot arbiter's staged data, 512 registers over 155 by 85 um below one clock
-gate. 98% of the ``clk`` registers arrive between 348.6 and 378.0 ps. With
+The insertion delay misses its limit by 5.8 ps on the key registers of the
+pad cipher's round 25. On run 15 it missed by 10.7 ps on the gated branch of
+the slot arbiter's staged data, 512 registers over 155 by 85 um below one
+clock gate. 98% of the ``clk`` registers of run 20 arrive between 350.9 and
+378.8 ps. With
 the power grid of run 12, whose M6 straps stood at 10.8 um, the latest
 register came at 381.3 ps. Trials that changed the tree's settings, copied
 the large banks' gates or moved late gates up the tree did not bring it

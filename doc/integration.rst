@@ -23,11 +23,11 @@ south    ``clk`` as the westmost pin, ``rst_n``, ``scan_en``, ``scan_in[15:0]``
 =======  ==========================================================================
 
 ``clk`` enters at the southwest corner. Its latest register is clocked
-390.7 ps after the pin and the mean register 364.1 ps after it, at SS on
-extracted wires (run 15, ``make check-clock``). The insertion limit of the
-specification is 380 ps, so this is an open item of the base revision
-(``signoff/pending``). ``ring_clk`` reaches its registers within 88.0 to
-95.4 ps. The views carry these delays as the clock pins' clock tree path.
+385.8 ps after the pin and the mean register 362.3 ps after it, at SS on
+extracted wires (run 20, ``make check-clock``). The insertion limit of the
+specification is 380 ps, so this is an open item of both revisions
+(``signoff/pending``). ``ring_clk`` reaches its registers within 88.3 to
+95.9 ps. The views carry these delays as the clock pins' clock tree path.
 
 1.1 Revisions
 -------------
