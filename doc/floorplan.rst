@@ -186,11 +186,11 @@ under the limit (run records ``runs/signoff_layout.rst`` and
 
 Flip-flops are swapped for scan flops (SDFH) after the floorplan. After a
 first global placement they are stitched by location into 16 chains: 15 on
-``clk`` of about 2,366 flops each and one of 830 flops on ``ring_clk``. No
+``clk`` of about 2,401 flops each and one of 830 flops on ``ring_clk``. No
 chain crosses a clock domain or ends on a synchronizer's first stage.
 
 From the clock tree on, the flow times ``scan_en`` as a free input, so that
-repair builds a buffer tree for its 36,000 loads and mends hold on the shift
+repair builds a buffer tree for its 37,000 loads and mends hold on the shift
 paths. Sign-off holds it at 0 in ``func`` and at 1 in ``shift``. Held at 0
 throughout the flow, its net was left unbuffered and reached 474 ps of slew
 at the scan-enable pins of the cipher against a limit of 320 ps.

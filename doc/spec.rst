@@ -187,18 +187,18 @@ write and 2 before a read.
 4.2 Planned size
 ----------------
 
-The block is planned at 138,580 cells after synthesis, 22 of them SRAM macros,
-and 174,573 standard cells after layout without fill and tap cells, as built
-in run 15 (commit 37ee546).
+The block is planned at 140,963 cells after synthesis, 22 of them SRAM macros,
+and 179,496 standard cells after layout without fill and tap cells, as built
+in run 20 (commit 4cff737).
 These figures replace the first estimate of about 82,000 cells. The function is
 unchanged.
 
 The following table gives the cells of each unit in the synthesized netlist of
-run 15 beside its first estimate, as ``make size`` prints them. Flops, clock
+run 20 beside its first estimate, as ``make size`` prints them. Flops, clock
 gates and macros keep their instance names in the flat netlist. Every other
-cell is counted in the unit whose registers it drives (96,753 cells). A cell
+cell is counted in the unit whose registers it drives (98,116 cells). A cell
 that drives several units is counted in the unit whose registers drive it
-(3,293), else in that of the nearest register it drives (1,715), and the 154
+(3,588), else in that of the nearest register it drives (1,677), and the 154
 constants at output ports in the unit of their port. An inverter at a flop is
 one on its D or QN pin. The estimates of the walker and of the reset
 synchronizers were part of those of the ordering table and of the ring node.
@@ -208,31 +208,32 @@ synchronizers were part of those of the ordering table and of the ring node.
 ==========================  =================  =======  ======  ===========  ==================  ======  ======  ======
 unit                                 estimate    cells   flops  clock gates  inverters at flops     XOR  AND-OR   other
 ==========================  =================  =======  ======  ===========  ==================  ======  ======  ======
-request pipe                            3,000   12,128   5,812           81               1,178   1,454   1,786   1,817
-ordering table                          3,000    1,614     802           20                  57       2     593     140
-walker                      in ordering table    9,152   1,832           11                 768     743   3,671   2,127
-metadata cache                          6,000   13,292   4,852           57               1,419      39   4,751   2,174
-root store                                500      156       0            0                   0       0      81      75
-pad cipher                             27,000   47,402  11,508           49               9,765   2,051  13,539  10,490
-pad queue                                 500    7,153   1,893          192                 669     568   1,631   2,200
-hash lanes                             28,500   26,173     974            4                 404   6,086   6,050  12,655
-slot arbiter and read path               none    6,538   2,673           10                 816     113   2,485     441
-line buffers                            2,000    1,335     130            0                 647       0     353     205
-AXI master                              2,500    8,699   4,053          133               1,017       9   2,618     869
-ring node                               3,500    4,905   1,553            0               1,549       5   1,562     236
-resets and scan ports            in ring node       33       4            0                   5       0       0      24
-total                                  76,500  138,580  36,086          557              18,294  11,070  39,120  33,453
+request pipe                            3,000   12,134   5,812           81               1,181   1,493   1,806   1,761
+ordering table                          3,000    1,652     802           20                  81       1     607     141
+walker                      in ordering table    9,157   1,833           11                 833     949   3,515   2,016
+metadata cache                          6,000   13,338   4,852           57               1,199      53   5,241   1,936
+root store                                500      166       0            0                   0       0      93      73
+pad cipher                             27,000   47,460  11,508           49               9,738   2,317  13,787  10,061
+pad queue                                 500    9,268   2,661          192                 973   1,158   1,870   2,414
+hash lanes                             28,500   26,575     974            4                 566   7,008   6,198  11,825
+slot arbiter and read path               none    6,425   2,667           10                 813      60   2,442     433
+line buffers                            2,000    1,218     130            0                 609       0     317     162
+AXI master                              2,500    8,642   4,053          133               1,104       9   2,622     721
+ring node                               3,500    4,893   1,553            0               1,543       5   1,557     235
+resets and scan ports            in ring node       35       4            0                   5       0       0      26
+total                                  76,500  140,963  36,849          557              18,645  13,053  40,055  31,804
 ==========================  =================  =======  ======  ===========  ==================  ======  ======  ======
 
-Most of the difference lies in the registers. The 36,086 flops, 557 clock
-gates and 18,294 inverters at flops make 54,937 cells, and the remaining logic,
-83,643 cells, is near the first estimate. Synthesis maps every register to
+Most of the difference lies in the registers. The 36,849 flops, 557 clock
+gates and 18,645 inverters at flops make 56,051 cells, and the remaining logic,
+84,912 cells, is near the first estimate. Synthesis maps every register to
 DFFHQN, the one rising-edge flop of the library that has a scan twin (DFFHQx4
 has none), and its only output is inverted. Every register also keeps its own
 polarity for the equivalence and RTL checks, so a bit passed unchanged from one
-flop to the next takes an inverter (10,698 of them). Clock gates drive 30,420
-of the flops, which need no hold multiplexer. Adders are few, and 721 of the
-805 full-adder cells serve as three-input XORs with their carry unused.
+flop to the next takes an inverter (10,699 of them). Clock gates drive 31,182
+of the flops, which need no hold multiplexer. Adders are few, and the netlist
+contains no full-adder cell. Synthesis leaves the full adder out because its
+sum output built slow three-input XORs in the product trees of the hash lanes.
 
 The following table gives the reason for each difference of more than 1,000
 cells.
@@ -240,48 +241,48 @@ cells.
 ==========================  ==========  ====================================================
 unit                        difference  reason
 ==========================  ==========  ====================================================
-pad cipher                  +20,402     Each of the 48 stages holds the 64-bit block, 79
+pad cipher                  +20,460     Each of the 48 stages holds the 64-bit block, 79
                                         bits of side data and the key halves still needed
                                         (11,508 flops), and each bit passed on takes an
-                                        inverter. The round logic alone, 26,080 cells, is
+                                        inverter. The round logic alone, 26,165 cells, is
                                         within the estimate.
-request pipe                +9,128      The outstanding-write table holds 64 entries of 52
+request pipe                +9,134      The outstanding-write table holds 64 entries of 52
                                         bits in flops (3,328), the intake a 512-bit data
                                         register and the skid queue 664 flops. Most of the
-                                        1,454 XOR cells compare each request with all 64
+                                        1,493 XOR cells compare each request with all 64
                                         entries.
-ordering table and walker   +7,766      The walker holds two 512-bit lines and eight 56-bit
-                                        counters and values (1,832 flops) and selects words
-                                        from them (3,671 AND-OR cells).
-metadata cache              +7,292      The merge buffer (3,042 flops), the open lines
+pad queue                   +8,768      Beside the two-port register file, each of the 128
+                                        entries keeps five state bits and a 12-bit bucket
+                                        (line bits 11:0) in flops, and the write order is a
+                                        64-entry queue (2,661 flops and 192 clock gates in
+                                        all). The searches over the 128 entries and the
+                                        bucket match take 5,442 cells.
+ordering table and walker   +7,809      The walker holds two 512-bit lines and eight 56-bit
+                                        counters and values (1,833 flops) and selects words
+                                        from them (3,515 AND-OR cells).
+metadata cache              +7,338      The merge buffer (3,042 flops), the open lines
                                         (1,016), the dirty bits of all 512 lines and the
                                         victim pointers of the 128 sets (768) are flops.
                                         Without its registers the unit is near its
-                                        estimate (6,964 cells).
-pad queue                   +6,653      Beside the two-port register file, each of the 128
-                                        entries keeps five state bits and a 6-bit bucket
-                                        in flops, and the write order is a 64-entry queue
-                                        (1,893 flops and 192 clock gates in all). The
-                                        searches over the 128 entries and the bucket match
-                                        take 4,399 cells.
-slot arbiter and read path  +6,538      This logic had no estimate. It holds four 512-bit
+                                        estimate (7,230 cells).
+slot arbiter and read path  +6,425      This logic had no estimate. It holds four 512-bit
                                         line registers (staged write data, R data, transport
-                                        and response) with their tags and MACs, 2,673 flops.
-AXI master                  +6,199      The AR delay queue holds 64 entries of 41 bits in
+                                        and response) with their tags and MACs, 2,667 flops.
+AXI master                  +6,142      The AR delay queue holds 64 entries of 41 bits in
                                         flops (2,643), and the W skid buffer two of 553 bits
-                                        (1,108 flops and 784 inverters).
-hash lanes                  -2,327      Within the estimate. The four multipliers map to
+                                        (1,108 flops and 885 inverters).
+hash lanes                  -1,925      Within the estimate. The four multipliers map to
                                         XOR, AND and AND-OR cells.
-ring node                   +1,438      The ring and core sides each hold the eight hash
+ring node                   +1,428      The ring and core sides each hold the eight hash
                                         powers and the key (1,248 of the 1,553 flops). These
                                         flops have no clock gates and hold their value
-                                        through a multiplexer. The logic alone, 1,827 cells,
+                                        through a multiplexer. The logic alone, 1,823 cells,
                                         is below the estimate.
 ==========================  ==========  ====================================================
 
-Layout adds 36,015 standard cells in run 15: 14,648 buffers, 13,613 hold
-buffers, 7,344 inverters and 245 tie cells, with 165 other cells. Synthesis
-leaves the buffering of its 163 nets of high fan-out to layout.
+Layout adds 38,555 standard cells in run 20: 14,520 buffers, 16,140 hold
+buffers, 7,429 inverters and 244 tie cells, with 222 other cells. Synthesis
+leaves the buffering of its 157 nets of high fan-out to layout.
 
 5. Units
 ========
