@@ -400,7 +400,10 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $base_cells $name] old_master old_location
-    if {$old_location ne [$inst getLocation]} { incr moved }
+    if {$old_location ne [$inst getLocation]} {
+        incr moved
+        puts "ECO moved $name"
+    }
     if {$old_master ne [$master getName]} { incr resized }
 }
 set removed 0
