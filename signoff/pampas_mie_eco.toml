@@ -23,11 +23,11 @@ gds   = "build/pampas_mie_eco/final.gds"
 start  = "build/pampas_mie_eco/start.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_front.u_order_table.g_entry*.slot*", "u_config.base_rule*", "u_ring_node.ctrl_base_rule_q*",
-          "_148967_", "_149157_", "_159046_", "_159070_", "_176218_", "_176219_", "_176221_",
-          "_176222_", "_176224_", "_176225_", "_176226_", "_176227_", "_176228_", "_176229_",
-          "_176230_", "_176232_", "_176234_", "_176235_", "_176236_", "_199469_", "_211488_",
-          "rebuffer7334", "rebuffer8014", "rebuffer22586", "rebuffer22588"]
-reason = "the 48 slot registers of the ordering table and the two copies of the ring bit base_rule are the ECO's new flops, each on an existing clock leaf of its own domain (specification, section 8.2); the 25 removed cells are the base's own-entry decode of the ordering table and its buffers, which the ECO's kill terms replace (ECO layout record, section 1)"
+          "u_front.u_request_pipe.s4_number[2]$_DFF_P_",
+          "_153647_", "_153924_", "_153929_", "_153940_", "_153956_", "_178611_", "_178612_", "_178614_",
+          "_183031_", "_183032_", "_183072_", "_183077_", "_183082_", "_183252_", "_199001_", "_199003_",
+          "_199005_", "_205040_", "_205044_", "_205046_", "_205056_", "_220542_", "rebuffer17781"]
+reason = "the 48 slot registers of the ordering table and the two copies of the ring bit base_rule are the ECO's new flops, each on an existing clock leaf of its own domain (specification, section 8.2); the slot number's bit 2 register is resized from SDFHx1 to SDFHx2 by the ECO's footprint-keeping repair and shifts by one site; the 23 removed cells are the base's own-entry decode of the ordering table and its buffers, which the ECO's kill terms replace (ECO layout stage E5, its log's lines ECO removed and ECO moved; layout record of the mended RTL, section 3)"
 
 # At most 300 cells added or moved (requirements, functional ECO)
 [[goal]]
