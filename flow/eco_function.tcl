@@ -111,6 +111,27 @@ foreach inst [$block getInsts] {
 }
 puts "ECO [llength $new_flops] new scan flops"
 
+# The update proves every net of a clock equal, so it may hang a new flop on
+# any of them: base_rule came onto a net that feeds clock gates, 23 ps before
+# the earliest register. Each new flop goes back to the leaf that the patch
+# names, that of its neighbour.
+set patch_file [open $patch_netlist]
+set patch_text [read $patch_file]
+close $patch_file
+foreach flop $new_flops {
+    set verilog_name [string map [list "\\" ""] [$flop getName]]
+    set at [string first "\\$verilog_name " $patch_text]
+    if {$at < 0 || ![regexp -start $at {\.CLK\(([^)]*)\)} $patch_text -> leaf_name]} {
+        error "no clock net for [$flop getName] in $patch_netlist"
+    }
+    set clock_pin [$flop findITerm CLK]
+    if {[[$clock_pin getNet] getName] eq $leaf_name} continue
+    puts "ECO clock of [$flop getName] from [[$clock_pin getNet] getName] back to $leaf_name"
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $leaf_name]
+}
+unset patch_text
+
 # ----------------------------------------------------------------------------
 # Query slot drivers
 # ----------------------------------------------------------------------------
