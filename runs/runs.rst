@@ -9,7 +9,10 @@ overflow and the setup miss on its global routes. The final stage's slacks
 are on extracted wires, after the ECO stage where there is one, and its DRC
 count is the router's check after fill. Run 16 has the outline as settings
 of the flow and is identical to run 15 (its final DEF differs only in its
-header lines). The trials of the clock insertion record are not listed.
+header lines). Run 17 rebuilt run 16 identically and is not listed. Runs
+18 to 20 lay out the mended RTL; run 18 stopped before detailed routing. The
+trials of the clock insertion record and of the mended RTL's ECO are not
+listed.
 
 =====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
 run    commit      stage       WNS        TNS       hold    overfl.   DRC       area um2    record
@@ -30,10 +33,14 @@ run    commit      stage       WNS        TNS       hold    overfl.   DRC       
 14     ad36564     final       +22.4      0         +3.2    none      0         27,512      power_grid.rst
 15     37ee546     final       +10.3      0         +1.6    none      0         26,932      power_grid.rst
 16     327ec0d     final       +10.3      0         +1.6    none      0         26,932      clock_insertion.rst
+18     848db71     gl. route   -49.0      -416.0    +2.8    none      n/a       n/a         mended_layout.rst
+19     2f206a0     final       +4.8       0         +5.0    none      0         27,697      mended_layout.rst
+20     4cff737     final       +21.9      0         +5.0    none      0         27,762      mended_layout.rst
 =====  ==========  ==========  =========  ========  ======  ========  ========  ==========  ============================
 
-The following table lists the runs of the ECO revision's layout stage on the
-routed database of run 16. Added cells count against the limit of 300.
+The following table lists the runs of the ECO revision's layout stage, E1
+to E4 on the routed database of run 16 and E5 on that of run 20. Added cells
+count against the limit of 300.
 
 =====  ==========  =========  =========  ======  ========  =====  ======================
 run    commit      WNS        TNS        hold    markers   added  record
@@ -42,6 +49,7 @@ E1     0d28c3b     -144.6     -7,484.0   +1.6    0         631    eco_layout.rst
 E2     33e0204     -76.6      -5,306.7   +1.6    0         357    eco_layout.rst
 E3     ee49341     +8.9       0          +1.6    0         174    eco_layout.rst
 E4     a9fe8ca     +10.3      0          +1.6    0         169    eco_layout.rst
+E5     b55cffb     +1.7       0          +0.4    0         169    mended_layout.rst
 =====  ==========  =========  =========  ======  ========  =====  ======================
 
 The following table lists the complete sign-off runs, each of the whole
