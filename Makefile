@@ -305,6 +305,13 @@ flow-check-bad: flow-check
 	else \
 	    echo "flow-check-bad: the damaged log was refused, as it must be"; \
 	fi
+	sed 's/^CHECK setup_wns .*/CHECK setup_wns -50.0/' $(LOG_DIR)/check_place.log > $(LOG_DIR)/check_slack_bad.log
+	@grep -q '^CHECK setup_allowance ' $(LOG_DIR)/check_slack_bad.log || { echo "flow-check-bad: no setup allowance"; exit 1; }
+	@if python3 scripts/check_flow.py $(LOG_DIR)/check_slack_bad.log signoff/pending; then \
+	    echo "flow-check-bad: a placement 50 ps short passed"; exit 1; \
+	else \
+	    echo "flow-check-bad: a placement 50 ps short was refused, as it must be"; \
+	fi
 
 # The same verdict on a log whose SLVT share is over the limit
 slvt-check-bad: flow-check

@@ -125,4 +125,7 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 puts "CHECK setup_wns [sta::worst_slack -max]"
+
+# A placement may miss by 5% of the period, which the later stages repair
+if {$stage eq "place"} { puts "CHECK setup_allowance [expr {0.05 * [get_property [get_clocks clk] period]}]" }
 puts "CHECK setup_tns [sta::total_negative_slack -max]"

@@ -5,8 +5,10 @@
 # ============================================================================
 """Reads the log of flow/check.tcl and fails on an unconstrained endpoint or
 other check_setup finding, an illegal macro, a placement violation, an SLVT
-share above the setting slvt_max_share, an unconnected supply pin, a power-grid fault, or negative setup slack that
-signoff/pending does not list under flow_setup_slack. On the routed stage it
+share above the setting slvt_max_share, an unconnected supply pin, a power-grid fault, or setup slack that
+signoff/pending does not list under flow_setup_slack and that is negative, or
+at placement below minus the allowance that the log gives (5% of the
+period). On the routed stage it
 also fails on a signal net without wires, on router markers that
 signoff/pending does not list under flow_router_violations, and, for each
 mode's session at FF (flow/check_hold.tcl), on a check_setup finding, on a
@@ -123,11 +125,14 @@ def main():
             judge("router markers", listed,
                   f"{int(markers)}, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
 
+    # The placed stage is held to its target, a miss of at most its allowance
+    # on estimated wires with an ideal clock
     wns = figure(text, "setup_wns")
-    if wns is None:
+    allowance = 0.0 if routed else figure(text, "setup_allowance")
+    if wns is None or allowance is None:
         judge("setup slack", False, "missing figure")
-    elif wns >= 0:
-        judge("setup slack", True, f"WNS {wns:.1f} ps")
+    elif wns >= -allowance:
+        judge("setup slack", True, f"WNS {wns:.1f} ps" + (f", allowance {allowance:.1f} ps" if allowance else ""))
     else:
         listed = prefix + "setup_slack" in pending
         judge("setup slack", listed, f"WNS {wns:.1f} ps, {'listed in signoff/pending' if listed else 'not listed in signoff/pending'}")
