@@ -182,8 +182,8 @@ damaged walkers                 ``make tests-bad``: the tamper run on the base R
                                 print (section 7.5)
 routed netlist                  ``make gatesim-final``: the ring reset run on the final netlist
                                 with the kit's cell models, in four states
-line rate with eight lanes      ``make bench-lanes8``: ``+test=lanes`` with ``MAC_LANES`` set to 8
-                                on the testbench's top, in the four-state simulator; fails below
+line rate with eight lanes      ``make bench-lanes8``: ``+test=lanes`` on a copy of the RTL with
+                                ``MAC_LANES`` set to 8, in the four-state simulator; fails below
                                 980 lines per 1000 cycles (section 8)
 routed hold                     ``make route-check``: hold slack at FF of the routed layout, in a
                                 session of each mode (section 4.1)
@@ -949,26 +949,35 @@ copy                      change                                              ch
 
 With these cases in, the tamper run takes 45,127 cycles, about 5 s in the
 four-state simulator. Every run of ``design.json`` and of ``design_eco.json``
-passes its checks but for the port signature, and ``make tests-bad``, ``make
-eco-tests-bad``, ``make xcheck``, ``make eco-xcheck`` and ``make eco-trace``
-pass. The mended walker changes the port traces of the runs with direct
-updates. The signature files hold the signatures of the walker without a
-first pass, so the tamper, order, ring, reset_ring, reset_both and both
-random runs fail their signature check until ``make trace-signatures`` and
-``make eco-trace-signatures`` regenerate them.
+passes with the port signatures regenerated for the mended walker (``make
+trace-signatures`` and ``make eco-trace-signatures``), and ``make tests-bad``,
+``make eco-tests-bad``, ``make xcheck``, ``make eco-xcheck`` and ``make
+eco-trace`` pass.
 
-The sign-off command's function checks have not been run with these cases.
-The last figures measured are those of the complete runs of commits 146bf1b
-and 144ddd2 and of the ECO function checks at commit 9166104 above, whose
-benches do not have them.
+The sign-off command's function checks passed with these cases at commit
+7dbd701. The following table gives their figures.
+
+=============  ============  ==============  =================  ================
+configuration  bench items   lines covered   branches covered   mutants caught
+=============  ============  ==============  =================  ================
+base           14 of 14      97.62%          97.95%             28 of 30, 18 of
+                                                                20 in control
+ECO            16 of 16      97.99%          98.27%             28 of 30, 18 of
+                                                                20 in control
+=============  ============  ==============  =================  ================
+
+The survivors are 6, 10, 90 and 92 in both configurations (section 6).
 
 8. Eight MAC lanes
 ==================
 
 The sign-off configuration has four lanes, and ``MAC_LANES`` reaches the design
-only through the top. ``make bench-lanes8`` sets the testbench's parameter
-``MAC_LANES`` to 8, which the testbench passes to ``pampas_mie``, runs
-``+test=lanes`` and fails unless the run ends with ``BENCH PASS``. The port
+only through the top. The sign-off command refuses a bench that overrides a
+parameter of the design, so ``make bench-lanes8`` copies the RTL with the
+default of ``MAC_LANES`` changed to 8 and sets the testbench's own parameter
+``MAC_LANES``, which sets the bound alone, to 8 as well. It runs
+``+test=lanes`` on the copy and fails unless the run ends with ``BENCH
+PASS``. The port
 signatures hold for four lanes, so the target prints the run's signature and
 compares none.
 
