@@ -119,7 +119,32 @@ routed-layout check         14 of 14 (``make eco-route-check``)
 The hold slack is thin: on run 16 the sign-off command read hold 0.3 ps
 lower than the flow's extraction.
 
-4. Not run
-==========
+4. Sign-off groups
+==================
 
-RUN20_NOTRUN
+The sign-off command ran on run 20 with ``--only`` and every group but the
+SDC audits, the function checks (run at commit 7dbd701) and the record
+check, at commit b55cffb. It reported these lines before this record was
+written:
+
+::
+
+    PASS  gatesim      20 of 20 items passed, 1794 s
+    PASS  lvs          7 of 7 items passed, 2250 s
+    PASS  drc          3 of 3 items passed, 3079 s
+    PASS  grid         7 of 7 items passed, 4511 s
+    PASS  power        4 of 4 items passed, 5400 s
+    PASS  crossings    7 of 7 items passed, 6296 s
+    PASS  electrical   13 of 13 items passed, 7069 s
+    PASS  slack        36 of 36 items passed, 7081 s
+    PASS  corners      11 of 11 items passed, 7081 s
+
+Size, structure, equiv, placement, rtl and parasitics passed as well. Its
+timing reports read setup +30.5 ps at SS and hold +4.6 ps at FF, in both
+modes. The routing, macros and IR checks had not ended, and the SDC audits
+(sdc, clocks, constrained, exceptions) were not run.
+
+On stage E5 the frozen check passed (7 of 7). Its slack, electrical,
+parasitics and corners checks were still running; the timing reports of
+mode func read setup +11.3 ps at SS and hold +0.2 ps at FF. Nothing else of
+the sign-off command has run on E5.
