@@ -42,9 +42,9 @@ stage E5 (`runs/mended_layout.rst`). What stands and what is open:
   audits, the function checks and the record check) pass: size, structure,
   equiv, placement, rtl, gatesim (20 of 20), lvs, drc, grid, power,
   crossings, parasitics, electrical (13 of 13), slack (36 of 36, setup
-  +30.5 ps at SS and hold +4.6 ps at FF in its timing reports) and
-  corners. Its routing, macros and IR checks had not ended when this was
-  written, and the SDC audits were not run.
+  +30.5 ps at SS and hold +4.6 ps at FF in its timing reports), corners
+  and IR (1.26% on VDD, 1.16% on VSS). Its routing and macros checks had
+  not ended when this was written, and the SDC audits were not run.
 * ECO revision, stage E5 on run 20: 169 cells added and 1 moved against
   the 300 allowed, setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's
   extraction, `make eco-route-check` 14 of 14, and the sign-off command's
@@ -95,7 +95,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.85% after global placement | run 20, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.9% | run 20 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | run 20 (`make check-clock`) |
-| IR drop | 2% per rail | not yet measured on run 20; 1.28% VDD and 1.14% VSS on run 16 | sign-off IR check of 146bf1b (`runs/third_signoff.rst`) |
+| IR drop | 2% per rail | 1.26% VDD, 1.16% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads, 375 feed points) | run 20, sign-off IR check at commit b55cffb |
 | sign-off | SIGNOFF PASS | not yet run on run 20; release 1.0 (run 16) passed (`runs/release_signoff.rst`) | |
 
 ## Targets and results of the ECO revision
