@@ -139,12 +139,13 @@ written:
     PASS  slack        36 of 36 items passed, 7081 s
     PASS  corners      11 of 11 items passed, 7081 s
     PASS  ir           2 of 2 items passed, 7690 s
+    PASS  macros       23 of 23 items passed, 8172 s
 
 Size, structure, equiv, placement, rtl and parasitics passed as well. Its
 timing reports read setup +30.5 ps at SS and hold +4.6 ps at FF, in both
 modes, and its IR check 1.26% of drop on VDD and 1.16% on VSS. The routing
-and macros checks had not ended, and the SDC audits (sdc, clocks,
-constrained, exceptions) were not run.
+check had not ended, and the SDC audits (sdc, clocks, constrained,
+exceptions) were not run.
 
 On stage E5 the frozen check passed (7 of 7). Its slack, electrical,
 parasitics and corners checks were still running; the timing reports of

@@ -42,9 +42,10 @@ stage E5 (`runs/mended_layout.rst`). What stands and what is open:
   audits, the function checks and the record check) pass: size, structure,
   equiv, placement, rtl, gatesim (20 of 20), lvs, drc, grid, power,
   crossings, parasitics, electrical (13 of 13), slack (36 of 36, setup
-  +30.5 ps at SS and hold +4.6 ps at FF in its timing reports), corners
-  and IR (1.26% on VDD, 1.16% on VSS). Its routing and macros checks had
-  not ended when this was written, and the SDC audits were not run.
+  +30.5 ps at SS and hold +4.6 ps at FF in its timing reports), corners,
+  IR (1.26% on VDD, 1.16% on VSS) and macros (23 of 23). Its routing
+  check had not ended when this was written, and the SDC audits were not
+  run.
 * ECO revision, stage E5 on run 20: 169 cells added and 1 moved against
   the 300 allowed, setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's
   extraction, `make eco-route-check` 14 of 14, and the sign-off command's
