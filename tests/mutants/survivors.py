@@ -64,17 +64,25 @@ MUTANTS = {
          "if (!victim_valid_ways[offset] && !victim_pins[offset]) begin",
          "if (!victim_valid_ways[offset]) begin"),
     ],
+    # Survivor 92 ORs its select into the walker's match of W_FILL_FETCH
+    # where that match picks the next memory_node. The four other states
+    # that assign memory_node come later in the same priority chain and keep
+    # their own value; in every other state the register takes the value of
+    # the W_FILL_FETCH item, which sets it while parent_counter is not zero.
     "92": [
         ("mie_walker.v",
-         "          end else begin\n"
-         "            memory_node <= 1'b1;\n"
-         "            memory_level <= level;\n"
-         "            memory_index <= level_index;\n"
-         "            return_state <= W_FILL_CHECK;\n",
-         "          end else begin\n"
-         "            memory_level <= level;\n"
-         "            memory_index <= level_index;\n"
-         "            return_state <= W_FILL_CHECK;\n"),
+         "    end else begin\n"
+         "      case (state)\n"
+         "\n"
+         "        // Lookup of the group\n",
+         "    end else begin\n"
+         "      if (parent_counter != 56'd0 && state != W_MAC_ZERO &&\n"
+         "          state != E_CAPTURE && state != E_DIRECT_START &&\n"
+         "          state != E_VICTIM_WRITE)\n"
+         "        memory_node <= 1'b1;\n"
+         "      case (state)\n"
+         "\n"
+         "        // Lookup of the group\n"),
     ],
     # Known to change the victim: the round-robin search ignores pins
     "bad": [
