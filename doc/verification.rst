@@ -280,10 +280,9 @@ cycles), and eight lanes only by the workload run of section 8. No run mixes rea
 which share a bucket (specification, section 9.4), or answers the mixed
 pass's reads later than L_min.
 
-Two mutant survivors (6 and 10) rest on argument alone, since the
+Three mutant survivors (6, 10 and 92) rest on argument alone, since the
 equivalence checker gave no answer for them (section 6). The proof of
 survivor 90 assumes that no pin names an invalid way, which is not proved.
-Survivor 92 is argued to change no output, and no proof of it was run.
 
 The port signature covers the AXI and west ports, not the ring port, whose
 frames the ring tasks check by value. It holds the cycles that the
@@ -354,11 +353,11 @@ mutant  change                               case and check
                                              issue its AR after the write back's B.
 ======  ===================================  ==================================================
 
-The survivors over all modules and two of those in the control logic were
-put to the equivalence checker. Each mutated copy was proved against the RTL
-at the smallest level at which its claim can hold (``make survivor-proofs``,
-run record ``runs/survivor_proofs.rst``), and only an answer of equivalence
-counts as a proof. The following table gives the verdicts.
+The four survivors of the function checks at commit 7dbd701 were put to
+the equivalence checker. Each mutated copy was proved against the RTL at the
+smallest level at which its claim can hold (``make survivor-proofs`` at
+commit 391d4d2, run record ``runs/survivor_proofs.rst``), and only an answer
+of equivalence counts as a proof. The following table gives the verdicts.
 
 ======  =================================  ==================================  ========================
 mutant  change                             proof level                         verdict
@@ -372,8 +371,9 @@ mutant  change                             proof level                         v
                                            ``out_valid``
 90      pin term of the first-invalid      metadata cache, with pins on        proved, under the
         victim search stuck at 1           invalid ways masked                 assumption on pins
-92      ``memory_node`` left as it is      walker                              not equivalent, caught
-        when a fill fetches its node                                           by ``+test=order``
+92      the fill fetch's choice of         walker                              undecided, argued only
+        ``memory_node`` taken in every
+        state that does not assign it
 ======  =================================  ==================================  ========================
 
 The S4 spare's late-allocation term (6) is never read, because the spare is
@@ -386,7 +386,10 @@ between the two designs (the spare's match vector while the spare is empty,
 the hash accumulator between the halves), and the checker found no relation
 between the registers within its budget. If the arguments are right, no bench
 case can fail on these mutants, so none was added, and both remain survivors
-argued but not proved.
+argued but not proved. The argument of 10 holds for four lanes. With eight
+lanes lane 0 takes one word of each line in one cycle, nothing cancels the
+flipped bit, and the mutant would change every hash; the mutant check draws
+from the four-lane default only.
 
 The open-lines term ``!mac_pending_stale`` (14) acts only when a merge writes
 the MAC line in the cycle after the open MAC register's load was granted. The
@@ -402,25 +405,27 @@ equal to the RTL, and without the mask the checker finds the difference at
 ``victim_way``. The assumption itself is not proved. Way validity is held in
 the tag SRAMs, which the checker compares at their pins alone.
 
-Survivor 92 was first read from the check's note as a walker that does not
-set ``memory_node`` in the fill step that fetches a node under a nonzero parent
-counter. That copy (``make survivor-proofs``) is not equivalent, and it still
-fails ``+test=order`` with the bench of commit 483de74 (an AR for a MAC line
-never written). The sign-off command's mutated netlist of the run at 483de74
-shows another change. It ORs the mutant's select into the walker's match of
-state ``W_FILL_FETCH`` (state 9) where that match selects the next value of
-``memory_node``, and the note names the ``if`` inside that case item. In every
-state without an assignment of its own to ``memory_node``, the register then
-takes the value of the ``W_FILL_FETCH`` item, so it is set whenever
-``parent_counter`` is not zero. ``memory_node`` is read only through
-``memory_offset`` in ``P_READ_ADDRESS`` and ``P_WRITE_ADDRESS``, and the
-mutant only ever sets it. A state that enters these with ``memory_node`` low
-clears it itself (``W_MAC_ZERO``, ``E_CAPTURE``), and the set that follows in
-the address cycle lands after ``memory_offset`` has been used, so it never
-reaches an address. A hand copy of this change passed all ten runs in the
-four-state simulator with the signatures of the RTL, and the sign-off
-command's run of the mutant printed the RTL's signature for the order run.
-Mutant 92 is therefore argued to change no output, and no proof was run.
+Survivor 92 ORs the mutant's select into the walker's match of state
+``W_FILL_FETCH`` (state 9) where that match selects the next value of
+``memory_node``; the note names the ``if`` inside that case item. The sign-off
+command's mutated netlist shows the match at the hold end of a chain of
+multiplexers, so the four states after it that assign ``memory_node``
+(``W_MAC_ZERO``, ``E_CAPTURE``, ``E_DIRECT_START``, ``E_VICTIM_WRITE``) keep
+their own value, and in every other state the register takes the value of the
+``W_FILL_FETCH`` item: it is set whenever ``parent_counter`` is not zero.
+``memory_node`` is read only through ``memory_offset`` in ``P_READ_ADDRESS``
+and ``P_WRITE_ADDRESS``, one cycle each, and the mutant only ever sets it. A
+state that enters these with ``memory_node`` low clears it itself
+(``W_MAC_ZERO``, ``E_CAPTURE``), and the set that follows in the address cycle
+lands after ``memory_offset`` has been used, so it never reaches an address.
+The copy that ``make survivor-proofs`` proves makes this change ahead of the
+walker's case statement, and the checker left it undecided within its budget
+(627 s). An earlier copy, which dropped the set of ``memory_node`` in the fill
+fetch, was not the mutant: it fails ``+test=order`` (an AR for a MAC line
+never written). A hand copy of the mutant passed all ten runs in the
+four-state simulator with the signatures of the RTL at commit 483de74, and
+the sign-off command's run of the mutant printed the RTL's signature for the
+order run. Mutant 92 is therefore argued to change no output, and not proved.
 
 Mutant 97 lets a write also load the open MAC register. That changes only
 when a later read of the group finds its MAC line, and which ways a victim
