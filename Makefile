@@ -21,7 +21,7 @@ include tools/tools.mk
         flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick tests-bad \
         image-final slvt-check-bad route-check route-check-bad hold-check-bad power-sources power-sources-check power-sources-check-bad signoff \
-        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8
+        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8 lanes8-rtl synth-lanes8
 
 flow: place image check
 
@@ -536,15 +536,30 @@ bench-quick:
 LANES8_LOG := build/bench_lanes8.log
 LANES8_RTL := build/lanes8/rtl
 
-bench-lanes8:
+lanes8-rtl:
 	@rm -rf $(LANES8_RTL) && mkdir -p $(LANES8_RTL) && cp $(RTL_FILES) $(LANES8_RTL)/
 	@sed -i 's/^\( *parameter MAC_LANES *= *\)4$$/\18/' $(LANES8_RTL)/pampas_mie.v
 	@if cmp -s rtl/pampas_mie.v $(LANES8_RTL)/pampas_mie.v; then \
-	    echo "bench-lanes8: no MAC_LANES default of 4 to change"; exit 1; \
+	    echo "lanes8-rtl: no MAC_LANES default of 4 to change"; exit 1; \
 	fi
+
+bench-lanes8: lanes8-rtl
 	@$(MAKE) -s sim RTL_FILES="$$(ls $(LANES8_RTL)/*.v | tr '\n' ' ')" SIM_OPTIONS="$(call sim_parameter,MAC_LANES,8)" \
 	    SIM_ARGS="+test=lanes +period_ns=0.833 +port_signature=print" > $(LANES8_LOG) 2>&1; \
 	grep "^lanes\|^ERROR\|^BENCH" $(LANES8_LOG); grep -q "^BENCH PASS" $(LANES8_LOG)
+
+# Synthesis of the same copy, for the eight-lane configuration's cell count
+# and area; it is not laid out, and synthesis slacks come before any repair
+synth-lanes8: lanes8-rtl
+	@$(MAKE) --no-print-directory synth BUILD=build/lanes8 RTL_FILES="$$(ls $(LANES8_RTL)/*.v | tr '\n' ' ')"
+	@for lanes in 4 8; do \
+	    report=$$([ $$lanes = 4 ] && echo build/$(DESIGN)/synth/results.rpt || echo build/lanes8/synth/results.rpt); \
+	    [ -s $$report ] || { echo "synth-lanes8: no $$report"; exit 1; }; \
+	    awk -v lanes=$$lanes '$$1 == "cells" || $$1 == "registers" || $$1 == "area" { v[$$1] = $$2 } \
+	        END { if (!("cells" in v) || !("area" in v)) exit 1; \
+	              printf "synth-lanes8: %d lanes, %d cells, %d registers, %.0f um2 of cells\n", lanes, v["cells"], v["registers"], v["area"] }' $$report \
+	        || { echo "synth-lanes8: no cell count in $$report"; exit 1; }; \
+	done
 
 # The tamper run on damaged copies of the walker, each of which must fail
 # with a message of its own
