@@ -159,7 +159,11 @@ synthesis, eight lanes took about 22,000 cells more than four (run record
 With eight lanes the RTL takes one line per cycle on sequential lines. The
 units around the lanes are sized for it as the following table gives.
 Everything that eight lanes add is selected by ``MAC_LANES`` and absent with
-four. Eight lanes are not laid out, synthesized or timed.
+four. Synthesis of the present RTL with eight lanes (``make synth-lanes8``,
+commit 8243cad) gives 181,189 cells, 44,058 of them registers, and 59,333 um2
+of cell area, against 140,963 cells, 36,849 registers and 46,941 um2 with
+four. Eight lanes are not laid out or timed, so whether they fit the outline
+and meet the period is not known.
 
 ==========================  ===========  =============  ==========================
 unit                        four lanes   eight lanes    reason

@@ -63,8 +63,10 @@ stage E5 (`runs/mended_layout.rst`). What stands and what is open:
   so `make signoff` exits non-zero. Every other own check of run 20 passes.
 * Mutant survivors 6, 10, 90 and 92 are open weaknesses (verification plan,
   section 6).
-* Eight lanes are checked in the RTL alone (`make bench-lanes8`); the
-  eight-lane configuration is neither synthesized nor laid out.
+* Eight lanes are checked in the RTL (`make bench-lanes8`) and synthesized
+  (`make synth-lanes8`: 181,189 cells and 59,333 um2 of cell area, against
+  140,963 and 46,941 um2 with four lanes); the eight-lane configuration is
+  neither laid out nor timed.
 
 ## Release 1.0
 
@@ -156,6 +158,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make clock-path` | stage-by-stage clock paths of the latest, a mean and the late registers (`runs/clock_insertion.rst`) |
 | `make size` | cells of each unit in the synthesized netlist against the first estimate, and the cells that layout adds (specification, section 4.2) |
 | `make bench-lanes8` | the lanes run on a copy of the RTL with eight MAC lanes, which must reach 980 lines per 1000 cycles in every pass (verification plan, section 8) |
+| `make synth-lanes8` | synthesis of the same eight-lane copy in `build/lanes8`, printing its cells, registers and cell area beside the four-lane netlist's (specification, section 4.1) |
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers, setup slack at SS, and hold slack at FF in a session of each mode with that corner alone, of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
 | `make equiv` | equivalence of the final netlist with the RTL (the tool and job are in `tools/`) |
