@@ -21,48 +21,50 @@ wires.*
 ## Status
 
 **The RTL of both revisions has been mended since release 1.0, and the
-mended design is laid out again, but it has not had a complete sign-off run
-yet.** Three defects of release 1.0 are mended: the walker's direct update
-now has its first pass (specification, section 8.4), the read buckets are
-line bits 11:0, so that a mixed sequential stream keeps the line rate
-(section 9.4), and eight MAC lanes take one line per cycle (section 4.1).
-The base revision is laid out as run 20 and the ECO revision redone on it as
-stage E5 (`runs/mended_layout.rst`). What stands and what is open:
+mended design is laid out again. The base revision's complete sign-off run
+had passed every check it had ended, but had not reached its verdict, when
+this was written; the ECO revision's complete run has not been made.** Three
+defects of release 1.0 are mended: the walker's direct update now has its
+first pass (specification, section 8.4), the read buckets are line bits
+11:0, so that a mixed sequential stream keeps the line rate (section 9.4),
+and eight MAC lanes take one line per cycle (section 4.1). The base revision
+is laid out as run 20 and the ECO revision redone on it as stage E5
+(`runs/mended_layout.rst`). What stands and what is open:
 
-* Function, both revisions: the sign-off command's function checks (lock,
-  design, bench, coverage, mutants) pass at commit 7dbd701. Base: 14 of 14
-  bench items, 97.62% of lines and 97.95% of branches, mutants 28 of 30 and
-  18 of 20. ECO: 16 of 16 bench items, 97.99% of lines and 98.27% of
-  branches, mutants 28 of 30 and 18 of 20. Each new test failed on the RTL
-  before its mend (verification plan, sections 7.5 and 8).
+* Base revision, complete sign-off run of run 20 from a clean checkout of
+  commit ff9fef5, with `--record` (`runs/mended_signoff.rst`): 21 groups
+  passed in its first five hours, among them bench (14 of 14), coverage,
+  mutants, rtl, equiv, gatesim (20 of 20), lvs, drc, grid, power,
+  placement, electrical (13 of 13), slack (36 of 36: setup +30.5 ps at SS
+  and hold +4.6 ps at FF in its timing reports) and IR. The SDC audits,
+  macros, routing, goals and record were still running, and
+  `runs/signoff.csv` still holds the figures of run 16.
 * Base layout, run 20: setup +21.9 ps at SS and hold +5.0 ps at FF on the
   flow's extraction, no router marker, no slew, load or fanout miss, and
   `make route-check` passes 14 of 14 with hold judged in both modes.
-  The sign-off command's groups on run 20 (`--only`, all but the SDC
-  audits, the function checks and the record check) pass: size, structure,
-  equiv, placement, rtl, gatesim (20 of 20), lvs, drc, grid, power,
-  crossings, parasitics, electrical (13 of 13), slack (36 of 36, setup
-  +30.5 ps at SS and hold +4.6 ps at FF in its timing reports), corners,
-  IR (1.26% on VDD, 1.16% on VSS) and macros (23 of 23). Its routing
-  check had not ended when this was written, and the SDC audits were not
-  run.
+* Function of the ECO revision: the sign-off command's function checks
+  (lock, design, bench, coverage, mutants) pass at commit 7dbd701: 16 of 16
+  bench items, 97.99% of lines and 98.27% of branches, mutants 28 of 30 and
+  18 of 20. Each new test failed on the RTL before its mend (verification
+  plan, sections 7.5 and 8).
 * ECO revision, stage E5 on run 20: 169 cells added and 1 moved against
   the 300 allowed, setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's
-  extraction, `make eco-route-check` 14 of 14, and the sign-off command's
-  frozen check passes. The sign-off command's slack check on E5 had not
-  ended when this was written; its timing reports of mode func read setup
-  +11.3 ps at SS and hold +0.2 ps at FF, a thin hold margin. Its other
-  sign-off checks have not been run on E5.
-* Complete sign-off runs of both revisions on run 20 and stage E5 are still
-  to be made, each from a clean checkout; each takes over six hours, and two
-  do not fit in the machine's memory side by side. They must be run with
-  `--record`, since `runs/signoff.csv` holds the figures of run 16.
+  extraction, `make eco-route-check` 14 of 14, `make eco-equiv`
+  EQUIVALENT, and the sign-off command's frozen check passes. Its slack
+  check was stopped before its end; its timing reports of every mode and
+  corner but shift at SS read setup +11.3 ps at SS and hold +0.2 ps at FF,
+  a thin hold margin. Its other sign-off checks have not been run on E5.
+  Its complete run, from a clean checkout with `--record`, is still to be
+  made; it takes over six hours, and it does not fit in the machine's
+  memory beside the base's.
 * The project's own clock check misses the insertion delay in both
   revisions (385.8 against 380 ps on run 20, for which the sign-off command
   has no limit; `signoff/pending`, attempts in `runs/clock_insertion.rst`),
   so `make signoff` exits non-zero. Every other own check of run 20 passes.
-* Mutant survivors 6, 10, 90 and 92 are open weaknesses (verification plan,
-  section 6).
+* Mutant survivors are open weaknesses (verification plan, section 6): 10,
+  90 and 92 in the base's complete run, 6, 10, 90 and 92 in the ECO's
+  function checks. `make survivor-proofs` at commit 391d4d2 proves 90 under
+  an assumption on pins and leaves 6, 10 and 92 undecided.
 * Eight lanes are checked in the RTL (`make bench-lanes8`) and synthesized
   (`make synth-lanes8`: 181,189 cells and 59,333 um2 of cell area, against
   140,963 and 46,941 um2 with four lanes); the eight-lane configuration is
@@ -86,20 +88,20 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +30.5 ps at SS and hold +4.6 ps at FF in its timing reports; +21.9 and +5.0 ps on the flow's extraction | run 20, commit 4cff737; sign-off groups run at commit b55cffb |
+| core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +30.5 ps at SS and hold +4.6 ps at FF in its timing reports; +21.9 and +5.0 ps on the flow's extraction | run 20, commit 4cff737; complete sign-off run of commit ff9fef5 (slack group) |
 | placement | within 5% of the period at SS | WNS -14.6 ps after placement (ideal clock), within the 41.7 ps allowed | run 20 |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS checks pass, its routing check not yet run to its end | run 20 |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS checks pass, its routing check not ended when this was written | run 20; complete sign-off run of commit ff9fef5 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00), the lowest of the workload run's write, read and mixed passes | bench workload run, commit 7dbd701 |
 | line rate (8 lanes, RTL only) | at least 0.98 of one line per cycle (980 per 1000 cycles) | 984.9 per 1000 cycles (0.985) in the lowest pass, reads of 16 groups | `make bench-lanes8`, commit 7dbd701 |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit 7dbd701 |
-| mutants | 85% over all modules, 70% in control logic | 28 of 30 (93.3%), 18 of 20 (90%), survivors 6, 10, 90 and 92; the survivor proofs of `make survivor-proofs` were run on the RTL of release 1.0 and not since | sign-off function checks at commit 7dbd701; `runs/survivor_proofs.rst` at 8cdcae9 |
+| mutants | 85% over all modules, 70% in control logic | 29 caught and 1 surviving over all modules (3 proved equivalent, 1 set aside), 18 caught and 2 surviving in control logic (2 proved equivalent); survivors 10, 90 and 92; `make survivor-proofs` proves 90 under an assumption and leaves 6, 10 and 92 undecided | complete sign-off run of commit ff9fef5; `runs/survivor_proofs.rst` at 391d4d2 |
 | coverage | 90% of lines and branches | 97.62% of lines, 97.95% of branches | sign-off function checks at commit 7dbd701 |
 | cells | by unit in the specification, section 4.2 (first estimate about 82,000) | 140,963 after synthesis, 179,496 routed (no fill or taps) | run 20 (`make size`) |
 | outline | die 91,990 to 92,080 um2, ratio 1.2475 to 1.2525, 56% starting utilization | 339.174 x 271.350 um (92,037 um2), ratio 1.24995, 55.85% after global placement | run 20, fixed in `flow/settings.tcl` since 669488f |
 | SLVT share | at most 25% | 8.9% | run 20 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | run 20 (`make check-clock`) |
 | IR drop | 2% per rail | 1.26% VDD, 1.16% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads, 375 feed points) | run 20, sign-off IR check at commit b55cffb |
-| sign-off | SIGNOFF PASS | not yet run on run 20; release 1.0 (run 16) passed (`runs/release_signoff.rst`) | |
+| sign-off | SIGNOFF PASS | complete run of run 20 not ended when this was written: 21 groups passed, none failed (`runs/mended_signoff.rst`); release 1.0 (run 16) passed (`runs/release_signoff.rst`) | commit ff9fef5 |
 
 ## Targets and results of the ECO revision
 
