@@ -110,8 +110,18 @@ The run reported these lines by 12:30, five hours in:
     PASS  corners      11 of 11 items passed, 7403 s
     PASS  ir           2 of 2 items passed, 7639 s
 
-The SDC audits (sdc, clocks, constrained, exceptions), macros and routing
-were still running then, and the goals and record checks come after them.
+At 26,589 s (7 h 23 min) these lines followed:
+
+::
+
+    PASS  constrained  19 of 19 items passed, 26585 s
+    PASS  exceptions   3 of 3 items passed, 26586 s
+    PASS  clocks       16 of 16 items passed, 26586 s
+    PASS  sdc          21 of 21 items passed, 26588 s
+    PASS  macros       23 of 23 items passed, 26589 s
+
+Routing was still running at 15:00, and the goals and record checks come
+after it, so the run had no verdict when this was written.
 
 The slack check's timing reports read, in ps:
 

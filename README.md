@@ -32,12 +32,13 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
 (`runs/mended_layout.rst`). What stands and what is open:
 
 * Base revision, complete sign-off run of run 20 from a clean checkout of
-  commit ff9fef5, with `--record` (`runs/mended_signoff.rst`): 21 groups
-  passed in its first five hours, among them bench (14 of 14), coverage,
+  commit ff9fef5, with `--record` (`runs/mended_signoff.rst`): 26 groups
+  passed by 15:00, among them bench (14 of 14), coverage,
   mutants, rtl, equiv, gatesim (20 of 20), lvs, drc, grid, power,
   placement, electrical (13 of 13), slack (36 of 36: setup +30.5 ps at SS
-  and hold +4.6 ps at FF in its timing reports) and IR. The SDC audits,
-  macros, routing, goals and record were still running, and
+  and hold +4.6 ps at FF in its timing reports), IR, macros and the SDC
+  audits (sdc, clocks, constrained, exceptions). Routing, goals and record
+  were still running, and
   `runs/signoff.csv` still holds the figures of run 16.
 * Base layout, run 20: setup +21.9 ps at SS and hold +5.0 ps at FF on the
   flow's extraction, no router marker, no slew, load or fanout miss, and
@@ -101,7 +102,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | SLVT share | at most 25% | 8.9% | run 20 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | run 20 (`make check-clock`) |
 | IR drop | 2% per rail | 1.26% VDD, 1.16% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads, 375 feed points) | run 20, sign-off IR check at commit b55cffb |
-| sign-off | SIGNOFF PASS | complete run of run 20 not ended when this was written: 21 groups passed, none failed (`runs/mended_signoff.rst`); release 1.0 (run 16) passed (`runs/release_signoff.rst`) | commit ff9fef5 |
+| sign-off | SIGNOFF PASS | complete run of run 20 not ended when this was written: 26 groups passed, none failed (`runs/mended_signoff.rst`); release 1.0 (run 16) passed (`runs/release_signoff.rst`) | commit ff9fef5 |
 
 ## Targets and results of the ECO revision
 
