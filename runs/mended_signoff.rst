@@ -81,7 +81,7 @@ Both equivalence checks ended with the verdict EQUIVALENT.
 3. Base configuration
 =====================
 
-The run reported these lines by 12:30, five hours in:
+The run ended with these lines:
 
 ::
 
@@ -109,19 +109,19 @@ The run reported these lines by 12:30, five hours in:
     PASS  slack        36 of 36 items passed, 7403 s
     PASS  corners      11 of 11 items passed, 7403 s
     PASS  ir           2 of 2 items passed, 7639 s
-
-At 26,589 s (7 h 23 min) these lines followed:
-
-::
-
     PASS  constrained  19 of 19 items passed, 26585 s
     PASS  exceptions   3 of 3 items passed, 26586 s
     PASS  clocks       16 of 16 items passed, 26586 s
     PASS  sdc          21 of 21 items passed, 26588 s
     PASS  macros       23 of 23 items passed, 26589 s
+    PASS  routing      6 of 6 items passed, 27491 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pampas_mie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Routing was still running at 15:00, and the goals and record checks come
-after it, so the run had no verdict when this was written.
+``runs/signoff.csv`` holds this run's figures, written by ``--record``.
 
 The slack check's timing reports read, in ps:
 
