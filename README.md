@@ -22,8 +22,8 @@ wires.*
 
 **The RTL of both revisions has been mended since release 1.0, and the
 mended design is laid out again. The base revision's complete sign-off run
-had passed every check it had ended, but had not reached its verdict, when
-this was written; the ECO revision's complete run has not been made.** Three
+of run 20 ended in SIGNOFF PASS; the ECO revision's complete run has not
+been made.** Three
 defects of release 1.0 are mended: the walker's direct update now has its
 first pass (specification, section 8.4), the read buckets are line bits
 11:0, so that a mixed sequential stream keeps the line rate (section 9.4),
@@ -32,14 +32,13 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
 (`runs/mended_layout.rst`). What stands and what is open:
 
 * Base revision, complete sign-off run of run 20 from a clean checkout of
-  commit ff9fef5, with `--record` (`runs/mended_signoff.rst`): 26 groups
-  passed by 15:00, among them bench (14 of 14), coverage,
+  commit ff9fef5, with `--record` (`runs/mended_signoff.rst`): SIGNOFF PASS after 7 h 38 min
+  (27,491 s), 28 checks passed, among them bench (14 of 14), coverage,
   mutants, rtl, equiv, gatesim (20 of 20), lvs, drc, grid, power,
   placement, electrical (13 of 13), slack (36 of 36: setup +30.5 ps at SS
   and hold +4.6 ps at FF in its timing reports), IR, macros and the SDC
-  audits (sdc, clocks, constrained, exceptions). Routing, goals and record
-  were still running, and
-  `runs/signoff.csv` still holds the figures of run 16.
+  audits (sdc, clocks, constrained, exceptions), then routing and goals.
+  `runs/signoff.csv` holds its figures (power 184.2 mW).
 * Base layout, run 20: setup +21.9 ps at SS and hold +5.0 ps at FF on the
   flow's extraction, no router marker, no slew, load or fanout miss, and
   `make route-check` passes 14 of 14 with hold judged in both modes.
@@ -102,7 +101,7 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 | SLVT share | at most 25% | 8.9% | run 20 |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | run 20 (`make check-clock`) |
 | IR drop | 2% per rail | 1.26% VDD, 1.16% VSS (worst pins, at SS, SRAMs at Liberty power plus 2.5 mW, 35 bumps a rail on 16 um pads, 375 feed points) | run 20, sign-off IR check at commit b55cffb |
-| sign-off | SIGNOFF PASS | complete run of run 20 not ended when this was written: 26 groups passed, none failed (`runs/mended_signoff.rst`); release 1.0 (run 16) passed (`runs/release_signoff.rst`) | commit ff9fef5 |
+| sign-off | SIGNOFF PASS | complete run of run 20 SIGNOFF PASS, 28 passed (`runs/mended_signoff.rst`); release 1.0 (run 16) passed (`runs/release_signoff.rst`) | commit ff9fef5 |
 
 ## Targets and results of the ECO revision
 
