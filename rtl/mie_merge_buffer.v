@@ -49,16 +49,22 @@ module mie_merge_buffer #(parameter OWT_BITS = 6) (
   // Input FIFO
   // ==========================================================================
 
-  // MACs arrive at most every second cycle and a forced merge holds the
-  // port for two cycles at top priority, so the FIFO stays short. Its head
-  // sits in a register of its own.
-  reg  [3:0]  store_head;
-  reg  [3:0]  store_tail;
-  wire [OWT_BITS-1:0] store_owt_index [0:7];
-  wire [55:0] store_mac [0:7];
-  wire [6:0]  store_set [0:7];
-  wire [1:0]  store_way [0:7];
-  wire [2:0]  store_slot [0:7];
+  // With four lanes MACs arrive at most every second cycle and a forced
+  // merge holds the port for two cycles at top priority, so eight entries
+  // do. With eight lanes a MAC may arrive in every cycle, so the FIFO has
+  // one entry per outstanding-write entry, each of which has at most one
+  // MAC in flight, and no push is lost. Its head sits in a register of its
+  // own.
+  localparam STORE_BITS = (OWT_BITS > 6) ? OWT_BITS : 3;
+  localparam STORE_DEPTH = 1 << STORE_BITS;
+
+  reg  [STORE_BITS:0] store_head;
+  reg  [STORE_BITS:0] store_tail;
+  wire [OWT_BITS-1:0] store_owt_index [0:STORE_DEPTH-1];
+  wire [55:0] store_mac [0:STORE_DEPTH-1];
+  wire [6:0]  store_set [0:STORE_DEPTH-1];
+  wire [1:0]  store_way [0:STORE_DEPTH-1];
+  wire [2:0]  store_slot [0:STORE_DEPTH-1];
 
   reg         fifo_valid;
   reg  [OWT_BITS-1:0] head_owt_index;
@@ -76,14 +82,14 @@ module mie_merge_buffer #(parameter OWT_BITS = 6) (
 
   always @(posedge clk) begin
     if (rst) begin
-      store_head <= 4'd0;
-      store_tail <= 4'd0;
+      store_head <= {(STORE_BITS+1){1'b0}};
+      store_tail <= {(STORE_BITS+1){1'b0}};
       fifo_valid <= 1'b0;
     end else begin
       if (store_push)
-        store_tail <= store_tail + 4'd1;
+        store_tail <= store_tail + 1'b1;
       if (head_from_store)
-        store_head <= store_head + 4'd1;
+        store_head <= store_head + 1'b1;
       if (head_load)
         fifo_valid <= store_valid | mac_valid;
     end
@@ -92,7 +98,7 @@ module mie_merge_buffer #(parameter OWT_BITS = 6) (
   genvar store_entry;
 
   generate
-    for (store_entry = 0; store_entry < 8; store_entry = store_entry + 1) begin : g_store
+    for (store_entry = 0; store_entry < STORE_DEPTH; store_entry = store_entry + 1) begin : g_store
       wire        store_clock;
       reg  [OWT_BITS-1:0] owt_index;
       reg  [55:0] mac;
@@ -102,7 +108,7 @@ module mie_merge_buffer #(parameter OWT_BITS = 6) (
 
       mie_clock_gate u_gate (
           .clk         (clk),
-          .enable      (store_push & (store_tail[2:0] == store_entry)),
+          .enable      (store_push & (store_tail[STORE_BITS-1:0] == store_entry)),
           .test_enable (scan_en),
           .gated_clk   (store_clock)
       );
@@ -134,11 +140,11 @@ module mie_merge_buffer #(parameter OWT_BITS = 6) (
 
   always @(posedge head_clock) begin
     if (head_from_store) begin
-      head_owt_index <= store_owt_index[store_head[2:0]];
-      head_mac <= store_mac[store_head[2:0]];
-      head_set <= store_set[store_head[2:0]];
-      head_way <= store_way[store_head[2:0]];
-      head_slot <= store_slot[store_head[2:0]];
+      head_owt_index <= store_owt_index[store_head[STORE_BITS-1:0]];
+      head_mac <= store_mac[store_head[STORE_BITS-1:0]];
+      head_set <= store_set[store_head[STORE_BITS-1:0]];
+      head_way <= store_way[store_head[STORE_BITS-1:0]];
+      head_slot <= store_slot[store_head[STORE_BITS-1:0]];
     end else begin
       head_owt_index <= mac_owt_index;
       head_mac <= mac_value;

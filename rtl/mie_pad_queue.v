@@ -79,14 +79,15 @@ module mie_pad_queue #(
   wire [63:0]         pad_word = pad_write ? {{(8-OWT_BITS){1'b0}}, pad_owt_index, pad} :
                                              {pad_tag, pad ^ pad_stored_mac};
 
-  // Write order
+  // Write order, one entry per outstanding-write entry, so a push is never
+  // refused
   wire       write_empty;
   wire       write_full;
   wire [6:0] write_head;
 
   mie_back_fifo #(
       .WIDTH     (7),
-      .DEPTH_BITS(6)
+      .DEPTH_BITS(OWT_BITS)
   ) u_write_order (
       .clk      (clk),
       .rst      (rst),

@@ -15,7 +15,7 @@ step "ECO revision: patches refuse a changed context" make eco-src-bad
 step "ECO revision: bench cases fail on the base RTL and damaged copies" make eco-tests-bad
 step "ECO revision: port trace with base_rule set equals the base's" make eco-trace
 step "port signature check refuses a wrong signature" make trace-signatures-bad
-step "line rate with eight MAC lanes" make bench-lanes8
+step "eight MAC lanes: line rate, held writes and MAC bursts" make bench-lanes8
 step "four-state reset check" make xcheck
 step "four-state check refuses a run without reset" make xcheck-bad
 step "flow to placement" make flow

@@ -68,6 +68,7 @@ module mie_axi_memory
   int  b_latency_min    = 40;
   int  b_latency_max    = 40;
   int  ready_percent    = 100;
+  bit  write_hold       = 1'b0;   // AWREADY and WREADY low while set
   bit  reorder          = 1'b1;
   // 0 random, 1 at acceptance, 2 at B
   int  commit_mode      = 0;
@@ -474,8 +475,8 @@ module mie_axi_memory
         end
       end
 
-      awready <= (stream_range(stream_state, 99) < ready_percent);
-      wready  <= (stream_range(stream_state, 99) < ready_percent);
+      awready <= (stream_range(stream_state, 99) < ready_percent) && !write_hold;
+      wready  <= (stream_range(stream_state, 99) < ready_percent) && !write_hold;
       arready <= (stream_range(stream_state, 99) < ready_percent);
     end
   end

@@ -987,6 +987,35 @@ module mie_tb #(parameter int MAC_LANES = 4);
                                       bound));
   endtask
 
+  // A loop of 3000 requests over the 64 lines from line offset on, reads and
+  // writes alternating, the reads first or the writes first, so it wraps from
+  // the last group of the range to the first every 64 lines. Requests are timed from the 192nd
+  // to the 2752nd taken, 40 wraps, and the cycles beyond one per line are
+  // given per wrap. The figures are printed for the block specification, section 4.1,
+  // and bound nothing.
+  task automatic lanes_mix_pass(int offset, bit reads_first);
+    int              start;
+    longint unsigned first;
+    longint unsigned last;
+    real             rate;
+    start = u_scoreboard.accepted_reads + u_scoreboard.accepted_writes;
+    for (int i = 0; i < 3000; i++)
+      if ((i % 2 == 0) == reads_first)
+        read_line(34'(offset + i % 64));
+      else
+        write_random(34'(offset + i % 64));
+    while (u_scoreboard.accepted_reads + u_scoreboard.accepted_writes < start + 192)
+      @(posedge clk);
+    first = core_cycle;
+    while (u_scoreboard.accepted_reads + u_scoreboard.accepted_writes < start + 2752)
+      @(posedge clk);
+    last = core_cycle;
+    wait_quiet();
+    rate = 2560.0 * 1000.0 / real'(last - first);
+    $display("lanes %0d: mixed loop of 64 lines from line %0d, %s first, %0.1f lines per 1000 cycles, %0.2f cycles lost per wrap",
+             MAC_LANES, offset, reads_first ? "reads" : "writes", rate, real'(last - first - 2560) / 40.0);
+  endtask
+
   task automatic test_lanes();
     configure_memory(40, 40, 40, 40, 100, 1'b0);
     start_session(1, 40);
@@ -1000,8 +1029,78 @@ module mie_tb #(parameter int MAC_LANES = 4);
     lanes_pass(128, 1'b0, "reads of 16 groups");
     lanes_pass(8, 1'b0, "reads of one group");
     lanes_pass(8, 1'b1, "writes of one group");
+    for (int offset = 0; offset < 8; offset++) begin
+      lanes_mix_pass(offset, 1'b1);
+      lanes_mix_pass(offset, 1'b0);
+    end
     check_memory_image();
     check_sticky(expected_sticky(), "after the lanes run");
+
+    lanes_write_queue();
+    lanes_mac_burst();
+  endtask
+
+  // Writes waiting for AW and W: up to a full write buffer holds pads, and
+  // each W must carry its own write's data, in acceptance order per line.
+  // 24 groups are written once and drained, then AWREADY and WREADY are held
+  // low while 300 writes to random lines of them are presented, and raised
+  // 3000 cycles later.
+  task automatic lanes_write_queue();
+    bit [33:0] base;
+    int        accepted;
+    base = 34'(random_upto(int'(region_lines >> 3) - 25));
+    for (int g = 0; g < 24; g++)
+      write_group(base + 34'(g));
+    wait_quiet();
+
+    u_memory.write_hold = 1'b1;
+    accepted = u_scoreboard.accepted_writes;
+    for (int k = 0; k < 300; k++)
+      write_random(group_line(base + 34'(random_upto(23)), random_upto(7)));
+    wait_cycles(3000);
+    accepted = u_scoreboard.accepted_writes - accepted;
+    u_memory.write_hold = 1'b0;
+    wait_quiet();
+    $display("lanes %0d: %0d writes taken while AW and W were held", MAC_LANES, accepted);
+    if (MAC_LANES == 8 && accepted <= 64)
+      report_error("bench", $sformatf("only %0d writes taken while AW and W were held, more than 64 expected",
+                                      accepted));
+    for (int g = 0; g < 24; g++)
+      read_group(base + 34'(g));
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the held write queue");
+  endtask
+
+  // Data MACs of consecutive writes to different MAC lines: 120 writes wait
+  // with AWREADY and WREADY low, write i to a line of group g0 + (k0 + i)
+  // mod 32, and are then hashed back to back once the ports are raised,
+  // twice over. Every write must be issued and merged, and every line read
+  // back.
+  task automatic lanes_mac_burst();
+    bit [33:0] base;
+    int        start;
+    base = 34'(random_upto(int'(region_lines >> 3) - 33));
+    for (int g = 0; g < 32; g++)
+      write_group(base + 34'(g));
+    wait_quiet();
+
+    for (int r = 0; r < 2; r++) begin
+      start = random_upto(31);
+      u_memory.write_hold = 1'b1;
+      for (int i = 0; i < 120; i++)
+        write_random(group_line(base + 34'((start + i) % 32), random_upto(7)));
+      wait_requests();
+      wait_cycles(200);
+      u_memory.write_hold = 1'b0;
+      wait_quiet();
+    end
+    for (int g = 0; g < 32; g++)
+      read_group(base + 34'(g));
+    wait_quiet();
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the MAC bursts");
+    $display("lanes %0d: two bursts of 120 writes to 32 MAC lines issued and merged", MAC_LANES);
   endtask
 
   // ==========================================================================
