@@ -160,7 +160,7 @@ With eight lanes the RTL takes one line per cycle on sequential lines. The
 units around the lanes are sized for it as the following table gives.
 Everything that eight lanes add is selected by ``MAC_LANES`` and absent with
 four. Synthesis of the present RTL with eight lanes (``make synth-lanes8``,
-commit 8243cad) gives 181,189 cells, 44,058 of them registers, and 59,333 um2
+commit 54ff0eb) gives 195,315 cells, 53,517 of them registers, and 62,857 um2
 of cell area, against 140,963 cells, 36,849 registers and 46,941 um2 with
 four. Eight lanes are not laid out or timed, so whether they fit the outline
 and meet the period is not known.
@@ -173,6 +173,8 @@ skid queue and credits      8            16             credit return, section 6
 write buffer                64 entries   128 entries    held about 72 cycles
 outstanding-write table     64 entries   128 entries    held about 58 cycles plus
                                                         the B latency
+pad-queue write order       64 entries   128 entries    one per outstanding write
+merge-buffer input          8 MACs       128 MACs       one per outstanding write
 open lines                  one counter  pair of        section 6.3
                             and one MAC  entries, tag
                             register     lookahead
@@ -181,12 +183,18 @@ open lines                  one counter  pair of        section 6.3
 A write holds its write-buffer entry from the west handshake to its W
 handshake, and its outstanding-write entry from S4 until its B has arrived and
 its MAC has been merged. At one write per cycle, 128 entries cover a B latency
-of up to about 60 cycles.
+of up to about 60 cycles. Every write holds one entry of the pad queue's write
+order until its W is staged, and its MAC one entry of the merge buffer's input
+until it is placed, so neither queue can fill while the table has room.
 
 The lookahead predicts that the group after the last one looked up comes
 next. When another group comes, as at the wrap from the last group of a range
-to the first, its lines are loaded from S3 and S5 stalls for 1 cycle before a
-write and 2 before a read.
+to the first, its lines are loaded from S3 and S5 stalls. A loop of writes
+loses 1 cycle at each wrap and a loop of reads 2. A 64-line loop that
+alternates reads and writes loses 4 cycles at each wrap when its range starts
+on a group boundary with a read, about 1 when it starts there with a write, and
+2 to 8 when it starts inside a group (888.9 to 986.1 lines per 1000 cycles in
+the mixed loops of ``make bench-lanes8``, commit 54ff0eb).
 
 4.2 Planned size
 ----------------

@@ -1013,8 +1013,32 @@ specification, section 4.1). The reads of 16 groups pass with 4.9 lines per
 1000 cycles to spare, so a change that adds one more stall cycle at the wrap
 makes them fail.
 
+Sixteen mixed loops follow, each of 3000 requests over the 64 lines from line
+0 to 7 on, reads and writes alternating with a read or a write first. Each
+prints the requests taken per 1000 cycles over 40 wraps and the cycles lost
+per wrap, for the block specification, section 4.1, and bounds nothing. With
+eight lanes they lie between 888.9 and 986.1 lines per 1000 cycles (commit
+54ff0eb).
+
+Two cases then fill the queues that writes and their MACs pass through:
+
+* Held writes. The eight lines of 24 groups are written and drained.
+  ``m_axi_awready`` and ``m_axi_wready`` are held low while 300 writes to
+  random lines of those groups are presented, and raised 3000 cycles later.
+  With eight lanes the run fails unless more than 64 writes were taken while
+  the ports were low (128 are). Every line is read back.
+* MAC bursts. The eight lines of 32 groups are written and drained. Twice, 120
+  writes wait with the ports low, write i to a line of group g0 + (k0 + i) mod
+  32, so that consecutive writes have different MAC lines, and the ports are
+  raised 200 cycles after the last is taken. Every line is read back.
+
+The memory image and the sticky bits are checked after each. On the RTL
+before the pad queue's write order and the merge buffer's input were sized for
+128 writes, both cases hang until the watchdog ends the run, each with the
+other queue mended.
+
 With eight lanes and ``+port_signature=print``, every run of ``design.json``
-passes in the four-state simulator. The workload run printed
+passes in the four-state simulator at commit 54ff0eb. The workload run printed
 ``lines_per_kcycle`` 974 (writes 997.4, reads 994.8, mixed 973.8), ``mac_lanes``
 8 and ``read_verify_cycles`` 6. No check aims at the open-line pair's rules for
 walker writes, merges and victim searches. The random, order and tamper runs
@@ -1022,13 +1046,11 @@ reach them as they come, and nothing counts how often. The order run needs the
 rule for victim searches, and hangs without it.
 
 Everything that eight lanes add is selected by ``MAC_LANES``. Synthesis of the
-four-lane top gives a netlist and register list byte-identical to those of
-commit 5b423c3, and every run of ``design.json`` and ``design_eco.json`` gives
-the same port signature as at that commit, in the four-state simulator. The
-bench verilated by hand with ``MAC_LANES`` set to 8 printed the same four
-figures in the lanes run and passed every run of ``design.json``.
-The configuration with eight lanes has not been synthesized, timed, run in the
-ECO revision, reset-checked (``make xcheck`` has no lane parameter) or checked
-for equivalence.
+four-lane top at commit 54ff0eb gives a netlist and register list
+byte-identical to those of run 20, and every run of ``design.json`` passes
+with its port signature in the four-state simulator. The configuration with eight lanes is
+synthesized by ``make synth-lanes8`` but has not been laid out, timed, run in
+the ECO revision, reset-checked (``make xcheck`` has no lane parameter) or
+checked for equivalence.
 
 ``make ci`` runs ``make bench-lanes8``.

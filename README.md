@@ -53,10 +53,9 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
   EQUIVALENT, and the sign-off command's frozen check passes. Its slack
   check was stopped before its end; its timing reports of every mode and
   corner but shift at SS read setup +11.3 ps at SS and hold +0.2 ps at FF,
-  a thin hold margin. Its other sign-off checks have not been run on E5.
-  Its complete run, from a clean checkout with `--record`, is still to be
-  made; it takes over six hours, and it does not fit in the machine's
-  memory beside the base's.
+  a thin hold margin. Its complete run, from a clean checkout of commit
+  219da6c with `--record`, had not ended when this was written; before it,
+  make reported every stage of both revisions unchanged.
 * The project's own clock check misses the insertion delay in both
   revisions (385.8 against 380 ps on run 20, for which the sign-off command
   has no limit; `signoff/pending`, attempts in `runs/clock_insertion.rst`),
@@ -65,10 +64,11 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
   90 and 92 in the base's complete run, 6, 10, 90 and 92 in the ECO's
   function checks. `make survivor-proofs` at commit 391d4d2 proves 90 under
   an assumption on pins and leaves 6, 10 and 92 undecided.
-* Eight lanes are checked in the RTL (`make bench-lanes8`) and synthesized
-  (`make synth-lanes8`: 181,189 cells and 59,333 um2 of cell area, against
-  140,963 and 46,941 um2 with four lanes); the eight-lane configuration is
-  neither laid out nor timed.
+* Eight lanes are checked in the RTL (`make bench-lanes8`, which also
+  holds 128 writes and bursts of MACs since commit 54ff0eb) and
+  synthesized (`make synth-lanes8` at 54ff0eb: 195,315 cells and 62,857
+  um2 of cell area, against 140,963 and 46,941 um2 with four lanes); the
+  eight-lane configuration is neither laid out nor timed.
 
 ## Release 1.0
 
@@ -159,7 +159,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make eco-equiv`, `make eco-scan-sim`, `make eco-check-clock`, `make eco-route-check` | the ECO layout's equivalence with the patched RTL, scan shift through all 16 chains, clock check, and routed-layout check |
 | `make clock-path` | stage-by-stage clock paths of the latest, a mean and the late registers (`runs/clock_insertion.rst`) |
 | `make size` | cells of each unit in the synthesized netlist against the first estimate, and the cells that layout adds (specification, section 4.2) |
-| `make bench-lanes8` | the lanes run on a copy of the RTL with eight MAC lanes, which must reach 980 lines per 1000 cycles in every pass (verification plan, section 8) |
+| `make bench-lanes8` | the lanes run on a copy of the RTL with eight MAC lanes, which must reach 980 lines per 1000 cycles in every sequential pass, prints the mixed loops' figures, and holds 128 writes and bursts of MACs without a hang or a wrong W (verification plan, section 8) |
 | `make synth-lanes8` | synthesis of the same eight-lane copy in `build/lanes8`, printing its cells, registers and cell area beside the four-lane netlist's (specification, section 4.1) |
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers, setup slack at SS, and hold slack at FF in a session of each mode with that corner alone, of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
