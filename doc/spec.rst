@@ -185,16 +185,19 @@ handshake, and its outstanding-write entry from S4 until its B has arrived and
 its MAC has been merged. At one write per cycle, 128 entries cover a B latency
 of up to about 60 cycles. Every write holds one entry of the pad queue's write
 order until its W is staged, and its MAC one entry of the merge buffer's input
-until it is placed, so neither queue can fill while the table has room.
+until it is placed, so neither queue can fill while the table has room. The
+AXI master's B order keeps 64 entries and holds writes back when full, so at
+one write per cycle a B latency beyond about 60 cycles slows the stream. The
+lanes run of ``make bench-lanes8`` with the B latency changed by hand from 40
+to 70 cycles took 867.1 writes per 1000 cycles at commit 54ff0eb, and at 55
+cycles 992.4.
 
 The lookahead predicts that the group after the last one looked up comes
 next. When another group comes, as at the wrap from the last group of a range
-to the first, its lines are loaded from S3 and S5 stalls. A loop of writes
-loses 1 cycle at each wrap and a loop of reads 2. A 64-line loop that
-alternates reads and writes loses 4 cycles at each wrap when its range starts
-on a group boundary with a read, about 1 when it starts there with a write, and
-2 to 8 when it starts inside a group (888.9 to 986.1 lines per 1000 cycles in
-the mixed loops of ``make bench-lanes8``, commit 54ff0eb).
+to the first, its lines are loaded from S3 and S5 stalls at each wrap for 1
+cycle in a loop of writes, 2 in a loop of reads, and in a loop that alternates
+reads and writes 1 to 4 when its range starts on a group boundary and 2 to 8
+when it starts inside one (``make bench-lanes8``, commit 54ff0eb).
 
 4.2 Planned size
 ----------------
