@@ -147,7 +147,9 @@ draw.
 4. ECO configuration
 ====================
 
-Not run complete on stage E5. Its sign-off checks that were run, each with
+A complete run of stage E5 from a clean checkout of commit 219da6c, with
+``--record``, had not ended when this was written. Its sign-off checks that
+were run before, each with
 ``--only`` at commit b55cffb, are in ``runs/mended_layout.rst``, section 4:
 the frozen check passes (7 of 7), and the slack check had reached its timing
 reports of every mode and corner but shift at SS when it was stopped. Those

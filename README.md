@@ -22,8 +22,8 @@ wires.*
 
 **The RTL of both revisions has been mended since release 1.0, and the
 mended design is laid out again. The base revision's complete sign-off run
-of run 20 ended in SIGNOFF PASS; the ECO revision's complete run has not
-been made.** Three
+of run 20 ended in SIGNOFF PASS; the ECO revision's complete run of stage
+E5 had not ended when this was written.** Three
 defects of release 1.0 are mended: the walker's direct update now has its
 first pass (specification, section 8.4), the read buckets are line bits
 11:0, so that a mixed sequential stream keeps the line rate (section 9.4),
