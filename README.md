@@ -90,9 +90,9 @@ run. Timing is at SS for setup and FF for hold, on extracted wires.
 |---|---|---|---|
 | core clock | 833 ps at SS, 0.63 V, 100 C | sign-off slack check 36 of 36, both modes at SS, TT and FF: setup +30.5 ps at SS and hold +4.6 ps at FF in its timing reports; +21.9 and +5.0 ps on the flow's extraction | run 20, commit 4cff737; complete sign-off run of commit ff9fef5 (slack group) |
 | placement | within 5% of the period at SS | WNS -14.6 ps after placement (ideal clock), within the 41.7 ps allowed | run 20 |
-| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC and LVS checks pass, its routing check not ended when this was written | run 20; complete sign-off run of commit ff9fef5 |
+| routing | no router marker, no overflow | 0 markers, 0 wiring faults; sign-off's DRC, LVS and routing checks pass | run 20; complete sign-off run of commit ff9fef5 |
 | line rate (4 lanes) | at least 0.98 of one line per two cycles (490 per 1000 cycles) | 500 per 1000 cycles (1.00), the lowest of the workload run's write, read and mixed passes | bench workload run, commit 7dbd701 |
-| line rate (8 lanes, RTL only) | at least 0.98 of one line per cycle (980 per 1000 cycles) | 984.9 per 1000 cycles (0.985) in the lowest pass, reads of 16 groups | `make bench-lanes8`, commit 7dbd701 |
+| line rate (8 lanes, RTL only) | at least 0.98 of one line per cycle (980 per 1000 cycles) | 984.9 per 1000 cycles (0.985) in the lowest sequential pass, reads of 16 groups | `make bench-lanes8`, commit 54ff0eb |
 | read verify latency | at most 7 cycles | 7 cycles | bench, every run, commit 7dbd701 |
 | mutants | 85% over all modules, 70% in control logic | 29 caught and 1 surviving over all modules (3 proved equivalent, 1 set aside), 18 caught and 2 surviving in control logic (2 proved equivalent); survivors 10, 90 and 92; `make survivor-proofs` proves 90 under an assumption and leaves 6, 10 and 92 undecided | complete sign-off run of commit ff9fef5; `runs/survivor_proofs.rst` at 391d4d2 |
 | coverage | 90% of lines and branches | 97.62% of lines, 97.95% of branches | sign-off function checks at commit 7dbd701 |
@@ -114,11 +114,13 @@ The ECO revision has the same limits and targets. Its own figures:
 | cells added or moved | at most 300 | 169 added (the netlist patch's 50 flops and its kill-term gates, the stage's buffers of the slot number and of the new registers' data, and hold buffers), 1 moved (the slot number's bit 2 register, resized in place from SDFHx1 to SDFHx2 and shifted one site), 23 removed | ECO stage E5 on run 20, commit b55cffb (`runs/mended_layout.rst`, section 3) |
 | timing | setup and hold met | setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's extraction, both modes; the sign-off command's timing reports of mode func read +11.3 ps and +0.2 ps, and its slack check had not ended | ECO stage E5, commit b55cffb |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | `make eco-check-clock`, ECO stage E5 |
-| sign-off | SIGNOFF PASS | not yet run on E5; the frozen check passes; release 1.0's ECO revision (stage E4) passed in the complete run of 144ddd2 (`runs/eco_signoff.rst`) | |
+| sign-off | SIGNOFF PASS | the complete run of E5 from a clean checkout of 219da6c had not ended when this was written; the frozen check passes; release 1.0's ECO revision (stage E4) passed in the complete run of 144ddd2 (`runs/eco_signoff.rst`) | |
 
 **RTL freeze**: the RTL of run 20 and stage E5 is that of commit 39dec10,
 which mends the three defects of the RTL of runs 10 to 16 and release 1.0
-(commit c4d9342). The outline is fixed at a core of
+(commit c4d9342). Commit 54ff0eb changes the eight-lane configuration
+alone; the four-lane netlist stays byte-identical, and make reports every
+layout stage of both revisions unchanged. The outline is fixed at a core of
 336.474 x 269.190 um in a die of 339.174 x 271.350 um, which the flow takes
 from its settings since commit 669488f.
 
