@@ -1037,6 +1037,14 @@ before the pad queue's write order and the merge buffer's input were sized for
 128 writes, both cases hang until the watchdog ends the run, each with the
 other queue mended.
 
+The other queues, counters and indices that writes, pads and MACs pass
+through were read in the RTL of commit 54ff0eb for their bounds with eight
+lanes. Each is bounded by the outstanding-write table, a credit or a room
+signal that its producer waits for. The AXI master's B order keeps 64 entries
+and holds writes back when full (block specification, section 4.1). This rests
+on reading alone. No check covers the bounds beyond the two cases above, and
+the order table's bound of T + 1 evictions was taken from its own comment.
+
 With eight lanes and ``+port_signature=print``, every run of ``design.json``
 passes in the four-state simulator at commit 54ff0eb. The workload run printed
 ``lines_per_kcycle`` 974 (writes 997.4, reads 994.8, mixed 973.8), ``mac_lanes``
