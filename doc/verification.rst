@@ -1057,8 +1057,11 @@ Everything that eight lanes add is selected by ``MAC_LANES``. Synthesis of the
 four-lane top at commit 54ff0eb gives a netlist and register list
 byte-identical to those of run 20, and every run of ``design.json`` passes
 with its port signature in the four-state simulator. The configuration with eight lanes is
-synthesized by ``make synth-lanes8`` but has not been laid out, timed, run in
-the ECO revision, reset-checked (``make xcheck`` has no lane parameter) or
-checked for equivalence.
+synthesized by ``make synth-lanes8`` but has not been laid out, timed,
+reset-checked (``make xcheck`` has no lane parameter) or checked for
+equivalence. A copy of the ECO revision's RTL with the default of
+``MAC_LANES`` changed to 8 by hand passed all twelve runs of
+``design_eco.json`` in the four-state simulator at commit d9eaaf1, with the
+same workload figures as the base. No make target repeats that run.
 
 ``make ci`` runs ``make bench-lanes8``.
