@@ -65,6 +65,12 @@ survivor-proofs-bad`` makes a mutant whose round-robin victim search ignores
 pins, at the level of survivor 90, and the checker found it not equivalent
 (5 s), as it must.
 
+At commit b190a79, with the budget raised from 900 to 5400 s
+(``make survivor-proof-6 SURVIVOR_BUDGET=5400``, and the same for 92), both
+stayed undecided (exit 2): 6 after 3123 s and 92 after 2886 s, each ending
+before its budget with no relation between the registers found. A longer
+budget alone does not decide them.
+
 At commit 8cdcae9 the verdicts of 6, 10 and 90 were the same (573 s, 388 s
 and 1 s), and the earlier copy of 92 was found not equivalent (section 4).
 
