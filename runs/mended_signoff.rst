@@ -147,25 +147,77 @@ draw.
 4. ECO configuration
 ====================
 
-A complete run of stage E5 from a clean checkout of commit 219da6c, with
-``--record``, had not ended when this was written. Its sign-off checks that
-were run before, each with
-``--only`` at commit b55cffb, are in ``runs/mended_layout.rst``, section 4:
-the frozen check passes (7 of 7), and the slack check had reached its timing
-reports of every mode and corner but shift at SS when it was stopped. Those
-reports read:
+The ECO configuration of stage E5 on run 20 was run once, complete, with
+``--record``, from a clean checkout of commit 219da6c, with the build folders
+of the main checkout copied in:
 
-======  ===========  ===========  ===========
-mode    corner       setup        hold
-======  ===========  ===========  ===========
-func    SS           +11.3 ps     +16.5 ps
-func    TT           +127.7 ps    +11.6 ps
-func    FF           +172.8 ps    +0.2 ps
-shift   TT           +421.5 ps    +11.6 ps
-shift   FF           +521.4 ps    +0.2 ps
-======  ===========  ===========  ===========
+::
 
-The hold of +0.2 ps is the scan path from
+    signoff run signoff/pampas_mie_eco.toml -j 8 --record
+
+Before the run, ``make layout`` and ``make eco-gds`` in that checkout
+reported every stage of both revisions unchanged. The run took 7 h 12 min
+(25960 s), and the machine's memory, sampled every minute, peaked at 34.9 GB.
+It ended with these lines:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 110 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 234 s
+    PASS  design       14 of 14 items passed, 433 s
+    PASS  equiv        6 of 6 items passed, 733 s
+    PASS  bench        16 of 16 items passed, 746 s
+    PASS  placement    4 of 4 items passed, 855 s
+    PASS  crossings    7 of 7 items passed, 1217 s
+    PASS  frozen       7 of 7 items passed, 1250 s
+    PASS  coverage     3 of 3 items passed, 1251 s
+    PASS  rtl          6 of 6 items passed, 2033 s
+    PASS  gatesim      24 of 24 items passed, 2666 s
+    PASS  grid         7 of 7 items passed, 2837 s
+    PASS  mutants      2 of 2 items passed, 4400 s
+    PASS  drc          3 of 3 items passed, 4451 s
+    PASS  lvs          7 of 7 items passed, 7744 s
+    PASS  power        4 of 4 items passed, 8366 s
+    PASS  parasitics   3 of 3 items passed, 9671 s
+    PASS  electrical   13 of 13 items passed, 9671 s
+    PASS  slack        36 of 36 items passed, 9682 s
+    PASS  corners      11 of 11 items passed, 9683 s
+    PASS  exceptions   3 of 3 items passed, 24848 s
+    PASS  clocks       16 of 16 items passed, 24848 s
+    PASS  constrained  19 of 19 items passed, 24848 s
+    PASS  sdc          21 of 21 items passed, 24851 s
+    PASS  ir           2 of 2 items passed, 25287 s
+    PASS  macros       23 of 23 items passed, 25287 s
+    PASS  routing      6 of 6 items passed, 25953 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pampas_mie_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds this run's figures, written by ``--record``.
+
+The slack check's timing reports read, in ps:
+
+======  ======  ========  ======
+mode    corner  setup     hold
+======  ======  ========  ======
+func    SS      +11.3     +16.5
+func    TT      +127.7    +11.6
+func    FF      +172.8    +0.2
+shift   SS      +238.4    +16.5
+shift   TT      +421.5    +11.6
+shift   FF      +521.4    +0.2
+======  ======  ========  ======
+
+The mutant check reports, over all modules, 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside), and in the control logic,
+90 % (at least 70), 18 of 20 caught (2 others proved equivalent). Its survivors: 6 (all), 10 (all), 90 (control), 92 (control).
+
+Before this run, the slack check run alone with ``--only`` at commit
+b55cffb had read hold +0.2 ps at FF on the scan path from
 ``u_front.u_order_table.g_entry[1].slot[0]`` to the scan input of
 ``g_entry[0].group[9]``, whose capture register sits one clock gate deeper
-in the tree.
+in the tree (``runs/mended_layout.rst``, section 4).

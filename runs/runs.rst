@@ -63,4 +63,5 @@ pampas_mie      146bf1b     16      PASS, 28      6 h 20    third_signoff.rst
 pampas_mie_eco  144ddd2     E4      PASS, 29      6 h 44    eco_signoff.rst
 pampas_mie      2cbedd9     16      PASS, 29      6 h 13    release_signoff.rst
 pampas_mie      ff9fef5     20      PASS, 28      7 h 38    mended_signoff.rst
+pampas_mie_eco  219da6c     E5      PASS, 29      7 h 12    mended_signoff.rst
 ==============  ==========  ======  ============  ========  =====================

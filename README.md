@@ -22,8 +22,8 @@ wires.*
 
 **The RTL of both revisions has been mended since release 1.0, and the
 mended design is laid out again. The base revision's complete sign-off run
-of run 20 ended in SIGNOFF PASS; the ECO revision's complete run of stage
-E5 had not ended when this was written.** Three
+of run 20 ended in SIGNOFF PASS, and the ECO revision's complete run of
+stage E5 ended in SIGNOFF PASS.** Three
 defects of release 1.0 are mended: the walker's direct update now has its
 first pass (specification, section 8.4), the read buckets are line bits
 11:0, so that a mixed sequential stream keeps the line rate (section 9.4),
@@ -54,8 +54,9 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
   check was stopped before its end; its timing reports of every mode and
   corner but shift at SS read setup +11.3 ps at SS and hold +0.2 ps at FF,
   a thin hold margin. Its complete run, from a clean checkout of commit
-  219da6c with `--record`, had not ended when this was written; before it,
-  make reported every stage of both revisions unchanged.
+  219da6c with `--record` (`runs/mended_signoff.rst`, section 4), ended in
+  SIGNOFF PASS after 7 h 12 min, 29 checks passed; its slack check's timing
+  reports read setup +11.3 ps at SS and hold +0.2 ps at FF.
 * The project's own clock check misses the insertion delay in both
   revisions (385.8 against 380 ps on run 20, for which the sign-off command
   has no limit; `signoff/pending`, attempts in `runs/clock_insertion.rst`),
@@ -112,9 +113,9 @@ The ECO revision has the same limits and targets. Its own figures:
 | function | bench, coverage and mutant bars of the base | 16 of 16 bench items, 97.99% of lines and 98.27% of branches, mutants 28 of 30 and 18 of 20 | sign-off function checks at commit 7dbd701 |
 | trace with `base_rule` set | equal to the base revision, cycle for cycle | equal over the workload, order and two random runs, and their port signatures equal the base's in both simulators | `make eco-trace` at 7dbd701 and `make eco-trace-signatures` at 0070f37 |
 | cells added or moved | at most 300 | 169 added (the netlist patch's 50 flops and its kill-term gates, the stage's buffers of the slot number and of the new registers' data, and hold buffers), 1 moved (the slot number's bit 2 register, resized in place from SDFHx1 to SDFHx2 and shifted one site), 23 removed | ECO stage E5 on run 20, commit b55cffb (`runs/mended_layout.rst`, section 3) |
-| timing | setup and hold met | setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's extraction, both modes; the sign-off command's timing reports of mode func read +11.3 ps and +0.2 ps, and its slack check had not ended | ECO stage E5, commit b55cffb |
+| timing | setup and hold met | setup +1.7 ps at SS and hold +0.4 ps at FF on the flow's extraction, both modes; the complete sign-off run's timing reports read setup +11.3 ps at SS and hold +0.2 ps at FF | ECO stage E5, commit b55cffb; complete sign-off run of commit 219da6c |
 | clock insertion / skew / port registers | 380 / 60 / 30 ps | **385.8** / 39.2 / 18.6 ps | `make eco-check-clock`, ECO stage E5 |
-| sign-off | SIGNOFF PASS | the complete run of E5 from a clean checkout of 219da6c had not ended when this was written; the frozen check passes; release 1.0's ECO revision (stage E4) passed in the complete run of 144ddd2 (`runs/eco_signoff.rst`) | |
+| sign-off | SIGNOFF PASS | complete run of E5 SIGNOFF PASS, 29 passed (`runs/mended_signoff.rst`); release 1.0's ECO revision (stage E4) passed in the complete run of 144ddd2 (`runs/eco_signoff.rst`) | commit 219da6c |
 
 **RTL freeze**: the RTL of run 20 and stage E5 is that of commit 39dec10,
 which mends the three defects of the RTL of runs 10 to 16 and release 1.0
