@@ -21,7 +21,7 @@ include tools/tools.mk
         flow-check flow-check-bad function eco-function early model ci \
         cts route eco finish gds layout check-clock check-clock-bad clock-path equiv sim xcheck xcheck-bad bench-quick tests-bad \
         image-final slvt-check-bad route-check route-check-bad hold-check-bad power-sources power-sources-check power-sources-check-bad signoff \
-        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8 lanes8-rtl synth-lanes8
+        views eco-views views-run eco-check-clock eco-route-check check-clock-run route-check-run bench-lanes8 bench-wraps lanes8-rtl synth-lanes8
 
 flow: place image check
 
@@ -547,6 +547,12 @@ bench-lanes8: lanes8-rtl
 	@$(MAKE) -s sim RTL_FILES="$$(ls $(LANES8_RTL)/*.v | tr '\n' ' ')" SIM_OPTIONS="$(call sim_parameter,MAC_LANES,8)" \
 	    SIM_ARGS="+test=lanes +period_ns=0.833 +port_signature=print" > $(LANES8_LOG) 2>&1; \
 	grep "^lanes\|^ERROR\|^BENCH" $(LANES8_LOG); grep -q "^BENCH PASS" $(LANES8_LOG)
+
+# The loss at each wrap of a loop of requests, for the block specification,
+# section 4.1: every start and end in a group, with eight lanes at several
+# settings and in both revisions, and with four lanes (scripts/run_wraps.sh)
+bench-wraps:
+	bash scripts/run_wraps.sh
 
 # Synthesis of the same copy, for the eight-lane configuration's cell count
 # and area; it is not laid out, and synthesis slacks come before any repair

@@ -1104,6 +1104,116 @@ module mie_tb #(parameter int MAC_LANES = 4);
   endtask
 
   // ==========================================================================
+  // wraps
+  // ==========================================================================
+
+  // Acceptance cycles of every request, while wrap_record is set
+  longint unsigned accept_times [$];
+  bit              wrap_record = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n && wrap_record && w_req_valid && w_req_ready)
+      accept_times.push_back(core_cycle);
+
+  // One loop: the n lines from line first on are written once and drained,
+  // then count requests go back to back to line first + i mod n: writes
+  // (kind 0), reads (1), or reads and writes in turn, reads first (2) or
+  // writes first (3). Any n consecutive acceptances span one wrap; the
+  // cycles they take beyond n lines' worth are the loss of that wrap.
+  // Windows that start in the first pass are counted apart, as the pipe
+  // starts from another loop's state there.
+  task automatic wrap_loop(int kind, bit [33:0] first, int n, int count);
+    int          slowest;
+    int          fastest;
+    int          slowest_first;
+    int          span;
+    int          per_line;
+    real         mean;
+    string       name;
+    per_line = (MAC_LANES == 8) ? 1 : 2;
+    for (int i = 0; i < n; i++)
+      write_random(first + 34'(i));
+    wait_quiet();
+    accept_times.delete();
+    wrap_record = 1'b1;
+    for (int i = 0; i < count; i++)
+      if (kind == 0 || (kind >= 2 && (i % 2 == 0) == (kind == 3)))
+        write_random(first + 34'(i % n));
+      else
+        read_line(first + 34'(i % n));
+    wait_quiet();
+    wrap_record = 1'b0;
+    if (accept_times.size() != count)
+      report_error("bench", $sformatf("wrap loop: %0d acceptances recorded for %0d requests",
+                                      accept_times.size(), count));
+    slowest = -1;
+    fastest = 1 << 30;
+    slowest_first = -1;
+    for (int j = 0; j + n < accept_times.size(); j++) begin
+      span = int'(accept_times[j + n] - accept_times[j]) - per_line * n;
+      if (j < n) begin
+        if (span > slowest_first)
+          slowest_first = span;
+      end else begin
+        if (span > slowest)
+          slowest = span;
+        if (span < fastest)
+          fastest = span;
+      end
+    end
+    name = (kind == 0) ? "writes" : (kind == 1) ? "reads" : (kind == 2) ? "alt_reads_first" : "alt_writes_first";
+    // the mean over the windows after the first pass, in cycles per 1000 lines
+    mean = real'(accept_times[accept_times.size() - 1] - accept_times[n]) * 1000.0 /
+           real'(accept_times.size() - 1 - n);
+    $display("wrap %0d %s start %0d end %0d lines %0d requests %0d loss max %0d min %0d first_pass %0d cycles_per_kline %0.1f",
+             MAC_LANES, name, int'(first % 8), int'((first + 34'(n)) % 8), n, count, slowest, fastest,
+             slowest_first, mean);
+  endtask
+
+  // The loss at each wrap, for the block specification, section 4.1: loops
+  // from every start to every end within a group, k = 2 to 36 groups long
+  // (n = 8k - start + end lines), or k from +wrap_kmin to +wrap_kmax of
+  // those, of each kind in +wrap_kinds (digits as in wrap_loop, all four by
+  // default), with tree depth +depth (1 by default) and L_min +wrap_lmin (44
+  // by default) kept exactly, the memory always ready and B one cycle after
+  // W. The figures bound nothing.
+  task automatic test_wraps();
+    int lmin;
+    int kmin;
+    int kmax;
+    int groups [$];
+    int count;
+    int n;
+    int loops;
+    string kind_list;
+    lmin = 44;
+    loops = 0;
+    void'($value$plusargs("wrap_lmin=%d", lmin));
+    kind_list = "0123";
+    void'($value$plusargs("wrap_kinds=%s", kind_list));
+    kmin = 0;
+    kmax = 1 << 20;
+    void'($value$plusargs("wrap_kmin=%d", kmin));
+    void'($value$plusargs("wrap_kmax=%d", kmax));
+    groups = '{2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24, 32, 36};
+    cycle_limit = 64'd1 << 40;
+    configure_memory(lmin, lmin, 1, 1, 100, 1'b0);
+    start_session((depth_option > 0) ? depth_option : 1, lmin);
+    for (int c = 0; c < kind_list.len(); c++)
+      for (int k = 0; k < groups.size(); k++)
+        for (int s = 0; s < 8 && groups[k] >= kmin && groups[k] <= kmax; s++)
+          for (int e = 0; e < 8; e++) begin
+            n = 8 * groups[k] - s + e;
+            count = (8 * n > 1600) ? 8 * n : 1600;
+            wrap_loop(int'(kind_list.getc(c)) - 48, 34'(64 + s), n, count);
+            loops++;
+          end
+    $display("wrap_loops %0d", loops);
+    check_memory_image();
+    check_sticky(expected_sticky(), "after the wrap loops");
+  endtask
+
+  // ==========================================================================
   // random
   // ==========================================================================
 
@@ -2892,6 +3002,7 @@ module mie_tb #(parameter int MAC_LANES = 4);
     case (test_name)
       "workload":   test_workload();
       "lanes":      test_lanes();
+      "wraps":      test_wraps();
       "random":     test_random();
       "tamper":     test_tamper();
       "order":      test_order();
