@@ -6,12 +6,12 @@
 # Usage: scripts/run_wraps.sh [JOBS]. Runs +test=wraps (tb/mie_tb.sv) with
 # eight lanes in the base revision at three tree depths and L_min values,
 # in the ECO revision under each ordering rule, and with four lanes in the
-# base revision, for k = 2 to 36 and each kind of loop in a simulation of
-# its own. Then every L_min from 0 to 48 at depth 1 in the base revision
-# with eight lanes, for k = 12 and 16 and all kinds in one simulation. JOBS
-# (7) run at a time, of two threads each, for about two and a half hours.
-# Logs go to build/wraps, and scripts/wrap_table.py prints the table from
-# them. Exits 1 if a run fails or the table cannot be made.
+# base revision, for k = 2 to 16, 20, 24, 32 and 36 and each kind of loop
+# in a simulation of its own. Then every L_min from 0 to 48 at depth 1 in
+# the base revision with eight lanes, for k = 12 and 16 and all kinds in
+# one simulation. JOBS (7) run at a time, of two threads each. Logs go to
+# build/wraps, and scripts/wrap_table.py prints the table from them. Exits
+# 1 if a run fails or the table cannot be made.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."

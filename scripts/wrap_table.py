@@ -94,10 +94,12 @@ def main(logs):
         # Each run's largest loss over the loops of k = 12 and more
         long_keys = [key for key in keys if key[3] >= 12]
         names = sorted({re.sub(r'_k\d+\.log$', '', log.split('/')[-1])
-                        for key in long_keys for log in losses[key]})
+                        for key in long_keys for log in losses[key]},
+                       key=lambda name: [int(part) if part.isdigit() else part
+                                         for part in re.split(r'(\d+)', name)])
         if names:
             print('%d lanes: largest loss per wrap in cycles at k = 12 and more, by run' % lanes)
-            print('%-16s' % 'run' + ''.join('%18s' % ('%s %s' % (kind[:3], group_class.replace(', n ', ' n')))
+            print('%-16s' % 'run' + ''.join('%20s' % ('%s %s' % (kind[:3], group_class.replace(', n ', ' n')))
                                          for kind, group_class in rows))
             for name in names:
                 cells = []
@@ -105,7 +107,7 @@ def main(logs):
                     values = [value for key in long_keys if key[1:3] == (kind, group_class)
                               for log, value in losses[key].items()
                               if re.sub(r'_k\d+\.log$', '', log.split('/')[-1]) == name]
-                    cells.append('%18s' % (max(values) if values else '-'))
+                    cells.append('%20s' % (max(values) if values else '-'))
                 print('%-16s' % name + ''.join(cells))
             print('(wri: writes, rea: reads, alt: alternating; n: the lines in the loop)')
         print()

@@ -1171,12 +1171,12 @@ module mie_tb #(parameter int MAC_LANES = 4);
   endtask
 
   // The loss at each wrap, for the block specification, section 4.1: loops
-  // from every start to every end within a group, k = 2 to 36 groups long
-  // (n = 8k - start + end lines), or k from +wrap_kmin to +wrap_kmax of
-  // those, of each kind in +wrap_kinds (digits as in wrap_loop, all four by
-  // default), with tree depth +depth (1 by default) and L_min +wrap_lmin (44
-  // by default) kept exactly, the memory always ready and B one cycle after
-  // W. The figures bound nothing.
+  // from every start to every end within a group, k = 2 to 16, 20, 24, 32
+  // and 36 groups long (n = 8k - start + end lines), or k from +wrap_kmin
+  // to +wrap_kmax of those, of each kind in +wrap_kinds (digits as in
+  // wrap_loop, all four by default), with tree depth +depth (1 by default)
+  // and L_min +wrap_lmin (44 by default) kept exactly, the memory always
+  // ready and B one cycle after W. The figures bound nothing.
   task automatic test_wraps();
     int lmin;
     int kmin;
@@ -1195,7 +1195,7 @@ module mie_tb #(parameter int MAC_LANES = 4);
     kmax = 1 << 20;
     void'($value$plusargs("wrap_kmin=%d", kmin));
     void'($value$plusargs("wrap_kmax=%d", kmax));
-    groups = '{2, 3, 4, 5, 6, 8, 10, 12, 16, 20, 24, 32, 36};
+    groups = '{2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 24, 32, 36};
     cycle_limit = 64'd1 << 40;
     configure_memory(lmin, lmin, 1, 1, 100, 1'b0);
     start_session((depth_option > 0) ? depth_option : 1, lmin);
