@@ -193,11 +193,49 @@ to 70 cycles took 867.1 writes per 1000 cycles at commit 54ff0eb, and at 55
 cycles 992.4.
 
 The lookahead predicts that the group after the last one looked up comes
-next. When another group comes, as at the wrap from the last group of a range
-to the first, its lines are loaded from S3 and S5 stalls at each wrap for 1
-cycle in a loop of writes, 2 in a loop of reads, and in a loop that alternates
-reads and writes 1 to 4 when its range starts on a group boundary and 2 to 8
-when it starts inside one (``make bench-lanes8``, commit 54ff0eb).
+next, and the open-line pair loads that group's lines before its first
+request reaches S5 (section 6.3). The lines of a group that it did not predict
+are loaded only once its first request is in S3, and S5 waits for them. At a
+wrap from the last group of a range to the first, the first group was not
+predicted. Where the first group has six lines or fewer, the load of the
+second can come too late as well, and where the last group has one line, the
+load of the first takes its entry before it reaches S5. In a loop that
+alternates reads and writes, a merge into the MAC line of a group being read
+also drops that line from the pair once a pass.
+
+The following table gives the stall at a wrap in a loop of back-to-back
+requests over the n lines of a range, as the most cycles beyond n that any n
+consecutive acceptances take. The range runs from line s of a group to line
+e - 1 of the group k groups on (n = 8k - s + e, k of 12 or more). Every
+request hits and the memory is always ready (R data at L_min, B one cycle
+after W). The figures are the largest over every s, e and L_min.
+
+===============================  ======  =====  ============================
+range                            writes  reads  reads and writes in turn
+===============================  ======  =====  ============================
+s = 0 and e = 0                  1       2      5
+first or last group partial      9       8      15 (14 with n even)
+===============================  ======  =====  ============================
+
+Under these conditions the stall depends only on s, e, L_min and the kind of
+loop. T and the ordering rule take no part, since no walk starts and the
+ordering table stays empty, and the groups between two wraps are loaded
+ahead. Reads and writes in turn lose 5 cycles on group boundaries only with
+L_min 0 or 47, and 3 otherwise. ``make bench-wraps`` at commit 467a204 runs
+every s, e, kind and L_min (0 to 48) for k = 12 to 16, and k up to 36 at T of
+1, 2, 3 and 7 and under both rules, and gives these figures at every k (run
+record "stall at a wrap").
+
+A data read waits at S4 while a write of its line is outstanding (section
+9.4), so the figures assume a range long enough that no read finds its
+line's write outstanding. Ranges of fewer than 12 groups lost up to 104
+cycles a wrap in the run.
+
+With four lanes S5 takes a line every two cycles, and loops of writes or of
+reads of 4 groups or more lose no cycle at a wrap. Loops that alternate take
+up to 2,046 cycles per 1000 lines with 12 groups or more, where 2,000 is one
+line per two cycles, and up to 2,186 over 129 lines, whose reads wait at S4
+for the writes of the pass before.
 
 4.2 Planned size
 ----------------

@@ -122,8 +122,9 @@ run                                 what it checks
                                     mid-traffic, then a full restart
 ==================================  ==============================================================
 
-The testbench also has the run ``+test=lanes``, which is not in ``design.json``
-and is run with eight lanes by ``make bench-lanes8`` (section 8).
+The testbench also has the runs ``+test=lanes`` and ``+test=wraps``, which are
+not in ``design.json`` and are run by ``make bench-lanes8`` and ``make
+bench-wraps`` (section 8).
 
 3. Figures
 ==========
@@ -185,6 +186,9 @@ routed netlist                  ``make gatesim-final``: the ring reset run on th
 line rate with eight lanes      ``make bench-lanes8``: ``+test=lanes`` on a copy of the RTL with
                                 ``MAC_LANES`` set to 8, in the four-state simulator; fails below
                                 980 lines per 1000 cycles (section 8)
+stall at a wrap                 ``make bench-wraps``: ``+test=wraps`` at several settings with
+                                eight and four lanes, and its table; prints, bounds nothing
+                                (section 8)
 routed hold                     ``make route-check``: hold slack at FF of the routed layout, in a
                                 session of each mode (section 4.1)
 ==============================  ==================================================================
@@ -1016,9 +1020,23 @@ makes them fail.
 Sixteen mixed loops follow, each of 3000 requests over the 64 lines from line
 0 to 7 on, reads and writes alternating with a read or a write first. Each
 prints the requests taken per 1000 cycles over 40 wraps and the cycles lost
-per wrap, for the block specification, section 4.1, and bounds nothing. With
+per wrap, and bounds nothing. With
 eight lanes they lie between 888.9 and 986.1 lines per 1000 cycles (commit
 54ff0eb).
+
+The wraps run (``+test=wraps``) measures the stall at a wrap that the block
+specification gives in section 4.1. A loop runs from line s of a group to line
+e - 1 of the group k groups on, n = 8k - s + e lines, for every s and e from 0
+to 7. Its lines are written and drained, and then max(8n, 1600) requests go
+back to back to the lines in turn: all writes, all reads, or reads and writes
+in turn with either first. Each loop prints the most cycles that any n
+consecutive acceptances after the first pass take beyond n (eight lanes) or
+2n (four lanes). The memory is always ready and returns every read exactly
+L_min cycles after its AR and every B one cycle after its W. ``make
+bench-wraps`` makes the run at the settings that the run record "stall at a
+wrap" lists, 73 simulations that must each end with ``BENCH PASS``, and
+``scripts/wrap_table.py`` prints the largest figures by k and refuses a log
+with a missing or unparsed loop. The run checks no figure against a limit.
 
 Two cases then fill the queues that writes and their MACs pass through:
 

@@ -65,3 +65,14 @@ pampas_mie      2cbedd9     16      PASS, 29      6 h 13    release_signoff.rst
 pampas_mie      ff9fef5     20      PASS, 28      7 h 38    mended_signoff.rst
 pampas_mie_eco  219da6c     E5      PASS, 29      7 h 12    mended_signoff.rst
 ==============  ==========  ======  ============  ========  =====================
+
+The following table lists the records of runs other than layout and
+sign-off runs.
+
+===========================  ==========  ========================================================
+record                       commit      run
+===========================  ==========  ========================================================
+mutant_flat_read.rst         n/a         the sign-off command's mutant check on the flat RTL
+survivor_proofs.rst          391d4d2     ``make survivor-proofs``, equivalence of mutant survivors
+wrap_stall.rst               467a204     ``make bench-wraps``, the stall at a wrap
+===========================  ==========  ========================================================

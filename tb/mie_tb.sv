@@ -991,8 +991,8 @@ module mie_tb #(parameter int MAC_LANES = 4);
   // writes alternating, the reads first or the writes first, so it wraps from
   // the last group of the range to the first every 64 lines. Requests are timed from the 192nd
   // to the 2752nd taken, 40 wraps, and the cycles beyond one per line are
-  // given per wrap. The figures are printed for the block specification, section 4.1,
-  // and bound nothing.
+  // given per wrap. The figures bound nothing, and the wraps run below
+  // measures the stall at a wrap over every start and end of a range.
   task automatic lanes_mix_pass(int offset, bit reads_first);
     int              start;
     longint unsigned first;

@@ -70,6 +70,15 @@ is laid out as run 20 and the ECO revision redone on it as stage E5
   synthesized (`make synth-lanes8` at 54ff0eb: 195,315 cells and 62,857
   um2 of cell area, against 140,963 and 46,941 um2 with four lanes); the
   eight-lane configuration is neither laid out nor timed.
+* With eight lanes a loop over a range stalls at each wrap, by up to 9
+  cycles (writes), 8 (reads) and 15 (both in turn) where its first or last
+  group is partial (`make bench-wraps` at commit 467a204, specification,
+  section 4.1). Ranges of fewer than 12 groups lose up to 104 cycles a
+  wrap. With four lanes, loops that alternate reads and writes over 129
+  lines take 457 lines per 1000 cycles, where the line rate target for
+  sequential lines is 490, because their reads wait for outstanding writes
+  of the pass before. Why those writes stay outstanding for up to 257
+  cycles was not traced (`runs/wrap_stall.rst`, section 4).
 
 ## Release 1.0
 
@@ -163,6 +172,7 @@ and Verilator. Only `SIGNOFF PASS` from `signoff` is sign-off.
 | `make clock-path` | stage-by-stage clock paths of the latest, a mean and the late registers (`runs/clock_insertion.rst`) |
 | `make size` | cells of each unit in the synthesized netlist against the first estimate, and the cells that layout adds (specification, section 4.2) |
 | `make bench-lanes8` | the lanes run on a copy of the RTL with eight MAC lanes, which must reach 980 lines per 1000 cycles in every sequential pass, prints the mixed loops' figures, and holds 128 writes and bursts of MACs without a hang or a wrong W (verification plan, section 8) |
+| `make bench-wraps` | the wraps run: loops of writes, reads and both in turn over ranges from every start to every end within a group, with eight and four lanes at several settings, printing the stall at each wrap; it checks no figure against a limit (run record `runs/wrap_stall.rst`) |
 | `make synth-lanes8` | synthesis of the same eight-lane copy in `build/lanes8`, printing its cells, registers and cell area beside the four-lane netlist's (specification, section 4.1) |
 | `make route-check`, `make check-clock`, `make power-sources-check` | unrouted nets, router markers, setup slack at SS, and hold slack at FF in a session of each mode with that corner alone, of the routed layout; insertion, skew and port registers; the supply feed points of the sign-off configuration |
 | `make xcheck`, `make scan-sim` | the four-state reset check, and the scan shift of the placed netlist through all 16 chains |
